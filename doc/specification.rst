@@ -1,0 +1,463 @@
+.. --------------------------------------------------------------
+.. specification.rst   Crag-TPF design specification
+.. --------------------------------------------------------------
+
+==============================
+Crag-TPF design specification
+==============================
+
+1. Design
+=========
+
+Crag-TPF is the tenant-partitioned temporal prefetcher of one system-cache
+slice. It observes one miss per cycle from the slice's tag pipeline, learns
+which line followed which for each of 16 tenants, and issues up to one
+prefetch request per cycle back to the tag pipeline. It is built in ASAP7 for
+a 1.0 GHz core clock, which is the DDR5-8000 command clock divided by four.
+
+The block has two levels. The top ``crag_tpf`` holds the tenant map, the
+per-tenant miss history, dispatch, the accuracy counters and throttle, the
+landing buffers, the issue queue and the register port. The hardened
+partition ``crag_bank`` is placed eight times as ``u_bank0`` to ``u_bank7``,
+west to east. Each bank holds a share of the successor index and of the
+history rows in six SRAMs, so all 48 SRAMs are inside the banks.
+
+The planned size is about 16,000 cells at the top and 24,000 cells in each
+bank, 208,000 cells as placed. The filter depth ``FILTER_DEPTH`` (package
+``crag_pkg``) is the sizing parameter, with 32 planned and 16 to 48
+allowed. It is set once from the first synthesis and has no effect on
+throughput. The ports and registers are specified in the interface
+specification. Where that document and this one give the same rule, they
+give it once and refer to each other.
+
+2. Function
+===========
+
+2.1 Tenant map
+--------------
+
+The top maps the 10-bit context of each miss to one of 16 tenant slots
+through a programmed table of 16 entries (valid, context). When several
+valid slots hold the context of a miss, the lowest-numbered slot wins. A miss
+whose context matches no valid slot is counted in ``UNMATCHED`` and is
+otherwise ignored. After reset every slot is invalid.
+
+2.2 Miss history and dispatch
+-----------------------------
+
+For each tenant the top holds the last two misses, the newer B and the older
+A, each with a valid bit. A new miss C of tenant T does the following.
+
+* C is sent as a lookup to bank ``hash(C)``.
+* When B is valid and C equals neither A nor B, the pair B to C is sent as a
+  training pair to bank ``hash(B)``, and the history becomes (B, C).
+* When C equals A or B, nothing is trained and the history is unchanged.
+  This keeps a line that alternates with its neighbour from displacing the
+  pair that led to it.
+* When B is not valid, the history becomes (invalid, C).
+
+The bank hash is an XOR fold of the 40-bit line address to 3 bits: bits
+``[2:0] ^ [5:3] ^ ... ^ [38:36]``, with bit 39 folded into bit 0. A lookup
+and a training pair of one miss can go to the same bank in the same cycle,
+because each bank has separate lookup and training inputs.
+
+2.3 Successor index and history rows
+------------------------------------
+
+Each bank holds a 4-way, 256-set successor index and 512 history rows. The
+memories are listed below.
+
+====================  ===============  =====  ======================================================
+Memory                Macro            Count  Word
+====================  ===============  =====  ======================================================
+Index way 0 to 3      fakeram_256x64   4      valid, tenant, tag, row, row valid, confidence, age
+History rows 0 and 1  fakeram_256x128  2      successors 0 to 2, tenant, owner way, count
+====================  ===============  =====  ======================================================
+
+The index word layout is given in the next table, from bit 0 upward.
+
+==========  ======  ==========================================================
+Field       Bits    Meaning
+==========  ======  ==========================================================
+valid       0       Entry holds a trigger
+tenant      4:1     Owner tenant
+tag         36:5    Line address bits 39:8
+row         37      Which of the set's two history rows the entry owns
+row_valid   38      The entry owns that row
+confidence  40:39   Saturating count of confirmed successors
+age         42:41   Saturating age since last training
+spare       63:43   Written as zero
+==========  ======  ==========================================================
+
+The history row layout is given in the next table.
+
+============  ========  ====================================================
+Field         Bits      Meaning
+============  ========  ====================================================
+successor0    39:0      Newest successor
+successor1    79:40     Second successor
+successor2    119:80    Oldest successor
+tenant        123:120   Owner tenant
+owner         125:124   Owner way in the set
+count         127:126   Number of valid successors, 0 to 3
+============  ========  ====================================================
+
+The set index is ``address[7:0] ^ address[15:8]`` and the tag is
+``address[39:8]``, so the full line address is kept exactly. Each set owns
+two history rows, row 0 in history SRAM 0 and row 1 in history SRAM 1, both
+at the set's address. The entry's row bit selects which. The history
+address is therefore known before the compare, and only the SRAM enable
+waits for it.
+
+An entry matches a request when it is valid and both its tenant and its tag
+equal the request's. The tenant is part of every match. At most one way of a
+set can match, because allocation happens only on a miss of the set.
+
+A row is read for a request only when the matching entry owns it (row valid)
+and the row's tenant and owner way equal the request's tenant and the
+matching way. Otherwise the entry is treated as rowless.
+
+2.4 Lookup and replay
+---------------------
+
+A lookup of C for tenant T reads the set of C in all four ways. On a hit
+with a row, the row is read in the next cycle and its successors
+``successor0`` up to ``successor(count-1)`` become candidates, newest first.
+When tenant T is throttled, only ``successor0`` is a candidate. A lookup
+writes nothing, so it changes neither age nor confidence.
+
+2.5 Training and allocation
+---------------------------
+
+A training pair P to C of tenant T reads the set of P in all four ways.
+
+On a hit of way w that owns a valid row, the row is read. When C is one of
+its successors, C moves to the front and the others keep their order, and
+the entry's confidence is raised by one (saturating at 3). Otherwise C is
+inserted at the front, the others move back, the oldest falls out when the
+row was full, the count rises by one (saturating at 3) and the confidence
+is lowered by one (saturating at 0). Entry and row are written back.
+
+On a hit of way w that owns no row, the pair takes a row of the set, under
+the same rule as a way (below). The row is written as ``successor0`` = C,
+count 1, tenant T, owner w, and the entry gets row valid, row number and
+confidence 0. When the taken row belonged to another way of the set, that
+way's row valid bit is cleared in the same write of the index. When no row
+can be taken, the entry stays rowless and nothing else changes.
+
+On a miss, the pair allocates a way for P. The candidates, in order, are an
+invalid way, then a way of tenant T, then a way of any tenant whose
+occupancy in this bank is above its quota. Among ways of one class the one
+with the highest age wins, and equal ages go to the lowest way number. With
+no candidate, the pair is dropped and counted in ``ALLOC_DROP``. The new
+entry is valid, tenant T, tag of P, rowless, confidence 0, age 0. It
+remembers nothing of C: a new entry gets a way first and a row on its next
+training hit, so the four ways hold recurring triggers and the two rows go
+to those that repeat. A row owned by the evicted entry is free from then on.
+
+A row is free when no valid entry of the set owns it. The row candidates,
+in order, are a free row, a row owned by a way of tenant T, and a row owned
+by a way of a tenant over its quota, the oldest owner first and then row 0
+before row 1. A row owned by the training way itself is never a candidate
+because that way is rowless.
+
+Every training write sets the age of the trained or allocated way to 0 and
+raises the age of every other valid way of the set by one, saturating at 3.
+
+Each bank keeps 16 occupancy counters, one for each tenant, of the valid
+entries that it holds. A counter rises by one at every allocation to its
+tenant and falls by one at every eviction or invalidation of one of its
+entries. A tenant is over its quota in a bank when its occupancy there is
+greater than its quota. Quotas are programmed at the top and copied to all
+eight banks, and are 1024 after reset, so no tenant is over quota until one
+is programmed lower.
+
+2.6 Recent-address filter
+-------------------------
+
+The candidates of one hit pass the recent-address filter, a FIFO of
+``FILTER_DEPTH`` (tenant, address) entries. A candidate is dropped when it
+equals a valid filter entry or an earlier candidate of the same hit, and is
+counted in ``FILTER_DROP``. Each remaining candidate is written to the
+filter, oldest entry out, and goes to the output queue. The filter takes
+three candidates in one cycle at every depth.
+
+Filter entries expire, so a loop whose lines are evicted again is
+prefetched again. Each bank has an 8-bit free-running cycle counter,
+cleared by reset. The filter ticks when the counter wraps from 255 to 0.
+Every entry has a 2-bit age, 0 when it is written, raised by one at each
+tick, and the entry is invalidated at a tick when its age is already 3. An
+entry therefore lives between 769 and 1024 cycles. A candidate that is
+dropped does not refresh the entry that it matched.
+
+2.7 Output queue and credit
+---------------------------
+
+The output queue holds ``OUTQ_DEPTH`` (8) candidates behind ``cand_``. The
+SRAM pipeline never waits for ``cand_`` credit. A candidate that would not
+fit in the output queue, counting the candidates ahead of it in the filter
+stage, is dropped and counted in ``OUTQ_DROP`` before it enters the filter,
+so it can be replayed later.
+
+Each bank sends one candidate per cycle at most, and only with credit. A
+bank starts with ``LAND_DEPTH`` (6) credits, the depth of its landing buffer
+at the top, spends one for each candidate sent and regains one for each
+cycle in which ``cand_credit`` is high. The top returns a credit when a
+landing-buffer entry of that bank is moved to the issue queue or dropped,
+and for each arriving candidate that it drops.
+
+2.8 Accuracy and throttle
+-------------------------
+
+The top keeps for each tenant an issued count, raised at each ``pf``
+handshake of that tenant, and a useful count, raised at each ``fb_valid``
+with ``fb_useful`` high for that tenant. Both are 16-bit and saturate. An
+epoch lasts ``EPOCH`` cycles. In the 16 cycles after an epoch ends, tenant
+k is evaluated in cycle k: its throttle bit is set when ``useful x 16 <
+THRESHOLD x issued`` and cleared otherwise, and both counts are halved. A
+throttled tenant still replays one successor per hit, so its accuracy keeps
+being measured and the throttle can lift. The 16-bit throttle vector is sent
+to all banks.
+
+2.9 Landing, arbitration and issue
+----------------------------------
+
+Candidates from each bank land in that bank's landing buffer of
+``LAND_DEPTH`` entries at the top. A round-robin arbiter over the eight
+landing buffers moves one candidate per cycle into the 16-entry issue
+queue, when it has room. The head of the issue queue is loaded into the
+``pf`` output register, which holds the request until ``pf_ready``.
+
+2.10 Slot reassignment and flush
+--------------------------------
+
+Writing a ``SLOT`` register reassigns the slot, and the write is
+acknowledged only when the old tenant's state is gone from the whole block.
+The sequence is as follows.
+
+1. The slot stops matching in the cycle after the write is accepted.
+2. Every landing-buffer and issue-queue entry of the slot is invalidated,
+   and from then until the acknowledge every candidate of the slot that
+   lands is dropped (its credit is returned) and the slot's feedback is
+   ignored.
+3. The flush command enters the dispatch register at least one cycle after
+   the slot's last request, so it follows that request into every bank.
+4. Each bank invalidates its queued requests and its output-queue entries of
+   the tenant, and drops the tenant's candidates in its pipeline from then
+   until it is done. It invalidates the tenant's filter entries, sweeps its
+   256 sets invalidating the tenant's entries, lowers the occupancy counter
+   for each, and raises ``cfg_done`` for one cycle.
+5. When all eight banks are done and the ``pf`` output register does not
+   hold a request of the slot, the top clears the tenant's history, counts
+   and throttle bit, loads the new context and valid bit, and acknowledges.
+   A request of the slot already presented on ``pf`` is held, as the
+   handshake requires, until it is accepted.
+
+A sweep step uses a read and a write slot of the index SRAMs, like a
+training pair, and joins the same-set interlock. While a flush is active the
+issue stage alternates between a sweep step and at most one other request,
+and a sweep step never waits for ``cand_`` credit. The flush therefore
+takes at most 256 x 6 + 32 cycles in a bank at full load, which bounds the
+write's acknowledge to about 1,600 cycles plus any wait for ``pf_ready`` on
+a request of the slot that is already presented.
+
+2.11 Reset
+----------
+
+There is one clock domain and one reset. ``rst_n`` asserts asynchronously
+and is released through a two-stage synchronizer at the top. The
+synchronized reset clears every register of the top synchronously, and is
+pipelined through one register at the top and the input register of each
+bank to the banks, where it clears every register synchronously, including
+the sweep counter. After release every bank sweeps its 256 index sets to
+invalid, as a flush of all tenants, writing without reading, and raises
+``cfg_done``. The SRAM contents are otherwise unknown after power-up, and
+this sweep makes them safe to use. The register port holds its first
+acknowledge until all eight banks have finished the sweep.
+
+The minimum reset length is 4 cycles of ``clk`` with ``rst_n`` low: two for
+the synchronizer and two for the pipeline to the banks, so that the bank
+registers see reset at least once. No port accepts a transfer in reset, and
+every port accepts one in the first cycle after it. In test mode the
+synchronizer is bypassed and ``rst_n`` drives the reset directly.
+
+2.12 Counters
+-------------
+
+Each bank keeps the counters below, readable through the register port.
+Drop counters are 16-bit and saturate.
+
+==============  ==================================================
+Counter         Counts
+==============  ==================================================
+OCCUPANCY[k]    Valid index entries of tenant k (11 bits)
+LOOKUP_DROP     Lookups that found the lookup queue full
+TRAIN_DROP      Training pairs that found the training queue full
+ALLOC_DROP      Training misses that found no way to allocate
+OUTQ_DROP       Candidates that would not fit the output queue
+FILTER_DROP     Candidates that the filter removed as repeats
+==============  ==================================================
+
+3. Pipeline
+===========
+
+3.1 Bank request scheduling
+---------------------------
+
+Each bank queues lookups (``LOOKUP_DEPTH`` 4) and training pairs
+(``TRAIN_DEPTH`` 8) separately. An arriving request that finds its queue
+full is dropped and counted. The issue stage serves a sweep step first
+when one is due, then the oldest lookup, then the oldest training pair, so
+training pairs wait and are dropped before lookups. An empty queue is
+bypassed, so a request can issue in the cycle after it reaches the bank's
+input register.
+
+The SRAMs are single-port. An operation issued at edge t reads the index at
+edge t and a history row at edge t+1. A training pair also writes the index
+at edge t+2 and the history row at edge t+3, and a sweep step writes the
+index at edge t+2. The issue stage holds an operation that would use an
+SRAM at an edge that is already taken, and holds an operation whose set
+equals that of a training pair or sweep step issued one or two cycles
+earlier, which has not yet written. A lookup then issues in the cycle after
+a training pair, so a bank serves one miss every three cycles when all
+traffic falls in it. The eight banks together serve about 2.7 misses per
+cycle against the one observed, so queue drops are rare in normal traffic.
+
+3.2 Latency
+-----------
+
+The table gives the stages of the lookup path. Cycle n is the cycle after
+rising edge n, and edge 0 samples the miss into the input register.
+
+====  ======================  ==============================================
+Edge  Register written        Work in the cycle before
+====  ======================  ==============================================
+0     miss input              none (port)
+1     tenant map              context match, bank hash, tenant history update
+2     dispatch                request build, bank valid decode
+3     bank input              flight to the bank over repeaters
+4     index SRAM address      queue bypass, arbitration, set index
+5     history SRAM address    tag read, tenant and tag compare, row select
+6     candidates              row read, owner check
+7     filter result           output-queue room, filter compare
+8     ``cand_`` output        output queue
+9     top landing             flight to the top
+10    issue queue             throttle, arbitration
+11    ``pf`` output           queue head select
+====  ======================  ==============================================
+
+The first prefetch of a miss is in the ``pf`` output register after edge
+11, one cycle inside the bound of 12, with no bank contention and from the
+farthest bank. Edge 5 is the critical single-cycle path: SRAM clock to
+output, a 37-bit compare, a four-way select and the history SRAM's enable
+setup.
+
+3.3 Throughput
+--------------
+
+The block observes one miss in every cycle and has no back-pressure on the
+miss port. It issues one prefetch per cycle when ``pf_ready`` is high and
+candidates are available. Credit flow control from each bank is sized so
+that one bank alone can sustain one candidate per cycle: a landing entry
+freed at edge n is refilled at edge n+4 at the earliest, within the six
+entries.
+
+4. Clocks and modes
+===================
+
+There is one clock, ``clk``, at 1.0 GHz, with setup uncertainty 30 ps and
+hold uncertainty 8 ps, and 5% on-chip variation. Setup closes at SS (0.63 V,
+100 C), hold at SS and FF. There are two modes.
+
+=======  =========  ===========  =========================================
+Mode     scan_en    test_mode    clk
+=======  =========  ===========  =========================================
+func     0          0            1000 ps
+shift    1          1            10,000 ps (100 MHz scan shift)
+=======  =========  ===========  =========================================
+
+Scan has eight chains in each bank and four at the top, 68 in all at the
+top ports. Clock gates (ICG with the test enable on ``scan_en``) guard the
+filter, the tenant history, the queues and the counters. The register port
+runs on the core clock. The SRAM views are typical only, so every figure
+on an SRAM path is an estimate and carries a 10% derate.
+
+5. Floorplan
+============
+
+5.1 Top
+-------
+
+The top outline is 6:1, squeezed between the tag pipeline to the north and
+the data arrays to the south. The banks sit in one row, west to east, every
+one in the same orientation, with channels of 10 um between them that hold
+repeaters, clock buffers and power vias. The top's own logic is a region
+about 33 um wide at the west end, beside the clock root and the register
+port. Miss, prefetch and feedback pins are on the north edge. Clock, reset,
+register port and test pins are on the west edge. The south and east edges
+have no pins. The top routes over the banks on M6 and M7. M8 and M9 carry
+power only.
+
+5.2 Bank
+--------
+
+ASAP7 is a FinFET process, so an SRAM may be placed only as R0, R180, MX or
+MY, never rotated by 90 degrees. The fakeram pins are all on the macro's
+left edge on M4, and its supply pins are horizontal M4 stripes that the
+bank's vertical M5 straps cross. The six SRAMs of a bank stand in four
+columns of 84 um on the south edge. Index ways 0 and 1 are stacked at the
+west edge, mirrored so that their pins face east. History SRAM 0 follows
+after a logic channel, with its pins facing west into that channel, and
+history SRAM 1 mirrors it east of the middle. Index ways 2 and 3 are
+stacked at the east edge with their pins facing west. Each channel thus
+holds the compare logic of two ways and one history SRAM, and the band
+above the SRAMs holds the queues, the filter and the output logic. All bank
+ports are on the north edge. Partitions route on M2 to M5, with their
+supply pins on M5.
+
+5.3 Sizes
+---------
+
+The outline of each level follows from the cell areas of the first
+synthesis. With bank cell area Ab, SRAM area Am = 5,618 um2, bank
+utilization 0.53, bank width Wb, bank height Hb, channel c, top region Wt
+and margin m above and below the row of banks:
+
+* Wb x Hb = (Ab + Am) / 0.53,
+* 6 (Hb + 2m) = Wt + 8 Wb + 7c.
+
+The derived outlines are recorded in the integration notes and are fixed
+at RTL freeze.
+
+6. Clock
+========
+
+The clock enters at the middle of the west edge. A top-level H-tree
+delivers equal arrival to the eight bank clock pins at the middle of each
+bank's north edge. Its trunk is four times wide on M7, with x16 buffers
+about every 300 um in the channels. The top's own registers take their
+clock from the H-tree's first branch point through a return copy of the
+same wire and buffers, so wire and gate delay track between the top and
+the banks at both corners, and the path to the branch point is common.
+Each bank's own tree puts its six SRAM clock pins on the register tree.
+The planned insertion is about 330 ps to a bank pin and at most 170 ps
+inside, 500 ps in all against the limit of 595 ps, and the skew over every
+register of the domain is planned at 60 ps against the limit of 100 ps.
+
+Each bank input is captured in a register beside its pin, and each bank
+output leaves a register. The bank budgets are one set for all eight
+placements: inputs arrive by 700 ps and outputs leave within 150 ps of the
+mean register clock, with minimum delays that protect hold. Hold padding
+goes on the branches to the near banks, never on the shared broadcast trunk
+that carries the ``u_bank7`` setup path.
+
+7. Power
+========
+
+The bank grid has M1 and M2 rails and M5 straps that also reach the SRAMs'
+M4 supply pins. The top adds M8 and M9 straps over the whole die and via
+stacks down to the banks' M5 pins. The supply is fed at the chip's bump
+sites, taken as a 120 um grid for each rail. The static IR-drop limit of 3%
+is shared as 2% at the top and 1% in each bank. Macro power is 4 mW for each
+256x64 and 6 mW for each 256x128. SLVT is at most 35% of cells, and hold
+buffers are under 10% of cell area.
