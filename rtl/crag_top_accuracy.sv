@@ -1,0 +1,188 @@
+// --------------------------------------------------------------
+// crag_top_accuracy.sv   Accuracy counts, epoch and throttle
+// --------------------------------------------------------------
+module crag_top_accuracy
+  import crag_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+
+  // Prefetch handshake
+  input  logic                            pf_fire,
+  input  logic [TENANT_W-1:0]             pf_tenant,
+
+  // Usefulness feedback
+  input  logic                            fb_valid,
+  input  logic [TENANT_W-1:0]             fb_tenant,
+  input  logic                            fb_useful,
+
+  // Slot under flush and its clear at the acknowledge
+  input  logic                            flush_active,
+  input  logic [TENANT_W-1:0]             flush_tenant,
+  input  logic                            clear_valid,
+
+  // Settings
+  input  logic [4:0]                      threshold,
+  input  logic [15:0]                     epoch_length,
+
+  // Counts and throttle vector
+  output logic [TENANTS-1:0][COUNT_W-1:0] issued_count,
+  output logic [TENANTS-1:0][COUNT_W-1:0] useful_count,
+  output logic [TENANTS-1:0]              throttle
+);
+
+  localparam logic [15:0] EPOCH_MIN = 16'd32;
+
+  logic                      useful_event;
+  logic [TENANTS-1:0]        issued_inc;
+  logic [TENANTS-1:0]        useful_inc;
+  logic [TENANTS-1:0]        clear_select;
+  logic [TENANTS-1:0]        halve_select;
+  logic [TENANTS-1:0]        issued_clk;
+  logic [TENANTS-1:0]        useful_clk;
+
+  logic [15:0]               epoch_count;
+  logic [15:0]               epoch_limit;
+  logic                      epoch_end;
+  logic                      eval_active;
+  logic [TENANT_W-1:0]       eval_index;
+  logic                      eval_clear;
+
+  logic                      stage_valid;
+  logic [TENANT_W-1:0]       stage_tenant;
+  logic [COUNT_W-1:0]        stage_useful;
+  logic [COUNT_W-1:0]        stage_issued;
+  logic [20:0]               useful_scaled;
+  logic [20:0]               issued_scaled;
+  logic                      below_threshold;
+
+  // Feedback of the slot under flush is ignored
+  assign useful_event = fb_valid && fb_useful && !(flush_active && (fb_tenant == flush_tenant));
+
+  // ------------------------------------------------------------
+  // Per-tenant counts
+  // ------------------------------------------------------------
+  // One incrementer per count serves both the plain increment and the
+  // halving in the evaluation cycle, which is (count / 2) + increment.
+  for (genvar k = 0; k < TENANTS; k++) begin : g_count
+    logic [COUNT_W-1:0] issued_operand;
+    logic [COUNT_W-1:0] useful_operand;
+    logic               issued_carry;
+    logic               useful_carry;
+    logic [COUNT_W-1:0] issued_q;
+    logic [COUNT_W-1:0] useful_q;
+
+    assign issued_inc[k]   = pf_fire && (pf_tenant == TENANT_W'(k));
+    assign useful_inc[k]   = useful_event && (fb_tenant == TENANT_W'(k));
+    assign clear_select[k] = clear_valid && (flush_tenant == TENANT_W'(k));
+    assign halve_select[k] = eval_active && (eval_index == TENANT_W'(k));
+
+    assign issued_operand = halve_select[k] ? (issued_q >> 1) : issued_q;
+    assign useful_operand = halve_select[k] ? (useful_q >> 1) : useful_q;
+    assign issued_carry   = halve_select[k] ? issued_inc[k] : (issued_q != '1);
+    assign useful_carry   = halve_select[k] ? useful_inc[k] : (useful_q != '1);
+
+    crag_clock_gate u_issued_gate (
+      .clk         (clk),
+      .enable      (!rst_n || clear_select[k] || halve_select[k] || issued_inc[k]),
+      .test_enable (scan_en),
+      .gated_clk   (issued_clk[k])
+    );
+
+    crag_clock_gate u_useful_gate (
+      .clk         (clk),
+      .enable      (!rst_n || clear_select[k] || halve_select[k] || useful_inc[k]),
+      .test_enable (scan_en),
+      .gated_clk   (useful_clk[k])
+    );
+
+    always_ff @(posedge issued_clk[k]) begin
+      if (!rst_n || clear_select[k]) begin
+        issued_q <= '0;
+      end else begin
+        issued_q <= issued_operand + COUNT_W'(issued_carry);
+      end
+    end
+
+    always_ff @(posedge useful_clk[k]) begin
+      if (!rst_n || clear_select[k]) begin
+        useful_q <= '0;
+      end else begin
+        useful_q <= useful_operand + COUNT_W'(useful_carry);
+      end
+    end
+
+    assign issued_count[k] = issued_q;
+    assign useful_count[k] = useful_q;
+  end
+
+  // ------------------------------------------------------------
+  // Epoch and evaluation sequence
+  // ------------------------------------------------------------
+  assign epoch_limit = (epoch_length < EPOCH_MIN) ? EPOCH_MIN : epoch_length;
+  assign epoch_end   = (epoch_count >= (epoch_limit - 1'b1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_count <= '0;
+      eval_active <= 1'b0;
+      eval_index  <= '0;
+    end else begin
+      if (epoch_end) begin
+        epoch_count <= '0;
+      end else begin
+        epoch_count <= epoch_count + 1'b1;
+      end
+
+      if (epoch_end) begin
+        eval_active <= 1'b1;
+        eval_index  <= '0;
+      end else if (eval_active) begin
+        eval_active <= (eval_index != '1);
+        eval_index  <= eval_index + 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Throttle compare, one cycle after the tenant's evaluation
+  // ------------------------------------------------------------
+  // The counts are captured in the evaluation cycle and compared in the
+  // next, to keep the multiply off the count path. A clear of the same
+  // tenant in the capture cycle cancels the compare.
+  assign eval_clear = clear_valid && (flush_tenant == eval_index);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= eval_active && !eval_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_tenant <= eval_index;
+    stage_useful <= useful_count[eval_index];
+    stage_issued <= issued_count[eval_index];
+  end
+
+  assign useful_scaled   = {1'b0, stage_useful, 4'b0000};
+  assign issued_scaled   = 21'(stage_issued) * 21'(threshold);
+  assign below_threshold = (useful_scaled < issued_scaled);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      throttle <= '0;
+    end else begin
+      for (int k = 0; k < TENANTS; k++) begin
+        if (clear_select[k]) begin
+          throttle[k] <= 1'b0;
+        end else if (stage_valid && (stage_tenant == TENANT_W'(k))) begin
+          throttle[k] <= below_threshold;
+        end
+      end
+    end
+  end
+
+endmodule
