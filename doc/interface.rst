@@ -13,32 +13,32 @@ Every port of ``crag_tpf`` is synchronous to ``clk`` except ``rst_n``.
 Budgets count from the mean clock arrival at the registers. The top's ports
 are listed below.
 
-================  =====  =====  ====  =========================================
-Port              Dir    Width  Edge  Meaning
-================  =====  =====  ====  =========================================
-clk               in     1      west  Core clock, 1.0 GHz
-rst_n             in     1      west  Reset, active low, asynchronous assert
-miss_valid        in     1      north A miss is observed this cycle
-miss_addr         in     40     north Line address of the miss
-miss_ctx          in     10     north Context ID of the miss
-pf_valid          out    1      north A prefetch request is presented
-pf_ready          in     1      north The tag pipeline takes the request
-pf_addr           out    40     north Line address to prefetch
-pf_tenant         out    4      north Tenant slot of the request
-fb_valid          in     1      north Feedback on one prefetched line
-fb_tenant         in     4      north Tenant slot of that line
-fb_useful         in     1      north The line was used before eviction
-reg_req           in     1      west  Register request
-reg_write         in     1      west  Request is a write
-reg_addr          in     12     west  Register word address
-reg_wdata         in     32     west  Write data
-reg_ack           out    1      west  Request done, for one cycle
-reg_rdata         out    32     west  Read data, with reg_ack
-scan_en           in     1      west  Scan shift enable
-test_mode         in     1      west  Test mode
-scan_in           in     68     west  Scan chain inputs
-scan_out          out    68     west  Scan chain outputs
-================  =====  =====  ====  =========================================
+================  =====  =====  =====  =========================================
+Port              Dir    Width  Edge   Meaning
+================  =====  =====  =====  =========================================
+clk               in     1      west   Core clock, 1.0 GHz
+rst_n             in     1      west   Reset, active low, asynchronous assert
+miss_valid        in     1      north  A miss is observed this cycle
+miss_addr         in     40     north  Line address of the miss
+miss_ctx          in     10     north  Context ID of the miss
+pf_valid          out    1      north  A prefetch request is presented
+pf_ready          in     1      north  The tag pipeline takes the request
+pf_addr           out    40     north  Line address to prefetch
+pf_tenant         out    4      north  Tenant slot of the request
+fb_valid          in     1      north  Feedback on one prefetched line
+fb_tenant         in     4      north  Tenant slot of that line
+fb_useful         in     1      north  The line was used before eviction
+reg_req           in     1      west   Register request
+reg_write         in     1      west   Request is a write
+reg_addr          in     12     west   Register word address
+reg_wdata         in     32     west   Write data
+reg_ack           out    1      west   Request done, for one cycle
+reg_rdata         out    32     west   Read data, with reg_ack
+scan_en           in     1      west   Scan shift enable
+test_mode         in     1      west   Test mode
+scan_in           in     68     west   Scan chain inputs
+scan_out          out    68     west   Scan chain outputs
+================  =====  =====  =====  =========================================
 
 The port budgets are given below, for the ``func`` mode.
 
@@ -107,11 +107,13 @@ Top register, read/write   cycle n+1
 QUOTA write                cycle n+1
 Bank counter read          cycle n+4
 SLOT write                 after the flush of the slot (section 5)
-First request after reset  not before every bank has finished its sweep
+First request after reset  starts when every bank has finished its sweep
 =========================  ====================================================
 
 A write to a read-only or unmapped address changes nothing and is
-acknowledged in cycle n+1. A read of an unmapped address returns zero.
+acknowledged in cycle n+1. A read of an unmapped address returns zero in
+cycle n+1, except in the bank range 0x100 to 0x1FF, where every read is
+acknowledged in cycle n+4.
 
 3. Registers
 ============
@@ -128,7 +130,7 @@ Address       Name         Acc.  Reset    Fields
 0x021         EPOCH        RW    0x1000   [15:0] epoch length in cycles (values below 32 act as 32)
 0x022         THROTTLE     RO    0        [15:0] throttle bit of each tenant
 0x023         UNMATCHED    RO    0        [15:0] misses that matched no valid slot (saturating)
-0x024         STATUS       RO    0        [0] every bank has finished its reset sweep
+
 0x030 + k     ISSUED[k]    RO    0        [15:0] prefetches issued for tenant k this epoch
 0x040 + k     USEFUL[k]    RO    0        [15:0] useful feedback for tenant k this epoch
 0x100 + 32b   OCC[b][k]    RO    0        [10:0] occupancy of tenant k in bank b (+ k)
@@ -143,14 +145,17 @@ A SLOT write stores the context and valid bit that become active at the
 acknowledge. A SLOT read returns the active value until then. A QUOTA write
 is sent to all eight banks and takes effect in each one at the cycle its
 input register captures it. Bank addresses 0x115 + 32b to 0x11F + 32b read
-as zero.
+as zero. ISSUED and USEFUL hold the decayed counts of section 2.8 of the
+specification.
 
 4. Bank ports
 =============
 
 The bank ``crag_bank`` is a hardened partition, so its ports are specified
-too. All of them are on the bank's north edge. Every input is captured in a
-register beside its pin and every output leaves a register. Request
+too. All of them are on the bank's north edge. Every functional input is
+captured in a register beside its pin and every output leaves a register.
+``clk``, ``scan_en``, ``test_mode`` and ``scan_in`` go straight to their
+loads. Request
 payloads are broadcast to all eight banks, with one valid for each bank.
 The bank ports are listed below.
 
@@ -184,9 +189,10 @@ scan_in         in    8      Scan chain inputs
 scan_out        out   8      Scan chain outputs
 ==============  ====  =====  ==================================================
 
-The bank's budgets are one set for all eight placements: every input
-arrives between 50 ps and 700 ps after the mean register clock, and every
-output leaves within 150 ps of it. A counter read whose command is at the
+The bank's budgets are one set for all eight placements: every functional
+input arrives between 50 ps and 700 ps after the mean register clock, and
+every output changes no earlier than the mean register clock and no later
+than 150 ps after it. A counter read whose command is at the
 bank pin in cycle n has its value on ``cfg_rdata`` in cycle n+2, and
 ``cfg_rdata`` is zero in every other cycle.
 
@@ -199,10 +205,10 @@ reset, every output is low except ``scan_out``, no miss, feedback or
 register request is taken, and ``pf_valid`` and ``reg_ack`` are low from
 the moment ``rst_n`` falls. In the first cycle after reset every port
 accepts a transfer: a miss is observed (and, with every slot invalid,
-counted as unmatched), feedback is counted, and a register request starts,
-although its acknowledge waits for the banks' sweep. The sweep takes 256
-cycles plus the reset pipeline, so ``STATUS[0]`` is set and the first
-acknowledge is given about 262 cycles after release. A reset in mid-traffic
+counted as unmatched), feedback is counted, and a register request is
+sampled and held. It starts when every bank has raised ``cfg_done`` for its
+sweep, which takes 256 cycles plus the reset pipeline, so the first
+request starts at most 270 cycles after release. A reset in mid-traffic
 discards every queued request, candidate and count, and the SRAM contents
 are made invalid by the sweep.
 
@@ -216,8 +222,8 @@ resource, or states that the order is free.
 #   Case                                                        Outcome
 ==  ==========================================================  ============================================================
 1   A miss's context is valid in two slots                      The lowest-numbered slot wins
-2   Lookup and training pair of one miss reach one bank         Both are queued, the lookup issues first
-3   Lookup of a set with a training pair of it still in flight  The lookup waits, then sees the pair's writes
+2   Lookup and training pair of one miss reach one bank         Both are queued, and the lookup issues first
+3   Lookup of a set with a training pair of it still in flight  The lookup waits and then sees the pair's writes
 4   Lookup queued behind an older training pair of its set      Order free: the lookup may issue before the pair
 5   Two training pairs of one set                               Applied in arrival order
 6   Two candidates of one hit are equal                         The later one is removed by the filter
@@ -226,14 +232,13 @@ resource, or states that the order is free.
 9   ``cand_credit`` in the cycle a candidate is sent            Credit count = count - 1 + 1
 10  Throttle change while a hit of that tenant is in flight     Order free: either value may apply to that hit
 11  QUOTA write while allocations are in flight                 Allocations decided before the bank captures it use the old quota
-12  ``pf`` handshake and ``fb`` useful of one tenant, one cycle  Both counts rise
+12  ``pf`` handshake and useful ``fb`` of a tenant at once      Both counts rise
 13  Count increment in the tenant's epoch evaluation cycle      The count becomes half the old value plus the increment
-14  Register read of a count in the cycle it changes            Returns the value before that edge
-15  SLOT write while the slot's misses are in flight            Misses sampled before the write is taken are trained and looked up, then flushed
-16  Request of a tenant in the bank input register with its     The request is discarded with the queued ones
-    flush command
-17  Candidate of a slot under flush lands at the top            Dropped, credit returned
-18  Request of the slot already presented on ``pf`` at a flush  Held until taken; the acknowledge waits for it
-19  Feedback of a slot under flush                              Ignored
-20  SLOT write that repeats another slot's context              Allowed; case 1 applies
+14  Register read of a count in the cycle it changes            Returns the value held after the edge that starts the read
+15  SLOT write while the slot's misses are in flight            Misses sampled at or before the starting edge are trained and looked up or discarded, then flushed
+16  Candidate of a slot under flush lands at the top            Dropped, and its credit is owed
+17  Request of the slot already presented on ``pf`` at a flush  Held until taken, and the acknowledge waits for it
+18  Feedback of a slot under flush                              Ignored
+19  SLOT write that repeats another slot's context              Allowed, and case 1 applies
+20  Several landing entries of one bank freed in one cycle      The credits are owed and returned one per cycle
 ==  ==========================================================  ============================================================

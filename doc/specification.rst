@@ -49,11 +49,12 @@ For each tenant the top holds the last two misses, the newer B and the older
 A, each with a valid bit. A new miss C of tenant T does the following.
 
 * C is sent as a lookup to bank ``hash(C)``.
-* When B is valid and C equals neither A nor B, the pair B to C is sent as a
-  training pair to bank ``hash(B)``, and the history becomes (B, C).
-* When C equals A or B, nothing is trained and the history is unchanged.
-  This keeps a line that alternates with its neighbour from displacing the
-  pair that led to it.
+* When B is valid and C equals neither a valid A nor B, the pair B to C is
+  sent as a training pair to bank ``hash(B)``, and the history becomes
+  (B, C).
+* When C equals a valid A or a valid B, nothing is trained and the history
+  is unchanged. This keeps a line that alternates with its neighbour from
+  displacing the pair that led to it.
 * When B is not valid, the history becomes (invalid, C).
 
 The bank hash is an XOR fold of the 40-bit line address to 3 bits: bits
@@ -81,7 +82,7 @@ Field       Bits    Meaning
 ==========  ======  ==========================================================
 valid       0       Entry holds a trigger
 tenant      4:1     Owner tenant
-tag         36:5    Line address bits 39:8
+tag         36:5    Line address bits 39:11 and 2:0
 row         37      Which of the set's two history rows the entry owns
 row_valid   38      The entry owns that row
 confidence  40:39   Saturating count of confirmed successors
@@ -102,8 +103,11 @@ owner         125:124   Owner way in the set
 count         127:126   Number of valid successors, 0 to 3
 ============  ========  ====================================================
 
-The set index is ``address[7:0] ^ address[15:8]`` and the tag is
-``address[39:8]``, so the full line address is kept exactly. Each set owns
+The set index is ``address[10:3] ^ address[18:11]`` and the tag is
+``{address[39:11], address[2:0]}``, so the full line address is kept
+exactly. The set bits are chosen apart from the bank hash: with bits
+``[7:0] ^ [15:8]`` the parity of the set would follow that of the bank
+within any 64K-line region, and each bank would reach only half its sets. Each set owns
 two history rows, row 0 in history SRAM 0 and row 1 in history SRAM 1, both
 at the set's address. The entry's row bit selects which. The history
 address is therefore known before the compare, and only the SRAM enable
@@ -123,7 +127,9 @@ matching way. Otherwise the entry is treated as rowless.
 A lookup of C for tenant T reads the set of C in all four ways. On a hit
 with a row, the row is read in the next cycle and its successors
 ``successor0`` up to ``successor(count-1)`` become candidates, newest first.
-When tenant T is throttled, only ``successor0`` is a candidate. A lookup
+When tenant T is throttled, or the entry's confidence is 0, only
+``successor0`` is a candidate. Confidence thus holds back a row whose
+successors keep changing until one of them is seen again. A lookup
 writes nothing, so it changes neither age nor confidence.
 
 2.5 Training and allocation
@@ -145,10 +151,14 @@ confidence 0. When the taken row belonged to another way of the set, that
 way's row valid bit is cleared in the same write of the index. When no row
 can be taken, the entry stays rowless and nothing else changes.
 
-On a miss, the pair allocates a way for P. The candidates, in order, are an
-invalid way, then a way of tenant T, then a way of any tenant whose
-occupancy in this bank is above its quota. Among ways of one class the one
-with the highest age wins, and equal ages go to the lowest way number. With
+On a miss, the pair allocates a way for P. The candidates, in order, are the
+lowest-numbered invalid way, then a way of tenant T, then a way of any
+tenant whose occupancy in this bank is above its quota. Among valid ways of
+one class the one with the highest age wins, and equal ages go to the
+lowest way number. The decision, made in the cycle after the index read at
+edge t, uses the occupancy counters as they stand after edge t, and the
+allocation's own counter change takes effect at edge t+2 with its index
+write. With
 no candidate, the pair is dropped and counted in ``ALLOC_DROP``. The new
 entry is valid, tenant T, tag of P, rowless, confidence 0, age 0. It
 remembers nothing of C: a new entry gets a way first and a row on its next
@@ -161,8 +171,10 @@ by a way of a tenant over its quota, the oldest owner first and then row 0
 before row 1. A row owned by the training way itself is never a candidate
 because that way is rowless.
 
-Every training write sets the age of the trained or allocated way to 0 and
-raises the age of every other valid way of the set by one, saturating at 3.
+Every training pair that hits or allocates writes the set's index, also
+when a rowless hit can take no row. The write sets the age of the trained
+or allocated way to 0 and raises the age of every other valid way of the
+set by one, saturating at 3. A sweep writes whole zero words.
 
 Each bank keeps 16 occupancy counters, one for each tenant, of the valid
 entries that it holds. A counter rises by one at every allocation to its
@@ -178,9 +190,11 @@ is programmed lower.
 The candidates of one hit pass the recent-address filter, a FIFO of
 ``FILTER_DEPTH`` (tenant, address) entries. A candidate is dropped when it
 equals a valid filter entry or an earlier candidate of the same hit, and is
-counted in ``FILTER_DROP``. Each remaining candidate is written to the
-filter, oldest entry out, and goes to the output queue. The filter takes
-three candidates in one cycle at every depth.
+counted in ``FILTER_DROP``. The remaining candidates are then checked
+against the room in the output queue (section 2.7), oldest first. Each one
+that fits is written to the filter, oldest entry out, and goes to the
+output queue. The filter takes three candidates in one cycle at every
+depth, and sees entries written up to the edge before its compare.
 
 Filter entries expire, so a loop whose lines are evicted again is
 prefetched again. Each bank has an 8-bit free-running cycle counter,
@@ -194,27 +208,36 @@ dropped does not refresh the entry that it matched.
 ---------------------------
 
 The output queue holds ``OUTQ_DEPTH`` (8) candidates behind ``cand_``. The
-SRAM pipeline never waits for ``cand_`` credit. A candidate that would not
-fit in the output queue, counting the candidates ahead of it in the filter
-stage, is dropped and counted in ``OUTQ_DROP`` before it enters the filter,
-so it can be replayed later.
+SRAM pipeline never waits for ``cand_`` credit. The room for a hit's
+candidates is the number of free output-queue entries at the start of the
+filter cycle, less the candidates already accepted in the filter result
+register. A candidate that passes the filter compare but does not fit is
+dropped and counted in ``OUTQ_DROP``, and is not written to the filter, so
+it can be replayed later.
 
 Each bank sends one candidate per cycle at most, and only with credit. A
 bank starts with ``LAND_DEPTH`` (6) credits, the depth of its landing buffer
 at the top, spends one for each candidate sent and regains one for each
-cycle in which ``cand_credit`` is high. The top returns a credit when a
-landing-buffer entry of that bank is moved to the issue queue or dropped,
-and for each arriving candidate that it drops.
+cycle in which ``cand_credit`` is high. The top owes a credit to a bank
+whenever an entry of that bank's landing buffer is freed: when it moves to
+the issue queue, when an invalidated entry reaches the head and is
+discarded, and when an arriving candidate is dropped without being written.
+It keeps the owed credits in a counter for each bank and returns them one
+per cycle, so no credit is lost when several fall due in one cycle.
 
 2.8 Accuracy and throttle
 -------------------------
 
 The top keeps for each tenant an issued count, raised at each ``pf``
 handshake of that tenant, and a useful count, raised at each ``fb_valid``
-with ``fb_useful`` high for that tenant. Both are 16-bit and saturate. An
-epoch lasts ``EPOCH`` cycles. In the 16 cycles after an epoch ends, tenant
-k is evaluated in cycle k: its throttle bit is set when ``useful x 16 <
-THRESHOLD x issued`` and cleared otherwise, and both counts are halved. A
+with ``fb_useful`` high for that tenant. Both are 16-bit and saturate, and
+both decay by halving, so they weigh recent epochs most. An epoch counter
+is loaded with ``EPOCH`` at reset release and at the end of every epoch,
+so a write of ``EPOCH`` takes effect at the next load. In the 16 cycles
+after an epoch ends, tenant k is evaluated in cycle k: its throttle bit is
+set when ``useful x 16 < THRESHOLD x issued`` and cleared otherwise, and
+both counts are halved. ``THRESHOLD`` is used as written, so a value above
+16 throttles every tenant with a nonzero issued count. A
 throttled tenant still replays one successor per hit, so its accuracy keeps
 being measured and the throttle can lift. The 16-bit throttle vector is sent
 to all banks.
@@ -235,31 +258,44 @@ Writing a ``SLOT`` register reassigns the slot, and the write is
 acknowledged only when the old tenant's state is gone from the whole block.
 The sequence is as follows.
 
-1. The slot stops matching in the cycle after the write is accepted.
-2. Every landing-buffer and issue-queue entry of the slot is invalidated,
-   and from then until the acknowledge every candidate of the slot that
-   lands is dropped (its credit is returned) and the slot's feedback is
-   ignored.
+1. Let edge w be the edge that starts the write. Misses sampled at edge w
+   or earlier are matched with the old table. From edge w+1 the slot
+   matches no miss.
+2. At edge w+1 every landing-buffer and issue-queue entry of the slot is
+   invalidated, also one that moves between them at that edge. From then
+   until the acknowledge every candidate of the slot that lands is dropped
+   (its credit is owed) and the slot's feedback is ignored.
 3. The flush command enters the dispatch register at least one cycle after
    the slot's last request, so it follows that request into every bank.
-4. Each bank invalidates its queued requests and its output-queue entries of
-   the tenant, and drops the tenant's candidates in its pipeline from then
-   until it is done. It invalidates the tenant's filter entries, sweeps its
-   256 sets invalidating the tenant's entries, lowers the occupancy counter
-   for each, and raises ``cfg_done`` for one cycle.
-5. When all eight banks are done and the ``pf`` output register does not
-   hold a request of the slot, the top clears the tenant's history, counts
-   and throttle bit, loads the new context and valid bit, and acknowledges.
-   A request of the slot already presented on ``pf`` is held, as the
-   handshake requires, until it is accepted.
+   The top keeps at most one flush outstanding.
+4. At the edge after its input register captures the flush, each bank
+   invalidates its queued requests, its output-queue entries and its filter
+   entries of the tenant, including entries written at that edge, and from
+   then until it is done no candidate of the tenant enters its filter or
+   output queue. It sweeps its 256 sets invalidating the tenant's entries,
+   lowers the occupancy counter for each, and raises ``cfg_done`` for
+   exactly one cycle. A bank raises ``cfg_done`` once for each flush
+   command and once after each reset.
+5. When all eight banks are done and no landing-buffer entry, issue-queue
+   entry or ``pf`` output register holds a valid request of the slot, the
+   top clears the tenant's history, counts and throttle bit, loads the new
+   context and valid bit, and acknowledges. A request of the slot already
+   presented on ``pf`` is held, as the handshake requires, until it is
+   accepted. A handshake, a feedback or an epoch evaluation of the tenant at
+   the acknowledge edge is not counted, because the clear wins.
+
+Feedback is matched to a slot by number only. A line prefetched for the old
+context and reported after the acknowledge is counted for the new one. The
+tag pipeline carries no generation bit, so this is a stated limit.
 
 A sweep step uses a read and a write slot of the index SRAMs, like a
 training pair, and joins the same-set interlock. While a flush is active the
 issue stage alternates between a sweep step and at most one other request,
-and a sweep step never waits for ``cand_`` credit. The flush therefore
-takes at most 256 x 6 + 32 cycles in a bank at full load, which bounds the
-write's acknowledge to about 1,600 cycles plus any wait for ``pf_ready`` on
-a request of the slot that is already presented.
+and a sweep step never waits for ``cand_`` credit. A sweep step and the
+request after it take at most 6 cycles, so a bank finishes a flush within
+256 x 6 + 16 = 1,552 cycles of capturing it at full load, and the
+acknowledge comes within 1,600 cycles of the write's start, plus any wait
+for ``pf_ready`` on a request of the slot that is already presented.
 
 2.11 Reset
 ----------
@@ -272,8 +308,10 @@ bank to the banks, where it clears every register synchronously, including
 the sweep counter. After release every bank sweeps its 256 index sets to
 invalid, as a flush of all tenants, writing without reading, and raises
 ``cfg_done``. The SRAM contents are otherwise unknown after power-up, and
-this sweep makes them safe to use. The register port holds its first
-acknowledge until all eight banks have finished the sweep.
+this sweep makes them safe to use. The register port samples a request in
+the first cycle after reset but starts none until all eight banks have
+raised ``cfg_done`` for the sweep, so no ``cfg_`` command reaches a bank
+during its sweep.
 
 The minimum reset length is 4 cycles of ``clk`` with ``rst_n`` low: two for
 the synchronizer and two for the pipeline to the banks, so that the bank
@@ -308,9 +346,11 @@ Each bank queues lookups (``LOOKUP_DEPTH`` 4) and training pairs
 (``TRAIN_DEPTH`` 8) separately. An arriving request that finds its queue
 full is dropped and counted. The issue stage serves a sweep step first
 when one is due, then the oldest lookup, then the oldest training pair, so
-training pairs wait and are dropped before lookups. An empty queue is
-bypassed, so a request can issue in the cycle after it reaches the bank's
-input register.
+training pairs wait and are dropped before lookups. When the oldest lookup
+is held, the oldest training pair may issue instead, but never when its
+set equals the held lookup's, so a lookup is never overtaken by a training
+pair of its own set. An empty queue is bypassed, so a request can issue in
+the cycle after it reaches the bank's input register.
 
 The SRAMs are single-port. An operation issued at edge t reads the index at
 edge t and a history row at edge t+1. A training pair also writes the index
@@ -322,6 +362,12 @@ earlier, which has not yet written. A lookup then issues in the cycle after
 a training pair, so a bank serves one miss every three cycles when all
 traffic falls in it. The eight banks together serve about 2.7 misses per
 cycle against the one observed, so queue drops are rare in normal traffic.
+
+A training pair has a second single-cycle SRAM path. The history row read
+at edge t+1 decides the index write at edge t+2: the owner check, the
+compare of C with three successors and the confidence change all lie
+between the history SRAM's clock to output and the index SRAM's data
+setup. It is timed with the edge-5 path and is as long.
 
 3.2 Latency
 -----------
@@ -342,7 +388,7 @@ Edge  Register written        Work in the cycle before
 7     filter result           output-queue room, filter compare
 8     ``cand_`` output        output queue
 9     top landing             flight to the top
-10    issue queue             throttle, arbitration
+10    issue queue             arbitration
 11    ``pf`` output           queue head select
 ====  ======================  ==============================================
 
@@ -379,8 +425,13 @@ shift    1          1            10,000 ps (100 MHz scan shift)
 Scan has eight chains in each bank and four at the top, 68 in all at the
 top ports. Clock gates (ICG with the test enable on ``scan_en``) guard the
 filter, the tenant history, the queues and the counters. The register port
-runs on the core clock. The SRAM views are typical only, so every figure
-on an SRAM path is an estimate and carries a 10% derate.
+runs on the core clock.
+
+The SRAM views are typical only, so every figure on an SRAM path is an
+estimate. A flat 10% derate would understate the SRAMs at SS, because the
+library's own flop clock to output is 1.52 times its typical value at SS
+and 0.71 times at FF. The SRAM cells are therefore derated late by 1.52 at
+SS and early by 0.71 at FF, and by 10% the other way at each corner.
 
 5. Floorplan
 ============
@@ -434,8 +485,9 @@ at RTL freeze.
 
 The clock enters at the middle of the west edge. A top-level H-tree
 delivers equal arrival to the eight bank clock pins at the middle of each
-bank's north edge. Its trunk is four times wide on M7, with x16 buffers
-about every 300 um in the channels. The top's own registers take their
+bank's north edge. ASAP7's M6 is horizontal and M7 vertical, so the
+east-west trunk runs four times wide on M6, with x16 buffers about every
+300 um in the channels, and M7 carries the short drops to the bank pins. The top's own registers take their
 clock from the H-tree's first branch point through a return copy of the
 same wire and buffers, so wire and gate delay track between the top and
 the banks at both corners, and the path to the branch point is common.
@@ -449,7 +501,10 @@ output leaves a register. The bank budgets are one set for all eight
 placements: inputs arrive by 700 ps and outputs leave within 150 ps of the
 mean register clock, with minimum delays that protect hold. Hold padding
 goes on the branches to the near banks, never on the shared broadcast trunk
-that carries the ``u_bank7`` setup path.
+that carries the ``u_bank7`` setup path. Only the functional inputs are
+registered at the pin. ``clk``, ``scan_en``, ``test_mode`` and ``scan_in``
+go straight to their loads, because a registered scan enable would shift
+once more after shift mode ends.
 
 7. Power
 ========

@@ -73,8 +73,15 @@ package crag_pkg;
   endfunction
 
   // Index set of a line address
+  // The set takes bits 18:3 so that it stays independent of the bank hash, which
+  // folds every bit; bits 7:0 ^ 15:8 would reach only half of each bank's sets.
   function automatic logic [SET_W-1:0] set_index(input logic [ADDR_W-1:0] addr);
-    return addr[7:0] ^ addr[15:8];
+    return addr[10:3] ^ addr[18:11];
+  endfunction
+
+  // Tag of a line address, exact together with the set
+  function automatic logic [TAG_W-1:0] tag_of(input logic [ADDR_W-1:0] addr);
+    return {addr[39:11], addr[2:0]};
   endfunction
 
 endpackage
