@@ -18,8 +18,7 @@ module crag_top_accuracy
   input  logic                            fb_useful,
 
   // Slot under flush and its clear at the acknowledge
-  input  logic                            flush_active,
-  input  logic [TENANT_W-1:0]             flush_tenant,
+  input  logic [TENANTS-1:0]              flush_select,
   input  logic                            clear_valid,
 
   // Settings
@@ -57,8 +56,17 @@ module crag_top_accuracy
   logic [20:0]               issued_scaled;
   logic                      below_threshold;
 
-  // Feedback of the slot under flush is ignored
-  assign useful_event = fb_valid && fb_useful && !(flush_active && (fb_tenant == flush_tenant));
+  assign useful_event = fb_valid && fb_useful;
+
+  // Increment with the carry last, because the carry is the late signal
+  function automatic logic [COUNT_W-1:0] increment(input logic [COUNT_W-1:0] value, input logic carry);
+    logic [COUNT_W-1:0] ones_below;
+    ones_below[0] = 1'b1;
+    for (int i = 1; i < COUNT_W; i++) begin
+      ones_below[i] = ones_below[i-1] & value[i-1];
+    end
+    return value ^ ({COUNT_W{carry}} & ones_below);
+  endfunction
 
   // ------------------------------------------------------------
   // Per-tenant counts
@@ -74,8 +82,8 @@ module crag_top_accuracy
     logic [COUNT_W-1:0] useful_q;
 
     assign issued_inc[k]   = pf_fire && (pf_tenant == TENANT_W'(k));
-    assign useful_inc[k]   = useful_event && (fb_tenant == TENANT_W'(k));
-    assign clear_select[k] = clear_valid && (flush_tenant == TENANT_W'(k));
+    assign useful_inc[k]   = useful_event && (fb_tenant == TENANT_W'(k)) && !flush_select[k];
+    assign clear_select[k] = clear_valid && flush_select[k];
     assign halve_select[k] = eval_active && (eval_index == TENANT_W'(k));
 
     assign issued_operand = halve_select[k] ? (issued_q >> 1) : issued_q;
@@ -101,7 +109,7 @@ module crag_top_accuracy
       if (!rst_n || clear_select[k]) begin
         issued_q <= '0;
       end else begin
-        issued_q <= issued_operand + COUNT_W'(issued_carry);
+        issued_q <= increment(issued_operand, issued_carry);
       end
     end
 
@@ -109,7 +117,7 @@ module crag_top_accuracy
       if (!rst_n || clear_select[k]) begin
         useful_q <= '0;
       end else begin
-        useful_q <= useful_operand + COUNT_W'(useful_carry);
+        useful_q <= increment(useful_operand, useful_carry);
       end
     end
 
@@ -151,7 +159,7 @@ module crag_top_accuracy
   // The counts are captured in the evaluation cycle and compared in the
   // next, to keep the multiply off the count path. A clear of the same
   // tenant in the capture cycle cancels the compare.
-  assign eval_clear = clear_valid && (flush_tenant == eval_index);
+  assign eval_clear = |(clear_select & (TENANTS'(1) << eval_index));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

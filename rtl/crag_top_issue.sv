@@ -25,12 +25,11 @@ module crag_top_issue
   output logic [TENANT_W-1:0]   pf_tenant_q
 );
 
-  localparam int PTR_W   = $clog2(ISSUE_DEPTH);
-  localparam int FILL_W  = $clog2(ISSUE_DEPTH + 1);
+  localparam int FILL_W = $clog2(ISSUE_DEPTH + 1);
 
-  logic [PTR_W-1:0]                       tail_ptr;
-  logic [PTR_W-1:0]                       head_ptr;
-  logic [FILL_W-1:0]                     entry_count;
+  logic [ISSUE_DEPTH-1:0]                 tail_select;
+  logic [ISSUE_DEPTH-1:0]                 head_select;
+  logic [FILL_W-1:0]                      entry_count;
   logic [ISSUE_DEPTH-1:0]                 entry_valid;
   logic [ISSUE_DEPTH-1:0][ADDR_W-1:0]     entry_addr;
   logic [ISSUE_DEPTH-1:0][TENANT_W-1:0]   entry_tenant;
@@ -38,10 +37,10 @@ module crag_top_issue
   logic [ISSUE_DEPTH-1:0]                 entry_kill;
   logic [ISSUE_DEPTH-1:0]                 entry_clk;
 
-  logic                                   head_valid;
   logic [ADDR_W-1:0]                      head_addr;
   logic [TENANT_W-1:0]                    head_tenant;
   logic                                   head_live;
+  logic                                   pf_open;
   logic                                   pf_load;
   logic                                   pop;
 
@@ -50,12 +49,19 @@ module crag_top_issue
   // ------------------------------------------------------------
   // Head of the queue
   // ------------------------------------------------------------
-  assign head_valid  = entry_valid[head_ptr];
-  assign head_addr   = entry_addr[head_ptr];
-  assign head_tenant = entry_tenant[head_ptr];
-  assign head_live   = head_valid && !(flush_active && (head_tenant == flush_tenant));
+  assign head_live = |(head_select & entry_valid & ~entry_kill);
 
-  assign pf_load = head_live && (!pf_valid_q || pf_ready);
+  always_comb begin
+    head_addr   = '0;
+    head_tenant = '0;
+    for (int i = 0; i < ISSUE_DEPTH; i++) begin
+      head_addr   = head_addr | ({ADDR_W{head_select[i]}} & entry_addr[i]);
+      head_tenant = head_tenant | ({TENANT_W{head_select[i]}} & entry_tenant[i]);
+    end
+  end
+
+  assign pf_open = !pf_valid_q || pf_ready;
+  assign pf_load = head_live && pf_open;
 
   // A dead head is discarded without waiting for the output register
   assign pop = (entry_count != '0) && (pf_load || !head_live);
@@ -63,9 +69,13 @@ module crag_top_issue
   // ------------------------------------------------------------
   // Entry writes and kills
   // ------------------------------------------------------------
+  assign entry_write = tail_select & {ISSUE_DEPTH{push_valid}};
+
   for (genvar i = 0; i < ISSUE_DEPTH; i++) begin : g_entry
-    assign entry_write[i] = push_valid && (tail_ptr == PTR_W'(i));
-    assign entry_kill[i]  = flush_active && (entry_tenant[i] == flush_tenant);
+    logic [ADDR_W-1:0]   addr_q;
+    logic [TENANT_W-1:0] tenant_q;
+
+    assign entry_kill[i] = flush_active && (entry_tenant[i] == flush_tenant);
 
     crag_clock_gate u_entry_gate (
       .clk         (clk),
@@ -73,9 +83,6 @@ module crag_top_issue
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
-
-    logic [ADDR_W-1:0]   addr_q;
-    logic [TENANT_W-1:0] tenant_q;
 
     always_ff @(posedge entry_clk[i]) begin
       addr_q   <= push_addr;
@@ -93,7 +100,7 @@ module crag_top_issue
       for (int i = 0; i < ISSUE_DEPTH; i++) begin
         if (entry_write[i]) begin
           entry_valid[i] <= 1'b1;
-        end else if (entry_kill[i] || (pop && (head_ptr == PTR_W'(i)))) begin
+        end else if (entry_kill[i] || (pop && head_select[i])) begin
           entry_valid[i] <= 1'b0;
         end
       end
@@ -105,15 +112,15 @@ module crag_top_issue
   // ------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tail_ptr    <= '0;
-      head_ptr    <= '0;
+      tail_select <= ISSUE_DEPTH'(1);
+      head_select <= ISSUE_DEPTH'(1);
       entry_count <= '0;
     end else begin
       if (push_valid) begin
-        tail_ptr <= tail_ptr + 1'b1;
+        tail_select <= {tail_select[ISSUE_DEPTH-2:0], tail_select[ISSUE_DEPTH-1]};
       end
       if (pop) begin
-        head_ptr <= head_ptr + 1'b1;
+        head_select <= {head_select[ISSUE_DEPTH-2:0], head_select[ISSUE_DEPTH-1]};
       end
       entry_count <= entry_count + FILL_W'(push_valid) - FILL_W'(pop);
     end
@@ -122,17 +129,18 @@ module crag_top_issue
   // ------------------------------------------------------------
   // Prefetch output register
   // ------------------------------------------------------------
+  // The data loads whenever the register is open, so the late head check
+  // reaches only the valid bit. It is masked with that check so that an
+  // unwritten entry never shows on the port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pf_valid_q  <= 1'b0;
       pf_addr_q   <= '0;
       pf_tenant_q <= '0;
-    end else if (pf_load) begin
-      pf_valid_q  <= 1'b1;
-      pf_addr_q   <= head_addr;
-      pf_tenant_q <= head_tenant;
-    end else if (pf_ready) begin
-      pf_valid_q  <= 1'b0;
+    end else if (pf_open) begin
+      pf_valid_q  <= head_live;
+      pf_addr_q   <= head_addr & {ADDR_W{head_live}};
+      pf_tenant_q <= head_tenant & {TENANT_W{head_live}};
     end
   end
 

@@ -25,12 +25,11 @@ module crag_top_landing
   output logic [TENANT_W-1:0]   head_tenant
 );
 
-  localparam int PTR_W   = $clog2(LAND_DEPTH);
-  localparam int FILL_W  = $clog2(LAND_DEPTH + 1);
+  localparam int FILL_W = $clog2(LAND_DEPTH + 1);
 
-  logic [PTR_W-1:0]                       write_ptr;
-  logic [PTR_W-1:0]                       read_ptr;
-  logic [FILL_W-1:0]                     entry_count;
+  logic [LAND_DEPTH-1:0]                  write_select;
+  logic [LAND_DEPTH-1:0]                  read_select;
+  logic [FILL_W-1:0]                      entry_count;
   logic [LAND_DEPTH-1:0]                  entry_valid;
   logic [LAND_DEPTH-1:0][ADDR_W-1:0]      entry_addr;
   logic [LAND_DEPTH-1:0][TENANT_W-1:0]    entry_tenant;
@@ -38,17 +37,24 @@ module crag_top_landing
   logic [LAND_DEPTH-1:0]                  entry_kill;
   logic [LAND_DEPTH-1:0]                  entry_clk;
 
-  logic                                   head_valid;
   logic                                   head_live;
   logic                                   pop;
 
   // ------------------------------------------------------------
   // Head of the buffer
   // ------------------------------------------------------------
-  assign head_valid   = entry_valid[read_ptr];
-  assign head_addr    = entry_addr[read_ptr];
-  assign head_tenant  = entry_tenant[read_ptr];
-  assign head_live    = head_valid && !(flush_active && (head_tenant == flush_tenant));
+  // The pointers are one-hot so that the head is a single AND-OR level
+  assign head_live = |(read_select & entry_valid & ~entry_kill);
+
+  always_comb begin
+    head_addr   = '0;
+    head_tenant = '0;
+    for (int i = 0; i < LAND_DEPTH; i++) begin
+      head_addr   = head_addr | ({ADDR_W{read_select[i]}} & entry_addr[i]);
+      head_tenant = head_tenant | ({TENANT_W{read_select[i]}} & entry_tenant[i]);
+    end
+  end
+
   assign head_request = head_live;
 
   // A dead head (killed or of the slot under flush) leaves without a grant
@@ -60,9 +66,13 @@ module crag_top_landing
   // Every candidate is written, because the bank only sends with credit.
   // A candidate of the slot under flush is killed at the next edge and
   // its credit returns when it leaves the head.
+  assign entry_write = write_select & {LAND_DEPTH{cand_valid}};
+
   for (genvar i = 0; i < LAND_DEPTH; i++) begin : g_entry
-    assign entry_write[i] = cand_valid && (write_ptr == PTR_W'(i));
-    assign entry_kill[i]  = flush_active && (entry_tenant[i] == flush_tenant);
+    logic [ADDR_W-1:0]   addr_q;
+    logic [TENANT_W-1:0] tenant_q;
+
+    assign entry_kill[i] = flush_active && (entry_tenant[i] == flush_tenant);
 
     crag_clock_gate u_entry_gate (
       .clk         (clk),
@@ -70,9 +80,6 @@ module crag_top_landing
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
-
-    logic [ADDR_W-1:0]   addr_q;
-    logic [TENANT_W-1:0] tenant_q;
 
     always_ff @(posedge entry_clk[i]) begin
       addr_q   <= cand_addr;
@@ -90,7 +97,7 @@ module crag_top_landing
       for (int i = 0; i < LAND_DEPTH; i++) begin
         if (entry_write[i]) begin
           entry_valid[i] <= 1'b1;
-        end else if (entry_kill[i] || (pop && (read_ptr == PTR_W'(i)))) begin
+        end else if (entry_kill[i] || (pop && read_select[i])) begin
           entry_valid[i] <= 1'b0;
         end
       end
@@ -102,15 +109,15 @@ module crag_top_landing
   // ------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr   <= '0;
-      read_ptr    <= '0;
-      entry_count <= '0;
+      write_select <= LAND_DEPTH'(1);
+      read_select  <= LAND_DEPTH'(1);
+      entry_count  <= '0;
     end else begin
       if (cand_valid) begin
-        write_ptr <= (write_ptr == PTR_W'(LAND_DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+        write_select <= {write_select[LAND_DEPTH-2:0], write_select[LAND_DEPTH-1]};
       end
       if (pop) begin
-        read_ptr <= (read_ptr == PTR_W'(LAND_DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+        read_select <= {read_select[LAND_DEPTH-2:0], read_select[LAND_DEPTH-1]};
       end
       entry_count <= entry_count + FILL_W'(cand_valid) - FILL_W'(pop);
     end

@@ -14,8 +14,7 @@ module crag_top_map
   input  logic [CTX_W-1:0]              miss_ctx,
 
   // Slot under flush
-  input  logic                          flush_active,
-  input  logic [TENANT_W-1:0]           flush_tenant,
+  input  logic [TENANTS-1:0]            flush_select,
 
   // Slot load at the flush acknowledge
   input  logic                          slot_load,
@@ -54,11 +53,8 @@ module crag_top_map
   logic [TENANTS-1:0]             history_update;
   logic [TENANTS-1:0]             history_clk;
 
-  logic [ADDR_W-1:0]              select_older;
+  logic [TENANTS-1:0]             repeat_miss;
   logic [ADDR_W-1:0]              select_newer;
-  logic                           select_older_valid;
-  logic                           select_newer_valid;
-  logic                           repeat_miss;
 
   // ------------------------------------------------------------
   // Miss input register
@@ -95,8 +91,8 @@ module crag_top_map
   always_comb begin
     for (int k = 0; k < TENANTS; k++) begin
       context_match[k] = slot_valid[k]
-                       && (slot_context[k] == miss_ctx_q)
-                       && !(flush_active && (flush_tenant == TENANT_W'(k)));
+                       && !flush_select[k]
+                       && (slot_context[k] == miss_ctx_q);
     end
   end
 
@@ -116,25 +112,25 @@ module crag_top_map
   end
 
   // ------------------------------------------------------------
-  // History read and repeat rule
+  // Repeat rule
   // ------------------------------------------------------------
+  // Every tenant's history is compared with the miss in parallel, so the
+  // compare runs beside the context match rather than after it.
   always_comb begin
-    select_older       = '0;
-    select_newer       = '0;
-    select_older_valid = 1'b0;
-    select_newer_valid = 1'b0;
     for (int k = 0; k < TENANTS; k++) begin
-      select_older       = select_older | ({ADDR_W{slot_hit[k]}} & history_older[k]);
-      select_newer       = select_newer | ({ADDR_W{slot_hit[k]}} & history_newer[k]);
-      select_older_valid = select_older_valid | (slot_hit[k] & older_valid[k]);
-      select_newer_valid = select_newer_valid | (slot_hit[k] & newer_valid[k]);
+      repeat_miss[k] = (older_valid[k] && (history_older[k] == miss_addr_q))
+                    || (newer_valid[k] && (history_newer[k] == miss_addr_q));
     end
   end
 
-  assign repeat_miss = (select_older_valid && (select_older == miss_addr_q))
-                    || (select_newer_valid && (select_newer == miss_addr_q));
+  assign history_update = slot_hit & ~repeat_miss;
 
-  assign history_update = slot_hit & {TENANTS{~repeat_miss}};
+  always_comb begin
+    select_newer = '0;
+    for (int k = 0; k < TENANTS; k++) begin
+      select_newer = select_newer | ({ADDR_W{slot_hit[k]}} & history_newer[k]);
+    end
+  end
 
   // ------------------------------------------------------------
   // Tenant history
@@ -201,7 +197,7 @@ module crag_top_map
       map_train_valid  <= 1'b0;
     end else begin
       map_lookup_valid <= |slot_hit;
-      map_train_valid  <= (|slot_hit) && !repeat_miss && select_newer_valid;
+      map_train_valid  <= |(history_update & newer_valid);
     end
   end
 

@@ -28,6 +28,7 @@ module crag_top_regs
   // Slot flush
   output logic                            flush_active,
   output logic [TENANT_W-1:0]             flush_tenant,
+  output logic [TENANTS-1:0]              flush_select,
   output logic                            flush_finish,
   output logic                            slot_load_valid,
   output logic [CTX_W-1:0]                slot_load_context,
@@ -190,11 +191,14 @@ module crag_top_regs
     if (!rst_n) begin
       flush_active <= 1'b0;
       flush_tenant <= '0;
+      flush_select <= '0;
     end else if (port_start && reg_write && (reg_addr[11:4] == 8'h00)) begin
       flush_active <= 1'b1;
       flush_tenant <= reg_addr[3:0];
+      flush_select <= TENANTS'(1) << reg_addr[3:0];
     end else if (flush_finish) begin
       flush_active <= 1'b0;
+      flush_select <= '0;
     end
   end
 

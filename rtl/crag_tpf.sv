@@ -46,6 +46,7 @@ module crag_tpf
 
   logic                            flush_active;
   logic [TENANT_W-1:0]             flush_tenant;
+  logic [TENANTS-1:0]              flush_select;
   logic                            flush_finish;
   logic                            slot_load_valid;
   logic [CTX_W-1:0]                slot_load_context;
@@ -146,8 +147,7 @@ module crag_tpf
     .miss_valid        (miss_valid),
     .miss_addr         (miss_addr),
     .miss_ctx          (miss_ctx),
-    .flush_active      (flush_active),
-    .flush_tenant      (flush_tenant),
+    .flush_select      (flush_select),
     .slot_load         (flush_finish),
     .slot_load_index   (flush_tenant),
     .slot_load_valid   (slot_load_valid),
@@ -487,8 +487,7 @@ module crag_tpf
     .fb_valid     (fb_valid),
     .fb_tenant    (fb_tenant),
     .fb_useful    (fb_useful),
-    .flush_active (flush_active),
-    .flush_tenant (flush_tenant),
+    .flush_select (flush_select),
     .clear_valid  (flush_finish),
     .threshold    (threshold),
     .epoch_length (epoch_length),
@@ -519,6 +518,7 @@ module crag_tpf
     .cfg_rdata         (cfg_rdata),
     .flush_active      (flush_active),
     .flush_tenant      (flush_tenant),
+    .flush_select      (flush_select),
     .flush_finish      (flush_finish),
     .slot_load_valid   (slot_load_valid),
     .slot_load_context (slot_load_context),
