@@ -31,7 +31,8 @@ module crag_top_accuracy
   output logic [TENANTS-1:0]              throttle
 );
 
-  localparam logic [15:0] EPOCH_MIN = 16'd32;
+  localparam logic [15:0] EPOCH_MIN   = 16'd32;
+  localparam logic [15:0] EPOCH_RESET = 16'h1000;
 
   logic                      useful_event;
   logic [TENANTS-1:0]        issued_inc;
@@ -128,19 +129,21 @@ module crag_top_accuracy
   // ------------------------------------------------------------
   // Epoch and evaluation sequence
   // ------------------------------------------------------------
+  // The epoch counter counts down from a value loaded at reset release
+  // and at each epoch end, so a write of EPOCH applies from the next load.
   assign epoch_limit = (epoch_length < EPOCH_MIN) ? EPOCH_MIN : epoch_length;
-  assign epoch_end   = (epoch_count >= (epoch_limit - 1'b1));
+  assign epoch_end   = (epoch_count == 16'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      epoch_count <= '0;
+      epoch_count <= EPOCH_RESET;
       eval_active <= 1'b0;
       eval_index  <= '0;
     end else begin
       if (epoch_end) begin
-        epoch_count <= '0;
+        epoch_count <= epoch_limit;
       end else begin
-        epoch_count <= epoch_count + 1'b1;
+        epoch_count <= epoch_count - 1'b1;
       end
 
       if (epoch_end) begin

@@ -14,7 +14,7 @@ module crag_top_map
   input  logic [CTX_W-1:0]              miss_ctx,
 
   // Slot under flush
-  input  logic [TENANTS-1:0]            flush_select,
+  input  logic [TENANTS-1:0]            match_block,
 
   // Slot load at the flush acknowledge
   input  logic                          slot_load,
@@ -91,7 +91,7 @@ module crag_top_map
   always_comb begin
     for (int k = 0; k < TENANTS; k++) begin
       context_match[k] = slot_valid[k]
-                       && !flush_select[k]
+                       && !match_block[k]
                        && (slot_context[k] == miss_ctx_q);
     end
   end

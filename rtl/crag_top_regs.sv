@@ -29,6 +29,7 @@ module crag_top_regs
   output logic                            flush_active,
   output logic [TENANT_W-1:0]             flush_tenant,
   output logic [TENANTS-1:0]              flush_select,
+  output logic [TENANTS-1:0]              match_block,
   output logic                            flush_finish,
   output logic                            slot_load_valid,
   output logic [CTX_W-1:0]                slot_load_context,
@@ -57,6 +58,7 @@ module crag_top_regs
     PORT_IDLE,
     PORT_EXEC,
     PORT_BANK,
+    PORT_FLUSH_HOLD,
     PORT_FLUSH_SEND,
     PORT_FLUSH_WAIT
   } port_state_t;
@@ -153,7 +155,7 @@ module crag_top_regs
         end
         PORT_EXEC: begin
           if (exec_flush) begin
-            state <= PORT_FLUSH_SEND;
+            state <= PORT_FLUSH_HOLD;
           end else if (exec_bank_read) begin
             state     <= PORT_BANK;
             bank_wait <= '0;
@@ -166,6 +168,9 @@ module crag_top_regs
           if (bank_read_done) begin
             state <= PORT_IDLE;
           end
+        end
+        PORT_FLUSH_HOLD: begin
+          state <= PORT_FLUSH_SEND;
         end
         PORT_FLUSH_SEND: begin
           state <= PORT_FLUSH_WAIT;
@@ -185,8 +190,11 @@ module crag_top_regs
   // ------------------------------------------------------------
   // Slot under flush
   // ------------------------------------------------------------
-  // The slot stops matching in the cycle after the edge that takes the
-  // write, so the flag is set from the pins at that edge.
+  // With w the edge that starts the write, the slot's queue entries and
+  // feedback are dropped from edge w+1, so the kill flags are set from the
+  // pins at edge w. Misses sampled at edge w still match the old table,
+  // so the match block follows one edge later. The flush command enters
+  // the dispatch register at edge w+3, one cycle behind the last request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_active <= 1'b0;
@@ -199,6 +207,16 @@ module crag_top_regs
     end else if (flush_finish) begin
       flush_active <= 1'b0;
       flush_select <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_block <= '0;
+    end else if (exec_flush) begin
+      match_block <= flush_select;
+    end else if (flush_finish) begin
+      match_block <= '0;
     end
   end
 
@@ -277,7 +295,6 @@ module crag_top_regs
           4'h1:    top_read_data = 32'(epoch_length);
           4'h2:    top_read_data = 32'(throttle);
           4'h3:    top_read_data = 32'(unmatched_count);
-          4'h4:    top_read_data = 32'(all_swept);
           default: top_read_data = '0;
         endcase
       end

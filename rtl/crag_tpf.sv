@@ -47,6 +47,7 @@ module crag_tpf
   logic                            flush_active;
   logic [TENANT_W-1:0]             flush_tenant;
   logic [TENANTS-1:0]              flush_select;
+  logic [TENANTS-1:0]              match_block;
   logic                            flush_finish;
   logic                            slot_load_valid;
   logic [CTX_W-1:0]                slot_load_context;
@@ -147,7 +148,7 @@ module crag_tpf
     .miss_valid        (miss_valid),
     .miss_addr         (miss_addr),
     .miss_ctx          (miss_ctx),
-    .flush_select      (flush_select),
+    .match_block       (match_block),
     .slot_load         (flush_finish),
     .slot_load_index   (flush_tenant),
     .slot_load_valid   (slot_load_valid),
@@ -519,6 +520,7 @@ module crag_tpf
     .flush_active      (flush_active),
     .flush_tenant      (flush_tenant),
     .flush_select      (flush_select),
+    .match_block       (match_block),
     .flush_finish      (flush_finish),
     .slot_load_valid   (slot_load_valid),
     .slot_load_context (slot_load_context),
