@@ -47,12 +47,15 @@ module crag_top_accuracy
   logic                      epoch_end;
   logic                      eval_active;
   logic [TENANT_W-1:0]       eval_index;
+  logic [TENANTS-1:0]        eval_select;
   logic                      eval_clear;
 
   logic                      stage_valid;
   logic [TENANT_W-1:0]       stage_tenant;
   logic [COUNT_W-1:0]        stage_useful;
   logic [COUNT_W-1:0]        stage_issued;
+  logic [COUNT_W-1:0]        stage_useful_next;
+  logic [COUNT_W-1:0]        stage_issued_next;
   logic [20:0]               useful_scaled;
   logic [20:0]               issued_scaled;
   logic                      below_threshold;
@@ -85,7 +88,7 @@ module crag_top_accuracy
     assign issued_inc[k]   = pf_fire && (pf_tenant == TENANT_W'(k));
     assign useful_inc[k]   = useful_event && (fb_tenant == TENANT_W'(k)) && !flush_select[k];
     assign clear_select[k] = clear_valid && flush_select[k];
-    assign halve_select[k] = eval_active && (eval_index == TENANT_W'(k));
+    assign halve_select[k] = eval_select[k];
 
     assign issued_operand = halve_select[k] ? (issued_q >> 1) : issued_q;
     assign useful_operand = halve_select[k] ? (useful_q >> 1) : useful_q;
@@ -139,6 +142,7 @@ module crag_top_accuracy
       epoch_count <= EPOCH_RESET;
       eval_active <= 1'b0;
       eval_index  <= '0;
+      eval_select <= '0;
     end else begin
       if (epoch_end) begin
         epoch_count <= epoch_limit;
@@ -149,9 +153,11 @@ module crag_top_accuracy
       if (epoch_end) begin
         eval_active <= 1'b1;
         eval_index  <= '0;
+        eval_select <= TENANTS'(1);
       end else if (eval_active) begin
         eval_active <= (eval_index != '1);
         eval_index  <= eval_index + 1'b1;
+        eval_select <= eval_select << 1;
       end
     end
   end
@@ -162,7 +168,7 @@ module crag_top_accuracy
   // The counts are captured in the evaluation cycle and compared in the
   // next, to keep the multiply off the count path. A clear of the same
   // tenant in the capture cycle cancels the compare.
-  assign eval_clear = |(clear_select & (TENANTS'(1) << eval_index));
+  assign eval_clear = |(clear_select & eval_select);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,10 +178,19 @@ module crag_top_accuracy
     end
   end
 
+  always_comb begin
+    stage_useful_next = '0;
+    stage_issued_next = '0;
+    for (int k = 0; k < TENANTS; k++) begin
+      stage_useful_next = stage_useful_next | ({COUNT_W{eval_select[k]}} & useful_count[k]);
+      stage_issued_next = stage_issued_next | ({COUNT_W{eval_select[k]}} & issued_count[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     stage_tenant <= eval_index;
-    stage_useful <= useful_count[eval_index];
-    stage_issued <= issued_count[eval_index];
+    stage_useful <= stage_useful_next;
+    stage_issued <= stage_issued_next;
   end
 
   assign useful_scaled   = {1'b0, stage_useful, 4'b0000};

@@ -43,8 +43,11 @@ module crag_top_landing
   // ------------------------------------------------------------
   // Head of the buffer
   // ------------------------------------------------------------
-  // The pointers are one-hot so that the head is a single AND-OR level
-  assign head_live = |(read_select & entry_valid & ~entry_kill);
+  // The pointers are one-hot so that the head is a single AND-OR level.
+  // The request leaves out the flush compare to keep it short: an entry of
+  // the slot is killed at the next edge, and one that moves to the issue
+  // queue in that cycle is killed there before it can reach the output.
+  assign head_live = |(read_select & entry_valid);
 
   always_comb begin
     head_addr   = '0;
@@ -57,7 +60,7 @@ module crag_top_landing
 
   assign head_request = head_live;
 
-  // A dead head (killed or of the slot under flush) leaves without a grant
+  // A killed head leaves without a grant
   assign pop = (entry_count != '0) && (grant || !head_live);
 
   // ------------------------------------------------------------

@@ -54,7 +54,7 @@ module crag_top_map
   logic [TENANTS-1:0]             history_clk;
 
   logic [TENANTS-1:0]             repeat_miss;
-  logic [ADDR_W-1:0]              select_newer;
+  logic [TENANTS-1:0]             map_hit;
 
   // ------------------------------------------------------------
   // Miss input register
@@ -125,13 +125,6 @@ module crag_top_map
 
   assign history_update = slot_hit & ~repeat_miss;
 
-  always_comb begin
-    select_newer = '0;
-    for (int k = 0; k < TENANTS; k++) begin
-      select_newer = select_newer | ({ADDR_W{slot_hit[k]}} & history_newer[k]);
-    end
-  end
-
   // ------------------------------------------------------------
   // Tenant history
   // ------------------------------------------------------------
@@ -195,7 +188,9 @@ module crag_top_map
     if (!rst_n) begin
       map_lookup_valid <= 1'b0;
       map_train_valid  <= 1'b0;
+      map_hit          <= '0;
     end else begin
+      map_hit          <= slot_hit;
       map_lookup_valid <= |slot_hit;
       map_train_valid  <= |(history_update & newer_valid);
     end
@@ -204,8 +199,20 @@ module crag_top_map
   always_ff @(posedge clk) begin
     map_tenant      <= hit_tenant;
     map_addr        <= miss_addr_q;
-    map_prev        <= select_newer;
     map_lookup_bank <= bank_hash(miss_addr_q);
+  end
+
+  // ------------------------------------------------------------
+  // Previous miss of a training pair
+  // ------------------------------------------------------------
+  // A training pair always shifted its tenant's history at edge 1, so its
+  // previous miss B now sits in the older place. Selecting it here keeps
+  // the wide select out of the context-match cycle.
+  always_comb begin
+    map_prev = '0;
+    for (int k = 0; k < TENANTS; k++) begin
+      map_prev = map_prev | ({ADDR_W{map_hit[k]}} & history_older[k]);
+    end
   end
 
 endmodule
