@@ -39,6 +39,7 @@ module crag_top_landing
 
   logic                                   head_live;
   logic                                   pop;
+  logic [FILL_W-1:0]                      count_after_pop;
 
   // ------------------------------------------------------------
   // Head of the buffer
@@ -110,6 +111,10 @@ module crag_top_landing
   // ------------------------------------------------------------
   // Pointers and count
   // ------------------------------------------------------------
+  // The candidate valid comes from the far end of the row, so it only
+  // selects between counts prepared from the pop.
+  assign count_after_pop = entry_count - FILL_W'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_select <= LAND_DEPTH'(1);
@@ -122,7 +127,11 @@ module crag_top_landing
       if (pop) begin
         read_select <= {read_select[LAND_DEPTH-2:0], read_select[LAND_DEPTH-1]};
       end
-      entry_count <= entry_count + FILL_W'(cand_valid) - FILL_W'(pop);
+      if (cand_valid) begin
+        entry_count <= count_after_pop + 1'b1;
+      end else begin
+        entry_count <= count_after_pop;
+      end
     end
   end
 

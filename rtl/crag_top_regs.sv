@@ -304,14 +304,15 @@ module crag_top_regs
     endcase
   end
 
-  // Counter values are zero outside their cycle, so the bank select
-  // only guards against a counter that does not exist
+  // A bank drives cfg_rdata only in the cycle of its read return, and only
+  // the addressed bank gets a read, so a plain OR selects it. The bank
+  // outputs arrive late from the far end of the row, which leaves no room
+  // for a select.
   always_comb begin
     bank_read_data = '0;
     for (int b = 0; b < BANKS; b++) begin
-      bank_read_data = bank_read_data | ({COUNT_W{request_bank == BANK_W'(b)}} & cfg_rdata[b]);
+      bank_read_data = bank_read_data | cfg_rdata[b];
     end
-    bank_read_data = bank_read_data & {COUNT_W{counter_exists}};
   end
 
   // ------------------------------------------------------------
@@ -322,14 +323,8 @@ module crag_top_regs
       reg_ack_q   <= 1'b0;
       reg_rdata_q <= '0;
     end else begin
-      reg_ack_q <= ack_next;
-      if (bank_read_done) begin
-        reg_rdata_q <= 32'(bank_read_data);
-      end else if (exec_simple && !request_write) begin
-        reg_rdata_q <= top_read_data;
-      end else begin
-        reg_rdata_q <= '0;
-      end
+      reg_ack_q   <= ack_next;
+      reg_rdata_q <= 32'(bank_read_data) | (top_read_data & {32{exec_simple && !request_write}});
     end
   end
 
