@@ -18,7 +18,8 @@ package crag_model_pkg;
   localparam int EPOCH_RESET  = 4096;
   localparam int RESET_MIN    = 4;
   localparam int SWEEP_SETS   = 256;
-  localparam int FLUSH_BOUND  = 256 * 6 + 32;
+  localparam int FLUSH_BOUND  = 1600;
+  localparam int FIRST_START  = 270;
 
   // Lookup path, edge at which each register is written
   localparam int EDGE_MISS_INPUT = 0;
@@ -63,11 +64,11 @@ package crag_model_pkg;
   endfunction
 
   function automatic int set_of(logic [39:0] addr);
-    return int'(addr[7:0] ^ addr[15:8]);
+    return int'(addr[10:3] ^ addr[18:11]);
   endfunction
 
   function automatic logic [31:0] tag_of(logic [39:0] addr);
-    return addr[39:8];
+    return {addr[39:11], addr[2:0]};
   endfunction
 
   // ------------------------------------------------------------
@@ -132,6 +133,12 @@ package crag_model_pkg;
     int     low;
     int     high;
   } event_t;
+
+  typedef struct {
+    longint time_issued;
+    int     bank;
+    int     set;
+  } recent_t;
 
   typedef struct {
     bit     known;
@@ -201,7 +208,9 @@ package crag_model_pkg;
     longint    last_flush_end;
 
     // Exactness and legality
+    bit        trace;
     bit        exact;
+    recent_t   recent_trains [$];
     string     lenient_reason;
     bit        legal [TENANTS][bit [39:0]];
     int        lookups_sent [BANKS];
@@ -256,6 +265,7 @@ package crag_model_pkg;
         end
         filter[b].delete();
         expected[b].delete();
+        recent_trains.delete();
         lookups_sent[b] = 0;
         trains_sent[b] = 0;
       end
@@ -368,9 +378,6 @@ package crag_model_pkg;
     // True when the context is that of a slot whose switch is near now
     function bit context_near_switch(bit [9:0] context_id, longint now);
       for (int k = 0; k < TENANTS; k++) begin
-        if (flush_start[k] >= 0 && now >= flush_start[k] - 1 && now <= flush_start[k] + 1)
-          if (slot_context[k] == context_id || next_context[k] == context_id)
-            return 1;
         if (flush_ack[k] >= 0 && now >= flush_ack[k] - 1 && now <= flush_ack[k] + 1)
           if (slot_context[k] == context_id)
             return 1;
@@ -545,8 +552,11 @@ package crag_model_pkg;
       int ahead;
       bit [39:0] successors [3];
       int verdicts [3];
+      int confidence;
       set = set_of(addr);
       lookups_sent[bank]++;
+      if (trace)
+        $display("MODEL edge %0d: lookup %h tenant %0d bank %0d set %0d", now, addr, tenant, bank, set);
       if (!exact) begin
         void'(add_event(bank, CNT_LOOKUP, 0, now + 1, now + 200, 0, 1));
         void'(add_event(bank, CNT_OUTQ, 0, now + 1, now + 200, 0, 3));
@@ -569,6 +579,7 @@ package crag_model_pkg;
         successors[1] = row.successor1;
         successors[2] = row.successor2;
         count = row.count;
+        confidence = index_ways[bank][set][hit].confidence;
       end
       mode = throttle_at(tenant, now);
 
@@ -587,18 +598,20 @@ package crag_model_pkg;
         bit exist_unsure;
         bit outq_unsure;
         expect_t item;
-        if (i > 0 && mode == 1)
+        if (i > 0 && (mode == 1 || confidence == 0))
           break;
         exist_unsure = (i > 0 && mode == 2);
         outq_unsure = (expected[bank].size() + ahead + 1 > OUTQ_DEPTH);
 
+        if (trace)
+          $display("MODEL edge %0d: bank %0d tenant %0d candidate %h verdict %0d outq_unsure %0d", now, bank,
+                   tenant, successors[i], verdicts[i], outq_unsure);
         if (verdicts[i] == 2) begin
-          if (!outq_unsure && !exist_unsure) begin
+          if (!exist_unsure) begin
             void'(add_event(bank, CNT_FILTER, 0, now + 1, now + BANK_LAG, 1, 1));
             filter_drops_expected++;
           end else begin
             void'(add_event(bank, CNT_FILTER, 0, now + 1, now + BANK_LAG, 0, 1));
-            void'(add_event(bank, CNT_OUTQ, 0, now + 1, now + BANK_LAG, 0, 1));
           end
           continue;
         end
@@ -678,14 +691,14 @@ package crag_model_pkg;
     endfunction
 
     function int age_low(way_t entry, bit pre_flush);
-      if (entry.flushed)
-        return pre_flush ? int'(entry.age_low) : 0;
+      if (entry.flushed && !pre_flush)
+        return 0;
       return int'(entry.age_low);
     endfunction
 
     function int age_high(way_t entry, bit pre_flush);
       if (entry.flushed)
-        return pre_flush ? 3 : int'(entry.age_high);
+        return pre_flush ? 3 : 0;
       return int'(entry.age_high);
     endfunction
 
@@ -712,8 +725,11 @@ package crag_model_pkg;
         else if (over_quota(bank, ways[w].tenant, pre_flush))
           over_mask[w] = 1;
       end
-      if (invalid_mask != 0)
-        return oldest_way(ways, invalid_mask, pre_flush);
+      if (invalid_mask != 0) begin
+        for (int w = 0; w < WAYS; w++)
+          if (invalid_mask[w])
+            return w;
+      end
       if (own_mask != 0)
         return oldest_way(ways, own_mask, pre_flush);
       if (over_mask != 0)
@@ -784,6 +800,13 @@ package crag_model_pkg;
       end
     endfunction
 
+    function bit set_holds_tenant(int bank, int set, int tenant);
+      for (int w = 0; w < WAYS; w++)
+        if (index_ways[bank][set][w].valid && index_ways[bank][set][w].tenant == tenant)
+          return 1;
+      return 0;
+    endfunction
+
     function bit set_has_flushed(int bank, int set);
       for (int w = 0; w < WAYS; w++)
         if (index_ways[bank][set][w].flushed && slot_flushing[index_ways[bank][set][w].tenant])
@@ -797,6 +820,9 @@ package crag_model_pkg;
       bit two_views;
       set = set_of(prev);
       trains_sent[bank]++;
+      recent_trains.push_back('{time_issued: now, bank: bank, set: set});
+      if (recent_trains.size() > 8)
+        void'(recent_trains.pop_front());
       legal[tenant][next] = 1;
       if (!exact) begin
         void'(add_event(bank, CNT_TRAIN, 0, now + 1, now + 200, 0, 1));
@@ -859,8 +885,12 @@ package crag_model_pkg;
           go_lenient("row choice depends on the order of a flush sweep");
         if (taken == -2)
           go_lenient("row choice depends on unknown ages");
-        if (!exact || taken < 0)
+        if (!exact)
           return;
+        if (taken < 0) begin
+          age_set(bank, set, hit);
+          return;
+        end
         for (int w = 0; w < WAYS; w++)
           if (w != hit && index_ways[bank][set][w].valid && index_ways[bank][set][w].row_valid &&
               index_ways[bank][set][w].row == taken[0])
@@ -1032,11 +1062,6 @@ package crag_model_pkg;
       end
       if (slot_flushing[tenant])
         return;
-      if (flush_ack[tenant] >= 0 && now >= flush_ack[tenant] - 1 && now <= flush_ack[tenant] + 1) begin
-        if (useful_high[tenant] < 65535)
-          useful_high[tenant]++;
-        return;
-      end
       if (!in_epoch_window && useful_low[tenant] < 65535)
         useful_low[tenant]++;
       if (useful_high[tenant] < 65535)
@@ -1129,8 +1154,10 @@ package crag_model_pkg;
     // Slot reassignment
     // ----------------------------------------------------------
     function void slot_write_start(longint now, int slot, bit [31:0] data);
-      if (now - last_matched_miss < 8)
-        go_lenient("matched miss just before a slot write");
+      foreach (recent_trains[i])
+        if (now - recent_trains[i].time_issued < 12 &&
+            set_holds_tenant(recent_trains[i].bank, recent_trains[i].set, slot))
+          go_lenient("training just before a slot write into a set of the slot");
       next_valid[slot] = data[31];
       next_context[slot] = data[9:0];
       slot_flushing[slot] = 1;
@@ -1142,7 +1169,6 @@ package crag_model_pkg;
             if (index_ways[b][s][w].valid && index_ways[b][s][w].tenant == slot) begin
               index_ways[b][s][w].valid = 0;
               index_ways[b][s][w].flushed = 1;
-              index_ways[b][s][w].age_low = 0;
               occupancy[b][slot]--;
               void'(add_event(b, CNT_OCC, slot, now, now, -1, -1));
             end
@@ -1201,11 +1227,8 @@ package crag_model_pkg;
     function int ack_latency(bit write, bit [11:0] addr);
       if (write)
         return (addr < 12'h010) ? 0 : 1;
-      if (addr >= 12'h100 && addr <= 12'h1FF) begin
-        if (addr[4:0] <= 5'd20)
-          return 4;
-        return -1;
-      end
+      if (addr >= 12'h100 && addr <= 12'h1FF)
+        return 4;
       return 1;
     endfunction
 
@@ -1261,9 +1284,6 @@ package crag_model_pkg;
       end else if (addr == 12'h023) begin
         low = unmatched_low;
         high = unmatched_high;
-      end else if (addr == 12'h024) begin
-        low = 1;
-        high = 1;
       end else if (addr >= 12'h030 && addr < 12'h040) begin
         low = issued_low[addr[3:0]];
         high = issued_high[addr[3:0]];

@@ -1,0 +1,1601 @@
+// --------------------------------------------------------------
+// crag_tpf_tb.sv   Self-checking top-level testbench of Crag-TPF
+// --------------------------------------------------------------
+`timescale 1ns/1ps
+
+module crag_tpf_tb;
+  import crag_model_pkg::*;
+
+  // ------------------------------------------------------------
+  // Ports
+  // ------------------------------------------------------------
+  logic        clk = 0;
+  logic        rst_n = 1;
+  logic        miss_valid = 0;
+  logic [39:0] miss_addr = '0;
+  logic [9:0]  miss_ctx = '0;
+  logic        pf_valid;
+  logic        pf_ready = 0;
+  logic [39:0] pf_addr;
+  logic [3:0]  pf_tenant;
+  logic        fb_valid = 0;
+  logic [3:0]  fb_tenant = '0;
+  logic        fb_useful = 0;
+  logic        reg_req = 0;
+  logic        reg_write = 0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        scan_en = 0;
+  logic        test_mode = 0;
+  logic [67:0] scan_in = '0;
+  logic [67:0] scan_out;
+
+  crag_tpf dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .miss_valid (miss_valid),
+    .miss_addr  (miss_addr),
+    .miss_ctx   (miss_ctx),
+    .pf_valid   (pf_valid),
+    .pf_ready   (pf_ready),
+    .pf_addr    (pf_addr),
+    .pf_tenant  (pf_tenant),
+    .fb_valid   (fb_valid),
+    .fb_tenant  (fb_tenant),
+    .fb_useful  (fb_useful),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ------------------------------------------------------------
+  // Register map
+  // ------------------------------------------------------------
+  localparam bit [11:0] A_SLOT      = 12'h000;
+  localparam bit [11:0] A_QUOTA     = 12'h010;
+  localparam bit [11:0] A_THRESHOLD = 12'h020;
+  localparam bit [11:0] A_EPOCH     = 12'h021;
+  localparam bit [11:0] A_THROTTLE  = 12'h022;
+  localparam bit [11:0] A_UNMATCHED = 12'h023;
+  localparam bit [11:0] A_UNMAPPED  = 12'h024;
+  localparam bit [11:0] A_ISSUED    = 12'h030;
+  localparam bit [11:0] A_USEFUL    = 12'h040;
+  localparam bit [11:0] A_BANK      = 12'h100;
+
+  // ------------------------------------------------------------
+  // Test state
+  // ------------------------------------------------------------
+  crag_model   model;
+  string       test_name;
+  int unsigned seed;
+  int          errors;
+  real         period_ns;
+  longint      edge_count;
+  longint      release_edge;
+  longint      max_cycles;
+  bit          armed;
+  bit          exact_run;
+  bit          in_reset_now;
+  bit          trace;
+  int          reset_generation;
+
+  int          ready_mode;
+  int          ready_percent;
+  int          fb_mode;
+  int          fb_percent;
+  int          fb_useful_percent;
+  bit [15:0]   fb_mask;
+  bit [15:0]   echo_mask;
+  bit [3:0]    echo_queue [$];
+
+  longint      misses_seen;
+  longint      pf_handshakes;
+
+  bit [39:0]   probe_addr;
+  longint      probe_miss_edge;
+  int          probe_latency;
+  bit          probe_armed;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25)
+      $display("ERROR edge %0d: %s", edge_count, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE  edge %0d: %s", edge_count, message);
+  endfunction
+
+  // ------------------------------------------------------------
+  // Clock and edge count
+  // ------------------------------------------------------------
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  always @(posedge clk)
+    edge_count <= edge_count + 1;
+
+  // ------------------------------------------------------------
+  // Port snapshots
+  // ------------------------------------------------------------
+  // A snapshot is taken a quarter period before each rising edge. It
+  // holds the inputs that the edge samples and the outputs of the cycle
+  // that the edge ends.
+  typedef struct {
+    bit        rst_n;
+    bit        reset_between;
+    bit        miss_valid;
+    bit [39:0] miss_addr;
+    bit [9:0]  miss_ctx;
+    bit        fb_valid;
+    bit [3:0]  fb_tenant;
+    bit        fb_useful;
+    bit        pf_ready;
+    bit        reg_req;
+    bit        reg_write;
+    bit [11:0] reg_addr;
+    bit [31:0] reg_wdata;
+    bit        pf_valid;
+    bit [39:0] pf_addr;
+    bit [3:0]  pf_tenant;
+    bit        reg_ack;
+    bit [31:0] reg_rdata;
+  } snap_t;
+
+  snap_t  ring [16];
+  longint newest;
+  bit     reset_fell;
+  int     low_edges;
+
+  always @(negedge rst_n) begin
+    reset_fell = 1;
+    #(period_ns * 0.05);
+    if (armed && pf_valid)
+      fail("pf_valid high right after rst_n fell");
+    if (armed && reg_ack)
+      fail("reg_ack high right after rst_n fell");
+  end
+
+  always @(negedge clk) begin
+    snap_t s;
+    #(period_ns / 4.0);
+    s.rst_n = rst_n;
+    s.reset_between = reset_fell;
+    reset_fell = 0;
+    s.miss_valid = miss_valid;
+    s.miss_addr = miss_addr;
+    s.miss_ctx = miss_ctx;
+    s.fb_valid = fb_valid;
+    s.fb_tenant = fb_tenant;
+    s.fb_useful = fb_useful;
+    s.pf_ready = pf_ready;
+    s.reg_req = reg_req;
+    s.reg_write = reg_write;
+    s.reg_addr = reg_addr;
+    s.reg_wdata = reg_wdata;
+    s.pf_valid = pf_valid;
+    s.pf_addr = pf_addr;
+    s.pf_tenant = pf_tenant;
+    s.reg_ack = reg_ack;
+    s.reg_rdata = reg_rdata;
+    newest = edge_count + 1;
+    ring[newest % 16] = s;
+    immediate_checks(newest);
+    if (newest >= 3)
+      process_edge(newest - 2);
+    if (!s.rst_n)
+      low_edges++;
+    else
+      low_edges = 0;
+  end
+
+  // ------------------------------------------------------------
+  // Protocol checks on each snapshot
+  // ------------------------------------------------------------
+  function automatic void immediate_checks(longint e);
+    snap_t s;
+    snap_t p;
+    s = ring[e % 16];
+    p = ring[(e - 1) % 16];
+    if (!armed)
+      return;
+    if (!s.rst_n || s.reset_between) begin
+      if (s.pf_valid)
+        fail("pf_valid high in reset");
+      if (s.reg_ack)
+        fail("reg_ack high in reset");
+      if (low_edges >= 1 && (s.pf_addr != 0 || s.pf_tenant != 0 || s.reg_rdata != 0))
+        fail("an output other than scan_out is not low in reset");
+      return;
+    end
+    if (s.reg_ack && p.reg_ack && p.rst_n)
+      fail("reg_ack high for two cycles");
+    if (p.rst_n && !p.reset_between && p.pf_valid && !p.pf_ready) begin
+      if (!s.pf_valid)
+        fail("pf_valid dropped before pf_ready");
+      else if (s.pf_addr != p.pf_addr || s.pf_tenant != p.pf_tenant)
+        fail($sformatf("pf payload changed while held: %h/%0d to %h/%0d", p.pf_addr, p.pf_tenant,
+                       s.pf_addr, s.pf_tenant));
+    end
+    if (s.pf_valid && s.pf_ready && s.pf_tenant < 16 && echo_mask[s.pf_tenant])
+      echo_queue.push_back(s.pf_tenant);
+  endfunction
+
+  // ------------------------------------------------------------
+  // Register port monitor state
+  // ------------------------------------------------------------
+  bit          reg_busy;
+  longint      reg_start;
+  bit          reg_is_write;
+  bit [11:0]   reg_cur_addr;
+  bit [31:0]   reg_cur_data;
+  longint      reg_sample_edge;
+  longint      acc_low;
+  longint      acc_high;
+  bit [31:0]   acc_value;
+  bit [31:0]   acc_mask;
+  bit          pre_valid;
+  bit [11:0]   pre_addr;
+  longint      pre_low;
+  longint      pre_high;
+  bit [31:0]   pre_value;
+  bit [31:0]   pre_mask;
+  bit          first_request;
+  bit          first_ack_seen;
+  longint      slot_held_cycles;
+  longint      last_ack_latency;
+  bit [31:0]   slot_old_ctx;
+
+  function automatic void merge_read(bit [11:0] addr, longint e, bit init, inout longint low, inout longint high,
+                                     inout bit [31:0] value, inout bit [31:0] mask);
+    longint l;
+    longint h;
+    bit [31:0] m;
+    model.read_register(e, addr, l, h, m);
+    if (init) begin
+      low = l;
+      high = h;
+      value = l[31:0];
+      mask = m;
+    end else begin
+      if (l < low)
+        low = l;
+      if (h > high)
+        high = h;
+      mask = mask & m & ~(value ^ l[31:0]);
+    end
+  endfunction
+
+  function automatic void check_read_data(bit [31:0] data);
+    if (reg_cur_addr == A_THROTTLE) begin
+      if (((data ^ acc_value) & acc_mask) != 0 || (data & 32'hFFFF_0000) != 0)
+        fail($sformatf("THROTTLE read %h, expected %h under mask %h", data, acc_value, acc_mask));
+      return;
+    end
+    if (longint'(data) < acc_low || longint'(data) > acc_high)
+      fail($sformatf("read of %h gave %0d (%h), model allows %0d to %0d", reg_cur_addr, data, data,
+                     acc_low, acc_high));
+  endfunction
+
+  // ------------------------------------------------------------
+  // Delayed processing: events of edge e against the model
+  // ------------------------------------------------------------
+  longint pf_present_edge;
+  bit     was_in_reset;
+
+  function automatic void process_edge(longint e);
+    snap_t s0;
+    snap_t s1;
+    snap_t s2;
+    string message;
+    s0 = ring[e % 16];
+    s1 = ring[(e + 1) % 16];
+    s2 = ring[(e + 2) % 16];
+
+    // Reset
+    if (!s0.rst_n) begin
+      model.hold_reset(e);
+      reg_busy = 0;
+      pre_valid = 0;
+      was_in_reset = 1;
+      in_reset_now = 1;
+      return;
+    end
+    if (was_in_reset) begin
+      was_in_reset = 0;
+      in_reset_now = 0;
+      model.release_reset(e);
+      release_edge = e;
+      first_request = 1;
+      first_ack_seen = 0;
+      reg_sample_edge = -1;
+    end
+
+    // Prefetch handshakes and presentations
+    if (s0.pf_valid && s0.pf_ready) begin
+      pf_handshakes++;
+      model.issued(s0.pf_tenant);
+      message = model.prefetch(e, s0.pf_tenant, s0.pf_addr, pf_present_edge);
+      if (trace)
+        $display("TRACE edge %0d: prefetch %h tenant %0d presented at %0d", e, s0.pf_addr, s0.pf_tenant,
+                 pf_present_edge);
+      if (message != "")
+        fail(message);
+    end
+    if (s1.pf_valid && (!s0.pf_valid || s0.pf_ready)) begin
+      pf_present_edge = e;
+      if (probe_armed && s1.pf_addr == probe_addr) begin
+        probe_latency = int'(e - probe_miss_edge);
+        probe_armed = 0;
+      end
+    end
+
+    // Misses
+    if (s0.miss_valid) begin
+      misses_seen++;
+      if (reg_busy && reg_is_write && reg_cur_addr < A_QUOTA && (s1.reg_ack || s2.reg_ack) &&
+          (s0.miss_ctx == reg_cur_data[9:0] || s0.miss_ctx == slot_old_ctx[9:0]))
+        model.go_lenient("miss of a context at its slot acknowledge");
+      model.miss(e, s0.miss_addr, s0.miss_ctx);
+    end
+
+    // Feedback
+    if (s0.fb_valid)
+      model.feedback(e, s0.fb_tenant, s0.fb_useful);
+
+    model.epoch_step(e);
+    message = model.age_expected(s0.pf_ready);
+    if (message != "")
+      fail(message);
+
+    register_monitor(e, s0, s1, s2);
+  endfunction
+
+  function automatic void register_monitor(longint e, snap_t s0, snap_t s1, snap_t s2);
+    int kind;
+    longint latency;
+
+    if (reg_busy) begin
+      if ((reg_cur_addr >= A_BANK && reg_cur_addr < 12'h200) || reg_start < release_edge + FIRST_START)
+        merge_read(reg_cur_addr, e, 0, acc_low, acc_high, acc_value, acc_mask);
+      if (reg_is_write && reg_cur_addr < A_QUOTA && s1.pf_valid && !s1.pf_ready &&
+          s1.pf_tenant == reg_cur_addr[3:0])
+        slot_held_cycles++;
+      if (s1.reg_ack) begin
+        latency = e - reg_start;
+        if (trace)
+          $display("TRACE edge %0d: ack of %s %h after %0d, rdata %h", e, reg_is_write ? "write" : "read",
+                   reg_cur_addr, latency, s1.reg_rdata);
+        last_ack_latency = latency;
+        kind = model.ack_latency(reg_is_write, reg_cur_addr);
+        if (!first_ack_seen && reg_start < release_edge + FIRST_START) begin
+          if (e < release_edge + SWEEP_SETS + kind)
+            fail($sformatf("first acknowledge after reset %0d edges after release, before the sweep",
+                           e - release_edge));
+          if (kind != 0 && e > release_edge + FIRST_START + kind)
+            fail($sformatf("first acknowledge after reset %0d edges after release, later than the sweep allows",
+                           e - release_edge));
+          if (kind == 0 && e > release_edge + FIRST_START + FLUSH_BOUND + slot_held_cycles)
+            fail($sformatf("first SLOT write after reset acknowledged %0d edges after release", e - release_edge));
+        end else if (kind == 0) begin
+          if (latency < SWEEP_SETS)
+            fail($sformatf("SLOT write acknowledged after %0d cycles, shorter than a sweep", latency));
+          if (latency > FLUSH_BOUND + slot_held_cycles)
+            fail($sformatf("SLOT write acknowledged after %0d cycles, over the bound (%0d held)", latency,
+                           slot_held_cycles));
+        end else if (latency != kind) begin
+          fail($sformatf("%s of %h acknowledged in cycle n+%0d, expected n+%0d", reg_is_write ? "write" : "read",
+                         reg_cur_addr, latency, kind));
+        end
+        if (reg_is_write) begin
+          if (s1.reg_rdata != 0)
+            fail("reg_rdata not zero at a write acknowledge");
+        end else begin
+          check_read_data(s1.reg_rdata);
+        end
+        if (reg_is_write && reg_cur_addr < A_QUOTA) begin
+          if (s1.pf_valid && s1.pf_tenant == reg_cur_addr[3:0])
+            fail("SLOT write acknowledged while pf presents a request of the slot");
+          model.slot_write_ack(e, int'(reg_cur_addr[3:0]));
+        end
+        first_ack_seen = 1;
+        reg_busy = 0;
+        reg_sample_edge = e + 1;
+      end
+    end else begin
+      if (s1.reg_ack)
+        fail("reg_ack without a request");
+      if (s1.reg_rdata != 0)
+        fail("reg_rdata not zero outside a read acknowledge");
+    end
+    if (reg_busy && reg_is_write && s1.reg_rdata != 0 && !s1.reg_ack)
+      fail("reg_rdata not zero during a write");
+    if (reg_busy && !reg_is_write && !s1.reg_ack && s1.reg_rdata != 0)
+      fail("reg_rdata not zero before the acknowledge");
+
+    // Request start
+    if (!reg_busy && s0.reg_req && e > reg_sample_edge) begin
+      reg_busy = 1;
+      reg_start = e;
+      if (trace)
+        $display("TRACE edge %0d: start of %s %h data %h", e, s0.reg_write ? "write" : "read", s0.reg_addr,
+                 s0.reg_wdata);
+      reg_is_write = s0.reg_write;
+      reg_cur_addr = s0.reg_addr;
+      reg_cur_data = s0.reg_wdata;
+      slot_held_cycles = 0;
+      merge_read(reg_cur_addr, e, 1, acc_low, acc_high, acc_value, acc_mask);
+      if (pre_valid && pre_addr == reg_cur_addr) begin
+        if (pre_low < acc_low)
+          acc_low = pre_low;
+        if (pre_high > acc_high)
+          acc_high = pre_high;
+        acc_mask = acc_mask & pre_mask & ~(acc_value ^ pre_value);
+      end
+      if (reg_is_write) begin
+        if (reg_cur_addr < A_QUOTA) begin
+          slot_old_ctx = {model.slot_valid[reg_cur_addr[3:0]], 21'b0, model.slot_context[reg_cur_addr[3:0]]};
+          model.slot_write_start(e, int'(reg_cur_addr[3:0]), reg_cur_data);
+        end else begin
+          model.write_register(e, reg_cur_addr, reg_cur_data);
+        end
+      end
+    end
+    pre_valid = 0;
+    if (!reg_busy && s2.reg_req) begin
+      merge_read(s2.reg_addr, e, 1, pre_low, pre_high, pre_value, pre_mask);
+      pre_addr = s2.reg_addr;
+      pre_valid = 1;
+    end
+  endfunction
+
+  // ------------------------------------------------------------
+  // Drivers
+  // ------------------------------------------------------------
+  always @(negedge clk) begin
+    case (ready_mode)
+      0: pf_ready = 0;
+      1: pf_ready = 1;
+      2: pf_ready = ($urandom % 100) < ready_percent;
+      default: ;
+    endcase
+  end
+
+  always @(negedge clk) begin
+    fb_valid = 0;
+    fb_useful = 0;
+    if (fb_mode == 1 && ($urandom % 100) < fb_percent) begin
+      bit [3:0] tenant;
+      tenant = 4'($urandom);
+      if (fb_mask[tenant]) begin
+        fb_valid = 1;
+        fb_tenant = tenant;
+        fb_useful = ($urandom % 100) < fb_useful_percent;
+      end
+    end else if (fb_mode == 2 && echo_queue.size() > 0) begin
+      fb_valid = 1;
+      fb_tenant = echo_queue.pop_front();
+      fb_useful = 1;
+    end
+  end
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // One miss in the current cycle, from a negedge
+  task automatic miss(bit [39:0] addr, bit [9:0] context_id);
+    miss_valid = 1;
+    miss_addr = addr;
+    miss_ctx = context_id;
+    @(negedge clk);
+    miss_valid = 0;
+  endtask
+
+  task automatic miss_gap(bit [39:0] addr, bit [9:0] context_id, int gap);
+    miss(addr, context_id);
+    idle(gap - 1);
+  endtask
+
+  // Register request, from a negedge; returns at the negedge after the
+  // edge that sampled reg_ack. Returns 0 when a reset cut it short.
+  task automatic reg_access(bit write, bit [11:0] addr, bit [31:0] data, output bit [31:0] rdata,
+                            output bit done, input bit keep = 0);
+    int generation;
+    int waited;
+    generation = reset_generation;
+    reg_req = 1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = data;
+    done = 0;
+    rdata = '0;
+    waited = 0;
+    forever begin
+      @(negedge clk);
+      if (reset_generation != generation || !rst_n) begin
+        reg_req = 0;
+        return;
+      end
+      if (reg_ack) begin
+        rdata = reg_rdata;
+        break;
+      end
+      waited++;
+      if (waited > 6000) begin
+        fail($sformatf("no acknowledge for %s of %h", write ? "write" : "read", addr));
+        reg_req = 0;
+        return;
+      end
+    end
+    @(negedge clk);
+    if (!keep) begin
+      reg_req = 0;
+      reg_write = 0;
+      reg_addr = '0;
+      reg_wdata = '0;
+    end
+    done = 1;
+  endtask
+
+  task automatic reg_wr(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] rdata;
+    bit done;
+    reg_access(1, addr, data, rdata, done);
+  endtask
+
+  task automatic reg_rd(bit [11:0] addr, output bit [31:0] data);
+    bit done;
+    reg_access(0, addr, '0, data, done);
+  endtask
+
+  // Asynchronous assertion inside a cycle, release at a falling edge
+  task automatic apply_reset(int cycles, real phase = 0.3);
+    @(posedge clk);
+    #(period_ns * phase);
+    rst_n = 0;
+    reset_generation++;
+    miss_valid = 0;
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  // ------------------------------------------------------------
+  // Addresses
+  // ------------------------------------------------------------
+  function automatic bit [39:0] make_addr(int bank, int set, int serial);
+    bit [39:0] addr;
+    bit [7:0] high_set;
+    int delta;
+    high_set = 8'((serial * 37 + 11) ^ (serial >> 3));
+    addr[39:24] = 16'(serial) ^ 16'(seed * 7919);
+    addr[23:21] = '0;
+    addr[20:19] = 2'(serial >> 4);
+    addr[18:11] = high_set;
+    addr[10:3] = 8'(set) ^ high_set;
+    addr[2:0] = 3'(serial);
+    delta = bank_of(addr) ^ bank;
+    addr[23:21] = 3'(delta);
+    return addr;
+  endfunction
+
+  int serial_next = 1;
+
+  function automatic bit [39:0] fresh_addr(int bank, int set);
+    serial_next++;
+    return make_addr(bank, set, serial_next);
+  endfunction
+
+  function automatic bit [9:0] ctx_of(int tenant);
+    return 10'(10'h100 + tenant * 10'h23);
+  endfunction
+
+  // ------------------------------------------------------------
+  // Common sequences
+  // ------------------------------------------------------------
+  task automatic start_reset(int cycles);
+    apply_reset(cycles);
+  endtask
+
+  task automatic wait_sweep();
+    bit [31:0] data;
+    reg_rd(A_THRESHOLD, data);
+  endtask
+
+  task automatic slot_write(int slot, bit valid, bit [9:0] context_id);
+    reg_wr(A_SLOT + 12'(slot), {valid, 21'b0, context_id});
+  endtask
+
+  // Gives the trigger its successors, so that its row holds them newest
+  // first. The first successor is seen twice because the first pair only
+  // allocates the trigger's way, and the last twice to raise confidence.
+  task automatic build_row(int tenant, bit [39:0] trigger, bit [39:0] successors [$], bit [39:0] spacer, int gap);
+    miss_gap(trigger, ctx_of(tenant), gap);
+    miss_gap(successors[0], ctx_of(tenant), gap);
+    miss_gap(spacer, ctx_of(tenant), gap);
+    foreach (successors[i]) begin
+      miss_gap(trigger, ctx_of(tenant), gap);
+      miss_gap(successors[i], ctx_of(tenant), gap);
+      miss_gap(spacer, ctx_of(tenant), gap);
+    end
+
+    // Seen again, so confidence rises above 0 and the whole row replays
+    miss_gap(trigger, ctx_of(tenant), gap);
+    miss_gap(successors[successors.size() - 1], ctx_of(tenant), gap);
+    miss_gap(spacer, ctx_of(tenant), gap);
+  endtask
+
+  task automatic drain(int cycles);
+    ready_mode = 1;
+    idle(cycles);
+  endtask
+
+  task automatic check_occupancy(int tenant);
+    bit [31:0] data;
+    for (int b = 0; b < 8; b++) begin
+      reg_rd(A_BANK + 12'(32 * b) + 12'(tenant), data);
+      if (model.exact && int'(data) != model.recount(b, tenant))
+        fail($sformatf("OCC[%0d][%0d] read %0d, recount of the model %0d", b, tenant, data,
+                       model.recount(b, tenant)));
+    end
+  endtask
+
+  task automatic read_bank_counters(int bank);
+    bit [31:0] data;
+    for (int c = 0; c < 21; c++)
+      reg_rd(A_BANK + 12'(32 * bank) + 12'(c), data);
+  endtask
+
+  task automatic finish_test();
+    drain(400);
+    if (model.outstanding_required() != 0)
+      fail($sformatf("%0d required prefetches never issued", model.outstanding_required()));
+    if (exact_run && !model.exact)
+      fail({"model left exact mode: ", model.lenient_reason});
+    $display("SUMMARY test=%s edges=%0d misses=%0d matched=%0d prefetches=%0d expected=%0d optional=%0d filter_drops=%0d alloc_drops=%0d exact=%0d",
+             test_name, edge_count, misses_seen, model.misses_matched, pf_handshakes, model.candidates_expected,
+             model.candidates_optional, model.filter_drops_expected, model.alloc_drops_expected, model.exact);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    wait (max_cycles > 0);
+    wait (edge_count >= max_cycles);
+    fail($sformatf("watchdog at %0d cycles", max_cycles));
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+  // ------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------
+  // Line of a tenant in a bank and one of the tenant's own sets
+  function automatic bit [39:0] own_line(int tenant, int bank = -1);
+    int chosen;
+    chosen = (bank < 0) ? int'($urandom % 8) : bank;
+    return fresh_addr(chosen, tenant * 16 + int'($urandom % 16));
+  endfunction
+
+  task automatic open_slots(int count, int first = 0);
+    for (int k = first; k < first + count; k++)
+      slot_write(k, 1, ctx_of(k));
+    idle(40);
+  endtask
+
+  // Trigger with three successors and its own spacer line
+  typedef struct {
+    bit [39:0] trigger;
+    bit [39:0] spacer;
+    bit [39:0] successors [3];
+  } pattern_t;
+
+  function automatic pattern_t new_pattern(int tenant, int bank = -1);
+    pattern_t p;
+    p.trigger = own_line(tenant, bank);
+    p.spacer = own_line(tenant);
+    for (int i = 0; i < 3; i++)
+      p.successors[i] = own_line(tenant);
+    return p;
+  endfunction
+
+  task automatic train_pattern(int tenant, pattern_t p, int gap);
+    bit [39:0] list [$];
+    list.delete();
+    for (int i = 0; i < 3; i++)
+      list.push_back(p.successors[i]);
+    build_row(tenant, p.trigger, list, p.spacer, gap);
+  endtask
+
+  // ----------------------------------------------------------
+  // Sustained workload, one miss per cycle over 16 tenants
+  // ----------------------------------------------------------
+  task automatic test_workload();
+    bit [39:0] nodes [16][48];
+    int position [16];
+    bit [31:0] data;
+    longint drops_before;
+    longint drops_after;
+    longint window_start;
+    longint window_end;
+    longint misses_start;
+    longint misses_end;
+    longint pf_start;
+    longint pf_end;
+    bit stop;
+    int figure_misses;
+    int figure_prefetches;
+
+    exact_run = 0;
+    max_cycles = 24000;
+    wait_sweep();
+    open_slots(16);
+    for (int k = 0; k < 16; k++) begin
+      position[k] = 0;
+      for (int n = 0; n < 48; n++)
+        nodes[k][n] = fresh_addr(int'($urandom % 8), int'($urandom % 256));
+    end
+    fb_mode = 1;
+    fb_percent = 25;
+    fb_useful_percent = 50;
+    fb_mask = '1;
+    ready_mode = 1;
+    stop = 0;
+
+    fork
+      begin
+        int cycle;
+        cycle = 0;
+        while (!stop) begin
+          int tenant;
+          tenant = cycle % 16;
+          position[tenant] = (position[tenant] + 1 + int'($urandom % 3)) % 48;
+          miss(nodes[tenant][position[tenant]], ctx_of(tenant));
+          cycle++;
+        end
+      end
+      begin
+        idle(3500);
+        drops_before = 0;
+        for (int b = 0; b < 8; b++) begin
+          reg_rd(A_BANK + 12'(32 * b) + 12'h10, data);
+          drops_before += data;
+        end
+        window_start = edge_count;
+        misses_start = misses_seen;
+        pf_start = pf_handshakes;
+        idle(4000);
+        window_end = edge_count;
+        misses_end = misses_seen;
+        pf_end = pf_handshakes;
+        drops_after = 0;
+        for (int b = 0; b < 8; b++) begin
+          reg_rd(A_BANK + 12'(32 * b) + 12'h10, data);
+          drops_after += data;
+        end
+        reg_rd(A_UNMATCHED, data);
+        for (int b = 0; b < 8; b++)
+          reg_rd(A_BANK + 12'(32 * b) + 12'(b), data);
+        stop = 1;
+      end
+    join
+
+    figure_misses = int'(((misses_end - misses_start - (drops_after - drops_before)) * 1000 +
+                          (window_end - window_start) / 2) / (window_end - window_start));
+    figure_prefetches = int'(((pf_end - pf_start) * 1000 + (window_end - window_start) / 2) /
+                             (window_end - window_start));
+    $display("window %0d cycles: %0d misses, %0d lookups dropped, %0d prefetches", window_end - window_start,
+             misses_end - misses_start, drops_after - drops_before, pf_end - pf_start);
+    $display("FIGURE misses_per_kcycle %0d", figure_misses);
+    $display("FIGURE prefetches_per_kcycle %0d", figure_prefetches);
+    fb_mode = 0;
+  endtask
+
+  // ----------------------------------------------------------
+  // Miss to first prefetch through each bank, bank 7 last
+  // ----------------------------------------------------------
+  task automatic test_latency();
+    bit [39:0] x;
+    bit [39:0] y;
+    bit [39:0] z;
+    max_cycles = 8000;
+    wait_sweep();
+    open_slots(1);
+    for (int b = 0; b < 8; b++) begin
+      x = own_line(0, b);
+      y = own_line(0, (b + 3) % 8);
+      z = own_line(0, (b + 5) % 8);
+      miss_gap(x, ctx_of(0), 20);
+      miss_gap(y, ctx_of(0), 20);
+      miss_gap(z, ctx_of(0), 20);
+      miss_gap(x, ctx_of(0), 20);
+      miss_gap(y, ctx_of(0), 20);
+      miss_gap(z, ctx_of(0), 40);
+      probe_addr = y;
+      probe_miss_edge = edge_count + 1;
+      probe_latency = -1;
+      probe_armed = 1;
+      miss_gap(x, ctx_of(0), 40);
+      if (probe_armed)
+        fail($sformatf("no prefetch of %h through bank %0d", y, b));
+      else if (probe_latency != EDGE_PF_OUT)
+        fail($sformatf("miss to prefetch through bank %0d took %0d cycles, the pipeline gives %0d", b,
+                       probe_latency, EDGE_PF_OUT));
+      $display("bank %0d: miss to prefetch %0d cycles", b, probe_latency);
+      if (b == 7 && !probe_armed)
+        $display("FIGURE miss_to_prefetch_cycles %0d", probe_latency);
+      probe_armed = 0;
+    end
+  endtask
+
+  // ----------------------------------------------------------
+  // Register map, access and acknowledge latency
+  // ----------------------------------------------------------
+  task automatic test_registers();
+    bit [31:0] data;
+    bit done;
+    bit [11:0] unmapped [$];
+    pattern_t p;
+    max_cycles = 9000;
+
+    // Reset values, the first request waits for the sweep
+    reg_rd(A_QUOTA + 12'd3, data);
+    for (int k = 0; k < 16; k++)
+      reg_rd(A_SLOT + 12'(k), data);
+    for (int k = 0; k < 16; k++)
+      reg_rd(A_QUOTA + 12'(k), data);
+    for (int a = 12'h020; a <= 12'h024; a++)
+      reg_rd(12'(a), data);
+    for (int k = 0; k < 16; k++) begin
+      reg_rd(A_ISSUED + 12'(k), data);
+      reg_rd(A_USEFUL + 12'(k), data);
+    end
+
+    // Traffic so that counters move
+    open_slots(2);
+    p = new_pattern(1);
+    train_pattern(1, p, 6);
+    miss_gap(p.trigger, ctx_of(1), 30);
+    for (int i = 0; i < 5; i++)
+      miss_gap(own_line(3), 10'h3F0 + 10'(i), 5);
+    fb_mode = 1;
+    fb_percent = 30;
+    fb_useful_percent = 60;
+    idle(100);
+    fb_mode = 0;
+    idle(40);
+
+    // Counters of every bank, acknowledged in cycle n+4
+    for (int b = 0; b < 8; b++)
+      read_bank_counters(b);
+    for (int b = 0; b < 8; b++)
+      for (int a = 21; a < 32; a++)
+        reg_rd(A_BANK + 12'(32 * b) + 12'(a), data);
+
+    // Field widths of the writable registers
+    for (int k = 0; k < 16; k++)
+      reg_wr(A_QUOTA + 12'(k), 32'hFFFF_F800 | 32'(k * 67));
+    for (int k = 0; k < 16; k++)
+      reg_rd(A_QUOTA + 12'(k), data);
+    for (int k = 0; k < 16; k++)
+      reg_wr(A_QUOTA + 12'(k), 32'h400);
+    reg_wr(A_THRESHOLD, 32'hFFFF_FFF3);
+    reg_rd(A_THRESHOLD, data);
+    reg_wr(A_THRESHOLD, 32'h0);
+    slot_write(5, 1, 10'h3FF);
+    reg_wr(A_SLOT + 12'd6, 32'h7FFF_FC00);
+    reg_rd(A_SLOT + 12'd5, data);
+    reg_rd(A_SLOT + 12'd6, data);
+
+    // Read-only and unmapped addresses
+    unmapped = '{12'h022, 12'h023, 12'h024, 12'h033, 12'h041, 12'h105, 12'h110, 12'h1F4};
+    foreach (unmapped[i])
+      reg_wr(unmapped[i], 32'hFFFF_FFFF);
+    foreach (unmapped[i])
+      reg_rd(unmapped[i], data);
+    unmapped = '{12'h025, 12'h02F, 12'h050, 12'h0FF, 12'h200, 12'h7FF, 12'hFFF, 12'h02A};
+    foreach (unmapped[i]) begin
+      reg_wr(unmapped[i], 32'hA5A5_A5A5);
+      reg_rd(unmapped[i], data);
+    end
+
+    // Requests back to back with reg_req held high
+    for (int k = 0; k < 16; k++)
+      reg_access(0, A_QUOTA + 12'(k), '0, data, done, 1);
+    for (int b = 0; b < 8; b++)
+      reg_access(0, A_BANK + 12'(32 * b) + 12'h14, '0, data, done, 1);
+    reg_access(0, A_UNMAPPED, '0, data, done, 0);
+
+    // Epoch length last, since it moves the epoch boundaries
+    reg_wr(A_EPOCH, 32'hFFFF_0020);
+    reg_rd(A_EPOCH, data);
+    reg_wr(A_EPOCH, 32'h0000_0005);
+    reg_rd(A_EPOCH, data);
+  endtask
+
+  // ----------------------------------------------------------
+  // Random traffic over a few tenants, for the reset runs
+  // ----------------------------------------------------------
+  bit traffic_stop;
+
+  task automatic random_traffic(int tenants, int percent, bit [39:0] lines [$]);
+    while (!traffic_stop) begin
+      if (rst_n && ($urandom % 100) < percent) begin
+        int tenant;
+        tenant = int'($urandom % tenants);
+        miss_valid = 1;
+        miss_addr = lines[$urandom % lines.size()];
+        miss_ctx = ctx_of(tenant);
+      end else begin
+        miss_valid = 0;
+      end
+      @(negedge clk);
+    end
+    miss_valid = 0;
+  endtask
+
+  task automatic random_reads(int count);
+    bit [31:0] data;
+    bit done;
+    for (int i = 0; i < count && !traffic_stop; i++) begin
+      bit [11:0] addr;
+      case ($urandom % 4)
+        0: addr = A_BANK + 12'(32 * ($urandom % 8)) + 12'($urandom % 21);
+        1: addr = A_ISSUED + 12'($urandom % 16);
+        2: addr = A_USEFUL + 12'($urandom % 16);
+        default: addr = A_UNMATCHED;
+      endcase
+      reg_access(0, addr, '0, data, done);
+      idle(int'($urandom % 8));
+    end
+  endtask
+
+  // Short exact check that training and replay work after a reset
+  task automatic exact_round(int tenant);
+    pattern_t p;
+    p = new_pattern(tenant);
+    train_pattern(tenant, p, 6);
+    idle(30);
+    miss_gap(p.trigger, ctx_of(tenant), 30);
+    check_occupancy(tenant);
+  endtask
+
+  // Accesses on every port in the first cycle after a reset; the
+  // register request is a SLOT write, which waits for the sweep.
+  task automatic release_with_accesses(int slot);
+    bit [31:0] rdata;
+    bit done;
+    @(negedge clk);
+    rst_n = 1;
+    miss_valid = 1;
+    miss_addr = own_line(0);
+    miss_ctx = 10'h3EE;
+    fb_mode = 3;
+    fb_valid = 1;
+    fb_tenant = 4'd5;
+    fb_useful = 1;
+    pf_ready = 1;
+    fork
+      begin
+        @(negedge clk);
+        miss_valid = 0;
+        fb_valid = 0;
+        fb_useful = 0;
+      end
+    join_none
+    reg_access(1, A_SLOT + 12'(slot), {1'b1, 21'b0, ctx_of(slot)}, rdata, done);
+    if (!done)
+      fail("SLOT write in the first cycle after reset not acknowledged");
+    fb_mode = 0;
+  endtask
+
+  // ----------------------------------------------------------
+  // Reset in mid-traffic, in a register transfer and a pf transfer
+  // ----------------------------------------------------------
+  task automatic test_reset_mid();
+    bit [39:0] lines [$];
+    bit [31:0] data;
+    bit done;
+    pattern_t p [4];
+    int length;
+    max_cycles = 16000;
+    wait_sweep();
+    open_slots(4);
+    for (int k = 0; k < 4; k++) begin
+      p[k] = new_pattern(k);
+      train_pattern(k, p[k], 6);
+      lines.push_back(p[k].trigger);
+      lines.push_back(p[k].spacer);
+      for (int i = 0; i < 3; i++)
+        lines.push_back(p[k].successors[i]);
+    end
+    idle(50);
+
+    // Dense traffic with feedback and random pf_ready, then a SLOT
+    // write that is cut by the reset while pf holds a request
+    traffic_stop = 0;
+    ready_mode = 2;
+    ready_percent = 60;
+    fb_mode = 1;
+    fb_percent = 30;
+    fb_useful_percent = 50;
+    fork
+      random_traffic(4, 80, lines);
+      random_reads(1000);
+      begin
+        idle(700);
+        fork
+          reg_access(1, A_SLOT + 12'd1, {1'b1, 21'b0, 10'h2AA}, data, done);
+        join_none
+        idle(40);
+        ready_mode = 3;
+        pf_ready = 0;
+        wait (pf_valid);
+        idle(3);
+        length = RESET_MIN + int'($urandom % 6);
+        apply_hold(length, 0.2);
+        traffic_stop = 1;
+      end
+    join
+    disable fork;
+    reg_req = 0;
+    ready_mode = 1;
+    release_with_accesses(1);
+    reg_rd(A_UNMATCHED, data);
+    reg_rd(A_USEFUL + 12'd5, data);
+    if (data != 1)
+      fail($sformatf("feedback in the first cycle after reset counted %0d times", data));
+    reg_rd(A_UNMAPPED, data);
+    for (int k = 0; k < 16; k++)
+      reg_rd(A_ISSUED + 12'(k), data);
+    for (int k = 0; k < 4; k++)
+      reg_rd(A_SLOT + 12'(k), data);
+    for (int k = 0; k < 4; k++)
+      check_occupancy(k);
+    read_bank_counters(3);
+    idle(40);
+
+    // Old lines of the slot no longer replay
+    for (int i = 0; i < lines.size(); i++)
+      miss_gap(lines[i], ctx_of(1), 6);
+    for (int i = 0; i < lines.size(); i++)
+      miss_gap(lines[i], ctx_of(0), 6);
+    exact_round(1);
+
+    // Minimum reset while a bank counter read is in flight and pf is held
+    p[1] = new_pattern(1);
+    train_pattern(1, p[1], 6);
+    idle(1100);
+    ready_mode = 0;
+    miss_gap(p[1].trigger, ctx_of(1), 20);
+    if (!pf_valid)
+      fail("no request presented before the second reset");
+    fork
+      reg_access(0, A_BANK + 12'(32 * 6) + 12'h13, '0, data, done);
+    join_none
+    idle(2);
+    apply_hold(RESET_MIN, 0.6);
+    disable fork;
+    reg_req = 0;
+    ready_mode = 1;
+    release_with_accesses(2);
+    reg_rd(A_UNMATCHED, data);
+    idle(40);
+    exact_round(2);
+  endtask
+
+  // Assert rst_n inside a cycle and hold it for the given edges; the
+  // caller releases it.
+  task automatic apply_hold(int cycles, real phase);
+    @(posedge clk);
+    #(period_ns * phase);
+    rst_n = 0;
+    reset_generation++;
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // ----------------------------------------------------------
+  // Minimum reset at a random cycle from random traffic
+  // ----------------------------------------------------------
+  task automatic test_reset_random();
+    bit [31:0] data;
+    bit [39:0] lines [$];
+    max_cycles = 20000;
+    for (int round = 0; round < 3; round++) begin
+      int tenants;
+      tenants = 2 + int'($urandom % 3);
+      if (round == 0)
+        wait_sweep();
+      open_slots(tenants);
+      lines.delete();
+      for (int i = 0; i < 12; i++)
+        lines.push_back(own_line(int'($urandom % tenants)));
+      traffic_stop = 0;
+      ready_mode = 2;
+      ready_percent = 30 + int'($urandom % 71);
+      fb_mode = 1;
+      fb_percent = 20;
+      fb_useful_percent = 50;
+      fork
+        random_traffic(tenants, 30 + int'($urandom % 71), lines);
+        random_reads(1000);
+        begin
+          idle(200 + int'($urandom % 600));
+          apply_hold(RESET_MIN, 0.05 + 0.6 * real'($urandom % 100) / 100.0);
+          traffic_stop = 1;
+        end
+      join
+      disable fork;
+      reg_req = 0;
+      ready_mode = 1;
+      release_with_accesses(0);
+      reg_rd(A_UNMATCHED, data);
+      reg_rd(A_USEFUL + 12'd5, data);
+      idle(40);
+      exact_round(0);
+      for (int k = 0; k < tenants; k++)
+        check_occupancy(k);
+      if (round < 2) begin
+        apply_hold(RESET_MIN, 0.05 + 0.6 * real'($urandom % 100) / 100.0);
+        @(negedge clk);
+        rst_n = 1;
+        wait_sweep();
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------
+  // Slot reassignment with candidates and feedback in flight
+  // ----------------------------------------------------------
+  task automatic test_reassign();
+    pattern_t p [3][3];
+    pattern_t fresh;
+    bit [31:0] data;
+    bit ack_done;
+    bit [9:0] new_ctx;
+    max_cycles = 16000;
+    new_ctx = 10'h2C5;
+    wait_sweep();
+    open_slots(3);
+    for (int k = 0; k < 3; k++)
+      for (int j = 0; j < 3; j++) begin
+        p[k][j] = new_pattern(k);
+        train_pattern(k, p[k][j], 6);
+      end
+    idle(1100);
+
+    // Lookups of all three tenants with feedback, until pf holds a
+    // request of tenant 2
+    fb_mode = 1;
+    fb_percent = 20;
+    fb_useful_percent = 70;
+    fb_mask = 16'h0007;
+    ready_mode = 3;
+    pf_ready = 1;
+    for (int j = 0; j < 3; j++)
+      for (int k = 0; k < 3; k++)
+        miss_gap(p[k][j].trigger, ctx_of(k), 6);
+    for (int i = 0; i < 200 && !(pf_valid && pf_tenant == 4'd2); i++)
+      @(negedge clk);
+    pf_ready = 0;
+    if (!(pf_valid && pf_tenant == 4'd2))
+      fail("no request of tenant 2 presented before the slot write");
+    idle(12);
+
+    // Slot write with pf_ready low; lookups of the other tenants go on
+    ack_done = 0;
+    fork
+      begin
+        slot_write(2, 1, new_ctx);
+        ack_done = 1;
+        fb_mask = 16'h0003;
+      end
+      begin
+        idle(10);
+        for (int i = 0; i < 120; i++) begin
+          miss_gap(p[i % 2][(i / 2) % 3].spacer, ctx_of(i % 2), 12);
+          miss_gap(p[i % 2][(i / 2) % 3].trigger, ctx_of(i % 2), 12);
+        end
+      end
+      begin
+        idle(FLUSH_BOUND + 200);
+        if (ack_done)
+          fail("SLOT write acknowledged while pf held a request of the slot");
+        pf_ready = 1;
+        ready_mode = 1;
+      end
+    join
+    fb_mode = 0;
+    idle(40);
+
+    // Nothing of the old context is left
+    reg_rd(A_ISSUED + 12'd2, data);
+    if (data != 0)
+      fail($sformatf("ISSUED[2] is %0d after the reassignment", data));
+    reg_rd(A_USEFUL + 12'd2, data);
+    reg_rd(A_THROTTLE, data);
+    reg_rd(A_SLOT + 12'd2, data);
+    check_occupancy(2);
+    check_occupancy(0);
+    for (int j = 0; j < 3; j++) begin
+      miss_gap(p[2][j].trigger, new_ctx, 8);
+      miss_gap(p[2][j].trigger, ctx_of(2), 8);
+    end
+    reg_rd(A_UNMATCHED, data);
+
+    // The new context trains and replays from scratch
+    fresh = new_pattern(2);
+    miss_gap(fresh.trigger, new_ctx, 8);
+    miss_gap(fresh.spacer, new_ctx, 8);
+    for (int i = 0; i < 3; i++) begin
+      miss_gap(fresh.trigger, new_ctx, 8);
+      miss_gap(fresh.successors[i], new_ctx, 8);
+      miss_gap(fresh.spacer, new_ctx, 8);
+    end
+    miss_gap(fresh.trigger, new_ctx, 30);
+    check_occupancy(2);
+    reg_rd(A_ISSUED + 12'd2, data);
+  endtask
+
+  // ----------------------------------------------------------
+  // pf_ready low for a long time with a slot write in the middle
+  // ----------------------------------------------------------
+  task automatic test_backpressure();
+    pattern_t p [2][6];
+    bit [31:0] data;
+    int occupancy_before;
+    int occupancy_after;
+    int outq_drops;
+    longint write_edge;
+    max_cycles = 12000;
+    wait_sweep();
+    open_slots(4);
+    for (int k = 0; k < 2; k++)
+      for (int j = 0; j < 6; j++) begin
+        p[k][j] = new_pattern(k, 4);
+        train_pattern(k, p[k][j], 6);
+      end
+    for (int i = 0; i < 24; i++)
+      miss_gap(own_line(3), ctx_of(3), 6);
+    idle(1100);
+
+    ready_mode = 0;
+    occupancy_before = 0;
+    for (int b = 0; b < 8; b++) begin
+      reg_rd(A_BANK + 12'(32 * b) + 12'd0, data);
+      occupancy_before += data;
+    end
+    fork
+      begin
+        idle(150);
+        write_edge = edge_count;
+        slot_write(3, 1, 10'h1D3);
+        $display("SLOT write with pf_ready low acknowledged after %0d cycles", edge_count - write_edge);
+      end
+      begin
+        for (int i = 0; i < 12; i++)
+          miss_gap(p[i % 2][i / 2].trigger, ctx_of(i % 2), 10);
+        for (int i = 0; i < 60; i++)
+          miss_gap(own_line(0), ctx_of(0), 10);
+      end
+    join
+    idle(40);
+    occupancy_after = 0;
+    for (int b = 0; b < 8; b++) begin
+      reg_rd(A_BANK + 12'(32 * b) + 12'd0, data);
+      occupancy_after += data;
+    end
+    if (occupancy_after <= occupancy_before)
+      fail($sformatf("training stopped with pf_ready low: occupancy %0d then %0d", occupancy_before,
+                     occupancy_after));
+    outq_drops = 0;
+    for (int b = 0; b < 8; b++) begin
+      reg_rd(A_BANK + 12'(32 * b) + 12'h13, data);
+      outq_drops += data;
+    end
+    if (outq_drops == 0)
+      fail("no output-queue drop counted with pf_ready low");
+    if (edge_count - write_edge < 500)
+      fail("pf_ready was not held low across the slot write");
+    ready_mode = 1;
+    idle(300);
+    check_occupancy(3);
+    check_occupancy(0);
+    check_occupancy(1);
+  endtask
+
+  // ----------------------------------------------------------
+  // Quota and row contention, and a flush with training into the
+  // sets that it sweeps
+  // ----------------------------------------------------------
+  task automatic train_into(int tenant, bit [39:0] triggers [$], int gap);
+    bit [39:0] tail;
+    foreach (triggers[i])
+      miss_gap(triggers[i], ctx_of(tenant), gap);
+    tail = own_line(tenant);
+    miss_gap(tail, ctx_of(tenant), gap);
+  endtask
+
+  task automatic test_quota();
+    localparam int U = 1;
+    localparam int O = 2;
+    localparam int X = 3;
+    localparam int Z = 4;
+    localparam int T = 5;
+    bit [39:0] list [$];
+    bit [39:0] u_lines [6];
+    bit [39:0] o_lines [8];
+    bit [39:0] u_next [6];
+    bit [39:0] o_next [8];
+    bit [31:0] data;
+    int shared_set [3];
+    max_cycles = 16000;
+    wait_sweep();
+    open_slots(6);
+    reg_wr(A_QUOTA + 12'(O), 32'd1);
+    reg_wr(A_QUOTA + 12'(X), 32'd0);
+    idle(20);
+    shared_set = '{200, 201, 202};
+
+    // Set A: U owns both rows, O takes the free ways but gets no row
+    for (int i = 0; i < 2; i++) begin
+      u_lines[i] = fresh_addr(5, shared_set[0]);
+      u_next[i] = own_line(U, 6);
+    end
+    for (int round = 0; round < 2; round++)
+      for (int i = 0; i < 2; i++) begin
+        miss_gap(u_lines[i], ctx_of(U), 6);
+        miss_gap(u_next[i], ctx_of(U), 6);
+      end
+    for (int i = 0; i < 3; i++) begin
+      o_lines[i] = fresh_addr(5, shared_set[0]);
+      o_next[i] = own_line(O, 6);
+    end
+    for (int round = 0; round < 3; round++)
+      for (int i = 0; i < 2; i++) begin
+        miss_gap(o_lines[i], ctx_of(O), 6);
+        miss_gap(o_next[i], ctx_of(O), 6);
+      end
+    miss_gap(o_lines[2], ctx_of(O), 6);
+    miss_gap(o_next[2], ctx_of(O), 6);
+    idle(1100);
+    for (int i = 0; i < 2; i++) begin
+      miss_gap(u_lines[i], ctx_of(U), 20);
+      miss_gap(o_lines[i], ctx_of(O), 20);
+    end
+
+    // Set B: O fills it with rows, U evicts the oldest O way and takes
+    // an O row
+    for (int i = 3; i < 7; i++) begin
+      o_lines[i] = fresh_addr(5, shared_set[1]);
+      o_next[i] = own_line(O, 6);
+    end
+    for (int round = 0; round < 2; round++)
+      for (int i = 3; i < 7; i++) begin
+        miss_gap(o_lines[i], ctx_of(O), 6);
+        miss_gap(o_next[i], ctx_of(O), 6);
+      end
+    u_lines[2] = fresh_addr(5, shared_set[1]);
+    u_next[2] = own_line(U, 6);
+    for (int round = 0; round < 2; round++) begin
+      miss_gap(u_lines[2], ctx_of(U), 6);
+      miss_gap(u_next[2], ctx_of(U), 6);
+    end
+    idle(1100);
+    miss_gap(u_lines[2], ctx_of(U), 20);
+    for (int i = 3; i < 7; i++)
+      miss_gap(o_lines[i], ctx_of(O), 20);
+
+    // Set C: U fills it, O finds no way and the pair is dropped
+    list.delete();
+    for (int i = 0; i < 4; i++)
+      list.push_back(fresh_addr(5, shared_set[2]));
+    train_into(U, list, 6);
+    o_lines[7] = fresh_addr(5, shared_set[2]);
+    list.delete();
+    list.push_back(o_lines[7]);
+    train_into(O, list, 6);
+    train_into(O, list, 6);
+    idle(80);
+    for (int k = 1; k <= 2; k++)
+      check_occupancy(k);
+    read_bank_counters(5);
+
+    // Flush of X over quota while T trains into the sets of X and Z
+    for (int s = 0; s < 4; s++) begin
+      list.delete();
+      for (int i = 0; i < 3; i++)
+        list.push_back(fresh_addr(2, 100 + s));
+      train_into(Z, list, 6);
+      list.delete();
+      list.push_back(fresh_addr(2, 100 + s));
+      train_into(X, list, 6);
+    end
+    idle(60);
+    check_occupancy(X);
+    check_occupancy(Z);
+    list.delete();
+    for (int s = 0; s < 4; s++)
+      list.push_back(fresh_addr(2, 100 + s));
+    fork
+      slot_write(X, 1, 10'h0F7);
+      begin
+        idle(12);
+        train_into(T, list, 10);
+      end
+    join
+    idle(80);
+    for (int k = 1; k <= 5; k++)
+      check_occupancy(k);
+    read_bank_counters(2);
+    read_bank_counters(5);
+  endtask
+
+  // ----------------------------------------------------------
+  // One context in two slots, and filter expiry
+  // ----------------------------------------------------------
+  task automatic test_expiry();
+    bit [39:0] loop [4];
+    bit [31:0] data;
+    int issued [4];
+    longint start_count;
+    max_cycles = 12000;
+    wait_sweep();
+    slot_write(3, 1, 10'h055);
+    slot_write(9, 1, 10'h055);
+    idle(40);
+    for (int i = 0; i < 4; i++)
+      loop[i] = own_line(3, (i * 3) % 8);
+    start_count = pf_handshakes;
+    for (int pass = 0; pass < 30; pass++)
+      for (int i = 0; i < 4; i++)
+        miss_gap(loop[i], 10'h055, 25);
+    idle(40);
+    if (pf_handshakes - start_count < 8)
+      fail($sformatf("loop lines prefetched %0d times over 30 passes, expected again after expiry",
+                     pf_handshakes - start_count));
+    $display("loop of 4 lines over 30 passes: %0d prefetches", pf_handshakes - start_count);
+    reg_rd(A_ISSUED + 12'd3, data);
+    reg_rd(A_ISSUED + 12'd9, data);
+    if (data != 0)
+      fail("the higher slot of a shared context was used");
+    for (int b = 0; b < 8; b++)
+      reg_rd(A_BANK + 12'(32 * b) + 12'h14, data);
+
+    // Slot 3 invalid, the context now maps to slot 9 with a fresh history
+    slot_write(3, 0, 10'h055);
+    idle(40);
+    check_occupancy(3);
+    for (int pass = 0; pass < 4; pass++)
+      for (int i = 0; i < 4; i++)
+        miss_gap(loop[i], 10'h055, 25);
+    reg_rd(A_ISSUED + 12'd9, data);
+    if (data == 0)
+      fail("no prefetch of slot 9 after slot 3 was invalidated");
+    check_occupancy(9);
+  endtask
+
+  // ----------------------------------------------------------
+  // Accuracy counts and the epoch throttle
+  // ----------------------------------------------------------
+  task automatic test_throttle();
+    pattern_t p [2][8];
+    bit [31:0] data;
+    bit [31:0] issued_first;
+    max_cycles = 12000;
+    wait_sweep();
+    open_slots(2, 1);
+    reg_wr(A_THRESHOLD, 32'd8);
+    fb_mode = 2;
+    echo_mask = 16'h0002;
+    for (int j = 0; j < 6; j++)
+      for (int k = 0; k < 2; k++) begin
+        p[k][j] = new_pattern(k + 1);
+        train_pattern(k + 1, p[k][j], 6);
+      end
+    idle(60);
+    if (edge_count - release_edge > 3600)
+      fail("training ran past the quiet window before the first epoch end");
+    wait (edge_count - release_edge >= 3620);
+    @(negedge clk);
+    reg_rd(A_ISSUED + 12'd1, issued_first);
+    reg_rd(A_ISSUED + 12'd2, data);
+    reg_rd(A_USEFUL + 12'd1, data);
+    reg_rd(A_USEFUL + 12'd2, data);
+    if (issued_first == 0)
+      fail("no prefetch of tenant 1 before the first epoch end");
+
+    // Past the first epoch end: tenant 2 throttled, counts halved
+    wait (edge_count - release_edge >= 4420);
+    @(negedge clk);
+    reg_rd(A_THROTTLE, data);
+    if (data[15:0] != 16'h0004)
+      fail($sformatf("THROTTLE %h after the first epoch, expected 0004", data));
+    reg_rd(A_ISSUED + 12'd1, data);
+    if (data != issued_first / 2)
+      fail($sformatf("ISSUED[1] %0d after the epoch, expected %0d", data, issued_first / 2));
+    reg_rd(A_USEFUL + 12'd1, data);
+    idle(20);
+
+    // A throttled tenant replays only its newest successor
+    for (int j = 0; j < 6; j++)
+      for (int k = 0; k < 2; k++)
+        miss_gap(p[k][j].trigger, ctx_of(k + 1), 12);
+    idle(60);
+    reg_rd(A_ISSUED + 12'd1, data);
+    reg_rd(A_ISSUED + 12'd2, data);
+    reg_rd(A_THROTTLE, data);
+    fb_mode = 0;
+    echo_mask = '0;
+  endtask
+
+  initial begin
+    model = new();
+    errors = 0;
+    edge_count = 0;
+    max_cycles = 0;
+    seed = 1;
+    ready_mode = 1;
+    ready_percent = 100;
+    fb_mode = 0;
+    fb_mask = '1;
+    echo_mask = '0;
+    probe_armed = 0;
+    was_in_reset = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    model.trace = trace;
+    void'($urandom(seed));
+    exact_run = 1;
+
+    // Initial reset, from whatever state the block starts in
+    #(period_ns * 0.3);
+    rst_n = 0;
+    reset_generation++;
+    repeat (2) @(posedge clk);
+    armed = 1;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "registers":  test_registers();
+      "reset_mid":  test_reset_mid();
+      "reset_random": test_reset_random();
+      "reassign":   test_reassign();
+      "backpressure": test_backpressure();
+      "quota":      test_quota();
+      "expiry":     test_expiry();
+      "throttle":   test_throttle();
+      default: begin
+        fail({"unknown test ", test_name});
+      end
+    endcase
+    finish_test();
+  end
+
+endmodule
