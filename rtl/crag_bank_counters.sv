@@ -1,0 +1,153 @@
+// --------------------------------------------------------------
+// crag_bank_counters.sv   Occupancy, drop counters, quotas and reads
+// --------------------------------------------------------------
+module crag_bank_counters
+  import crag_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  test_enable,
+
+  // Quota write and counter read
+  input  logic                  quota_write,
+  input  logic [TENANT_W-1:0]   quota_tenant,
+  input  logic [OCC_W-1:0]      quota_value,
+  input  logic                  read,
+  input  logic [4:0]            read_select,
+  output logic [COUNT_W-1:0]    read_data,
+
+  // Occupancy events
+  input  logic                  increment_valid,
+  input  logic [TENANT_W-1:0]   increment_tenant,
+  input  logic                  decrement_valid,
+  input  logic [TENANT_W-1:0]   decrement_tenant,
+  input  logic [2:0]            decrement_count,
+  output logic [TENANTS-1:0]    over_quota,
+
+  // Drops
+  input  logic                  lookup_drop,
+  input  logic                  train_drop,
+  input  logic                  alloc_drop,
+  input  logic [1:0]            queue_drops,
+  input  logic [1:0]            filter_drops
+);
+
+  localparam int DROPS = 5;
+
+  localparam logic [OCC_W-1:0] QUOTA_RESET = OCC_W'(1024);
+
+  logic [OCC_W-1:0]     occupancy [TENANTS];
+  logic [OCC_W-1:0]     quota     [TENANTS];
+  logic [COUNT_W-1:0]   drops     [DROPS];
+  logic [1:0]           drop_step [DROPS];
+  logic [COUNT_W-1:0]   selected;
+
+  logic                 occupancy_enable;
+  logic                 quota_enable;
+  logic                 drop_enable;
+  logic                 occupancy_clk;
+  logic                 quota_clk;
+  logic                 drop_clk;
+
+  // Clock gates
+  assign occupancy_enable = reset | increment_valid | decrement_valid;
+  assign quota_enable     = reset | quota_write;
+  assign drop_enable      = reset | lookup_drop | train_drop | alloc_drop | (queue_drops != '0) | (filter_drops != '0);
+
+  crag_clock_gate u_occupancy_gate (
+    .clk         (clk),
+    .enable      (occupancy_enable),
+    .test_enable (test_enable),
+    .gated_clk   (occupancy_clk)
+  );
+
+  crag_clock_gate u_quota_gate (
+    .clk         (clk),
+    .enable      (quota_enable),
+    .test_enable (test_enable),
+    .gated_clk   (quota_clk)
+  );
+
+  crag_clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (drop_enable),
+    .test_enable (test_enable),
+    .gated_clk   (drop_clk)
+  );
+
+  // Occupancy
+  always_ff @(posedge occupancy_clk) begin
+    for (int tenant = 0; tenant < TENANTS; tenant++) begin
+      if (reset) begin
+        occupancy[tenant] <= '0;
+      end else begin
+        occupancy[tenant] <= occupancy[tenant]
+                           + OCC_W'(increment_valid && (increment_tenant == TENANT_W'(tenant)))
+                           - ((decrement_valid && (decrement_tenant == TENANT_W'(tenant))) ? OCC_W'(decrement_count) : '0);
+      end
+    end
+  end
+
+  // Quotas
+  always_ff @(posedge quota_clk) begin
+    for (int tenant = 0; tenant < TENANTS; tenant++) begin
+      if (reset) begin
+        quota[tenant] <= QUOTA_RESET;
+      end else if (quota_write && (quota_tenant == TENANT_W'(tenant))) begin
+        quota[tenant] <= quota_value;
+      end
+    end
+  end
+
+  // Over-quota flags from the counters after this edge
+  // A quota write counts from the cycle its input register holds it.
+  always_comb begin
+    for (int tenant = 0; tenant < TENANTS; tenant++) begin
+      if (quota_write && (quota_tenant == TENANT_W'(tenant))) begin
+        over_quota[tenant] = (occupancy[tenant] > quota_value);
+      end else begin
+        over_quota[tenant] = (occupancy[tenant] > quota[tenant]);
+      end
+    end
+  end
+
+  // Drop counters, saturating
+  assign drop_step[0] = 2'(lookup_drop);
+  assign drop_step[1] = 2'(train_drop);
+  assign drop_step[2] = 2'(alloc_drop);
+  assign drop_step[3] = queue_drops;
+  assign drop_step[4] = filter_drops;
+
+  always_ff @(posedge drop_clk) begin
+    for (int counter = 0; counter < DROPS; counter++) begin
+      if (reset) begin
+        drops[counter] <= '0;
+      end else if ({1'b0, drops[counter]} + (COUNT_W + 1)'(drop_step[counter]) > (COUNT_W + 1)'({COUNT_W{1'b1}})) begin
+        drops[counter] <= '1;
+      end else begin
+        drops[counter] <= drops[counter] + COUNT_W'(drop_step[counter]);
+      end
+    end
+  end
+
+  // Counter read
+  always_comb begin
+    case (read_select)
+      CNT_LOOKUP_DROP: selected = drops[0];
+      CNT_TRAIN_DROP:  selected = drops[1];
+      CNT_ALLOC_DROP:  selected = drops[2];
+      CNT_OUTQ_DROP:   selected = drops[3];
+      CNT_FILTER_DROP: selected = drops[4];
+      default:         selected = read_select[4] ? '0 : COUNT_W'(occupancy[read_select[TENANT_W-1:0]]);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_data <= '0;
+    end else begin
+      read_data <= read ? selected : '0;
+    end
+  end
+
+endmodule

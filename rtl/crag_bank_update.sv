@@ -1,0 +1,211 @@
+// --------------------------------------------------------------
+// crag_bank_update.sv   Row read, candidates and training update
+// --------------------------------------------------------------
+module crag_bank_update
+  import crag_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       reset,
+
+  // Match register
+  input  logic                       match_valid,
+  input  logic                       match_lookup,
+  input  logic                       match_train,
+  input  logic                       match_sweep,
+  input  logic [SET_W-1:0]           match_set,
+  input  logic [TENANT_W-1:0]        match_tenant,
+  input  logic [TAG_W-1:0]           match_tag,
+  input  logic [ADDR_W-1:0]          match_next,
+  input  logic                       match_hit,
+  input  logic [WAY_W-1:0]           match_hit_way,
+  input  logic                       match_confident,
+  input  logic                       match_row_read,
+  input  logic                       match_row_number,
+  input  index_word_t [WAYS-1:0]     match_words,
+  input  logic [WAYS-1:0]            match_kill,
+  input  logic                       match_way_ok,
+  input  logic [WAY_W-1:0]           match_way_pick,
+  input  logic                       match_way_evict,
+  input  logic [TENANT_W-1:0]        match_way_evict_tenant,
+  input  logic                       match_row_ok,
+  input  logic                       match_row_pick,
+  input  logic                       match_row_evict,
+  input  logic [WAY_W-1:0]           match_row_evict_way,
+
+  // History rows read at this edge
+  input  logic [1:0][127:0]          history_rdata,
+  input  logic [TENANTS-1:0]         throttle,
+  input  logic                       squash_valid,
+  input  logic [TENANT_W-1:0]        squash_tenant,
+
+  // Index write at this edge
+  output logic                       index_write,
+  output index_word_t [WAYS-1:0]     index_wdata,
+
+  // History write, one edge later
+  output logic                       row_write_valid,
+  output logic                       row_write_number,
+  output logic [SET_W-1:0]           row_write_set,
+  output history_word_t              row_write_data,
+
+  // Candidate register
+  output logic [SUCCESSORS-1:0]      candidate_valid,
+  output logic [SUCCESSORS-1:0][ADDR_W-1:0] candidate_addr,
+  output logic [TENANT_W-1:0]        candidate_tenant,
+
+  // Occupancy and drop events
+  output logic                       increment_valid,
+  output logic [TENANT_W-1:0]        increment_tenant,
+  output logic                       decrement_valid,
+  output logic [TENANT_W-1:0]        decrement_tenant,
+  output logic [2:0]                 decrement_count,
+  output logic                       alloc_drop,
+  output logic                       last_step_write
+);
+
+  localparam logic [SET_W-1:0] LAST_SET = '1;
+
+  history_word_t           row;
+  logic                    owner_ok;
+  logic                    lookup_replay;
+  logic                    single_replay;
+  logic [1:0]              replay_count;
+  logic [SUCCESSORS-1:0]   replay;
+
+  logic                    train_update;
+  logic                    train_rowless;
+  logic                    train_take;
+  logic                    train_alloc;
+  logic                    train_write;
+  logic [WAY_W-1:0]        trained_way;
+  logic [SUCCESSORS-1:0]   successor_equal;
+  logic                    found;
+  history_word_t           updated_row;
+  history_word_t           taken_row;
+  index_word_t             new_entry;
+
+  // Row read, gated by the match register so an unread SRAM selects nothing
+  assign row = match_row_read ? (match_row_number ? history_rdata[1] : history_rdata[0]) : '0;
+
+  assign owner_ok = match_row_read & (row.tenant == match_tenant) & (row.owner == match_hit_way);
+
+  // Lookup replay
+  assign lookup_replay = match_valid & match_lookup & owner_ok
+                       & ~(squash_valid & (match_tenant == squash_tenant));
+  assign single_replay = throttle[match_tenant] | ~match_confident;
+  assign replay_count  = (single_replay && (row.count != 2'd0)) ? 2'd1 : row.count;
+
+  always_comb begin
+    for (int slot = 0; slot < SUCCESSORS; slot++) begin
+      replay[slot] = lookup_replay & (replay_count > 2'(slot));
+    end
+  end
+
+  // Training cases
+  assign train_update  = match_valid & match_train & match_hit & owner_ok;
+  assign train_rowless = match_valid & match_train & match_hit & ~owner_ok;
+  assign train_take    = train_rowless & match_row_ok;
+  assign train_alloc   = match_valid & match_train & ~match_hit & match_way_ok;
+  assign train_write   = train_update | train_rowless | train_alloc;
+  assign trained_way   = match_hit ? match_hit_way : match_way_pick;
+
+  // Row update: the successor moves or is inserted at the front
+  assign successor_equal[0] = (row.successor0 == match_next) & (row.count > 2'd0);
+  assign successor_equal[1] = (row.successor1 == match_next) & (row.count > 2'd1);
+  assign successor_equal[2] = (row.successor2 == match_next) & (row.count > 2'd2);
+  assign found              = |successor_equal;
+
+  always_comb begin
+    updated_row            = row;
+    updated_row.successor0 = match_next;
+    updated_row.successor1 = successor_equal[0] ? row.successor1 : row.successor0;
+    updated_row.successor2 = (successor_equal[0] | successor_equal[1]) ? row.successor2 : row.successor1;
+    if (!found && (row.count != 2'd3)) begin
+      updated_row.count = row.count + 2'd1;
+    end
+  end
+
+  always_comb begin
+    taken_row            = '0;
+    taken_row.successor0 = match_next;
+    taken_row.tenant     = match_tenant;
+    taken_row.owner      = trained_way;
+    taken_row.count      = 2'd1;
+  end
+
+  always_comb begin
+    new_entry        = '0;
+    new_entry.valid  = 1'b1;
+    new_entry.tenant = match_tenant;
+    new_entry.tag    = match_tag;
+  end
+
+  // Index words written back
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      index_wdata[way] = match_words[way];
+      if (match_sweep) begin
+        if (match_kill[way]) begin
+          index_wdata[way] = '0;
+        end
+      end else if (trained_way == WAY_W'(way)) begin
+        if (train_alloc) begin
+          index_wdata[way] = new_entry;
+        end
+        if (train_update && found && (match_words[way].confidence != 2'd3)) begin
+          index_wdata[way].confidence = match_words[way].confidence + 2'd1;
+        end
+        if (train_update && !found && (match_words[way].confidence != 2'd0)) begin
+          index_wdata[way].confidence = match_words[way].confidence - 2'd1;
+        end
+        if (train_take) begin
+          index_wdata[way].row_valid  = 1'b1;
+          index_wdata[way].row        = match_row_pick;
+          index_wdata[way].confidence = 2'd0;
+        end
+        index_wdata[way].age = 2'd0;
+      end else begin
+        if (train_take && match_row_evict && (match_row_evict_way == WAY_W'(way))) begin
+          index_wdata[way].row_valid = 1'b0;
+        end
+        if (match_words[way].valid && (match_words[way].age != 2'd3)) begin
+          index_wdata[way].age = match_words[way].age + 2'd1;
+        end
+      end
+    end
+  end
+
+  assign index_write = train_write | (match_valid & match_sweep);
+
+  // Occupancy events
+  assign increment_valid  = train_alloc;
+  assign increment_tenant = match_tenant;
+  assign decrement_valid  = (train_alloc & match_way_evict) | (match_valid & match_sweep);
+  assign decrement_tenant = match_sweep ? match_tenant : match_way_evict_tenant;
+  assign decrement_count  = match_sweep ? 3'(match_kill[0]) + 3'(match_kill[1]) + 3'(match_kill[2]) + 3'(match_kill[3])
+                                        : 3'd1;
+  assign alloc_drop       = match_valid & match_train & ~match_hit & ~match_way_ok;
+  assign last_step_write  = match_valid & match_sweep & (match_set == LAST_SET);
+
+  // History write and candidate registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_write_valid  <= 1'b0;
+      row_write_number <= 1'b0;
+      row_write_set    <= '0;
+      row_write_data   <= '0;
+      candidate_valid  <= '0;
+      candidate_addr   <= '0;
+      candidate_tenant <= '0;
+    end else begin
+      row_write_valid  <= train_update | train_take;
+      row_write_number <= train_update ? match_row_number : match_row_pick;
+      row_write_set    <= match_set;
+      row_write_data   <= train_update ? updated_row : taken_row;
+      candidate_valid  <= replay;
+      candidate_addr   <= {row.successor2, row.successor1, row.successor0};
+      candidate_tenant <= match_tenant;
+    end
+  end
+
+endmodule
