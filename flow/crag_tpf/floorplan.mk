@@ -1,0 +1,20 @@
+# --------------------------------------------------------------
+# floorplan.mk Top floorplan settings
+# --------------------------------------------------------------
+
+# The outline follows from the bank outline (outline.args).
+export DIE_AREA            = $(CRAG_DIE_AREA)
+export CORE_AREA           = $(CRAG_CORE_AREA)
+export POST_FLOORPLAN_TCL  = $(CRAG_ROOT)/flow/crag_tpf/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(CRAG_ROOT)/flow/crag_tpf/macros.tcl
+export IO_CONSTRAINTS      = $(CRAG_ROOT)/flow/crag_tpf/pins.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export PDN_TCL             = $(CRAG_ROOT)/flow/crag_tpf/pdn.tcl
+
+# M8 and M9 carry power only.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export IO_PLACER_H           = M6
+export IO_PLACER_V           = M7

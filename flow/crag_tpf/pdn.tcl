@@ -1,0 +1,38 @@
+# --------------------------------------------------------------
+# pdn.tcl   Top power grid: rails, M5 straps, M8/M9 mesh
+# --------------------------------------------------------------
+
+# ==============================================================
+# Connections
+# ==============================================================
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ==============================================================
+# Top grid
+# ==============================================================
+# M8 and M9 straps span the die and carry power only. Cells in the
+# west region and the channels take it over M5 straps and rails.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+# M8 to M9 vias need a wider cut pitch than pdngen's default to
+# pass the deck's spacing rule.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ==============================================================
+# Banks
+# ==============================================================
+# Each bank's supply pins are its M5 straps; via stacks join them
+# to the M8 straps that cross the bank.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells crag_bank \
+  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid banks -layers {M5 M8}

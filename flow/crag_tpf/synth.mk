@@ -1,0 +1,11 @@
+# --------------------------------------------------------------
+# synth.mk     Top synthesis settings
+# --------------------------------------------------------------
+
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =

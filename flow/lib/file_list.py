@@ -1,0 +1,28 @@
+#!/usr/bin/env python3
+# --------------------------------------------------------------
+# file_list.py   RTL file list of one level
+# --------------------------------------------------------------
+import glob
+import json
+import os
+import sys
+
+design_file, root = sys.argv[1], sys.argv[2]
+path = os.path.join(root, design_file)
+
+# Until the level has a design file, read every RTL file, package first
+if os.path.exists(path):
+    with open(path) as handle:
+        patterns = json.load(handle)["files"]
+    files = []
+    for pattern in patterns:
+        for name in sorted(glob.glob(os.path.join(root, pattern))):
+            name = os.path.relpath(name, root)
+            if name not in files:
+                files.append(name)
+else:
+    package = "rtl/crag_pkg.sv"
+    others = sorted(os.path.relpath(name, root) for name in glob.glob(os.path.join(root, "rtl", "*.sv")))
+    files = [package] + [name for name in others if name != package]
+
+print(" ".join(os.path.join(root, name) for name in files))

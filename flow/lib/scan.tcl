@@ -1,0 +1,137 @@
+# --------------------------------------------------------------
+# scan.tcl   Scan flop swap and chain stitching
+# --------------------------------------------------------------
+
+# ==============================================================
+# Swap
+# ==============================================================
+# ASAP7's scan_replace fails, so each plain flop is rebuilt as the
+# SDFH flop of the same size and Vt under the same name. Both give
+# QN = !D in functional mode. Flops with asynchronous pins (the
+# reset synchronizer) have no scan twin and stay as they are.
+proc crag_scan_swap {enable_port} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set enable_net [[$block findBTerm $enable_port] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $name -> size vt]} continue
+    set twin [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+    set inst_name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $inst_name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
+    }
+    [$scan findITerm SE] connect $enable_net
+    incr swapped
+  }
+  utl::info FLW 901 "Scan swap: $swapped flops replaced by SDFH flops."
+  return $swapped
+}
+
+# ==============================================================
+# Stitch
+# ==============================================================
+# Scan flops in snake order over strips of the core, cut into
+# chains of equal length. Chain k runs from scan_in[k] to
+# scan_out[k]; every SDFH stage inverts, which the shift test
+# must take into account.
+proc crag_scan_stitch {chains {strip 10.0}} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set step  [expr {int($strip * $dbu)}]
+
+  set keyed {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $step}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key [$inst getName] $inst]
+  }
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
+  set total [llength $ordered]
+  if {$total < $chains} {
+    utl::error FLW 902 "Scan stitch: $total scan flops for $chains chains."
+  }
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set last  [expr {($chain + 1) * $total / $chains - 1}]
+    set previous [crag_scan_input_net $block "scan_in\[$chain\]"]
+    set enable [[[lindex $ordered $first 3] findITerm SE] getNet]
+    for {set index $first} {$index <= $last} {incr index} {
+      set inst [lindex $ordered $index 3]
+      [$inst findITerm SI] connect $previous
+      set previous [crag_scan_output_net $block $inst]
+    }
+    crag_scan_drive_output $block "scan_out\[$chain\]" $previous $enable
+    utl::info FLW 903 "Scan chain $chain: [expr {$last - $first + 1}] flops."
+  }
+}
+
+# Net that a scan input port drives, past a port buffer if any
+proc crag_scan_input_net {block port} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} { utl::error FLW 904 "Scan stitch: no port $port." }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port]
+    $bterm connect $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+proc crag_scan_output_net {block inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The RTL ties scan outputs low. Each chain end reaches its port
+# through an AND with the scan enable, so the port stays low in
+# functional mode, as in the RTL, and has no functional path.
+proc crag_scan_drive_output {block port net enable_net} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} { utl::error FLW 905 "Scan stitch: no port $port." }
+  set label [string map {[ _ ] {}} $port]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "${label}_gate"]
+  set gated [odb::dbNet_create $block "${label}_gated"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $gated
+  lassign [$bterm getFirstPinLocation] found x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
+  # A port buffer from placement is kept and fed from the gate
+  set port_net [$bterm getNet]
+  if {$port_net ne "NULL"} {
+    foreach iterm [$port_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set input [$inst findITerm A]
+        $input disconnect
+        $input connect $gated
+        return
+      }
+    }
+    $bterm disconnect
+  }
+  $bterm connect $gated
+}
