@@ -141,38 +141,45 @@ module crag_bank_update
   end
 
   // Index words written back
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      index_wdata[way] = match_words[way];
+  for (genvar way = 0; way < WAYS; way++) begin : g_word
+    index_word_t old_word;
+    index_word_t new_word;
+
+    assign old_word = match_words[way];
+
+    always_comb begin
+      new_word = old_word;
       if (match_sweep) begin
         if (match_kill[way]) begin
-          index_wdata[way] = '0;
+          new_word = '0;
         end
       end else if (trained_way == WAY_W'(way)) begin
         if (train_alloc) begin
-          index_wdata[way] = new_entry;
+          new_word = new_entry;
         end
-        if (train_update && found && (match_words[way].confidence != 2'd3)) begin
-          index_wdata[way].confidence = match_words[way].confidence + 2'd1;
+        if (train_update && found && (old_word.confidence != 2'd3)) begin
+          new_word.confidence = old_word.confidence + 2'd1;
         end
-        if (train_update && !found && (match_words[way].confidence != 2'd0)) begin
-          index_wdata[way].confidence = match_words[way].confidence - 2'd1;
+        if (train_update && !found && (old_word.confidence != 2'd0)) begin
+          new_word.confidence = old_word.confidence - 2'd1;
         end
         if (train_take) begin
-          index_wdata[way].row_valid  = 1'b1;
-          index_wdata[way].row        = match_row_pick;
-          index_wdata[way].confidence = 2'd0;
+          new_word.row_valid  = 1'b1;
+          new_word.row        = match_row_pick;
+          new_word.confidence = 2'd0;
         end
-        index_wdata[way].age = 2'd0;
+        new_word.age = 2'd0;
       end else begin
         if (train_take && match_row_evict && (match_row_evict_way == WAY_W'(way))) begin
-          index_wdata[way].row_valid = 1'b0;
+          new_word.row_valid = 1'b0;
         end
-        if (match_words[way].valid && (match_words[way].age != 2'd3)) begin
-          index_wdata[way].age = match_words[way].age + 2'd1;
+        if (old_word.valid && (old_word.age != 2'd3)) begin
+          new_word.age = old_word.age + 2'd1;
         end
       end
     end
+
+    assign index_wdata[way] = new_word;
   end
 
   assign index_write = train_write | (match_valid & match_sweep);
