@@ -46,42 +46,51 @@ module crag_top_accuracy
   logic [15:0]               epoch_limit;
   logic                      epoch_end;
   logic                      eval_active;
-  logic [TENANT_W-1:0]       eval_index;
   logic [TENANTS-1:0]        eval_select;
-  logic                      eval_clear;
 
   logic                      stage_valid;
-  logic [TENANT_W-1:0]       stage_tenant;
+  logic [TENANTS-1:0]        stage_select;
   logic [COUNT_W-1:0]        stage_useful;
   logic [COUNT_W-1:0]        stage_issued;
   logic [COUNT_W-1:0]        stage_useful_next;
   logic [COUNT_W-1:0]        stage_issued_next;
-  logic [20:0]               useful_scaled;
+  logic                      product_valid;
+  logic [TENANTS-1:0]        product_select;
+  logic [COUNT_W-1:0]        product_useful;
   logic [20:0]               issued_scaled;
   logic                      below_threshold;
 
   assign useful_event = fb_valid && fb_useful;
 
-  // Increment with the carry last, because the carry is the late signal
-  function automatic logic [COUNT_W-1:0] increment(input logic [COUNT_W-1:0] value, input logic carry);
-    logic [COUNT_W-1:0] ones_below;
-    ones_below[0] = 1'b1;
+  // Next value of a count. The plain step does not depend on the late
+  // increment, which only adds to the halved value, and one prefix of
+  // ones serves both sums.
+  function automatic logic [COUNT_W-1:0] count_next(input logic [COUNT_W-1:0] value,
+                                                     input logic               halve,
+                                                     input logic               increment);
+    logic [COUNT_W-1:0] ones_above;
+    logic [COUNT_W-1:0] stepped;
+    logic [COUNT_W-1:0] halved;
+    logic               room;
+    ones_above[0] = 1'b1;
     for (int i = 1; i < COUNT_W; i++) begin
-      ones_below[i] = ones_below[i-1] & value[i-1];
+      ones_above[i] = ones_above[i-1] & value[i];
     end
-    return value ^ ({COUNT_W{carry}} & ones_below);
+    room       = !(ones_above[COUNT_W-1] & value[0]);
+    stepped[0] = value[0] ^ room;
+    for (int i = 1; i < COUNT_W; i++) begin
+      stepped[i] = value[i] ^ (room & value[0] & ones_above[i-1]);
+    end
+    halved = (value >> 1) ^ ({COUNT_W{increment}} & ones_above);
+    return halve ? halved : stepped;
   endfunction
 
   // ------------------------------------------------------------
   // Per-tenant counts
   // ------------------------------------------------------------
-  // One incrementer per count serves both the plain increment and the
-  // halving in the evaluation cycle, which is (count / 2) + increment.
+  // The clock gate opens for an increment, a halving or a clear, so the
+  // plain step needs no hold path.
   for (genvar k = 0; k < TENANTS; k++) begin : g_count
-    logic [COUNT_W-1:0] issued_operand;
-    logic [COUNT_W-1:0] useful_operand;
-    logic               issued_carry;
-    logic               useful_carry;
     logic [COUNT_W-1:0] issued_q;
     logic [COUNT_W-1:0] useful_q;
 
@@ -89,11 +98,6 @@ module crag_top_accuracy
     assign useful_inc[k]   = useful_event && (fb_tenant == TENANT_W'(k)) && !flush_select[k];
     assign clear_select[k] = clear_valid && flush_select[k];
     assign halve_select[k] = eval_select[k];
-
-    assign issued_operand = halve_select[k] ? (issued_q >> 1) : issued_q;
-    assign useful_operand = halve_select[k] ? (useful_q >> 1) : useful_q;
-    assign issued_carry   = halve_select[k] ? issued_inc[k] : (issued_q != '1);
-    assign useful_carry   = halve_select[k] ? useful_inc[k] : (useful_q != '1);
 
     crag_clock_gate u_issued_gate (
       .clk         (clk),
@@ -113,7 +117,7 @@ module crag_top_accuracy
       if (!rst_n || clear_select[k]) begin
         issued_q <= '0;
       end else begin
-        issued_q <= increment(issued_operand, issued_carry);
+        issued_q <= count_next(issued_q, halve_select[k], issued_inc[k]);
       end
     end
 
@@ -121,7 +125,7 @@ module crag_top_accuracy
       if (!rst_n || clear_select[k]) begin
         useful_q <= '0;
       end else begin
-        useful_q <= increment(useful_operand, useful_carry);
+        useful_q <= count_next(useful_q, halve_select[k], useful_inc[k]);
       end
     end
 
@@ -141,7 +145,6 @@ module crag_top_accuracy
     if (!rst_n) begin
       epoch_count <= EPOCH_RESET;
       eval_active <= 1'b0;
-      eval_index  <= '0;
       eval_select <= '0;
     end else begin
       if (epoch_end) begin
@@ -152,32 +155,20 @@ module crag_top_accuracy
 
       if (epoch_end) begin
         eval_active <= 1'b1;
-        eval_index  <= '0;
         eval_select <= TENANTS'(1);
       end else if (eval_active) begin
-        eval_active <= (eval_index != '1);
-        eval_index  <= eval_index + 1'b1;
+        eval_active <= !eval_select[TENANTS-1];
         eval_select <= eval_select << 1;
       end
     end
   end
 
   // ------------------------------------------------------------
-  // Throttle compare, one cycle after the tenant's evaluation
+  // Throttle compare, two cycles after the tenant's evaluation
   // ------------------------------------------------------------
-  // The counts are captured in the evaluation cycle and compared in the
-  // next, to keep the multiply off the count path. A clear of the same
-  // tenant in the capture cycle cancels the compare.
-  assign eval_clear = |(clear_select & eval_select);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid <= 1'b0;
-    end else begin
-      stage_valid <= eval_active && !eval_clear;
-    end
-  end
-
+  // The counts are captured in the evaluation cycle, multiplied in the
+  // next and compared in the one after, to keep the multiply off the
+  // count path. A clear of the tenant on the way cancels the compare.
   always_comb begin
     stage_useful_next = '0;
     stage_issued_next = '0;
@@ -188,14 +179,25 @@ module crag_top_accuracy
   end
 
   always_ff @(posedge clk) begin
-    stage_tenant <= eval_index;
-    stage_useful <= stage_useful_next;
-    stage_issued <= stage_issued_next;
+    if (!rst_n) begin
+      stage_valid   <= 1'b0;
+      product_valid <= 1'b0;
+    end else begin
+      stage_valid   <= eval_active && !(|(clear_select & eval_select));
+      product_valid <= stage_valid && !(|(clear_select & stage_select));
+    end
   end
 
-  assign useful_scaled   = {1'b0, stage_useful, 4'b0000};
-  assign issued_scaled   = 21'(stage_issued) * 21'(threshold);
-  assign below_threshold = (useful_scaled < issued_scaled);
+  always_ff @(posedge clk) begin
+    stage_select   <= eval_select;
+    stage_useful   <= stage_useful_next;
+    stage_issued   <= stage_issued_next;
+    product_select <= stage_select;
+    product_useful <= stage_useful;
+    issued_scaled  <= 21'(stage_issued) * 21'(threshold);
+  end
+
+  assign below_threshold = ({1'b0, product_useful, 4'b0000} < issued_scaled);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,7 +206,7 @@ module crag_top_accuracy
       for (int k = 0; k < TENANTS; k++) begin
         if (clear_select[k]) begin
           throttle[k] <= 1'b0;
-        end else if (stage_valid && (stage_tenant == TENANT_W'(k))) begin
+        end else if (product_valid && product_select[k]) begin
           throttle[k] <= below_threshold;
         end
       end

@@ -43,6 +43,7 @@ module crag_tpf
   // ------------------------------------------------------------
   logic                            rst_sync_n;
   logic                            bank_rst_n;
+  logic                            output_enable;
 
   logic                            flush_active;
   logic [TENANT_W-1:0]             flush_tenant;
@@ -119,6 +120,16 @@ module crag_tpf
     .rst_sync_n (rst_sync_n)
   );
 
+  // A second synchronizer gates the outputs alone, so that the wide
+  // reset tree stays off the output paths. The two may release one cycle
+  // apart, which is harmless because the gated registers are still clear.
+  crag_reset_sync u_output_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (output_enable)
+  );
+
   // One pipeline register towards the banks, which capture it again
   always_ff @(posedge clk) begin
     bank_rst_n <= rst_sync_n;
@@ -129,11 +140,11 @@ module crag_tpf
   // ------------------------------------------------------------
   // The synchronized reset asserts without a clock, so the outputs are
   // low from the moment rst_n falls.
-  assign pf_valid  = pf_valid_q & rst_sync_n;
-  assign pf_addr   = pf_addr_q & {ADDR_W{rst_sync_n}};
-  assign pf_tenant = pf_tenant_q & {TENANT_W{rst_sync_n}};
-  assign reg_ack   = reg_ack_q & rst_sync_n;
-  assign reg_rdata = reg_rdata_q & {32{rst_sync_n}};
+  assign pf_valid  = pf_valid_q & output_enable;
+  assign pf_addr   = pf_addr_q & {ADDR_W{output_enable}};
+  assign pf_tenant = pf_tenant_q & {TENANT_W{output_enable}};
+  assign reg_ack   = reg_ack_q & output_enable;
+  assign reg_rdata = reg_rdata_q & {32{output_enable}};
 
   // The top's own chains are stitched after synthesis
   assign scan_out[TOP_CHAINS-1:0] = '0;
