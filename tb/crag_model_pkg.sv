@@ -223,6 +223,12 @@ package crag_model_pkg;
 
     function new();
       next_id = 1;
+      trace = 0;
+      misses_matched = 0;
+      candidates_expected = 0;
+      candidates_optional = 0;
+      filter_drops_expected = 0;
+      alloc_drops_expected = 0;
       reset_state(0);
       in_reset = 1;
     endfunction

@@ -76,34 +76,34 @@ module crag_tpf_tb;
   // ------------------------------------------------------------
   crag_model   model;
   string       test_name;
-  int unsigned seed;
-  int          errors;
-  real         period_ns;
-  longint      edge_count;
-  longint      release_edge;
-  longint      max_cycles;
-  bit          armed;
-  bit          exact_run;
-  bit          in_reset_now;
-  bit          trace;
-  int          reset_generation;
+  int unsigned seed = 0;
+  int          errors = 0;
+  real         period_ns = 1.0;
+  longint      edge_count = 0;
+  longint      release_edge = 0;
+  longint      max_cycles = 0;
+  bit          armed = '0;
+  bit          exact_run = '0;
+  bit          in_reset_now = '0;
+  bit          trace = '0;
+  int          reset_generation = 0;
 
-  int          ready_mode;
-  int          ready_percent;
-  int          fb_mode;
-  int          fb_percent;
-  int          fb_useful_percent;
-  bit [15:0]   fb_mask;
-  bit [15:0]   echo_mask;
+  int          ready_mode = 0;
+  int          ready_percent = 0;
+  int          fb_mode = 0;
+  int          fb_percent = 0;
+  int          fb_useful_percent = 0;
+  bit [15:0]   fb_mask = '0;
+  bit [15:0]   echo_mask = '0;
   bit [3:0]    echo_queue [$];
 
-  longint      misses_seen;
-  longint      pf_handshakes;
+  longint      misses_seen = 0;
+  longint      pf_handshakes = 0;
 
-  bit [39:0]   probe_addr;
-  longint      probe_miss_edge;
-  int          probe_latency;
-  bit          probe_armed;
+  bit [39:0]   probe_addr = '0;
+  longint      probe_miss_edge = 0;
+  int          probe_latency = 0;
+  bit          probe_armed = '0;
 
   function automatic void fail(string message);
     errors++;
@@ -157,10 +157,10 @@ module crag_tpf_tb;
     bit [31:0] reg_rdata;
   } snap_t;
 
-  snap_t  ring [16];
-  longint newest;
-  bit     reset_fell;
-  int     low_edges;
+  snap_t  ring [16] = '{default: '{default: 0}};
+  longint newest = 0;
+  bit     reset_fell = '0;
+  int     low_edges = 0;
 
   always @(negedge rst_n) begin
     reset_fell = 1;
@@ -239,27 +239,27 @@ module crag_tpf_tb;
   // ------------------------------------------------------------
   // Register port monitor state
   // ------------------------------------------------------------
-  bit          reg_busy;
-  longint      reg_start;
-  bit          reg_is_write;
-  bit [11:0]   reg_cur_addr;
-  bit [31:0]   reg_cur_data;
-  longint      reg_sample_edge;
-  longint      acc_low;
-  longint      acc_high;
-  bit [31:0]   acc_value;
-  bit [31:0]   acc_mask;
-  bit          pre_valid;
-  bit [11:0]   pre_addr;
-  longint      pre_low;
-  longint      pre_high;
-  bit [31:0]   pre_value;
-  bit [31:0]   pre_mask;
-  bit          first_request;
-  bit          first_ack_seen;
-  longint      slot_held_cycles;
-  longint      last_ack_latency;
-  bit [31:0]   slot_old_ctx;
+  bit          reg_busy = '0;
+  longint      reg_start = 0;
+  bit          reg_is_write = '0;
+  bit [11:0]   reg_cur_addr = '0;
+  bit [31:0]   reg_cur_data = '0;
+  longint      reg_sample_edge = -1;
+  longint      acc_low = 0;
+  longint      acc_high = 0;
+  bit [31:0]   acc_value = '0;
+  bit [31:0]   acc_mask = '0;
+  bit          pre_valid = '0;
+  bit [11:0]   pre_addr = '0;
+  longint      pre_low = 0;
+  longint      pre_high = 0;
+  bit [31:0]   pre_value = '0;
+  bit [31:0]   pre_mask = '0;
+  bit          first_request = '0;
+  bit          first_ack_seen = '0;
+  longint      slot_held_cycles = 0;
+  longint      last_ack_latency = 0;
+  bit [31:0]   slot_old_ctx = '0;
 
   function automatic void merge_read(bit [11:0] addr, longint e, bit init, inout longint low, inout longint high,
                                      inout bit [31:0] value, inout bit [31:0] mask);
@@ -295,8 +295,8 @@ module crag_tpf_tb;
   // ------------------------------------------------------------
   // Delayed processing: events of edge e against the model
   // ------------------------------------------------------------
-  longint pf_present_edge;
-  bit     was_in_reset;
+  longint pf_present_edge = 0;
+  bit     was_in_reset = 1;
 
   function automatic void process_edge(longint e);
     snap_t s0;
@@ -745,6 +745,7 @@ module crag_tpf_tb;
     bit stop;
     int figure_misses;
     int figure_prefetches;
+    bit [31:0] burst_train_drops;
 
     exact_run = 0;
     max_cycles = 24000;
@@ -809,6 +810,19 @@ module crag_tpf_tb;
     $display("FIGURE misses_per_kcycle %0d", figure_misses);
     $display("FIGURE prefetches_per_kcycle %0d", figure_prefetches);
     fb_mode = 0;
+
+    // A burst into one bank fills its queues, training pairs go first
+    idle(200);
+    for (int i = 0; i < 240; i++)
+      miss(fresh_addr(3, int'($urandom % 256)), ctx_of(i % 16));
+    idle(200);
+    reg_rd(A_BANK + 12'(32 * 3) + 12'h11, burst_train_drops);
+    if (burst_train_drops == 0)
+      fail("no training pair dropped in a burst of one miss per cycle into bank 3");
+    reg_rd(A_BANK + 12'(32 * 3) + 12'h10, data);
+    if (data >= burst_train_drops)
+      fail($sformatf("burst into bank 3 dropped %0d lookups and %0d training pairs", data, burst_train_drops));
+    reg_rd(A_BANK + 12'(32 * 3) + 12'h12, data);
   endtask
 
   // ----------------------------------------------------------
@@ -936,7 +950,7 @@ module crag_tpf_tb;
   // ----------------------------------------------------------
   // Random traffic over a few tenants, for the reset runs
   // ----------------------------------------------------------
-  bit traffic_stop;
+  bit traffic_stop = '0;
 
   task automatic random_traffic(int tenants, int percent, bit [39:0] lines [$]);
     while (!traffic_stop) begin
@@ -1261,7 +1275,7 @@ module crag_tpf_tb;
   // pf_ready low for a long time with a slot write in the middle
   // ----------------------------------------------------------
   task automatic test_backpressure();
-    pattern_t p [2][6];
+    pattern_t p [2][8];
     bit [31:0] data;
     int occupancy_before;
     int occupancy_after;
@@ -1271,7 +1285,7 @@ module crag_tpf_tb;
     wait_sweep();
     open_slots(4);
     for (int k = 0; k < 2; k++)
-      for (int j = 0; j < 6; j++) begin
+      for (int j = 0; j < 8; j++) begin
         p[k][j] = new_pattern(k, 4);
         train_pattern(k, p[k][j], 6);
       end
@@ -1293,7 +1307,7 @@ module crag_tpf_tb;
         $display("SLOT write with pf_ready low acknowledged after %0d cycles", edge_count - write_edge);
       end
       begin
-        for (int i = 0; i < 12; i++)
+        for (int i = 0; i < 16; i++)
           miss_gap(p[i % 2][i / 2].trigger, ctx_of(i % 2), 10);
         for (int i = 0; i < 60; i++)
           miss_gap(own_line(0), ctx_of(0), 10);
