@@ -41,6 +41,8 @@ module crag_top_accuracy
   logic [TENANTS-1:0]        halve_select;
   logic [TENANTS-1:0]        issued_clk;
   logic [TENANTS-1:0]        useful_clk;
+  logic [TENANTS-1:0]        issued_pending;
+  logic [TENANTS-1:0]        useful_pending;
 
   logic [15:0]               epoch_count;
   logic [15:0]               epoch_limit;
@@ -57,58 +59,51 @@ module crag_top_accuracy
   logic                      product_valid;
   logic [TENANTS-1:0]        product_select;
   logic [COUNT_W-1:0]        product_useful;
+  logic [18:0]               product_low;
+  logic [17:0]               product_high;
   logic [20:0]               issued_scaled;
   logic                      below_threshold;
 
   assign useful_event = fb_valid && fb_useful;
 
-  // Next value of a count. The plain step does not depend on the late
-  // increment, which only adds to the halved value, and one prefix of
-  // ones serves both sums.
-  function automatic logic [COUNT_W-1:0] count_next(input logic [COUNT_W-1:0] value,
-                                                     input logic               halve,
-                                                     input logic               increment);
-    logic [COUNT_W-1:0] ones_above;
-    logic [COUNT_W-1:0] stepped;
-    logic [COUNT_W-1:0] halved;
-    logic               room;
-    ones_above[0] = 1'b1;
-    for (int i = 1; i < COUNT_W; i++) begin
-      ones_above[i] = ones_above[i-1] & value[i];
-    end
-    room       = !(ones_above[COUNT_W-1] & value[0]);
-    stepped[0] = value[0] ^ room;
-    for (int i = 1; i < COUNT_W; i++) begin
-      stepped[i] = value[i] ^ (room & value[0] & ones_above[i-1]);
-    end
-    halved = (value >> 1) ^ ({COUNT_W{increment}} & ones_above);
-    return halve ? halved : stepped;
+  // Sum of a stored count and its pending increment, saturating
+  function automatic logic [COUNT_W-1:0] settle(input logic [COUNT_W-1:0] value, input logic pending);
+    return (value == '1) ? value : value + COUNT_W'(pending);
   endfunction
 
   // ------------------------------------------------------------
   // Per-tenant counts
   // ------------------------------------------------------------
-  // The clock gate opens for an increment, a halving or a clear, so the
-  // plain step needs no hold path.
+  // A count is held as a stored value plus a pending increment, and its
+  // value is their sum. An increment at an edge only sets the pending bit,
+  // which the stored value takes up at the next edge, so the late port
+  // inputs reach a single flop and the adders see registers only. The sum
+  // still follows every rule of the counts: a halving takes the sum and
+  // keeps the new increment pending, and a clear empties both.
   for (genvar k = 0; k < TENANTS; k++) begin : g_count
     logic [COUNT_W-1:0] issued_q;
     logic [COUNT_W-1:0] useful_q;
+    logic [COUNT_W-1:0] issued_sum;
+    logic [COUNT_W-1:0] useful_sum;
 
     assign issued_inc[k]   = pf_fire && (pf_tenant == TENANT_W'(k));
     assign useful_inc[k]   = useful_event && (fb_tenant == TENANT_W'(k)) && !flush_select[k];
     assign clear_select[k] = clear_valid && flush_select[k];
     assign halve_select[k] = eval_select[k];
 
+    assign issued_sum = settle(issued_q, issued_pending[k]);
+    assign useful_sum = settle(useful_q, useful_pending[k]);
+
     crag_clock_gate u_issued_gate (
       .clk         (clk),
-      .enable      (!rst_n || clear_select[k] || halve_select[k] || issued_inc[k]),
+      .enable      (!rst_n || clear_select[k] || halve_select[k] || issued_pending[k]),
       .test_enable (scan_en),
       .gated_clk   (issued_clk[k])
     );
 
     crag_clock_gate u_useful_gate (
       .clk         (clk),
-      .enable      (!rst_n || clear_select[k] || halve_select[k] || useful_inc[k]),
+      .enable      (!rst_n || clear_select[k] || halve_select[k] || useful_pending[k]),
       .test_enable (scan_en),
       .gated_clk   (useful_clk[k])
     );
@@ -116,21 +111,36 @@ module crag_top_accuracy
     always_ff @(posedge issued_clk[k]) begin
       if (!rst_n || clear_select[k]) begin
         issued_q <= '0;
+      end else if (halve_select[k]) begin
+        issued_q <= issued_sum >> 1;
       end else begin
-        issued_q <= count_next(issued_q, halve_select[k], issued_inc[k]);
+        issued_q <= issued_sum;
       end
     end
 
     always_ff @(posedge useful_clk[k]) begin
       if (!rst_n || clear_select[k]) begin
         useful_q <= '0;
+      end else if (halve_select[k]) begin
+        useful_q <= useful_sum >> 1;
       end else begin
-        useful_q <= count_next(useful_q, halve_select[k], useful_inc[k]);
+        useful_q <= useful_sum;
       end
     end
 
-    assign issued_count[k] = issued_q;
-    assign useful_count[k] = useful_q;
+    // A saturated count takes no further increment
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issued_pending[k] <= 1'b0;
+        useful_pending[k] <= 1'b0;
+      end else begin
+        issued_pending[k] <= issued_inc[k] && !clear_select[k] && (halve_select[k] || (issued_sum != '1));
+        useful_pending[k] <= useful_inc[k] && !clear_select[k] && (halve_select[k] || (useful_sum != '1));
+      end
+    end
+
+    assign issued_count[k] = issued_sum;
+    assign useful_count[k] = useful_sum;
   end
 
   // ------------------------------------------------------------
@@ -167,8 +177,8 @@ module crag_top_accuracy
   // Throttle compare, two cycles after the tenant's evaluation
   // ------------------------------------------------------------
   // The counts are captured in the evaluation cycle, multiplied in the
-  // next and compared in the one after, to keep the multiply off the
-  // count path. A clear of the tenant on the way cancels the compare.
+  // next and compared in the one after. A clear of the tenant on the way
+  // cancels the compare.
   always_comb begin
     stage_useful_next = '0;
     stage_issued_next = '0;
@@ -194,9 +204,13 @@ module crag_top_accuracy
     stage_issued   <= stage_issued_next;
     product_select <= stage_select;
     product_useful <= stage_useful;
-    issued_scaled  <= 21'(stage_issued) * 21'(threshold);
+    product_low    <= 19'(stage_issued) * 19'(threshold[2:0]);
+    product_high   <= 18'(stage_issued) * 18'(threshold[4:3]);
   end
 
+  // The product is kept in two parts, so that the multiply and the
+  // compare each get a cycle
+  assign issued_scaled   = 21'(product_low) + {product_high, 3'b000};
   assign below_threshold = ({1'b0, product_useful, 4'b0000} < issued_scaled);
 
   always_ff @(posedge clk) begin
