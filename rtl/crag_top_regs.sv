@@ -148,11 +148,6 @@ module crag_top_regs
       bank_wait <= '0;
     end else begin
       case (state)
-        PORT_IDLE: begin
-          if (port_start) begin
-            state <= PORT_EXEC;
-          end
-        end
         PORT_EXEC: begin
           if (exec_flush) begin
             state <= PORT_FLUSH_HOLD;
@@ -180,8 +175,11 @@ module crag_top_regs
             state <= PORT_IDLE;
           end
         end
+        // Idle
         default: begin
-          state <= PORT_IDLE;
+          if (port_start) begin
+            state <= PORT_EXEC;
+          end
         end
       endcase
     end
