@@ -13,7 +13,7 @@ module crag_top_map
   input  logic [ADDR_W-1:0]             miss_addr,
   input  logic [CTX_W-1:0]              miss_ctx,
 
-  // Slot under flush
+  // Slots held out of matching by a flush
   input  logic [TENANTS-1:0]            match_block,
 
   // Slot load at the flush acknowledge
@@ -32,8 +32,10 @@ module crag_top_map
   output logic                          map_train_valid,
   output logic [TENANT_W-1:0]           map_tenant,
   output logic [ADDR_W-1:0]             map_addr,
-  output logic [ADDR_W-1:0]             map_prev,
-  output logic [BANK_W-1:0]             map_lookup_bank
+  output logic [BANK_W-1:0]             map_lookup_bank,
+
+  // Previous miss of the training pair in the map register
+  output logic [ADDR_W-1:0]             map_prev
 );
 
   logic                           miss_valid_q;

@@ -98,8 +98,8 @@ module crag_top_regs
   // ------------------------------------------------------------
   // Request capture
   // ------------------------------------------------------------
-  // The port is idle in the acknowledge cycle too, because the
-  // requester still holds its request at the edge that samples it.
+  // No request starts at the edge that samples reg_ack, because the
+  // requester still holds the finished request there.
   assign port_start = reg_req && (state == PORT_IDLE) && !reg_ack_q;
 
   always_ff @(posedge clk) begin
