@@ -318,12 +318,18 @@ module crag_top_regs
   // ------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reg_ack_q   <= 1'b0;
-      reg_rdata_q <= '0;
+      reg_ack_q <= 1'b0;
     end else begin
-      reg_ack_q   <= ack_next;
-      reg_rdata_q <= 32'(bank_read_data) | (top_read_data & {32{exec_simple && !request_write}});
+      reg_ack_q <= ack_next;
     end
+  end
+
+  // The read data register has no reset, to keep the late bank data one
+  // gate shorter. Its input is zero throughout a reset of the minimum
+  // length, because the banks are in reset two cycles after the top and
+  // no request executes.
+  always_ff @(posedge clk) begin
+    reg_rdata_q <= 32'(bank_read_data) | (top_read_data & {32{exec_simple && !request_write}});
   end
 
 endmodule
