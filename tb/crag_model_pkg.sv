@@ -48,8 +48,8 @@ package crag_model_pkg;
   localparam int TICK_SLACK      = 6;
   localparam int BANK_LAG        = 60;
   localparam int PF_DEADLINE     = 160;
-  localparam int EPOCH_EARLY     = 16;
-  localparam int EPOCH_LATE      = 300;
+  localparam int EPOCH_EARLY     = 4;
+  localparam int EPOCH_LATE      = 32;
   localparam int THROTTLE_SETTLE = 30;
 
   // ------------------------------------------------------------
@@ -138,6 +138,7 @@ package crag_model_pkg;
     longint time_issued;
     int     bank;
     int     set;
+    int     tenant;
   } recent_t;
 
   typedef struct {
@@ -211,6 +212,9 @@ package crag_model_pkg;
     bit        trace;
     bit        exact;
     recent_t   recent_trains [$];
+    longint    last_arrival [BANKS];
+    int        last_kind [BANKS];
+    longint    last_gap [BANKS];
     string     lenient_reason;
     bit        legal [TENANTS][bit [39:0]];
     int        lookups_sent [BANKS];
@@ -274,6 +278,9 @@ package crag_model_pkg;
         recent_trains.delete();
         lookups_sent[b] = 0;
         trains_sent[b] = 0;
+        last_arrival[b] = -1000;
+        last_kind[b] = 0;
+        last_gap[b] = 1000;
       end
       events.delete();
       quota_time = -1000;
@@ -310,6 +317,7 @@ package crag_model_pkg;
       if (exact) begin
         exact = 0;
         lenient_reason = reason;
+        $display("NOTE  model leaves exact mode: %s", reason);
         for (int b = 0; b < BANKS; b++)
           foreach (expected[b][i])
             expected[b][i].required = 0;
@@ -410,8 +418,18 @@ package crag_model_pkg;
 
       misses_matched++;
       spacing = any_flush_open() || (now - last_flush_end < 40) ? 8 : 4;
-      if (now - last_matched_miss < spacing)
-        go_lenient("misses closer than the spacing that fixes bank order");
+      begin
+        int lookup_bank;
+        int train_bank;
+        lookup_bank = bank_of(addr);
+        train_bank = -1;
+        if (history_b_valid[tenant] && addr != history_b[tenant] &&
+            !(history_a_valid[tenant] && addr == history_a[tenant]))
+          train_bank = bank_of(history_b[tenant]);
+        check_arrival(lookup_bank, train_bank == lookup_bank ? 3 : 1, spacing, now);
+        if (train_bank >= 0 && train_bank != lookup_bank)
+          check_arrival(train_bank, 2, spacing, now);
+      end
       last_matched_miss = now;
 
       lookup(bank_of(addr), tenant[3:0], addr, now);
@@ -427,6 +445,22 @@ package crag_model_pkg;
       end
       history_b[tenant] = addr;
       history_b_valid[tenant] = 1;
+    endfunction
+
+    // A bank serves its requests in a fixed order when they arrive at
+    // least spacing cycles apart. A lone lookup may follow a lone training
+    // pair sooner, since the pair then issues at once and the lookup
+    // either waits for its writes or reads another set.
+    function void check_arrival(int bank, int kind, int spacing, longint now);
+      longint gap;
+      gap = now - last_arrival[bank];
+      if (gap < spacing) begin
+        if (!(spacing == 4 && kind == 1 && last_kind[bank] == 2 && last_gap[bank] >= spacing && gap >= 1))
+          go_lenient($sformatf("requests closer than %0d cycles in bank %0d", spacing, bank));
+      end
+      last_gap[bank] = gap;
+      last_arrival[bank] = now;
+      last_kind[bank] = kind;
     endfunction
 
     function bit any_flush_open();
@@ -826,7 +860,7 @@ package crag_model_pkg;
       bit two_views;
       set = set_of(prev);
       trains_sent[bank]++;
-      recent_trains.push_back('{time_issued: now, bank: bank, set: set});
+      recent_trains.push_back('{time_issued: now, bank: bank, set: set, tenant: int'(tenant)});
       if (recent_trains.size() > 8)
         void'(recent_trains.pop_front());
       legal[tenant][next] = 1;
@@ -1161,7 +1195,7 @@ package crag_model_pkg;
     // ----------------------------------------------------------
     function void slot_write_start(longint now, int slot, bit [31:0] data);
       foreach (recent_trains[i])
-        if (now - recent_trains[i].time_issued < 12 &&
+        if (now - recent_trains[i].time_issued < 12 && recent_trains[i].tenant != slot &&
             set_holds_tenant(recent_trains[i].bank, recent_trains[i].set, slot))
           go_lenient("training just before a slot write into a set of the slot");
       next_valid[slot] = data[31];

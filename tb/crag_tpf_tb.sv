@@ -379,8 +379,8 @@ module crag_tpf_tb;
       if (s1.reg_ack) begin
         latency = e - reg_start;
         if (trace)
-          $display("TRACE edge %0d: ack of %s %h after %0d, rdata %h", e, reg_is_write ? "write" : "read",
-                   reg_cur_addr, latency, s1.reg_rdata);
+          $display("TRACE edge %0d: ack of %s %h after %0d, rdata %h, model %0d to %0d", e,
+                   reg_is_write ? "write" : "read", reg_cur_addr, latency, s1.reg_rdata, acc_low, acc_high);
         last_ack_latency = latency;
         kind = model.ack_latency(reg_is_write, reg_cur_addr);
         if (!first_ack_seen && reg_start < release_edge + FIRST_START) begin
@@ -625,20 +625,23 @@ module crag_tpf_tb;
   // Gives the trigger its successors, so that its row holds them newest
   // first. The first successor is seen twice because the first pair only
   // allocates the trigger's way, and the last twice to raise confidence.
-  task automatic build_row(int tenant, bit [39:0] trigger, bit [39:0] successors [$], bit [39:0] spacer, int gap);
-    miss_gap(trigger, ctx_of(tenant), gap);
-    miss_gap(successors[0], ctx_of(tenant), gap);
-    miss_gap(spacer, ctx_of(tenant), gap);
+  task automatic build_row(int tenant, bit [39:0] trigger, bit [39:0] successors [$], bit [39:0] spacer, int gap,
+                           int context_id = -1);
+    bit [9:0] context_used;
+    context_used = (context_id < 0) ? ctx_of(tenant) : 10'(context_id);
+    miss_gap(trigger, context_used, gap);
+    miss_gap(successors[0], context_used, gap);
+    miss_gap(spacer, context_used, gap);
     foreach (successors[i]) begin
-      miss_gap(trigger, ctx_of(tenant), gap);
-      miss_gap(successors[i], ctx_of(tenant), gap);
-      miss_gap(spacer, ctx_of(tenant), gap);
+      miss_gap(trigger, context_used, gap);
+      miss_gap(successors[i], context_used, gap);
+      miss_gap(spacer, context_used, gap);
     end
 
     // Seen again, so confidence rises above 0 and the whole row replays
-    miss_gap(trigger, ctx_of(tenant), gap);
-    miss_gap(successors[successors.size() - 1], ctx_of(tenant), gap);
-    miss_gap(spacer, ctx_of(tenant), gap);
+    miss_gap(trigger, context_used, gap);
+    miss_gap(successors[successors.size() - 1], context_used, gap);
+    miss_gap(spacer, context_used, gap);
   endtask
 
   task automatic drain(int cycles);
@@ -719,12 +722,12 @@ module crag_tpf_tb;
     return p;
   endfunction
 
-  task automatic train_pattern(int tenant, pattern_t p, int gap);
+  task automatic train_pattern(int tenant, pattern_t p, int gap, int context_id = -1);
     bit [39:0] list [$];
     list.delete();
     for (int i = 0; i < 3; i++)
       list.push_back(p.successors[i]);
-    build_row(tenant, p.trigger, list, p.spacer, gap);
+    build_row(tenant, p.trigger, list, p.spacer, gap, context_id);
   endtask
 
   // ----------------------------------------------------------
@@ -757,8 +760,8 @@ module crag_tpf_tb;
         nodes[k][n] = fresh_addr(int'($urandom % 8), int'($urandom % 256));
     end
     fb_mode = 1;
-    fb_percent = 25;
-    fb_useful_percent = 50;
+    fb_percent = 100;
+    fb_useful_percent = 60;
     fb_mask = '1;
     ready_mode = 1;
     stop = 0;
@@ -810,6 +813,17 @@ module crag_tpf_tb;
     $display("FIGURE misses_per_kcycle %0d", figure_misses);
     $display("FIGURE prefetches_per_kcycle %0d", figure_prefetches);
     fb_mode = 0;
+
+    // Counts of every tenant, read away from an epoch end
+    idle(100);
+    while ((edge_count - release_edge) % 4096 < 100 || (edge_count - release_edge) % 4096 > 3900)
+      @(negedge clk);
+    for (int k = 0; k < 16; k++) begin
+      reg_rd(A_ISSUED + 12'(k), data);
+      if (data == 0)
+        fail($sformatf("ISSUED[%0d] is zero after the workload", k));
+      reg_rd(A_USEFUL + 12'(k), data);
+    end
 
     // A burst into one bank fills its queues, training pairs go first
     idle(200);
@@ -1080,8 +1094,10 @@ module crag_tpf_tb;
     if (data != 1)
       fail($sformatf("feedback in the first cycle after reset counted %0d times", data));
     reg_rd(A_UNMAPPED, data);
-    for (int k = 0; k < 16; k++)
+    for (int k = 0; k < 16; k++) begin
       reg_rd(A_ISSUED + 12'(k), data);
+      reg_rd(A_USEFUL + 12'(k), data);
+    end
     for (int k = 0; k < 4; k++)
       reg_rd(A_SLOT + 12'(k), data);
     for (int k = 0; k < 4; k++)
@@ -1182,54 +1198,63 @@ module crag_tpf_tb;
   // Slot reassignment with candidates and feedback in flight
   // ----------------------------------------------------------
   task automatic test_reassign();
-    pattern_t p [3][3];
+    localparam int X = 5;
+    int neighbours [4];
+    pattern_t own [3];
+    pattern_t near [4];
     pattern_t fresh;
     bit [31:0] data;
     bit ack_done;
     bit [9:0] new_ctx;
     max_cycles = 16000;
     new_ctx = 10'h2C5;
+    neighbours = '{4, 7, 1, 13};
     wait_sweep();
-    open_slots(3);
-    for (int k = 0; k < 3; k++)
-      for (int j = 0; j < 3; j++) begin
-        p[k][j] = new_pattern(k);
-        train_pattern(k, p[k][j], 6);
-      end
+    slot_write(X, 1, ctx_of(X));
+    foreach (neighbours[n])
+      slot_write(neighbours[n], 1, ctx_of(neighbours[n]));
+    idle(40);
+    for (int j = 0; j < 3; j++) begin
+      own[j] = new_pattern(X, j);
+      train_pattern(X, own[j], 4);
+    end
+    foreach (neighbours[n]) begin
+      near[n] = new_pattern(neighbours[n], 4 + n);
+      train_pattern(neighbours[n], near[n], 4);
+    end
     idle(1100);
 
-    // Lookups of all three tenants with feedback, until pf holds a
-    // request of tenant 2
+    // Candidates of the slot until pf holds one of them, then a few of
+    // each neighbour that sit behind it
     fb_mode = 1;
     fb_percent = 20;
     fb_useful_percent = 70;
-    fb_mask = 16'h0007;
+    fb_mask = 16'h20B2;
     ready_mode = 3;
     pf_ready = 1;
     for (int j = 0; j < 3; j++)
-      for (int k = 0; k < 3; k++)
-        miss_gap(p[k][j].trigger, ctx_of(k), 6);
-    for (int i = 0; i < 200 && !(pf_valid && pf_tenant == 4'd2); i++)
+      miss_gap(own[j].trigger, ctx_of(X), 4);
+    for (int i = 0; i < 200 && !(pf_valid && pf_tenant == 4'(X)); i++)
       @(negedge clk);
     pf_ready = 0;
-    if (!(pf_valid && pf_tenant == 4'd2))
-      fail("no request of tenant 2 presented before the slot write");
+    if (!(pf_valid && pf_tenant == 4'(X)))
+      fail("no request of the slot presented before its write");
+    foreach (neighbours[n])
+      miss_gap(near[n].trigger, ctx_of(neighbours[n]), 4);
     idle(12);
 
-    // Slot write with pf_ready low; lookups of the other tenants go on
+    // Slot write with pf_ready low; the neighbours go on training
     ack_done = 0;
     fork
       begin
-        slot_write(2, 1, new_ctx);
+        slot_write(X, 1, new_ctx);
         ack_done = 1;
-        fb_mask = 16'h0003;
+        fb_mask = 16'h2092;
       end
       begin
         idle(10);
-        for (int i = 0; i < 120; i++) begin
-          miss_gap(p[i % 2][(i / 2) % 3].spacer, ctx_of(i % 2), 12);
-          miss_gap(p[i % 2][(i / 2) % 3].trigger, ctx_of(i % 2), 12);
-        end
+        for (int i = 0; i < 120; i++)
+          miss_gap(own_line(neighbours[i % 4]), ctx_of(neighbours[i % 4]), 12);
       end
       begin
         idle(FLUSH_BOUND + 200);
@@ -1243,32 +1268,27 @@ module crag_tpf_tb;
     idle(40);
 
     // Nothing of the old context is left
-    reg_rd(A_ISSUED + 12'd2, data);
+    reg_rd(A_ISSUED + 12'(X), data);
     if (data != 0)
-      fail($sformatf("ISSUED[2] is %0d after the reassignment", data));
-    reg_rd(A_USEFUL + 12'd2, data);
+      fail($sformatf("ISSUED[%0d] is %0d after the reassignment", X, data));
+    reg_rd(A_USEFUL + 12'(X), data);
     reg_rd(A_THROTTLE, data);
-    reg_rd(A_SLOT + 12'd2, data);
-    check_occupancy(2);
-    check_occupancy(0);
+    reg_rd(A_SLOT + 12'(X), data);
+    check_occupancy(X);
+    foreach (neighbours[n])
+      check_occupancy(neighbours[n]);
     for (int j = 0; j < 3; j++) begin
-      miss_gap(p[2][j].trigger, new_ctx, 8);
-      miss_gap(p[2][j].trigger, ctx_of(2), 8);
+      miss_gap(own[j].trigger, new_ctx, 8);
+      miss_gap(own[j].trigger, ctx_of(X), 8);
     end
     reg_rd(A_UNMATCHED, data);
 
     // The new context trains and replays from scratch
-    fresh = new_pattern(2);
-    miss_gap(fresh.trigger, new_ctx, 8);
-    miss_gap(fresh.spacer, new_ctx, 8);
-    for (int i = 0; i < 3; i++) begin
-      miss_gap(fresh.trigger, new_ctx, 8);
-      miss_gap(fresh.successors[i], new_ctx, 8);
-      miss_gap(fresh.spacer, new_ctx, 8);
-    end
+    fresh = new_pattern(X);
+    train_pattern(X, fresh, 8, int'(new_ctx));
     miss_gap(fresh.trigger, new_ctx, 30);
-    check_occupancy(2);
-    reg_rd(A_ISSUED + 12'd2, data);
+    check_occupancy(X);
+    reg_rd(A_ISSUED + 12'(X), data);
   endtask
 
   // ----------------------------------------------------------
@@ -1465,30 +1485,90 @@ module crag_tpf_tb;
     read_bank_counters(5);
   endtask
 
+
+  // ----------------------------------------------------------
+  // Way and row eviction by age in every bank, and a lookup right
+  // behind a training pair of its set
+  // ----------------------------------------------------------
+  task automatic test_evict();
+    bit [39:0] triggers [8][7];
+    bit [39:0] next_line [8][7];
+    bit [39:0] spacer [8];
+    bit [39:0] late [8];
+    bit [31:0] data;
+    int set;
+    max_cycles = 12000;
+    wait_sweep();
+    open_slots(2);
+
+    for (int b = 0; b < 8; b++) begin
+      set = int'($urandom % 256);
+      spacer[b] = own_line(0);
+      for (int i = 0; i < 7; i++) begin
+        triggers[b][i] = fresh_addr(b, set);
+        next_line[b][i] = own_line(i < 5 ? 0 : 1);
+      end
+      late[b] = own_line(0, (b + 4) % 8);
+
+      // Six triggers of tenant 0 and one of tenant 1 in one set
+      for (int i = 0; i < 7; i++) begin
+        int tenant;
+        tenant = (i == 5) ? 1 : 0;
+        miss_gap(triggers[b][i], ctx_of(tenant), 4);
+        miss_gap(next_line[b][i], ctx_of(tenant), 4);
+        miss_gap(spacer[b], ctx_of(tenant), 4);
+        miss_gap(triggers[b][i], ctx_of(tenant), 4);
+        miss_gap(next_line[b][i], ctx_of(tenant), 4);
+        if (i == 2) begin
+          miss_gap(triggers[b][0], ctx_of(0), 4);
+          miss_gap(next_line[b][0], ctx_of(0), 4);
+        end
+      end
+
+      // Training pair into the set, then its lookup one cycle later
+      miss_gap(spacer[b], ctx_of(0), 4);
+      miss_gap(triggers[b][6], ctx_of(0), 4);
+      miss_gap(late[b], ctx_of(0), 1);
+      miss_gap(triggers[b][6], ctx_of(0), 8);
+    end
+    idle(1100);
+
+    // Which triggers still replay
+    for (int b = 0; b < 8; b++)
+      for (int i = 0; i < 7; i++)
+        miss_gap(triggers[b][i], ctx_of(i == 5 ? 1 : 0), 4);
+    idle(60);
+    check_occupancy(0);
+    check_occupancy(1);
+    for (int b = 0; b < 8; b++)
+      reg_rd(A_BANK + 12'(32 * b) + 12'h12, data);
+  endtask
+
   // ----------------------------------------------------------
   // One context in two slots, and filter expiry
   // ----------------------------------------------------------
   task automatic test_expiry();
-    bit [39:0] loop [4];
+    bit [39:0] loop [8];
     bit [31:0] data;
-    int issued [4];
     longint start_count;
-    max_cycles = 12000;
+    max_cycles = 22000;
     wait_sweep();
     slot_write(3, 1, 10'h055);
     slot_write(9, 1, 10'h055);
     idle(40);
-    for (int i = 0; i < 4; i++)
-      loop[i] = own_line(3, (i * 3) % 8);
+
+    // A loop of one line in each bank, prefetched again after expiry
+    for (int i = 0; i < 8; i++)
+      loop[i] = own_line(3, i);
     start_count = pf_handshakes;
-    for (int pass = 0; pass < 30; pass++)
-      for (int i = 0; i < 4; i++)
-        miss_gap(loop[i], 10'h055, 25);
+    for (int pass = 0; pass < 90; pass++)
+      for (int i = 0; i < 8; i++)
+        miss_gap(loop[i], 10'h055, 4);
     idle(40);
-    if (pf_handshakes - start_count < 8)
-      fail($sformatf("loop lines prefetched %0d times over 30 passes, expected again after expiry",
+    if (pf_handshakes - start_count < 24)
+      fail($sformatf("loop lines prefetched %0d times over 90 passes, expected again after expiry",
                      pf_handshakes - start_count));
-    $display("loop of 4 lines over 30 passes: %0d prefetches", pf_handshakes - start_count);
+    $display("loop of 8 lines over 90 passes: %0d prefetches", pf_handshakes - start_count);
     reg_rd(A_ISSUED + 12'd3, data);
     reg_rd(A_ISSUED + 12'd9, data);
     if (data != 0)
@@ -1501,13 +1581,84 @@ module crag_tpf_tb;
     idle(40);
     check_occupancy(3);
     for (int pass = 0; pass < 4; pass++)
-      for (int i = 0; i < 4; i++)
-        miss_gap(loop[i], 10'h055, 25);
+      for (int i = 0; i < 8; i++)
+        miss_gap(loop[i], 10'h055, 4);
+    idle(40);
     reg_rd(A_ISSUED + 12'd9, data);
     if (data == 0)
       fail("no prefetch of slot 9 after slot 3 was invalidated");
     check_occupancy(9);
+
+    filter_flush();
   endtask
+
+  // Filter entries of a flushed tenant go, those of its neighbours stay
+  task automatic wait_tick(int offset);
+    while ((edge_count + 1 - (release_edge + 259)) % 256 != offset)
+      @(negedge clk);
+  endtask
+
+  task automatic filter_flush();
+    int tenants [5];
+    bit [39:0] trigger [5][8];
+    bit [39:0] successor [5][8];
+    bit [39:0] spacer [5][8];
+    bit [9:0] renamed;
+    tenants = '{0, 1, 2, 4, 8};
+    foreach (tenants[t])
+      slot_write(tenants[t], 1, ctx_of(tenants[t]));
+    idle(40);
+    foreach (tenants[t])
+      for (int b = 0; b < 8; b++) begin
+        trigger[t][b] = own_line(tenants[t], b);
+        successor[t][b] = own_line(tenants[t]);
+        spacer[t][b] = own_line(tenants[t]);
+        miss_gap(trigger[t][b], ctx_of(tenants[t]), 4);
+        miss_gap(successor[t][b], ctx_of(tenants[t]), 4);
+        miss_gap(spacer[t][b], ctx_of(tenants[t]), 4);
+        miss_gap(trigger[t][b], ctx_of(tenants[t]), 4);
+        miss_gap(successor[t][b], ctx_of(tenants[t]), 4);
+      end
+
+    // Tenant 0 prefetches in every bank, is flushed, and its new context
+    // replays the same lines before the old filter entries would expire
+    wait_tick(8);
+    for (int b = 0; b < 8; b++)
+      miss_gap(trigger[0][b], ctx_of(0), 4);
+    renamed = 10'h3A1;
+    slot_write(0, 1, renamed);
+    for (int b = 0; b < 8; b++) begin
+      miss_gap(trigger[0][b], renamed, 8);
+      miss_gap(successor[0][b], renamed, 8);
+      miss_gap(spacer[0][b], renamed, 8);
+      miss_gap(trigger[0][b], renamed, 8);
+      miss_gap(successor[0][b], renamed, 8);
+      miss_gap(trigger[0][b], renamed, 8);
+    end
+
+    // The neighbours' entries survive a flush of tenant 0. A trigger is
+    // followed by its own successor, so that no new pair changes its row.
+    for (int group = 0; group < 2; group++) begin
+      wait_tick(8);
+      for (int t = 1 + 2 * group; t < 3 + 2 * group; t++)
+        for (int b = 0; b < 8; b++) begin
+          miss_gap(trigger[t][b], ctx_of(tenants[t]), 4);
+          miss_gap(successor[t][b], ctx_of(tenants[t]), 4);
+        end
+      slot_write(0, 1, ctx_of(0) ^ 10'(group + 1));
+      idle(40);
+      for (int t = 1 + 2 * group; t < 3 + 2 * group; t++)
+        for (int b = 0; b < 8; b++) begin
+          miss_gap(trigger[t][b], ctx_of(tenants[t]), 4);
+          miss_gap(successor[t][b], ctx_of(tenants[t]), 4);
+        end
+    end
+    idle(40);
+    for (int b = 0; b < 8; b++)
+      reg_rd(A_BANK + 12'(32 * b) + 12'h14, bank_data);
+  endtask
+
+  bit [31:0] bank_data;
 
   // ----------------------------------------------------------
   // Accuracy counts and the epoch throttle
@@ -1603,6 +1754,7 @@ module crag_tpf_tb;
       "reassign":   test_reassign();
       "backpressure": test_backpressure();
       "quota":      test_quota();
+      "evict":      test_evict();
       "expiry":     test_expiry();
       "throttle":   test_throttle();
       default: begin
