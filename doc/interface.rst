@@ -200,11 +200,15 @@ bank pin in cycle n has its value on ``cfg_rdata`` in cycle n+2, and
 =========
 
 ``rst_n`` low for at least 4 cycles of ``clk`` resets the whole block. It
-asserts asynchronously and releases through a two-stage synchronizer. In
-reset, every output is low except ``scan_out``, no miss, feedback or
-register request is taken, and ``pf_valid`` and ``reg_ack`` are low from
-the moment ``rst_n`` falls. In the first cycle after reset every port
-accepts a transfer: a miss is observed (and, with every slot invalid,
+asserts asynchronously and releases through a two-stage synchronizer. The
+block is in reset from the moment ``rst_n`` falls until the second rising
+edge of ``clk`` after ``rst_n`` rises, at which the synchronized reset is
+released (the third, when ``rst_n`` rises inside the setup window of an
+edge). In reset every output is low except ``scan_out``, and no miss,
+feedback or register request is taken. The first cycle after reset is the
+cycle after that second edge, so the first transfer is taken at the third
+rising edge after ``rst_n`` rises. In that cycle every port accepts a
+transfer: a miss is observed (and, with every slot invalid,
 counted as unmatched), feedback is counted, and a register request is
 sampled and held. It starts when every bank has raised ``cfg_done`` for its
 sweep, which takes 256 cycles plus the reset pipeline, so the first
@@ -236,9 +240,9 @@ resource, or states that the order is free.
 13  Count increment in the tenant's epoch evaluation cycle      The count becomes half the old value plus the increment
 14  Register read of a count in the cycle it changes            Returns the value held after the edge that starts the read
 15  SLOT write while the slot's misses are in flight            Misses sampled at or before the starting edge are trained and looked up or discarded, then flushed
-16  Candidate of a slot under flush lands at the top            Dropped, and its credit is owed
+16  Candidate of a slot under flush lands at the top            Written invalid, discarded at the head, credit returned
 17  Request of the slot already presented on ``pf`` at a flush  Held until taken, and the acknowledge waits for it
 18  Feedback of a slot under flush                              Ignored
 19  SLOT write that repeats another slot's context              Allowed, and case 1 applies
-20  Several landing entries of one bank freed in one cycle      The credits are owed and returned one per cycle
+20  Several landing entries of one bank become invalid at once  Freed one per cycle at the head, one credit each
 ==  ==========================================================  ============================================================

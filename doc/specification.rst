@@ -218,12 +218,12 @@ it can be replayed later.
 Each bank sends one candidate per cycle at most, and only with credit. A
 bank starts with ``LAND_DEPTH`` (6) credits, the depth of its landing buffer
 at the top, spends one for each candidate sent and regains one for each
-cycle in which ``cand_credit`` is high. The top owes a credit to a bank
-whenever an entry of that bank's landing buffer is freed: when it moves to
-the issue queue, when an invalidated entry reaches the head and is
-discarded, and when an arriving candidate is dropped without being written.
-It keeps the owed credits in a counter for each bank and returns them one
-per cycle, so no credit is lost when several fall due in one cycle.
+cycle in which ``cand_credit`` is high. The top returns a credit to a bank
+whenever an entry of that bank's landing buffer is freed. Every arriving
+candidate is written, and entries leave only from the head, either to the
+issue queue or, when invalid, discarded. At most one entry of a buffer is
+freed in a cycle, so one credit pulse per cycle returns every credit, and
+an entry's storage is always free before its credit goes back.
 
 2.8 Accuracy and throttle
 -------------------------
@@ -262,9 +262,9 @@ The sequence is as follows.
    or earlier are matched with the old table. From edge w+1 the slot
    matches no miss.
 2. At edge w+1 every landing-buffer and issue-queue entry of the slot is
-   invalidated, also one that moves between them at that edge. From then
-   until the acknowledge every candidate of the slot that lands is dropped
-   (its credit is owed) and the slot's feedback is ignored.
+      invalidated, also one that moves between them at that edge. From then
+   until the acknowledge every candidate of the slot that lands is written
+   invalid and discarded at the head, and the slot's feedback is ignored.
 3. The flush command enters the dispatch register at least one cycle after
    the slot's last request, so it follows that request into every bank.
    The top keeps at most one flush outstanding.
@@ -316,7 +316,8 @@ during its sweep.
 The minimum reset length is 4 cycles of ``clk`` with ``rst_n`` low: two for
 the synchronizer and two for the pipeline to the banks, so that the bank
 registers see reset at least once. No port accepts a transfer in reset, and
-every port accepts one in the first cycle after it. In test mode the
+every port accepts one in the first cycle after it, which ends at the third
+rising edge after ``rst_n`` rises (interface specification, section 5). In test mode the
 synchronizer is bypassed and ``rst_n`` drives the reset directly.
 
 2.12 Counters
