@@ -177,6 +177,8 @@ module crag_bank
   logic                        last_step_write;
   logic                        squash_valid;
   logic [TENANT_W-1:0]         squash_tenant;
+  logic                        purge_valid;
+  logic [TENANT_W-1:0]         purge_tenant;
 
   crag_bank_sweep u_sweep (
     .clk                  (clk),
@@ -192,6 +194,8 @@ module crag_bank
     .last_step_write      (last_step_write),
     .squash_valid         (squash_valid),
     .squash_tenant        (squash_tenant),
+    .purge_valid          (purge_valid),
+    .purge_tenant         (purge_tenant),
     .done                 (cfg_done)
   );
 
@@ -406,8 +410,6 @@ module crag_bank
     .match_row_evict_way    (match_row_evict_way),
     .history_rdata          (history_rdata),
     .throttle               (throttle_q),
-    .squash_valid           (squash_valid),
-    .squash_tenant          (squash_tenant),
     .index_write            (index_write),
     .index_wdata            (index_wdata),
     .row_write_valid        (row_write_valid),
@@ -430,6 +432,7 @@ module crag_bank
   // Filter and output queue
   // ------------------------------------------------------------
   logic [3:0]                         queue_used;
+  logic                               pass_any;
   logic [SUCCESSORS-1:0]              pass_valid;
   logic [SUCCESSORS-1:0][ADDR_W-1:0]  pass_addr;
   logic [TENANT_W-1:0]                pass_tenant;
@@ -443,11 +446,12 @@ module crag_bank
     .candidate_valid  (candidate_valid),
     .candidate_addr   (candidate_addr),
     .candidate_tenant (candidate_tenant),
-    .discard_valid    (flush_command),
-    .discard_tenant   (cfg_tenant_q),
+    .discard_valid    (purge_valid),
+    .discard_tenant   (purge_tenant),
     .squash_valid     (squash_valid),
     .squash_tenant    (squash_tenant),
     .queue_used       (queue_used),
+    .pass_any         (pass_any),
     .pass_valid       (pass_valid),
     .pass_addr        (pass_addr),
     .pass_tenant      (pass_tenant),
@@ -459,11 +463,12 @@ module crag_bank
     .clk            (clk),
     .reset          (reset),
     .test_enable    (scan_en),
+    .pass_any       (pass_any),
     .pass_valid     (pass_valid),
     .pass_addr      (pass_addr),
     .pass_tenant    (pass_tenant),
-    .discard_valid  (flush_command),
-    .discard_tenant (cfg_tenant_q),
+    .discard_valid  (purge_valid),
+    .discard_tenant (purge_tenant),
     .squash_valid   (squash_valid),
     .squash_tenant  (squash_tenant),
     .queue_used     (queue_used),

@@ -52,7 +52,7 @@ module crag_bank_counters
   // Clock gates
   assign occupancy_enable = reset | increment_valid | decrement_valid;
   assign quota_enable     = reset | quota_write;
-  assign drop_enable      = reset | lookup_drop | train_drop | alloc_drop | (queue_drops != '0) | (filter_drops != '0);
+  assign drop_enable      = reset | (drop_step[0] != '0) | (drop_step[1] != '0) | (drop_step[2] != '0) | (drop_step[3] != '0) | (drop_step[4] != '0);
 
   crag_clock_gate u_occupancy_gate (
     .clk         (clk),
@@ -112,11 +112,23 @@ module crag_bank_counters
   end
 
   // Drop counters, saturating
-  assign drop_step[0] = 2'(lookup_drop);
-  assign drop_step[1] = 2'(train_drop);
-  assign drop_step[2] = 2'(alloc_drop);
-  assign drop_step[3] = queue_drops;
-  assign drop_step[4] = filter_drops;
+  // Drops are counted one cycle after they happen, which keeps the
+  // saturating adders off the filter and queue paths.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_step[0] <= '0;
+      drop_step[1] <= '0;
+      drop_step[2] <= '0;
+      drop_step[3] <= '0;
+      drop_step[4] <= '0;
+    end else begin
+      drop_step[0] <= 2'(lookup_drop);
+      drop_step[1] <= 2'(train_drop);
+      drop_step[2] <= 2'(alloc_drop);
+      drop_step[3] <= queue_drops;
+      drop_step[4] <= filter_drops;
+    end
+  end
 
   always_ff @(posedge drop_clk) begin
     for (int counter = 0; counter < DROPS; counter++) begin

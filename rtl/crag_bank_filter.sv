@@ -22,7 +22,8 @@ module crag_bank_filter
   // Output queue slots in use
   input  logic [3:0]                        queue_used,
 
-  // Survivors, packed from slot 0
+  // Accepted candidates, in candidate order
+  output logic                              pass_any,
   output logic [SUCCESSORS-1:0]             pass_valid,
   output logic [SUCCESSORS-1:0][ADDR_W-1:0] pass_addr,
   output logic [TENANT_W-1:0]               pass_tenant,
@@ -50,6 +51,9 @@ module crag_bank_filter
   logic [SUCCESSORS-1:0]    repeat_in_filter;
   logic [SUCCESSORS-1:0]    keep;
   logic [SUCCESSORS-1:0]    no_room;
+  logic [SUCCESSORS-1:0]    room;
+  logic [FILTER_DEPTH-1:0]  at_slot [SUCCESSORS];
+  logic [FILTER_DEPTH-1:0]  take    [SUCCESSORS];
   logic [SUCCESSORS-1:0]    repeated;
   logic [FILTER_DEPTH-1:0]  same_tenant;
   logic [1:0]               pass_count;
@@ -82,43 +86,42 @@ module crag_bank_filter
   end
 
   // Output-queue room, oldest candidate first
-  always_comb begin
-    for (int slot = 0; slot < SUCCESSORS; slot++) begin
-      logic [3:0] ahead;
-      ahead = queue_used;
-      for (int earlier = 0; earlier < slot; earlier++) begin
-        ahead = ahead + 4'(fresh[earlier]);
-      end
-      keep[slot] = fresh[slot] & (ahead < 4'(OUTQ_DEPTH));
-    end
-  end
+  assign room[0] = (queue_used < 4'(OUTQ_DEPTH));
+  assign room[1] = (queue_used < 4'(OUTQ_DEPTH - 1));
+  assign room[2] = (queue_used < 4'(OUTQ_DEPTH - 2));
+
+  assign keep[0] = fresh[0] & room[0];
+  assign keep[1] = fresh[1] & (fresh[0] ? room[1] : room[0]);
+  assign keep[2] = fresh[2] & ((fresh[0] & fresh[1]) ? room[2] : ((fresh[0] | fresh[1]) ? room[1] : room[0]));
 
   assign repeated     = live & ~fresh;
   assign no_room      = fresh & ~keep;
   assign filter_drops = 2'(repeated[0]) + 2'(repeated[1]) + 2'(repeated[2]);
   assign queue_drops  = 2'(no_room[0]) + 2'(no_room[1]) + 2'(no_room[2]);
 
-  // Pack the survivors
-  always_comb begin
-    pass_valid = '0;
-    pass_addr  = '0;
-    pass_count = '0;
-    for (int slot = 0; slot < SUCCESSORS; slot++) begin
-      if (keep[slot]) begin
-        pass_valid[pass_count] = 1'b1;
-        pass_addr[pass_count]  = candidate_addr[slot];
-        pass_count             = pass_count + 2'd1;
-      end
-    end
-  end
-
+  assign pass_any    = |candidate_valid;
+  assign pass_valid  = keep;
+  assign pass_addr   = candidate_addr;
   assign pass_tenant = candidate_tenant;
+  assign pass_count  = 2'(keep[0]) + 2'(keep[1]) + 2'(keep[2]);
 
-  // Entry positions of the survivors
+  // Entry positions: each accepted candidate takes the next entry after the write pointer
   always_comb begin
     slot_ptr[0] = write_ptr;
     for (int slot = 1; slot <= SUCCESSORS; slot++) begin
       slot_ptr[slot] = (slot_ptr[slot-1] == LAST_ENTRY) ? '0 : slot_ptr[slot-1] + PTR_W'(1);
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < FILTER_DEPTH; entry++) begin
+      at_slot[0][entry] = (slot_ptr[0] == PTR_W'(entry));
+      at_slot[1][entry] = (slot_ptr[1] == PTR_W'(entry));
+      at_slot[2][entry] = (slot_ptr[2] == PTR_W'(entry));
+      take[0][entry]    = keep[0] & at_slot[0][entry];
+      take[1][entry]    = keep[1] & (keep[0] ? at_slot[1][entry] : at_slot[0][entry]);
+      take[2][entry]    = keep[2] & ((keep[0] & keep[1]) ? at_slot[2][entry]
+                                   : ((keep[0] | keep[1]) ? at_slot[1][entry] : at_slot[0][entry]));
     end
   end
 
@@ -134,7 +137,7 @@ module crag_bank_filter
   end
 
   // Entry clock gate
-  assign gate_enable = reset | (|keep) | tick | discard_valid;
+  assign gate_enable = reset | (|candidate_valid) | tick | discard_valid;
 
   crag_clock_gate u_gate (
     .clk         (clk),
@@ -159,21 +162,11 @@ module crag_bank_filter
         entry_age[entry]    <= '0;
         entry_tenant[entry] <= '0;
         entry_addr[entry]   <= '0;
-      end else if (pass_valid[0] && (slot_ptr[0] == PTR_W'(entry))) begin
+      end else if (take[0][entry] || take[1][entry] || take[2][entry]) begin
         entry_valid[entry]  <= 1'b1;
         entry_age[entry]    <= '0;
-        entry_tenant[entry] <= pass_tenant;
-        entry_addr[entry]   <= pass_addr[0];
-      end else if (pass_valid[1] && (slot_ptr[1] == PTR_W'(entry))) begin
-        entry_valid[entry]  <= 1'b1;
-        entry_age[entry]    <= '0;
-        entry_tenant[entry] <= pass_tenant;
-        entry_addr[entry]   <= pass_addr[1];
-      end else if (pass_valid[2] && (slot_ptr[2] == PTR_W'(entry))) begin
-        entry_valid[entry]  <= 1'b1;
-        entry_age[entry]    <= '0;
-        entry_tenant[entry] <= pass_tenant;
-        entry_addr[entry]   <= pass_addr[2];
+        entry_tenant[entry] <= candidate_tenant;
+        entry_addr[entry]   <= take[0][entry] ? candidate_addr[0] : (take[1][entry] ? candidate_addr[1] : candidate_addr[2]);
       end else begin
         if ((discard_valid && (entry_tenant[entry] == discard_tenant)) || (tick && (entry_age[entry] == 2'd3))) begin
           entry_valid[entry] <= 1'b0;

@@ -8,7 +8,8 @@ module crag_bank_outq
   input  logic                              reset,
   input  logic                              test_enable,
 
-  // Filter survivors, packed from slot 0
+  // Accepted candidates, in candidate order
+  input  logic                              pass_any,
   input  logic [SUCCESSORS-1:0]             pass_valid,
   input  logic [SUCCESSORS-1:0][ADDR_W-1:0] pass_addr,
   input  logic [TENANT_W-1:0]               pass_tenant,
@@ -40,6 +41,8 @@ module crag_bank_outq
   logic [PTR_W-1:0]         tail;
   logic [PTR_W-1:0]         slot_ptr [SUCCESSORS+1];
   logic [1:0]               pass_count;
+  logic [OUTQ_DEPTH-1:0]    at_slot [SUCCESSORS];
+  logic [OUTQ_DEPTH-1:0]    take    [SUCCESSORS];
   logic [CREDIT_W-1:0]      credit;
 
   logic                     head_live;
@@ -50,10 +53,23 @@ module crag_bank_outq
 
   assign pass_count = 2'(pass_valid[0]) + 2'(pass_valid[1]) + 2'(pass_valid[2]);
 
+  // Entry positions: each accepted candidate takes the next slot after the tail
   always_comb begin
     slot_ptr[0] = tail;
     for (int slot = 1; slot <= SUCCESSORS; slot++) begin
       slot_ptr[slot] = (slot_ptr[slot-1] == LAST_SLOT) ? '0 : slot_ptr[slot-1] + PTR_W'(1);
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < OUTQ_DEPTH; slot++) begin
+      at_slot[0][slot] = (slot_ptr[0] == PTR_W'(slot));
+      at_slot[1][slot] = (slot_ptr[1] == PTR_W'(slot));
+      at_slot[2][slot] = (slot_ptr[2] == PTR_W'(slot));
+      take[0][slot]    = pass_valid[0] & at_slot[0][slot];
+      take[1][slot]    = pass_valid[1] & (pass_valid[0] ? at_slot[1][slot] : at_slot[0][slot]);
+      take[2][slot]    = pass_valid[2] & ((pass_valid[0] & pass_valid[1]) ? at_slot[2][slot]
+                                        : ((pass_valid[0] | pass_valid[1]) ? at_slot[1][slot] : at_slot[0][slot]));
     end
   end
 
@@ -64,7 +80,7 @@ module crag_bank_outq
   assign pop       = (queue_used != '0) & (send | ~head_live);
 
   // Storage clock gate
-  assign gate_enable = reset | (|pass_valid) | pop | discard_valid;
+  assign gate_enable = reset | pass_any | pop | discard_valid;
 
   crag_clock_gate u_gate (
     .clk         (clk),
@@ -93,18 +109,10 @@ module crag_bank_outq
         entry_valid[slot]  <= 1'b0;
         entry_tenant[slot] <= '0;
         entry_addr[slot]   <= '0;
-      end else if (pass_valid[0] && (slot_ptr[0] == PTR_W'(slot))) begin
+      end else if (take[0][slot] || take[1][slot] || take[2][slot]) begin
         entry_valid[slot]  <= 1'b1;
         entry_tenant[slot] <= pass_tenant;
-        entry_addr[slot]   <= pass_addr[0];
-      end else if (pass_valid[1] && (slot_ptr[1] == PTR_W'(slot))) begin
-        entry_valid[slot]  <= 1'b1;
-        entry_tenant[slot] <= pass_tenant;
-        entry_addr[slot]   <= pass_addr[1];
-      end else if (pass_valid[2] && (slot_ptr[2] == PTR_W'(slot))) begin
-        entry_valid[slot]  <= 1'b1;
-        entry_tenant[slot] <= pass_tenant;
-        entry_addr[slot]   <= pass_addr[2];
+        entry_addr[slot]   <= take[0][slot] ? pass_addr[0] : (take[1][slot] ? pass_addr[1] : pass_addr[2]);
       end else if (discard_valid && (entry_tenant[slot] == discard_tenant)) begin
         entry_valid[slot]  <= 1'b0;
       end

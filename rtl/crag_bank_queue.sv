@@ -59,7 +59,9 @@ module crag_bank_queue
   assign in_keep   = in_valid & ~(discard_valid & (in_tenant == discard_tenant));
   assign head_keep = entry_valid[head] & ~(discard_valid & (entry_tenant[head] == discard_tenant));
 
-  assign offer_valid   = empty ? in_keep : head_keep;
+  // A request of a tenant under a new flush may still issue in the command's cycle;
+  // its candidates and entries are removed later, which keeps the compare off the issue path.
+  assign offer_valid   = empty ? in_valid : entry_valid[head];
   assign offer_tenant  = empty ? in_tenant : entry_tenant[head];
   assign offer_payload = empty ? in_payload : entry_payload[head];
 

@@ -22,9 +22,11 @@ module crag_bank_sweep
   input  logic                 step_taken,
   input  logic                 last_step_write,
 
-  // Candidate squash while a flush is open
+  // Candidate squash while a flush is open, and the purge of stored candidates
   output logic                 squash_valid,
   output logic [TENANT_W-1:0]  squash_tenant,
+  output logic                 purge_valid,
+  output logic [TENANT_W-1:0]  purge_tenant,
 
   output logic                 done
 );
@@ -50,8 +52,11 @@ module crag_bank_sweep
   assign step_valid = flush_active & ~steps_issued;
   assign step_set   = sweep_counter;
 
-  assign squash_valid  = flush_active | flush_command;
-  assign squash_tenant = flush_command ? flush_command_tenant : flush_tenant;
+  // Filter and output-queue entries of the tenant are purged one edge after the
+  // request queues, so the purge also removes what the filter accepted in the
+  // command's cycle; from then on the squash keeps the tenant out.
+  assign squash_valid  = flush_active;
+  assign squash_tenant = flush_tenant;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -60,9 +65,13 @@ module crag_bank_sweep
       flush_active     <= 1'b0;
       steps_issued     <= 1'b0;
       flush_tenant     <= '0;
+      purge_valid      <= 1'b0;
+      purge_tenant     <= '0;
       done             <= 1'b0;
     end else begin
-      done <= reset_sweep_end | flush_end;
+      done         <= reset_sweep_end | flush_end;
+      purge_valid  <= flush_command;
+      purge_tenant <= flush_command_tenant;
 
       // Reset sweep
       if (reset_sweep_end) begin

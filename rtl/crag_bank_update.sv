@@ -35,8 +35,6 @@ module crag_bank_update
   // History rows read at this edge
   input  logic [1:0][127:0]          history_rdata,
   input  logic [TENANTS-1:0]         throttle,
-  input  logic                       squash_valid,
-  input  logic [TENANT_W-1:0]        squash_tenant,
 
   // Index write at this edge
   output logic                       index_write,
@@ -90,8 +88,7 @@ module crag_bank_update
   assign owner_ok = match_row_read & (row.tenant == match_tenant) & (row.owner == match_hit_way);
 
   // Lookup replay
-  assign lookup_replay = match_valid & match_lookup & owner_ok
-                       & ~(squash_valid & (match_tenant == squash_tenant));
+  assign lookup_replay = match_valid & match_lookup & owner_ok;
   assign single_replay = throttle[match_tenant] | ~match_confident;
   assign replay_count  = (single_replay && (row.count != 2'd0)) ? 2'd1 : row.count;
 
