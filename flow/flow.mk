@@ -8,6 +8,10 @@ FLOW_HOME  ?= /opt/orfs/flow
 OPENROAD   ?= openroad
 PYTHON     ?= python3
 
+# Checks pipe their reports, so a failure anywhere in a pipe counts.
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 # Threads are pinned so that placements repeat from run to run.
 NUM_CORES  := 4
 
@@ -150,22 +154,26 @@ FLOORPLAN_CHECK = $(SESSION) CRAG_LEVEL=$(1) CRAG_DB=$(BUILD)/$(1)/results/asap7
 
 .PHONY: check-floorplan check-floorplan-top check-floorplan-case check-place-case
 check-floorplan: $(crag_bank_RESULTS)/3_place.odb
-	$(call FLOORPLAN_CHECK,crag_bank,flow/crag_bank/settings.tcl) | grep '^FLOORPLAN'
+	$(call FLOORPLAN_CHECK,crag_bank,flow/crag_bank/settings.tcl) > $(crag_bank_WORK)/floorplan_check.log 2>&1 \
+	  || { grep -v '^\[INFO' $(crag_bank_WORK)/floorplan_check.log | tail -30; exit 1; }
+	grep '^FLOORPLAN' $(crag_bank_WORK)/floorplan_check.log
 
 check-floorplan-top: $(crag_tpf_RESULTS)/3_place.odb
-	$(call FLOORPLAN_CHECK,crag_tpf,flow/crag_tpf/settings.tcl) | grep '^FLOORPLAN'
+	$(call FLOORPLAN_CHECK,crag_tpf,flow/crag_tpf/settings.tcl) > $(crag_tpf_WORK)/floorplan_check.log 2>&1 \
+	  || { grep -v '^\[INFO' $(crag_tpf_WORK)/floorplan_check.log | tail -30; exit 1; }
+	grep '^FLOORPLAN' $(crag_tpf_WORK)/floorplan_check.log
 
 # Bad inputs kept in tests/cases: each check must fail on its own
 # case, and on the rule that the case breaks.
 check-floorplan-case: $(crag_bank_RESULTS)/3_place.odb
-	! $(call FLOORPLAN_CHECK,crag_bank,tests/cases/crag_bank_rotated_settings.tcl) \
-	  > $(BUILD)/crag_bank/floorplan_case.log 2>&1
+	! ( $(call FLOORPLAN_CHECK,crag_bank,tests/cases/crag_bank_rotated_settings.tcl) \
+	  > $(BUILD)/crag_bank/floorplan_case.log 2>&1 )
 	grep '^FLOORPLAN macro_orientation *FAIL' $(BUILD)/crag_bank/floorplan_case.log
 
 check-place-case: $(crag_bank_RESULTS)/3_place.odb $(crag_bank_WORK)/libs.txt
-	! $(SESSION) CRAG_DB=$(crag_bank_RESULTS)/3_place.odb CRAG_SDC=tests/cases/crag_bank_unmatched.sdc \
+	! ( $(SESSION) CRAG_DB=$(crag_bank_RESULTS)/3_place.odb CRAG_SDC=tests/cases/crag_bank_unmatched.sdc \
 	  CRAG_LIBS="$$(cat $(crag_bank_WORK)/libs.txt)" CRAG_REPORTS=$(BUILD)/crag_bank/case_reports \
-	  $(RUN_TCL) flow/lib/check_place.tcl > $(BUILD)/crag_bank/place_case.log 2>&1
+	  $(RUN_TCL) flow/lib/check_place.tcl > $(BUILD)/crag_bank/place_case.log 2>&1 )
 	grep '^CHECK sdc_names *FAIL' $(BUILD)/crag_bank/place_case.log
 
 # ==============================================================
@@ -183,3 +191,24 @@ ci-early-bank: $(crag_bank_RESULTS)/3_place.odb
 
 ci-early-top: $(crag_tpf_RESULTS)/1_synth.odb
 	signoff run signoff/crag_tpf.toml --early $(crag_tpf_RESULTS)/1_2_yosys.v
+
+# ==============================================================
+# Congestion estimate
+# ==============================================================
+# Global routing of the placed bank, for the run table; the flow
+# itself stops at placement.
+.PHONY: crag_bank-congestion
+crag_bank-congestion: $(crag_bank_RESULTS)/3_place.odb $(crag_bank_WORK)/libs.txt
+	mkdir -p $(crag_bank_WORK)/reports
+	$(SESSION) CRAG_DB=$(crag_bank_RESULTS)/3_place.odb CRAG_LIBS="$$(cat $(crag_bank_WORK)/libs.txt)" \
+	  CRAG_MIN_LAYER=M2 CRAG_TOP_LAYER=M5 CRAG_REPORTS=$(crag_bank_WORK)/reports \
+	  $(RUN_TCL) flow/lib/route_estimate.tcl 2>&1 | tee $(crag_bank_WORK)/congestion.log | grep 'GRT-0096\|overflow\|Total'
+
+# ==============================================================
+# Layout picture
+# ==============================================================
+.PHONY: crag_bank-picture
+crag_bank-picture: $(crag_bank_RESULTS)/3_place.odb
+	$(SESSION) QT_QPA_PLATFORM=offscreen CRAG_DB=$(crag_bank_RESULTS)/3_place.odb \
+	  CRAG_PICTURE=$(crag_bank_WORK)/crag_bank_placed.png CRAG_RESOLUTION=0.25 \
+	  $(RUN_TCL) flow/lib/picture.tcl

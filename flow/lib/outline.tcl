@@ -30,11 +30,12 @@ proc snap {value step} {
 }
 
 if {$level eq "crag_bank"} {
-  # Bank area A = (cells + macros) / utilization. The top's aspect
-  # a gives a (H + 2 margin) = top region + 8 W + 7 channel, which
-  # with W H = A is a H^2 + (2 a margin - top region - 7 channel) H - 8 A = 0.
+  # Bank core area A = (cells + macros) / utilization, core W x H,
+  # die inset i on each side. The top's aspect a gives
+  # a (H + 2 i + 2 margin) = top region + 8 (W + 2 i) + 7 channel, which
+  # with W H = A is a H^2 + (2 a (margin + i) - top region - 16 i - 7 channel) H - 8 A = 0.
   set area  [expr {([dict get $counts scan_cell_area] + [dict get $counts macro_area]) / $utilization}]
-  set b     [expr {2 * $aspect * $margin - $top_region - 7 * $channel}]
+  set b     [expr {2 * $aspect * ($margin + $core_inset) - $top_region - 16 * $core_inset - 7 * $channel}]
   set core_height [expr {(-$b + sqrt($b * $b + 32.0 * $aspect * $area)) / (2.0 * $aspect)}]
   set core_height [snap $core_height $row_height]
   set core_width  [snap [expr {$area / $core_height}] [expr {2 * $site_width}]]

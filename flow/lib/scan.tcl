@@ -38,41 +38,48 @@ proc crag_scan_swap {enable_port} {
 # ==============================================================
 # Stitch
 # ==============================================================
-# Scan flops in snake order over strips of the core, cut into
-# chains of equal length. Chain k runs from scan_in[k] to
-# scan_out[k]; every SDFH stage inverts, which the shift test
-# must take into account.
-proc crag_scan_stitch {chains {strip 10.0}} {
+# The scan flops are cut by x into two columns for each chain.
+# Chain k runs down the first of its columns and back up the
+# second, so that both of its ends lie near the north edge, where
+# scan_in[k] and scan_out[k] are. Every SDFH stage inverts, which
+# the shift test must take into account.
+proc crag_scan_stitch {chains} {
   set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set step  [expr {int($strip * $dbu)}]
 
-  set keyed {}
+  set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    set row [expr {$y / $step}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key [$inst getName] $inst]
+    lappend flops [list $x $y [$inst getName] $inst]
   }
-  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
-  set total [llength $ordered]
-  if {$total < $chains} {
+  set flops [lsort -integer -index 0 [lsort -index 2 $flops]]
+  set total [llength $flops]
+  set columns [expr {2 * $chains}]
+  if {$total < $columns} {
     utl::error FLW 902 "Scan stitch: $total scan flops for $chains chains."
   }
 
+  # The output gates take the enable straight from its port, ahead
+  # of the tree that repair builds for the scan flops.
+  set enable [[$block findBTerm scan_en] getNet]
+
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last  [expr {($chain + 1) * $total / $chains - 1}]
+    set ordered {}
+    foreach column [list [expr {2 * $chain}] [expr {2 * $chain + 1}]] {
+      set first [expr {$column * $total / $columns}]
+      set last  [expr {($column + 1) * $total / $columns - 1}]
+      set part [lsort -integer -index 1 [lrange $flops $first $last]]
+      if {$column % 2 == 0} { set part [lreverse $part] }
+      lappend ordered {*}$part
+    }
     set previous [crag_scan_input_net $block "scan_in\[$chain\]"]
-    set enable [[[lindex $ordered $first 3] findITerm SE] getNet]
-    for {set index $first} {$index <= $last} {incr index} {
-      set inst [lindex $ordered $index 3]
+    foreach flop $ordered {
+      set inst [lindex $flop 3]
       [$inst findITerm SI] connect $previous
       set previous [crag_scan_output_net $block $inst]
     }
     crag_scan_drive_output $block "scan_out\[$chain\]" $previous $enable
-    utl::info FLW 903 "Scan chain $chain: [expr {$last - $first + 1}] flops."
+    utl::info FLW 903 "Scan chain $chain: [llength $ordered] flops."
   }
 }
 
