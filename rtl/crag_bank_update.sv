@@ -65,6 +65,8 @@ module crag_bank_update
 
   history_word_t           row;
   logic                    owner_ok;
+  logic [1:0]              owner_match;
+  logic [SUCCESSORS-1:0]   next_match [2];
   logic                    lookup_replay;
   logic                    single_replay;
   logic [1:0]              replay_count;
@@ -85,7 +87,19 @@ module crag_bank_update
   // Row read, gated by the match register so an unread SRAM selects nothing
   assign row = match_row_read ? (match_row_number ? history_rdata[1] : history_rdata[0]) : '0;
 
-  assign owner_ok = match_row_read & (row.tenant == match_tenant) & (row.owner == match_hit_way);
+  // Owner check and successor compare on both rows at once, selected last
+  // The index write data depends on them, so the 128-bit row select stays off this path.
+  for (genvar number = 0; number < 2; number++) begin : g_check
+    history_word_t candidate_row;
+
+    assign candidate_row        = history_rdata[number];
+    assign owner_match[number]  = (candidate_row.tenant == match_tenant) & (candidate_row.owner == match_hit_way);
+    assign next_match[number][0] = (candidate_row.successor0 == match_next) & (candidate_row.count > 2'd0);
+    assign next_match[number][1] = (candidate_row.successor1 == match_next) & (candidate_row.count > 2'd1);
+    assign next_match[number][2] = (candidate_row.successor2 == match_next) & (candidate_row.count > 2'd2);
+  end
+
+  assign owner_ok = match_row_read & (match_row_number ? owner_match[1] : owner_match[0]);
 
   // Lookup replay
   assign lookup_replay = match_valid & match_lookup & owner_ok;
@@ -107,10 +121,8 @@ module crag_bank_update
   assign trained_way   = match_hit ? match_hit_way : match_way_pick;
 
   // Row update: the successor moves or is inserted at the front
-  assign successor_equal[0] = (row.successor0 == match_next) & (row.count > 2'd0);
-  assign successor_equal[1] = (row.successor1 == match_next) & (row.count > 2'd1);
-  assign successor_equal[2] = (row.successor2 == match_next) & (row.count > 2'd2);
-  assign found              = |successor_equal;
+  assign successor_equal = match_row_read ? (match_row_number ? next_match[1] : next_match[0]) : '0;
+  assign found           = |successor_equal;
 
   always_comb begin
     updated_row            = row;
