@@ -8,7 +8,8 @@ CHECKS_FLOW   ?= /opt/orfs/flow
 CHECKS_PYTHON ?= python3
 IVERILOG      ?= iverilog
 VVP           ?= vvp
-CHECKS_ORD     = cd $(CHECKS_ROOT) && env FLOW_HOME=$(CHECKS_FLOW) openroad -exit -no_splash -threads 4
+CHECKS_ENV     = cd $(CHECKS_ROOT) && env FLOW_HOME=$(CHECKS_FLOW)
+CHECKS_ORD     = openroad -exit -no_splash -threads 4
 
 # Each check prints FIGURE lines and fails the recipe on a miss.
 # Every case target must see its check fail, and for its own reason.
@@ -74,3 +75,47 @@ check-reset-x-case: $(CELL_MODELS)
 .PHONY: check-reset-x-copy
 check-reset-x-copy: $(CELL_MODELS)
 	$(call reset_x_run,case,$(call top_rtl,$(RESET_X_COPY)))
+
+# ==============================================================
+# Scan shift simulation
+# ==============================================================
+# The chains are traced in the stitched database, which also gives
+# the netlist. The bank's trace feeds the top's, whose chains 4 to
+# 67 pass through the banks.
+SCAN_BANK_DB ?= $(CHECKS_ROOT)/build/crag_bank/results/asap7/crag_bank/base/3_place.odb
+SCAN_TOP_DB  ?= $(CHECKS_ROOT)/build/crag_tpf/results/asap7/crag_tpf/base/3_place.odb
+SCAN         := $(CHECKS_BUILD)/scan
+
+# $(1) database, $(2) output stem, $(3) edit script, $(4) bank chain table
+define scan_trace
+	@test -f $(1) || { echo "ERROR no stitched database $(1)"; exit 1; }
+	@mkdir -p $(SCAN)
+	$(CHECKS_ENV) CHECK_DB=$(1) CHECK_NETLIST=$(2).v CHECK_CHAINS=$(2).chains CHECK_EDIT=$(3) \
+	  CHECK_BLOCK_CHAINS=$(4) $(CHECKS_ORD) scripts/scan_chains.tcl > $(2).trace.log 2>&1; rc=$$?; \
+	  grep '^FIGURE\|^ERROR\|^SCAN-TRACE\|^case' $(2).trace.log; [ $$rc = 0 ] && grep -q '^SCAN-TRACE PASS' $(2).trace.log
+endef
+
+# $(1) output stem, $(2) netlists, $(3) defines
+scan_build = $(IVERILOG) -g2012 -s scan_shift_tb $(3) -o $(1).vvp $(CHECKS_ROOT)/scripts/scan_shift_tb.sv $(SIM_MODELS) $(2) \
+             > $(1).build.log 2>&1 || { grep -v sorry $(1).build.log | tail -20; exit 1; }
+scan_run   = $(VVP) -n $(1).vvp +chains=$(1).chains > $(1).shift.log 2>&1; rc=$$?; \
+             grep '^FIGURE\|^ERROR\|^SCAN-SHIFT' $(1).shift.log; [ $$rc = 0 ] && grep -q '^SCAN-SHIFT PASS' $(1).shift.log
+
+.PHONY: check-scan-bank check-scan check-scan-case
+check-scan-bank: $(CELL_MODELS)
+	$(call scan_trace,$(SCAN_BANK_DB),$(SCAN)/crag_bank,,)
+	$(call scan_build,$(SCAN)/crag_bank,$(SCAN)/crag_bank.v,)
+	$(call scan_run,$(SCAN)/crag_bank)
+
+check-scan: check-scan-bank
+	$(call scan_trace,$(SCAN_TOP_DB),$(SCAN)/crag_tpf,,$(SCAN)/crag_bank.chains)
+	$(call scan_build,$(SCAN)/crag_tpf,$(SCAN)/crag_tpf.v $(SCAN)/crag_bank.v,-DSCAN_TOP)
+	$(call scan_run,$(SCAN)/crag_tpf)
+
+# Chain 5 of the bank cannot shift, and only chain 5 may fail
+check-scan-case: $(CELL_MODELS)
+	$(call scan_trace,$(SCAN_BANK_DB),$(SCAN)/case,$(CHECKS_ROOT)/tests/cases/crag_bank_broken_chain.tcl,)
+	$(call scan_build,$(SCAN)/case,$(SCAN)/case.v,)
+	! { $(call scan_run,$(SCAN)/case); }
+	grep -q '^FIGURE scan_chains_failing 1$$' $(SCAN)/case.shift.log
+	grep '^ERROR chain 5 ' $(SCAN)/case.shift.log
