@@ -119,3 +119,93 @@ check-scan-case: $(CELL_MODELS)
 	! { $(call scan_run,$(SCAN)/case); }
 	grep -q '^FIGURE scan_chains_failing 1$$' $(SCAN)/case.shift.log
 	grep '^ERROR chain 5 ' $(SCAN)/case.shift.log
+
+# ==============================================================
+# Physical figures
+# ==============================================================
+# Each runs on the level's newest database; the top counts each
+# bank instance through the bank's own database.
+CHECK_BANK_DB   ?= $(SCAN_BANK_DB)
+CHECK_TOP_DB    ?= $(SCAN_TOP_DB)
+CHECK_BANK_SPEF ?=
+CHECK_TOP_SPEF  ?=
+CHECK_BLOCKS     = crag_bank $(CHECK_BANK_DB)
+BANK_LIBS        = $(CHECKS_ROOT)/build/crag_bank/libs.txt
+TOP_LIBS         = $(CHECKS_ROOT)/build/crag_tpf/libs.txt
+FIGURES         := $(CHECKS_BUILD)/figures
+
+# $(1) script, $(2) log name, $(3) variables
+figure_run = mkdir -p $(FIGURES) && $(CHECKS_ENV) $(3) $(CHECKS_ORD) scripts/$(1).tcl > $(FIGURES)/$(2).log 2>&1; rc=$$?; \
+             grep '^FIGURE\|^CHECK\|^case\|^Error\|ERROR' $(FIGURES)/$(2).log; [ $$rc = 0 ]
+
+need = @test -f $(1) || { echo "ERROR $(1) does not exist yet"; exit 1; }
+
+.PHONY: check-hold-bank check-hold check-slvt-bank check-slvt
+.PHONY: check-partitions-bank check-partitions check-latency-bank check-latency
+check-hold-bank:
+	$(call need,$(CHECK_BANK_DB))
+	$(call figure_run,hold_buffers,hold_bank,CHECK_DB=$(CHECK_BANK_DB))
+
+check-hold:
+	$(call need,$(CHECK_TOP_DB))
+	$(call figure_run,hold_buffers,hold_top,CHECK_DB=$(CHECK_TOP_DB) CHECK_BLOCKS="$(CHECK_BLOCKS)")
+
+check-slvt-bank:
+	$(call need,$(CHECK_BANK_DB))
+	$(call figure_run,slvt_share,slvt_bank,CHECK_DB=$(CHECK_BANK_DB))
+
+check-slvt:
+	$(call need,$(CHECK_TOP_DB))
+	$(call figure_run,slvt_share,slvt_top,CHECK_DB=$(CHECK_TOP_DB) CHECK_BLOCKS="$(CHECK_BLOCKS)")
+
+check-partitions-bank:
+	$(call need,$(CHECK_BANK_DB))
+	$(call figure_run,partitions,partitions_bank,CHECK_DB=$(CHECK_BANK_DB))
+
+check-partitions:
+	$(call need,$(CHECK_TOP_DB))
+	$(call figure_run,partitions,partitions_top,CHECK_DB=$(CHECK_TOP_DB) CHECK_BLOCKS="$(CHECK_BLOCKS)")
+
+check-latency-bank:
+	$(call need,$(CHECK_BANK_DB))
+	$(call need,$(BANK_LIBS))
+	$(call figure_run,clock_latency,latency_bank,CHECK_DB=$(CHECK_BANK_DB) CHECK_LIBS="$$(cat $(BANK_LIBS))" \
+	  CHECK_SDC=constraints/crag_bank/flow.sdc CHECK_SPEF=$(CHECK_BANK_SPEF) CHECK_LATENCY_OUT=$(FIGURES)/crag_bank.latency)
+
+check-latency: check-latency-bank
+	$(call need,$(CHECK_TOP_DB))
+	$(call need,$(TOP_LIBS))
+	$(call figure_run,clock_latency,latency_top,CHECK_DB=$(CHECK_TOP_DB) CHECK_LIBS="$$(cat $(TOP_LIBS))" \
+	  CHECK_SDC=constraints/crag_tpf/flow.sdc CHECK_SPEF=$(CHECK_TOP_SPEF) CHECK_BLOCK_LATENCY=$(FIGURES)/crag_bank.latency)
+
+# Bad inputs: each script must fail on its own rule
+.PHONY: check-hold-case check-slvt-case check-channel-case check-latency-case
+check-hold-case:
+	$(call need,$(CHECK_BANK_DB))
+	! { $(call figure_run,hold_buffers,hold_case,CHECK_DB=$(CHECK_BANK_DB) CHECK_EDIT=tests/cases/crag_bank_hold_heavy.tcl); }
+	grep '^CHECK hold_buffer_area *FAIL' $(FIGURES)/hold_case.log
+
+check-slvt-case:
+	$(call need,$(CHECK_BANK_DB))
+	! { $(call figure_run,slvt_share,slvt_case,CHECK_DB=$(CHECK_BANK_DB) CHECK_EDIT=tests/cases/crag_bank_all_slvt.tcl); }
+	grep '^CHECK slvt_share *FAIL' $(FIGURES)/slvt_case.log
+
+check-channel-case:
+	$(call need,$(CHECK_BANK_DB))
+	! { $(call figure_run,partitions,channel_case,CHECK_DB= CHECK_EDIT=tests/cases/crag_tpf_wide_channel.tcl \
+	  CHECK_BANK_LEF=$(CHECKS_ROOT)/build/crag_bank/crag_bank.lef CHECK_BLOCKS="$(CHECK_BLOCKS)"); }
+	grep '^CHECK channel_width *FAIL.*u_bank3 to u_bank4' $(FIGURES)/channel_case.log
+
+check-latency-case:
+	$(call need,$(CHECK_BANK_DB))
+	! { $(call figure_run,clock_latency,latency_case,CHECK_DB=$(CHECK_BANK_DB) CHECK_LIBS="$$(cat $(BANK_LIBS))" \
+	  CHECK_SDC=constraints/crag_bank/flow.sdc CHECK_EDIT=tests/cases/crag_bank_clock_delay_line.tcl); }
+	grep '^CHECK clock_insertion *FAIL' $(FIGURES)/latency_case.log
+
+# ==============================================================
+# Groups
+# ==============================================================
+.PHONY: checks checks-bank checks-cases
+checks-bank: check-reset-x check-scan-bank check-hold-bank check-slvt-bank check-partitions-bank check-latency-bank
+checks: check-reset-x check-scan check-hold check-slvt check-partitions check-latency
+checks-cases: check-reset-x-case check-scan-case check-hold-case check-slvt-case check-channel-case check-latency-case
