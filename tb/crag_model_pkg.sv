@@ -211,6 +211,11 @@ package crag_model_pkg;
     // Exactness and legality
     bit        trace;
     bit        exact;
+    bit        overdue;
+    bit [39:0] overdue_addr;
+    bit [3:0]  overdue_tenant;
+    int        overdue_bank;
+    longint    overdue_miss;
     recent_t   recent_trains [$];
     longint    last_arrival [BANKS];
     int        last_kind [BANKS];
@@ -228,6 +233,7 @@ package crag_model_pkg;
     function new();
       next_id = 1;
       trace = 0;
+      overdue = 0;
       misses_matched = 0;
       candidates_expected = 0;
       candidates_optional = 0;
@@ -1029,6 +1035,9 @@ package crag_model_pkg;
 
     // Fix the counters and filter once an optional candidate is known
     function void settle_expected(expect_t item, bit issued);
+      if (trace)
+        $display("MODEL settle %h tenant %0d bank %0d required %0d issued %0d cancelled %0d", item.addr, item.tenant,
+                 item.bank, item.required, issued, item.cancelled);
       if (item.cancelled) begin
         return;
       end
@@ -1055,11 +1064,19 @@ package crag_model_pkg;
     function string age_expected(bit ready);
       string message;
       message = "";
+      overdue = 0;
       for (int b = 0; b < BANKS; b++) begin
         for (int i = 0; i < expected[b].size(); i++)
           if (ready)
             expected[b][i].ready_cycles++;
         while (expected[b].size() > 0 && expected[b][0].ready_cycles > PF_DEADLINE) begin
+          if (expected[b][0].required && !overdue) begin
+            overdue = 1;
+            overdue_addr = expected[b][0].addr;
+            overdue_tenant = expected[b][0].tenant;
+            overdue_bank = b;
+            overdue_miss = expected[b][0].time_miss;
+          end
           if (expected[b][0].required && message == "")
             message = $sformatf("prefetch %h of tenant %0d from bank %0d (miss at edge %0d) never issued",
                                 expected[b][0].addr, expected[b][0].tenant, b, expected[b][0].time_miss);

@@ -359,9 +359,10 @@ module crag_tpf_tb;
       model.feedback(e, s0.fb_tenant, s0.fb_useful);
 
     model.epoch_step(e);
-    message = model.age_expected(s0.pf_ready);
-    if (message != "")
-      fail(message);
+    void'(model.age_expected(s0.pf_ready));
+    if (model.overdue)
+      fail($sformatf("prefetch %h of tenant %0d from bank %0d (miss at edge %0d) never issued",
+                     model.overdue_addr, model.overdue_tenant, model.overdue_bank, model.overdue_miss));
 
     register_monitor(e, s0, s1, s2);
   endfunction
