@@ -4,7 +4,7 @@
 
 CHECKS_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_BUILD  := $(CHECKS_ROOT)/build/checks
-CHECKS_FLOW   ?= /opt/orfs/flow
+CHECKS_FLOW   ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 CHECKS_PYTHON ?= python3
 IVERILOG      ?= iverilog
 VVP           ?= vvp
@@ -84,12 +84,12 @@ check-reset-x-copy: $(CELL_MODELS)
 # 67 pass through the banks.
 SCAN_BANK_DB ?= $(CHECKS_ROOT)/build/crag_bank/results/asap7/crag_bank/base/3_place.odb
 SCAN_TOP_DB  ?= $(CHECKS_ROOT)/build/crag_tpf/results/asap7/crag_tpf/base/3_place.odb
-SCAN         := $(CHECKS_BUILD)/scan
+SCAN_BUILD   := $(CHECKS_BUILD)/scan
 
 # $(1) database, $(2) output stem, $(3) edit script, $(4) bank chain table
 define scan_trace
 	@test -f $(1) || { echo "ERROR no stitched database $(1)"; exit 1; }
-	@mkdir -p $(SCAN)
+	@mkdir -p $(SCAN_BUILD)
 	$(CHECKS_ENV) CHECK_DB=$(1) CHECK_NETLIST=$(2).v CHECK_CHAINS=$(2).chains CHECK_EDIT=$(3) \
 	  CHECK_BLOCK_CHAINS=$(4) $(CHECKS_ORD) scripts/scan_chains.tcl > $(2).trace.log 2>&1; rc=$$?; \
 	  grep '^FIGURE\|^ERROR\|^SCAN-TRACE\|^case' $(2).trace.log; [ $$rc = 0 ] && grep -q '^SCAN-TRACE PASS' $(2).trace.log
@@ -103,22 +103,22 @@ scan_run   = $(VVP) -n $(1).vvp +chains=$(1).chains > $(1).shift.log 2>&1; rc=$$
 
 .PHONY: check-scan-bank check-scan check-scan-case
 check-scan-bank: $(CELL_MODELS)
-	$(call scan_trace,$(SCAN_BANK_DB),$(SCAN)/crag_bank,,)
-	$(call scan_build,$(SCAN)/crag_bank,$(SCAN)/crag_bank.v,)
-	$(call scan_run,$(SCAN)/crag_bank)
+	$(call scan_trace,$(SCAN_BANK_DB),$(SCAN_BUILD)/crag_bank,,)
+	$(call scan_build,$(SCAN_BUILD)/crag_bank,$(SCAN_BUILD)/crag_bank.v,)
+	$(call scan_run,$(SCAN_BUILD)/crag_bank)
 
 check-scan: check-scan-bank
-	$(call scan_trace,$(SCAN_TOP_DB),$(SCAN)/crag_tpf,,$(SCAN)/crag_bank.chains)
-	$(call scan_build,$(SCAN)/crag_tpf,$(SCAN)/crag_tpf.v $(SCAN)/crag_bank.v,-DSCAN_TOP)
-	$(call scan_run,$(SCAN)/crag_tpf)
+	$(call scan_trace,$(SCAN_TOP_DB),$(SCAN_BUILD)/crag_tpf,,$(SCAN_BUILD)/crag_bank.chains)
+	$(call scan_build,$(SCAN_BUILD)/crag_tpf,$(SCAN_BUILD)/crag_tpf.v $(SCAN_BUILD)/crag_bank.v,-DSCAN_TOP)
+	$(call scan_run,$(SCAN_BUILD)/crag_tpf)
 
 # Chain 5 of the bank cannot shift, and only chain 5 may fail
 check-scan-case: $(CELL_MODELS)
-	$(call scan_trace,$(SCAN_BANK_DB),$(SCAN)/case,$(CHECKS_ROOT)/tests/cases/crag_bank_broken_chain.tcl,)
-	$(call scan_build,$(SCAN)/case,$(SCAN)/case.v,)
-	! { $(call scan_run,$(SCAN)/case); }
-	grep -q '^FIGURE scan_chains_failing 1$$' $(SCAN)/case.shift.log
-	grep '^ERROR chain 5 ' $(SCAN)/case.shift.log
+	$(call scan_trace,$(SCAN_BANK_DB),$(SCAN_BUILD)/case,$(CHECKS_ROOT)/tests/cases/crag_bank_broken_chain.tcl,)
+	$(call scan_build,$(SCAN_BUILD)/case,$(SCAN_BUILD)/case.v,)
+	! { $(call scan_run,$(SCAN_BUILD)/case); }
+	grep -q '^FIGURE scan_chains_failing 1$$' $(SCAN_BUILD)/case.shift.log
+	grep '^ERROR chain 5 ' $(SCAN_BUILD)/case.shift.log
 
 # ==============================================================
 # Physical figures
@@ -132,75 +132,75 @@ CHECK_TOP_SPEF  ?=
 CHECK_BLOCKS     = crag_bank $(CHECK_BANK_DB)
 BANK_LIBS        = $(CHECKS_ROOT)/build/crag_bank/libs.txt
 TOP_LIBS         = $(CHECKS_ROOT)/build/crag_tpf/libs.txt
-FIGURES         := $(CHECKS_BUILD)/figures
+FIGURE_BUILD    := $(CHECKS_BUILD)/figures
 
 # $(1) script, $(2) log name, $(3) variables
-figure_run = mkdir -p $(FIGURES) && $(CHECKS_ENV) $(3) $(CHECKS_ORD) scripts/$(1).tcl > $(FIGURES)/$(2).log 2>&1; rc=$$?; \
-             grep '^FIGURE\|^CHECK\|^case\|^Error\|ERROR' $(FIGURES)/$(2).log; [ $$rc = 0 ]
+figure_run = mkdir -p $(FIGURE_BUILD) && $(CHECKS_ENV) $(3) $(CHECKS_ORD) scripts/$(1).tcl > $(FIGURE_BUILD)/$(2).log 2>&1; rc=$$?; \
+             grep '^FIGURE\|^CHECK\|^LATENCY\|^case\|^Error\|ERROR' $(FIGURE_BUILD)/$(2).log; [ $$rc = 0 ]
 
-need = @test -f $(1) || { echo "ERROR $(1) does not exist yet"; exit 1; }
+require_file = @test -f $(1) || { echo "ERROR $(1) does not exist yet"; exit 1; }
 
 .PHONY: check-hold-bank check-hold check-slvt-bank check-slvt
 .PHONY: check-partitions-bank check-partitions check-latency-bank check-latency
 check-hold-bank:
-	$(call need,$(CHECK_BANK_DB))
+	$(call require_file,$(CHECK_BANK_DB))
 	$(call figure_run,hold_buffers,hold_bank,CHECK_DB=$(CHECK_BANK_DB))
 
 check-hold:
-	$(call need,$(CHECK_TOP_DB))
+	$(call require_file,$(CHECK_TOP_DB))
 	$(call figure_run,hold_buffers,hold_top,CHECK_DB=$(CHECK_TOP_DB) CHECK_BLOCKS="$(CHECK_BLOCKS)")
 
 check-slvt-bank:
-	$(call need,$(CHECK_BANK_DB))
+	$(call require_file,$(CHECK_BANK_DB))
 	$(call figure_run,slvt_share,slvt_bank,CHECK_DB=$(CHECK_BANK_DB))
 
 check-slvt:
-	$(call need,$(CHECK_TOP_DB))
+	$(call require_file,$(CHECK_TOP_DB))
 	$(call figure_run,slvt_share,slvt_top,CHECK_DB=$(CHECK_TOP_DB) CHECK_BLOCKS="$(CHECK_BLOCKS)")
 
 check-partitions-bank:
-	$(call need,$(CHECK_BANK_DB))
+	$(call require_file,$(CHECK_BANK_DB))
 	$(call figure_run,partitions,partitions_bank,CHECK_DB=$(CHECK_BANK_DB))
 
 check-partitions:
-	$(call need,$(CHECK_TOP_DB))
+	$(call require_file,$(CHECK_TOP_DB))
 	$(call figure_run,partitions,partitions_top,CHECK_DB=$(CHECK_TOP_DB) CHECK_BLOCKS="$(CHECK_BLOCKS)")
 
 check-latency-bank:
-	$(call need,$(CHECK_BANK_DB))
-	$(call need,$(BANK_LIBS))
+	$(call require_file,$(CHECK_BANK_DB))
+	$(call require_file,$(BANK_LIBS))
 	$(call figure_run,clock_latency,latency_bank,CHECK_DB=$(CHECK_BANK_DB) CHECK_LIBS="$$(cat $(BANK_LIBS))" \
-	  CHECK_SDC=constraints/crag_bank/flow.sdc CHECK_SPEF=$(CHECK_BANK_SPEF) CHECK_LATENCY_OUT=$(FIGURES)/crag_bank.latency)
+	  CHECK_SDC=constraints/crag_bank/flow.sdc CHECK_SPEF=$(CHECK_BANK_SPEF) CHECK_LATENCY_OUT=$(FIGURE_BUILD)/crag_bank.latency)
 
 check-latency: check-latency-bank
-	$(call need,$(CHECK_TOP_DB))
-	$(call need,$(TOP_LIBS))
+	$(call require_file,$(CHECK_TOP_DB))
+	$(call require_file,$(TOP_LIBS))
 	$(call figure_run,clock_latency,latency_top,CHECK_DB=$(CHECK_TOP_DB) CHECK_LIBS="$$(cat $(TOP_LIBS))" \
-	  CHECK_SDC=constraints/crag_tpf/flow.sdc CHECK_SPEF=$(CHECK_TOP_SPEF) CHECK_BLOCK_LATENCY=$(FIGURES)/crag_bank.latency)
+	  CHECK_SDC=constraints/crag_tpf/flow.sdc CHECK_SPEF=$(CHECK_TOP_SPEF) CHECK_BLOCK_LATENCY=$(FIGURE_BUILD)/crag_bank.latency)
 
 # Bad inputs: each script must fail on its own rule
 .PHONY: check-hold-case check-slvt-case check-channel-case check-latency-case
 check-hold-case:
-	$(call need,$(CHECK_BANK_DB))
+	$(call require_file,$(CHECK_BANK_DB))
 	! { $(call figure_run,hold_buffers,hold_case,CHECK_DB=$(CHECK_BANK_DB) CHECK_EDIT=tests/cases/crag_bank_hold_heavy.tcl); }
-	grep '^CHECK hold_buffer_area *FAIL' $(FIGURES)/hold_case.log
+	grep '^CHECK hold_buffer_area *FAIL' $(FIGURE_BUILD)/hold_case.log
 
 check-slvt-case:
-	$(call need,$(CHECK_BANK_DB))
+	$(call require_file,$(CHECK_BANK_DB))
 	! { $(call figure_run,slvt_share,slvt_case,CHECK_DB=$(CHECK_BANK_DB) CHECK_EDIT=tests/cases/crag_bank_all_slvt.tcl); }
-	grep '^CHECK slvt_share *FAIL' $(FIGURES)/slvt_case.log
+	grep '^CHECK slvt_share *FAIL' $(FIGURE_BUILD)/slvt_case.log
 
 check-channel-case:
-	$(call need,$(CHECK_BANK_DB))
+	$(call require_file,$(CHECK_BANK_DB))
 	! { $(call figure_run,partitions,channel_case,CHECK_DB= CHECK_EDIT=tests/cases/crag_tpf_wide_channel.tcl \
 	  CHECK_BANK_LEF=$(CHECKS_ROOT)/build/crag_bank/crag_bank.lef CHECK_BLOCKS="$(CHECK_BLOCKS)"); }
-	grep '^CHECK channel_width *FAIL.*u_bank3 to u_bank4' $(FIGURES)/channel_case.log
+	grep '^CHECK channel_width *FAIL.*u_bank3 to u_bank4' $(FIGURE_BUILD)/channel_case.log
 
 check-latency-case:
-	$(call need,$(CHECK_BANK_DB))
+	$(call require_file,$(CHECK_BANK_DB))
 	! { $(call figure_run,clock_latency,latency_case,CHECK_DB=$(CHECK_BANK_DB) CHECK_LIBS="$$(cat $(BANK_LIBS))" \
 	  CHECK_SDC=constraints/crag_bank/flow.sdc CHECK_EDIT=tests/cases/crag_bank_clock_delay_line.tcl); }
-	grep '^CHECK clock_insertion *FAIL' $(FIGURES)/latency_case.log
+	grep '^CHECK clock_insertion *FAIL' $(FIGURE_BUILD)/latency_case.log
 
 # ==============================================================
 # Groups

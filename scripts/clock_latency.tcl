@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
 # ==============================================================
 # Table
 # ==============================================================
-puts [format "%-14s %8s %8s %8s %8s" partition sinks early_ps mean_ps late_ps]
+puts [format "LATENCY %-14s %8s %8s %8s %8s" partition sinks early_ps mean_ps late_ps]
 set all_early {}
 set all_late {}
 dict for {name sinks} $groups {
@@ -66,7 +66,7 @@ dict for {name sinks} $groups {
   set late  [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
   set means [lmap sink $sinks {lindex $sink end}]
   set mean  [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
-  puts [format "%-14s %8d %8.1f %8.1f %8.1f" $name [llength $sinks] $early $mean $late]
+  puts [format "LATENCY %-14s %8d %8.1f %8.1f %8.1f" $name [llength $sinks] $early $mean $late]
   lappend all_early $early
   lappend all_late $late
   if {$name eq [$block getName] && [info exists ::env(CHECK_LATENCY_OUT)]} {
