@@ -477,9 +477,12 @@ module crag_tpf_tb;
     endcase
   end
 
+  // Mode 3 leaves the feedback port to the test
   always @(negedge clk) begin
-    fb_valid = 0;
-    fb_useful = 0;
+    if (fb_mode != 3) begin
+      fb_valid = 0;
+      fb_useful = 0;
+    end
     if (fb_mode == 1 && ($urandom % 100) < fb_percent) begin
       bit [3:0] tenant;
       tenant = 4'($urandom);
@@ -1680,6 +1683,18 @@ module crag_tpf_tb;
         train_pattern(k + 1, p[k][j], 6);
       end
     idle(60);
+
+    // Useful counts large enough to fill the upper bits after halving
+    fb_mode = 3;
+    for (int i = 0; i < 900; i++) begin
+      fb_valid = 1;
+      fb_tenant = (i < 600) ? 4'd8 : 4'(4 + 8 * (i % 2));
+      fb_useful = 1;
+      @(negedge clk);
+    end
+    fb_valid = 0;
+    fb_useful = 0;
+    fb_mode = 2;
     if (edge_count - release_edge > 3600)
       fail("training ran past the quiet window before the first epoch end");
     wait (edge_count - release_edge >= 3620);
@@ -1688,6 +1703,9 @@ module crag_tpf_tb;
     reg_rd(A_ISSUED + 12'd2, data);
     reg_rd(A_USEFUL + 12'd1, data);
     reg_rd(A_USEFUL + 12'd2, data);
+    reg_rd(A_USEFUL + 12'd8, data);
+    if (data != 600)
+      fail($sformatf("USEFUL[8] %0d before the epoch end, expected 600", data));
     if (issued_first == 0)
       fail("no prefetch of tenant 1 before the first epoch end");
 
@@ -1701,6 +1719,10 @@ module crag_tpf_tb;
     if (data != issued_first / 2)
       fail($sformatf("ISSUED[1] %0d after the epoch, expected %0d", data, issued_first / 2));
     reg_rd(A_USEFUL + 12'd1, data);
+    for (int k = 4; k <= 12; k += 4)
+      reg_rd(A_USEFUL + 12'(k), data);
+    if (data != 75)
+      fail($sformatf("USEFUL[12] %0d after the epoch, expected 75", data));
     idle(20);
 
     // A throttled tenant replays only its newest successor
