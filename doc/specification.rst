@@ -268,11 +268,14 @@ The sequence is as follows.
 3. The flush command enters the dispatch register at least one cycle after
    the slot's last request, so it follows that request into every bank.
    The top keeps at most one flush outstanding.
-4. At the edge after its input register captures the flush, each bank
-   invalidates its queued requests, its output-queue entries and its filter
-   entries of the tenant, including entries written at that edge, and from
-   then until it is done no candidate of the tenant enters its filter or
-   output queue. It sweeps its 256 sets invalidating the tenant's entries,
+4. Each bank invalidates its queued requests of the tenant at the edge
+   after its input register captures the flush, and its output-queue and
+   filter entries of the tenant at the edge after that, including entries
+   written at that edge. From the cycle after the capture until it is done
+   no candidate of the tenant enters its filter or output queue. A request
+   of the tenant offered to the issue stage in the capture cycle may still
+   issue, but its candidates are dropped and the sweep removes what it
+   trains. It sweeps its 256 sets invalidating the tenant's entries,
    lowers the occupancy counter for each, and raises ``cfg_done`` for
    exactly one cycle. A bank raises ``cfg_done`` once for each flush
    command and once after each reset.
@@ -345,7 +348,7 @@ FILTER_DROP     Candidates that the filter removed as repeats
 
 Each bank queues lookups (``LOOKUP_DEPTH`` 4) and training pairs
 (``TRAIN_DEPTH`` 8) separately. An arriving request that finds its queue
-full is dropped and counted. The issue stage serves a sweep step first
+full, with no entry leaving in the same cycle, is dropped and counted. The issue stage serves a sweep step first
 when one is due, then the oldest lookup, then the oldest training pair, so
 training pairs wait and are dropped before lookups. When the oldest lookup
 is held, the oldest training pair may issue instead, but never when its
