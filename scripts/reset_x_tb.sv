@@ -71,7 +71,7 @@ module reset_x_tb;
   integer ready_seed = 1;
   bit     random_start;
 
-  function automatic logic [63:0] start_value(input int bits);
+  function automatic logic [63:0] start_value();
     logic [63:0] value;
     if (!random_start) begin
       return {64{1'bx}};
@@ -81,18 +81,18 @@ module reset_x_tb;
   endfunction
 
   task automatic drive_start;
-    miss_valid = start_value(1);
-    miss_addr  = start_value(40);
-    miss_ctx   = start_value(10);
-    pf_ready   = start_value(1);
-    fb_valid   = start_value(1);
-    fb_tenant  = start_value(4);
-    fb_useful  = start_value(1);
-    reg_req    = start_value(1);
-    reg_write  = start_value(1);
-    reg_addr   = start_value(12);
-    reg_wdata  = start_value(32);
-    scan_in    = {start_value(4), start_value(64)};
+    miss_valid = start_value();
+    miss_addr  = start_value();
+    miss_ctx   = start_value();
+    pf_ready   = start_value();
+    fb_valid   = start_value();
+    fb_tenant  = start_value();
+    fb_useful  = start_value();
+    reg_req    = start_value();
+    reg_write  = start_value();
+    reg_addr   = start_value();
+    reg_wdata  = start_value();
+    scan_in    = {start_value(), start_value()};
   endtask
 
   // ------------------------------------------------------------

@@ -14,10 +14,13 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 # ==============================================================
 # From a net, the scan path continues at exactly one scan input
 # (SI of a scan flop, or scan_in of a hardened bank) or ends at
-# the scan output gate. Buffers and inverters on the way are
+# the scan output gate or, behind a bank, at the port itself. Buffers and inverters on the way are
 # followed, up to a few levels.
 proc scan_successors {net depth inverted} {
   set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} { lappend found [list port $bterm $inverted] }
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst   [$iterm getInst]
@@ -116,7 +119,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set pin [string map {scan_in scan_out} [[$object getMTerm] getName]]
       set net [output_net [$object getInst] $pin]
     } else {
-      set port_reached [reached_port [output_net $object Y] 0]
+      if {$kind eq "port"} {
+        set port_reached [$object getName]
+      } else {
+        set port_reached [reached_port [output_net $object Y] 0]
+      }
       if {$port_reached ne "scan_out\[$chain\]"} {
         set result "ends at '$port_reached'"
       }
