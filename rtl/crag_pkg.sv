@@ -18,7 +18,7 @@ package crag_pkg;
   localparam int SUCCESSORS    = 3;
   localparam int OCC_W         = 11;
   localparam int COUNT_W       = 16;
-  localparam int FILTER_DEPTH  = 32;
+  localparam int FILTER_DEPTH  = 16;
   localparam int LOOKUP_DEPTH  = 4;
   localparam int TRAIN_DEPTH   = 8;
   localparam int OUTQ_DEPTH    = 8;
