@@ -24,10 +24,12 @@ DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
 # ==============================================================
 # File lists
 # ==============================================================
-rtl_files = $(shell $(PYTHON) $(CRAG_ROOT)/flow/lib/file_list.py $(1) $(CRAG_ROOT))
+rtl_files = $(shell $(PYTHON) $(CRAG_ROOT)/flow/lib/file_list.py $(1) $(CRAG_ROOT) $(2))
 
+# The top reads the bank from its abstract, so of the bank's files
+# only those that the top's own modules use stay in its list.
 CRAG_BANK_FILES ?= $(call rtl_files,designs/crag_bank.json)
-CRAG_TOP_FILES  ?= $(call rtl_files,design.json)
+CRAG_TOP_FILES  ?= $(call rtl_files,design.json,designs/crag_bank.json rtl/crag_pkg.sv rtl/crag_clock_gate.sv)
 
 # ==============================================================
 # Content stamps
@@ -202,7 +204,7 @@ crag_bank-congestion: $(crag_bank_RESULTS)/3_place.odb $(crag_bank_WORK)/libs.tx
 	mkdir -p $(crag_bank_WORK)/reports
 	$(SESSION) CRAG_DB=$(crag_bank_RESULTS)/3_place.odb CRAG_LIBS="$$(cat $(crag_bank_WORK)/libs.txt)" \
 	  CRAG_MIN_LAYER=M2 CRAG_TOP_LAYER=M5 CRAG_REPORTS=$(crag_bank_WORK)/reports \
-	  $(RUN_TCL) flow/lib/route_estimate.tcl 2>&1 | tee $(crag_bank_WORK)/congestion.log | grep 'GRT-0096\|overflow\|Total'
+	  $(RUN_TCL) flow/lib/route_estimate.tcl 2>&1 | tee $(crag_bank_WORK)/congestion.log | { grep 'GRT-0115\|overflow' || true; }
 
 # ==============================================================
 # Layout picture

@@ -10,6 +10,7 @@ export MACRO_PLACEMENT_TCL = $(CRAG_ROOT)/flow/crag_bank/macros.tcl
 export IO_CONSTRAINTS      = $(CRAG_ROOT)/flow/crag_bank/pins.tcl
 export MACRO_ROWS_HALO_X   = 2.0
 export MACRO_ROWS_HALO_Y   = 2.0
+export MACRO_PLACE_HALO    = 2.0 2.0
 export PDN_TCL             = $(CRAG_ROOT)/flow/crag_bank/pdn.tcl
 
 export MIN_ROUTING_LAYER     = M2

@@ -30,10 +30,15 @@ set macro_orient {
 }
 set legal_orient {R0 R180 MX MY}
 
-# Share of the width left over by the macros: two logic channels
-# and the gap in the middle
-set channel_share  0.4
-set gap_share      0.2
+# The middle gap is narrower than two halos, so it has no rows and
+# takes no cells: the history row select must sit above the macros
+# or in the channels, and no net crosses a history SRAM, where M2
+# and M4 are blocked. The two logic channels share the rest.
+set gap_width 3.0
+
+# Height in um of the strip above the history SRAMs that holds the
+# first gates of the row select
+set select_strip 15.0
 
 # Keep-out in um: rows stop this far from every macro edge, which
 # leaves the M4 pins room for their escapes. Partial placement

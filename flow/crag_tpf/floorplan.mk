@@ -10,6 +10,7 @@ export MACRO_PLACEMENT_TCL = $(CRAG_ROOT)/flow/crag_tpf/macros.tcl
 export IO_CONSTRAINTS      = $(CRAG_ROOT)/flow/crag_tpf/pins.tcl
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
+export MACRO_PLACE_HALO    = 1.0 1.0
 export PDN_TCL             = $(CRAG_ROOT)/flow/crag_tpf/pdn.tcl
 
 # M8 and M9 carry power only.

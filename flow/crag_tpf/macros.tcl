@@ -6,21 +6,22 @@ source $::env(CRAG_SETTINGS)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
+set core  [$block getCoreArea]
+set core_east [expr {[$core xMax] / double($dbu)}]
 
 # ==============================================================
 # Bank row
 # ==============================================================
-# u_bank0 to u_bank7 west to east, all in one orientation, with
-# the top's own region at the west end and equal channels.
+# u_bank0 to u_bank7 west to east, all in one orientation, the
+# last one flush with the core's east edge, equal channels, and the
+# top's own region at the west end.
 set banks [crag_macros_of $bank_master]
 if {[llength $banks] != $bank_count} {
   utl::error FLW 920 "Found [llength $banks] banks, expected $bank_count."
 }
 set master     [[lindex $banks 0] getMaster]
 set bank_width [expr {[$master getWidth] / double($dbu)}]
-set west [expr {$die_width - $bank_count * $bank_width - ($bank_count - 1) * $channel}]
+set west [expr {$core_east - $bank_count * $bank_width - ($bank_count - 1) * $channel}]
 puts [format "Top region %.3f um, bank %.3f um wide, channels %.1f um" $west $bank_width $channel]
 
 set x $west

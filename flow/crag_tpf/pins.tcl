@@ -8,9 +8,9 @@ set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set die    [$block getDieArea]
 set height [expr {[$die yMax] / double($dbu)}]
-set width  [expr {[$die xMax] / double($dbu)}]
+set core_east [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 set bank_width [expr {[[[ord::get_db] findMaster $bank_master] getWidth] / double($dbu)}]
-set west   [expr {$width - $bank_count * $bank_width - ($bank_count - 1) * $channel}]
+set west   [expr {$core_east - $bank_count * $bank_width - ($bank_count - 1) * $channel}]
 
 # ==============================================================
 # Clock root

@@ -52,7 +52,7 @@ if {$level eq "crag_bank"} {
   lassign [dict get $bank die] - - bank_width bank_height
   set die_height [expr {$bank_height + 2 * $margin}]
   set die_width  [snap [expr {$aspect * $die_height}] [expr {2 * $site_width}]]
-  set west       [expr {$die_width - 8 * $bank_width - 7 * $channel}]
+  set west       [expr {$die_width - $core_inset - 8 * $bank_width - 7 * $channel}]
   set die  [format "0 0 %.3f %.3f" $die_width $die_height]
   set core [format "%.3f %.3f %.3f %.3f" $core_inset $core_inset \
     [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]
