@@ -134,23 +134,28 @@ module scan_shift_tb;
   logic            expected;
 
   // Diagnosis: the delay and polarity that the chain shows instead
-  function automatic string actual_delay(input int k);
+  task automatic show_delay(input int k);
     int wrong;
     for (int delay = 1; delay < longest + CHECKED - 32; delay++) begin
       for (int flip = 0; flip < 2; flip++) begin
         wrong = 0;
         for (int cycle = delay; cycle < delay + 32; cycle++) begin
-          if (observed[cycle][k] !== (pattern[cycle - delay][k] ^ flip[0])) begin
+          if (observed[cycle][k] !== (pattern[cycle - delay][k] ^ (flip == 1))) begin
             wrong++;
           end
         end
         if (wrong == 0) begin
-          return $sformatf(", shifts with %0d flops%s", delay, flip ? ", inverted" : "");
+          if (flip == 1) begin
+            $display("ERROR chain %0d shifts through %0d stages, inverted", k, delay);
+          end else begin
+            $display("ERROR chain %0d shifts through %0d stages", k, delay);
+          end
+          return;
         end
       end
     end
-    return $sformatf(", output %b over the last cycles", observed[longest + CHECKED - 1][k]);
-  endfunction
+    $display("ERROR chain %0d shows %b at the end and matches no delay", k, observed[longest + CHECKED - 1][k]);
+  endtask
 
   initial begin
     read_chains();
@@ -178,8 +183,8 @@ module scan_shift_tb;
     for (int k = 0; k < CHAINS; k++) begin
       if (mismatches[k] != 0 || compared[k] != CHECKED) begin
         bad_chains++;
-        $display("ERROR chain %0d (%0d flops): %0d of %0d bits wrong%s", k, length[k], mismatches[k], compared[k],
-                 actual_delay(k));
+        $display("ERROR chain %0d (%0d flops): %0d of %0d bits wrong", k, length[k], mismatches[k], compared[k]);
+        show_delay(k);
       end
     end
     $display("FIGURE scan_chains_shifted %0d", CHAINS);
