@@ -17,6 +17,7 @@ package crag_model_pkg;
   localparam int QUOTA_RESET  = 1024;
   localparam int EPOCH_RESET  = 4096;
   localparam int RESET_MIN    = 4;
+  localparam int FIRST_EDGE   = 3;
   localparam int SWEEP_SETS   = 256;
   localparam int FLUSH_BOUND  = 1600;
   localparam int FIRST_START  = 270;
@@ -300,20 +301,22 @@ package crag_model_pkg;
       last_flush_end = -1000;
       exact = 1;
       lenient_reason = "";
+      // Anchors from the first accepted edge. The synchronized reset is
+      // released one edge earlier and reaches the bank counters one later.
       release_edge = now;
-      tick_base = now + 259;
-      epoch_window_start = now + EPOCH_RESET - EPOCH_EARLY;
-      epoch_window_end = now + EPOCH_RESET + EPOCH_LATE;
+      tick_base = now + SWEEP_SETS + 1;
+      epoch_window_start = now - 2 + EPOCH_RESET - EPOCH_EARLY;
+      epoch_window_end = now - 2 + EPOCH_RESET + EPOCH_LATE;
     endfunction
 
-    // Edge at which rst_n is sampled low
+    // Edge in reset, rst_n low or still in the synchronizer
     function void hold_reset(longint now);
       if (!in_reset)
         reset_state(now);
       in_reset = 1;
     endfunction
 
-    // First edge at which rst_n is sampled high again
+    // First edge that takes a transfer, the third with rst_n high
     function void release_reset(longint now);
       reset_state(now);
       in_reset = 0;

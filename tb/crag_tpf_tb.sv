@@ -139,6 +139,7 @@ module crag_tpf_tb;
   typedef struct {
     bit        rst_n;
     bit        reset_between;
+    bit        in_reset;
     bit        miss_valid;
     bit [39:0] miss_addr;
     bit [9:0]  miss_ctx;
@@ -161,6 +162,7 @@ module crag_tpf_tb;
   longint newest = 0;
   bit     reset_fell = '0;
   int     low_edges = 0;
+  int     high_edges = 0;
 
   always @(negedge rst_n) begin
     reset_fell = 1;
@@ -177,6 +179,14 @@ module crag_tpf_tb;
     s.rst_n = rst_n;
     s.reset_between = reset_fell;
     reset_fell = 0;
+    if (!rst_n || s.reset_between)
+      high_edges = 0;
+    if (rst_n)
+      high_edges++;
+
+    // The synchronizer holds the block in reset for the first two edges
+    // with rst_n high, so the third is the first one that takes a transfer.
+    s.in_reset = high_edges < FIRST_EDGE;
     s.miss_valid = miss_valid;
     s.miss_addr = miss_addr;
     s.miss_ctx = miss_ctx;
@@ -214,18 +224,18 @@ module crag_tpf_tb;
     p = ring[(e - 1) % 16];
     if (!armed)
       return;
-    if (!s.rst_n || s.reset_between) begin
+    if (s.in_reset) begin
       if (s.pf_valid)
         fail("pf_valid high in reset");
       if (s.reg_ack)
         fail("reg_ack high in reset");
-      if (low_edges >= 1 && (s.pf_addr != 0 || s.pf_tenant != 0 || s.reg_rdata != 0))
+      if ((low_edges >= 1 || s.rst_n) && (s.pf_addr != 0 || s.pf_tenant != 0 || s.reg_rdata != 0))
         fail("an output other than scan_out is not low in reset");
       return;
     end
-    if (s.reg_ack && p.reg_ack && p.rst_n)
+    if (s.reg_ack && p.reg_ack && !p.in_reset)
       fail("reg_ack high for two cycles");
-    if (p.rst_n && !p.reset_between && p.pf_valid && !p.pf_ready) begin
+    if (!p.in_reset && p.pf_valid && !p.pf_ready) begin
       if (!s.pf_valid)
         fail("pf_valid dropped before pf_ready");
       else if (s.pf_addr != p.pf_addr || s.pf_tenant != p.pf_tenant)
@@ -308,7 +318,7 @@ module crag_tpf_tb;
     s2 = ring[(e + 2) % 16];
 
     // Reset
-    if (!s0.rst_n) begin
+    if (s0.in_reset) begin
       model.hold_reset(e);
       reg_busy = 0;
       pre_valid = 0;
@@ -388,10 +398,10 @@ module crag_tpf_tb;
           if (e < release_edge + SWEEP_SETS + kind)
             fail($sformatf("first acknowledge after reset %0d edges after release, before the sweep",
                            e - release_edge));
-          if (kind != 0 && e > release_edge + FIRST_START + kind)
+          if (kind != 0 && e > release_edge - 1 + FIRST_START + kind)
             fail($sformatf("first acknowledge after reset %0d edges after release, later than the sweep allows",
                            e - release_edge));
-          if (kind == 0 && e > release_edge + FIRST_START + FLUSH_BOUND + slot_held_cycles)
+          if (kind == 0 && e > release_edge - 1 + FIRST_START + FLUSH_BOUND + slot_held_cycles)
             fail($sformatf("first SLOT write after reset acknowledged %0d edges after release", e - release_edge));
         end else if (kind == 0) begin
           if (latency < SWEEP_SETS)
@@ -568,18 +578,6 @@ module crag_tpf_tb;
     reg_access(0, addr, '0, data, done);
   endtask
 
-  // Asynchronous assertion inside a cycle, release at a falling edge
-  task automatic apply_reset(int cycles, real phase = 0.3);
-    @(posedge clk);
-    #(period_ns * phase);
-    rst_n = 0;
-    reset_generation++;
-    miss_valid = 0;
-    repeat (cycles) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1;
-  endtask
-
   // ------------------------------------------------------------
   // Addresses
   // ------------------------------------------------------------
@@ -613,10 +611,6 @@ module crag_tpf_tb;
   // ------------------------------------------------------------
   // Common sequences
   // ------------------------------------------------------------
-  task automatic start_reset(int cycles);
-    apply_reset(cycles);
-  endtask
-
   task automatic wait_sweep();
     bit [31:0] data;
     reg_rd(A_THRESHOLD, data);
@@ -1013,20 +1007,25 @@ module crag_tpf_tb;
   endtask
 
   // Accesses on every port in the first cycle after a reset; the
-  // register request is a SLOT write, which waits for the sweep.
+  // register request is a SLOT write, which waits for the sweep. The
+  // same miss and feedback in the two cycles before it must be ignored.
   task automatic release_with_accesses(int slot);
     bit [31:0] rdata;
     bit done;
     @(negedge clk);
     rst_n = 1;
-    miss_valid = 1;
-    miss_addr = own_line(0);
-    miss_ctx = 10'h3EE;
     fb_mode = 3;
-    fb_valid = 1;
-    fb_tenant = 4'd5;
-    fb_useful = 1;
     pf_ready = 1;
+    for (int cycle = 1; cycle <= FIRST_EDGE; cycle++) begin
+      miss_valid = 1;
+      miss_addr = own_line(0);
+      miss_ctx = 10'h3EE;
+      fb_valid = 1;
+      fb_tenant = 4'd5;
+      fb_useful = 1;
+      if (cycle < FIRST_EDGE)
+        @(negedge clk);
+    end
     fork
       begin
         @(negedge clk);
@@ -1598,7 +1597,7 @@ module crag_tpf_tb;
 
   // Filter entries of a flushed tenant go, those of its neighbours stay
   task automatic wait_tick(int offset);
-    while ((edge_count + 1 - (release_edge + 259)) % 256 != offset)
+    while ((edge_count + 1 - model.tick_base) % 256 != offset)
       @(negedge clk);
   endtask
 
