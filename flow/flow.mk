@@ -204,7 +204,7 @@ crag_bank-congestion: $(crag_bank_RESULTS)/3_place.odb $(crag_bank_WORK)/libs.tx
 	mkdir -p $(crag_bank_WORK)/reports
 	$(SESSION) CRAG_DB=$(crag_bank_RESULTS)/3_place.odb CRAG_LIBS="$$(cat $(crag_bank_WORK)/libs.txt)" \
 	  CRAG_MIN_LAYER=M2 CRAG_TOP_LAYER=M5 CRAG_REPORTS=$(crag_bank_WORK)/reports \
-	  $(RUN_TCL) flow/lib/route_estimate.tcl 2>&1 | tee $(crag_bank_WORK)/congestion.log | { grep 'GRT-0115\|overflow' || true; }
+	  $(RUN_TCL) flow/lib/route_estimate.tcl 2>&1 | tee $(crag_bank_WORK)/congestion.log | { grep "GRT-0115\|Total\|^M[2-5] \|overflow" || true; }
 
 # ==============================================================
 # Layout picture
@@ -212,5 +212,5 @@ crag_bank-congestion: $(crag_bank_RESULTS)/3_place.odb $(crag_bank_WORK)/libs.tx
 .PHONY: crag_bank-picture
 crag_bank-picture: $(crag_bank_RESULTS)/3_place.odb
 	$(SESSION) QT_QPA_PLATFORM=offscreen CRAG_DB=$(crag_bank_RESULTS)/3_place.odb \
-	  CRAG_PICTURE=$(crag_bank_WORK)/crag_bank_placed.png CRAG_RESOLUTION=0.25 \
+	  CRAG_PICTURE=$(crag_bank_WORK)/crag_bank_placed.png CRAG_RESOLUTION=0.4 \
 	  $(RUN_TCL) flow/lib/picture.tcl

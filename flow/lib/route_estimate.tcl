@@ -9,4 +9,4 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(CRAG_MIN_LAYER)-$::env(CRAG_TOP_LAYER) \
   -clock M4-$::env(CRAG_TOP_LAYER)
 set_global_routing_layer_adjustment $::env(CRAG_MIN_LAYER)-$::env(CRAG_TOP_LAYER) 0.25
-global_route -allow_congestion -congestion_report_file $::env(CRAG_REPORTS)/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $::env(CRAG_REPORTS)/congestion.rpt

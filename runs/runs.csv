@@ -1,0 +1,9 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+bank-place-1,8902f6c (flow before commit),crag_bank,placed,-37.9,-59463.0,+27.8 (ideal clock),not run,not run,4833,bank_place_1.rst
+bank-place-2a,9945222 (snake chains),crag_bank,placed,-128.1,-506.6,not read,not run,not run,not read,bank_place_2.rst
+bank-place-2b,9945222,crag_bank,placed,-39.2,-151.0,not read,not run,not run,not read,bank_place_2.rst
+bank-place-3,9945222 + port enable,crag_bank,placed,-1.7,-4.5,+9.2 (ideal clock),5439 congested gcells,not run,not read,bank_place_3.rst
+bank-place-4,b22db50 without fence,crag_bank,placed,-4.6,-27.1,+2.8 (ideal clock),4756 congested gcells,not run,4733 (synth),bank_place_3.rst
+bank-place-5,b22db50,crag_bank,placed,-2.2,-5.2,+2.0 (ideal clock),none reported,not run,4875,bank_place_3.rst
+bank-place-6,b22db50 with RTL 58d2da8,crag_bank,placed,-1.7,-8.3,+3.2 (ideal clock),0 (29.4% usage),not run,3700,bank_place_4.rst
+top-floorplan-1,b22db50,crag_tpf,floorplan,not timed,not timed,not timed,not run,not run,3482 (synth),top_floorplan_1.rst
