@@ -27,6 +27,15 @@ for name in files:
         table = primitives if kind == "primitive" else modules
         table.setdefault(cell, match.group(0))
 
+# Flops and latches get 10 ps from clock to output. A clock tree
+# of zero-delay buffers reaches its sinks in different delta
+# cycles, and without this delay a late sink would take the data
+# that an early one has just launched.
+sequential = re.compile(r"^(DFF|SDF|DHL|DLL)")
+for cell, text in modules.items():
+    if sequential.match(cell):
+        modules[cell] = re.sub(r"\bbuf \(", "buf #(0.01) (", text)
+
 # Each RVT module again under its LVT and SLVT names
 with open(output, "w") as handle:
     handle.write("`timescale 1ns/10ps\n")

@@ -5,6 +5,9 @@
 // array intact when the enable is unknown, so they would hide both
 // stale and unknown contents. These write whole words and corrupt
 // whatever an unknown enable, write or address could have reached.
+// Read data leaves 10 ps after the clock, as the cell models' flop
+// outputs do, so that a clock tree of zero-delay buffers cannot
+// race it.
 
 `timescale 1ns/1ps
 
@@ -20,6 +23,8 @@ module fakeram_x_core #(
   input                        clk,
   input                        ce_in
 );
+
+  localparam real CLOCK_TO_OUT = 0.01;
 
   reg [BITS-1:0] mem [0:WORD_DEPTH-1];
   integer        word;
@@ -39,10 +44,10 @@ module fakeram_x_core #(
 
     // Read before write, as the kit's model does
     if (ce_in === 1'b1 && address_known) begin
-      rd_out <= mem[addr_in];
+      rd_out <= #(CLOCK_TO_OUT) mem[addr_in];
     end else begin
       // Disabled or unknown: the read fails
-      rd_out <= {BITS{1'bx}};
+      rd_out <= #(CLOCK_TO_OUT) {BITS{1'bx}};
     end
 
     // Write
