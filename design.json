@@ -44,7 +44,8 @@
   "model": "tb/crag_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "crag_bank"
   ],
   "platform": "asap7",
   "flow": {

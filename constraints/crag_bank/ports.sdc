@@ -16,12 +16,16 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM models exist at the typical corner only, so their arcs
-# carry 10% either way at every corner.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# The SRAM models exist at the typical corner only. Scaling them by
+# the library's own flop clock to output, 1.52 times typical at SS and
+# 0.71 times at FF, covers their real spread better than a flat 10%,
+# and each corner keeps 10% the other way. The flow times at SS.
+set corner_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
+set sram_derate [dict get {slow {0.90 1.52} typical {0.90 1.10} fast {0.71 1.10}} $corner_role]
+foreach sram {fakeram_256x64 fakeram_256x128} {
+  set_timing_derate -early [lindex $sram_derate 0] -cell_delay [get_lib_cells */$sram]
+  set_timing_derate -late  [lindex $sram_derate 1] -cell_delay [get_lib_cells */$sram]
+}
 
 # ==============================================================
 # Drive and load
