@@ -2,17 +2,32 @@
 # Makefile   Crag-TPF build entry points
 # --------------------------------------------------------------
 
-.PHONY: all sim model signoff
-all: bank-place
+.PHONY: all sim signoff ci ci-function-top ci-function-bank ci-own
+all: crag_bank-place
+
+# Cores for the simulation-based sign-off checks; the flow pins its own
+SIM_JOBS ?= 8
 
 # ==============================================================
-# Simulation and models
+# Simulation
 # ==============================================================
 sim:
-	signoff run signoff/crag_tpf.toml --only design,bench
+	signoff run signoff/crag_tpf.toml --only design,bench -j $(SIM_JOBS) --out build/signoff/sim
 
-model:
-	$(MAKE) -C model
+# ==============================================================
+# Continuous integration
+# ==============================================================
+# The function checks of both levels run beside the bank flow, and
+# every part must pass; open items stand in signoff/pending.
+ci: ci-function-top ci-function-bank ci-own ci-flow ci-cases ci-early-bank ci-early-top
+
+ci-function-top:
+	signoff run signoff/crag_tpf.toml --only lock,design,bench,mutants -j $(SIM_JOBS) --out build/signoff/ci_top
+
+ci-function-bank: ci-function-top
+	signoff run signoff/crag_bank.toml --only lock,design,bench,mutants -j $(SIM_JOBS) --out build/signoff/ci_bank
+
+ci-own: check-reset-x check-reset-x-case
 
 # ==============================================================
 # Sign-off
@@ -22,6 +37,7 @@ signoff:
 	signoff run signoff/crag_tpf.toml
 
 # ==============================================================
-# Physical flow
+# Physical flow and project checks
 # ==============================================================
 include flow/flow.mk
+include flow/checks.mk

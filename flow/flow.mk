@@ -181,8 +181,7 @@ check-place-case: $(crag_bank_RESULTS)/3_place.odb $(crag_bank_WORK)/libs.txt
 # ==============================================================
 # Continuous integration
 # ==============================================================
-.PHONY: ci ci-flow ci-cases ci-early-bank ci-early-top
-ci: ci-flow ci-cases ci-early-bank ci-early-top
+.PHONY: ci-flow ci-cases ci-early-bank ci-early-top
 
 ci-flow: crag_bank-check check-floorplan
 
