@@ -14,8 +14,8 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 # ==============================================================
 # From a net, the scan path continues at exactly one scan input
 # (SI of a scan flop, or scan_in of a hardened bank) or ends at
-# the scan output gate or, behind a bank, at the port itself. Buffers and inverters on the way are
-# followed, up to a few levels.
+# the scan output gate or, behind a bank, at the port itself.
+# Buffers and inverters on the way are followed a few levels.
 proc scan_successors {net depth inverted} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -167,7 +167,14 @@ puts "FIGURE scan_chains $chain_count"
 puts "FIGURE scan_flops $scan_flops"
 puts "FIGURE scan_flops_off_chain [expr {$scan_flops - $chained}]"
 puts "FIGURE scan_plain_flops [llength $plain_flops]"
-foreach name $plain_flops { puts "plain flop $name" }
+# Only the reset synchronizer stays out of scan: its flops have
+# asynchronous pins and no scan twin.
+foreach name $plain_flops {
+  if {![string match *u_stage1 $name] && ![string match *u_stage2 $name]} {
+    puts "ERROR flop $name is not a scan flop"
+    incr errors
+  }
+}
 if {$chained != $scan_flops} {
   puts "ERROR [expr {$scan_flops - $chained}] scan flops are on no chain"
   incr errors
