@@ -18,6 +18,25 @@ can abut the south edge. The block routes signals on M1 to M7. M8 and M9
 carry only the block's power straps, so the slice may route over the block
 on layers above M9 only.
 
+1.1 Outlines
+------------
+
+The outlines below were derived from the first synthesis at a filter
+depth of 16 (run bank-place-6 and top-floorplan-1 of the run table), with
+the bank core at 53% utilization. They are not yet frozen.
+
+==========================  ==========================
+Item                        Size
+==========================  ==========================
+Bank core                   112.104 x 159.300 um
+Bank die                    114.264 x 161.460 um
+Top die                     1,016.820 x 169.460 um
+Top die aspect              6.00 : 1
+Channels between banks      10 um
+Margin above and below row  4 um
+Top's own region, west end  31.6 um wide
+==========================  ==========================
+
 2. Clock and reset
 ==================
 

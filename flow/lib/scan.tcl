@@ -139,6 +139,17 @@ proc crag_scan_drive_output {block port net enable_net} {
       }
     }
     $bterm disconnect
+
+    # The RTL's tie-low cell would still drive a net of the port's name
+    if {[llength [$port_net getBTerms]] == 0} {
+      foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match TIE* [[$inst getMaster] getName]]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      if {[llength [$port_net getITerms]] == 0} { odb::dbNet_destroy $port_net }
+    }
   }
   $bterm connect $gated
 }
