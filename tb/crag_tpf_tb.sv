@@ -1486,6 +1486,30 @@ module crag_tpf_tb;
       check_occupancy(k);
     read_bank_counters(2);
     read_bank_counters(5);
+
+    // QUOTA rewrites of an unchanged value while tenant T trains into a
+    // set that tenant 0 fills, so no allocation may take a way of 0
+    reg_wr(A_QUOTA, 32'h81);
+    list.delete();
+    for (int i = 0; i < 4; i++)
+      list.push_back(fresh_addr(5, 150));
+    train_into(0, list, 6);
+    idle(40);
+    list.delete();
+    for (int i = 0; i < 12; i++)
+      list.push_back(fresh_addr(5, 150));
+    fork
+      for (int i = 0; i < 30; i++)
+        reg_wr(A_QUOTA, 32'h81);
+      begin
+        idle(3);
+        train_into(T, list, 5);
+      end
+    join
+    idle(60);
+    check_occupancy(0);
+    check_occupancy(T);
+    read_bank_counters(5);
   endtask
 
 
@@ -1500,7 +1524,7 @@ module crag_tpf_tb;
     bit [39:0] late [8];
     bit [31:0] data;
     int set;
-    max_cycles = 12000;
+    max_cycles = 16000;
     wait_sweep();
     open_slots(2);
 
@@ -1545,6 +1569,41 @@ module crag_tpf_tb;
     check_occupancy(1);
     for (int b = 0; b < 8; b++)
       reg_rd(A_BANK + 12'(32 * b) + 12'h12, data);
+    mixed_sets();
+  endtask
+
+  // Ways of tenants 0 and 1 alternate in one set of each bank, each
+  // taking a row, so rows pass between ways of both tenants. The fifth
+  // and sixth triggers evict the oldest way of their own tenant.
+  task automatic mixed_sets();
+    bit [39:0] triggers [8][6];
+    bit [39:0] next_line [$];
+    bit [39:0] spacer [2];
+    bit [31:0] data;
+    int set;
+    spacer[0] = own_line(0);
+    spacer[1] = own_line(1);
+    for (int b = 0; b < 8; b++) begin
+      set = int'($urandom % 256);
+      single_bit_lines(0, 6, next_line);
+      for (int i = 0; i < 6; i++) begin
+        triggers[b][i] = fresh_addr(b, set);
+        for (int round = 0; round < 2; round++) begin
+          miss_gap(triggers[b][i], ctx_of(i % 2), 4);
+          miss_gap(next_line[i], ctx_of(i % 2), 4);
+          miss_gap(spacer[i % 2], ctx_of(i % 2), 4);
+        end
+      end
+    end
+    idle(1100);
+    for (int b = 0; b < 8; b++)
+      for (int i = 0; i < 6; i++)
+        miss_gap(triggers[b][i], ctx_of(i % 2), 4);
+    idle(60);
+    check_occupancy(0);
+    check_occupancy(1);
+    for (int b = 0; b < 8; b++)
+      reg_rd(A_BANK + 12'(32 * b) + 12'h12, data);
   endtask
 
   // ----------------------------------------------------------
@@ -1554,7 +1613,7 @@ module crag_tpf_tb;
     bit [39:0] loop [8];
     bit [31:0] data;
     longint start_count;
-    max_cycles = 22000;
+    max_cycles = 60000;
     wait_sweep();
     slot_write(3, 1, 10'h055);
     slot_write(9, 1, 10'h055);
@@ -1593,6 +1652,84 @@ module crag_tpf_tb;
     check_occupancy(9);
 
     filter_flush();
+    for (int b = 0; b < 8; b++) begin
+      filter_slots(b);
+      filter_purge(b);
+    end
+  endtask
+
+  // Lines that differ from one base line in a single bit each
+  function automatic void single_bit_lines(int tenant, int count, output bit [39:0] lines [$]);
+    bit [39:0] base;
+    int bits [$];
+    base = own_line(tenant);
+    for (int i = 0; i < 40; i++)
+      bits.push_back(i);
+    bits.shuffle();
+    lines.delete();
+    for (int i = 0; i < count; i++)
+      lines.push_back(base ^ (40'h1 << bits[i]));
+  endfunction
+
+  // Hits of two tenants in one bank whose rows share successors, so that
+  // the filter takes every mix of kept and repeated candidates at every
+  // write position
+  task automatic filter_slots(int bank);
+    bit [39:0] pool [$];
+    bit [39:0] trigger [8];
+    bit [39:0] spacer [2];
+    int owner [8];
+    single_bit_lines(1, 20, pool);
+    spacer[0] = own_line(1);
+    spacer[1] = own_line(2);
+    for (int k = 0; k < 8; k++) begin
+      bit [39:0] list [$];
+      int picks [$];
+      owner[k] = 1 + k % 2;
+      trigger[k] = fresh_addr(bank, int'($urandom % 256));
+      for (int i = 0; i < 20; i++)
+        picks.push_back(i);
+      picks.shuffle();
+      for (int i = 0; i < 3; i++)
+        list.push_back(pool[picks[i]]);
+      build_row(owner[k], trigger[k], list, spacer[k % 2], 6);
+    end
+    idle(40);
+    for (int hit = 0; hit < 40; hit++) begin
+      int k;
+      k = int'($urandom % 8);
+      miss_gap(trigger[k], ctx_of(owner[k]), 12);
+    end
+    idle(40);
+    reg_rd(A_BANK + 12'(32 * bank) + 12'h14, bank_data);
+  endtask
+
+  // A flush removes the slot's filter entries, so the renamed slot
+  // replays the same line at once
+  task automatic filter_purge(int bank);
+    bit [39:0] trigger;
+    bit [39:0] successor;
+    bit [39:0] spacer;
+    bit [9:0] renamed;
+    trigger = fresh_addr(bank, int'($urandom % 256));
+    successor = own_line(4);
+    spacer = own_line(4);
+    renamed = 10'h300 + 10'(bank);
+    for (int round = 0; round < 2; round++) begin
+      miss_gap(trigger, ctx_of(4), 6);
+      miss_gap(successor, ctx_of(4), 6);
+      miss_gap(spacer, ctx_of(4), 6);
+    end
+    miss_gap(trigger, ctx_of(4), 20);
+    slot_write(4, 1, renamed);
+    miss_gap(trigger, renamed, 8);
+    miss_gap(successor, renamed, 8);
+    miss_gap(spacer, renamed, 8);
+    miss_gap(trigger, renamed, 8);
+    miss_gap(successor, renamed, 8);
+    miss_gap(trigger, renamed, 30);
+    slot_write(4, 1, ctx_of(4));
+    idle(40);
   endtask
 
   // Filter entries of a flushed tenant go, those of its neighbours stay
