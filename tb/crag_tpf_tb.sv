@@ -1292,6 +1292,40 @@ module crag_tpf_tb;
     miss_gap(fresh.trigger, new_ctx, 30);
     check_occupancy(X);
     reg_rd(A_ISSUED + 12'(X), data);
+    slow_sweep(X, new_ctx);
+  endtask
+
+  // Training pairs into bank 4 all through a flush slow its sweep down,
+  // and the acknowledge must still wait for it. The renamed slot then
+  // misses at once on a trigger in the last set that bank 4 sweeps.
+  task automatic slow_sweep(int slot, bit [9:0] context_id);
+    bit [39:0] trigger;
+    bit [39:0] successors [$];
+    bit [39:0] load [$];
+    bit [9:0] renamed;
+    bit acknowledged;
+    trigger = fresh_addr(4, 255);
+    for (int i = 0; i < 3; i++)
+      successors.push_back(own_line(slot));
+    build_row(slot, trigger, successors, own_line(slot), 6, int'(context_id));
+    for (int i = 0; i < 48; i++)
+      load.push_back(fresh_addr(4, int'($urandom % 200)));
+    idle(40);
+    renamed = 10'h2D9;
+    acknowledged = 0;
+    fork
+      begin
+        slot_write(slot, 1, renamed);
+        acknowledged = 1;
+      end
+      begin
+        idle(4);
+        for (int i = 0; !acknowledged; i++)
+          miss_gap(load[i % 48], ctx_of(4), 8);
+      end
+    join
+    miss_gap(trigger, renamed, 40);
+    check_occupancy(slot);
   endtask
 
   // ----------------------------------------------------------
@@ -1676,18 +1710,18 @@ module crag_tpf_tb;
   // write position
   task automatic filter_slots(int bank);
     bit [39:0] pool [$];
-    bit [39:0] trigger [8];
+    bit [39:0] trigger [12];
     bit [39:0] spacer [2];
-    int owner [8];
-    single_bit_lines(1, 20, pool);
+    int owner [12];
+    single_bit_lines(1, 24, pool);
     spacer[0] = own_line(1);
     spacer[1] = own_line(2);
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 12; k++) begin
       bit [39:0] list [$];
       int picks [$];
       owner[k] = 1 + k % 2;
       trigger[k] = fresh_addr(bank, int'($urandom % 256));
-      for (int i = 0; i < 20; i++)
+      for (int i = 0; i < 24; i++)
         picks.push_back(i);
       picks.shuffle();
       for (int i = 0; i < 3; i++)
@@ -1695,40 +1729,38 @@ module crag_tpf_tb;
       build_row(owner[k], trigger[k], list, spacer[k % 2], 6);
     end
     idle(40);
-    for (int hit = 0; hit < 40; hit++) begin
+    for (int hit = 0; hit < 60; hit++) begin
       int k;
-      k = int'($urandom % 8);
+      k = int'($urandom % 12);
       miss_gap(trigger[k], ctx_of(owner[k]), 12);
     end
     idle(40);
     reg_rd(A_BANK + 12'(32 * bank) + 12'h14, bank_data);
   endtask
 
-  // A flush removes the slot's filter entries, so the renamed slot
-  // replays the same line at once
+  // A chain of 17 lines in one bank fills the filter with 16 entries of
+  // slot 4. After a flush the renamed slot trains the chain again and
+  // every link must be replayed, since the flush removed all 16 entries.
   task automatic filter_purge(int bank);
-    bit [39:0] trigger;
-    bit [39:0] successor;
-    bit [39:0] spacer;
+    bit [39:0] chain [17];
+    bit [9:0] old_ctx;
     bit [9:0] renamed;
-    trigger = fresh_addr(bank, int'($urandom % 256));
-    successor = own_line(4);
-    spacer = own_line(4);
+    for (int i = 0; i < 17; i++)
+      chain[i] = fresh_addr(bank, int'($urandom % 256));
+    old_ctx = (bank == 0) ? ctx_of(4) : 10'h300 + 10'(bank - 1);
     renamed = 10'h300 + 10'(bank);
-    for (int round = 0; round < 2; round++) begin
-      miss_gap(trigger, ctx_of(4), 6);
-      miss_gap(successor, ctx_of(4), 6);
-      miss_gap(spacer, ctx_of(4), 6);
-    end
-    miss_gap(trigger, ctx_of(4), 20);
+    for (int pass = 0; pass < 2; pass++)
+      for (int i = 0; i < 17; i++)
+        miss_gap(chain[i], old_ctx, 4);
+    wait_tick(8);
+    for (int i = 0; i < 17; i++)
+      miss_gap(chain[i], old_ctx, 4);
+    idle(20);
     slot_write(4, 1, renamed);
-    miss_gap(trigger, renamed, 8);
-    miss_gap(successor, renamed, 8);
-    miss_gap(spacer, renamed, 8);
-    miss_gap(trigger, renamed, 8);
-    miss_gap(successor, renamed, 8);
-    miss_gap(trigger, renamed, 30);
-    slot_write(4, 1, ctx_of(4));
+    idle(40);
+    for (int pass = 0; pass < 3; pass++)
+      for (int i = 0; i < 17; i++)
+        miss_gap(chain[i], renamed, 4);
     idle(40);
   endtask
 
