@@ -1292,26 +1292,25 @@ module crag_tpf_tb;
     miss_gap(fresh.trigger, new_ctx, 30);
     check_occupancy(X);
     reg_rd(A_ISSUED + 12'(X), data);
-    slow_sweep(X, new_ctx);
+    slow_sweep(X, new_ctx, 10'h2D9, 4);
+    slow_sweep(X, 10'h2D9, 10'h2DA, 7);
   endtask
 
-  // Training pairs into bank 4 all through a flush slow its sweep down,
+  // Training pairs into one bank all through a flush slow its sweep down,
   // and the acknowledge must still wait for it. The renamed slot then
-  // misses at once on a trigger in the last set that bank 4 sweeps.
-  task automatic slow_sweep(int slot, bit [9:0] context_id);
+  // misses at once on a trigger in the last set that the bank sweeps.
+  task automatic slow_sweep(int slot, bit [9:0] context_id, bit [9:0] renamed, int bank);
     bit [39:0] trigger;
     bit [39:0] successors [$];
     bit [39:0] load [$];
-    bit [9:0] renamed;
     bit acknowledged;
-    trigger = fresh_addr(4, 255);
+    trigger = fresh_addr(bank, 255);
     for (int i = 0; i < 3; i++)
       successors.push_back(own_line(slot));
     build_row(slot, trigger, successors, own_line(slot), 6, int'(context_id));
     for (int i = 0; i < 48; i++)
-      load.push_back(fresh_addr(4, int'($urandom % 200)));
+      load.push_back(fresh_addr(bank, int'($urandom % 200)));
     idle(40);
-    renamed = 10'h2D9;
     acknowledged = 0;
     fork
       begin
@@ -1343,7 +1342,7 @@ module crag_tpf_tb;
     open_slots(4);
     for (int k = 0; k < 2; k++)
       for (int j = 0; j < 8; j++) begin
-        p[k][j] = new_pattern(k, 4);
+        p[k][j] = new_pattern(k, 7);
         train_pattern(k, p[k][j], 6);
       end
     for (int i = 0; i < 24; i++)
@@ -1430,7 +1429,7 @@ module crag_tpf_tb;
 
     // Set A: U owns both rows, O takes the free ways but gets no row
     for (int i = 0; i < 2; i++) begin
-      u_lines[i] = fresh_addr(5, shared_set[0]);
+      u_lines[i] = fresh_addr(7, shared_set[0]);
       u_next[i] = own_line(U, 6);
     end
     for (int round = 0; round < 2; round++)
@@ -1439,7 +1438,7 @@ module crag_tpf_tb;
         miss_gap(u_next[i], ctx_of(U), 6);
       end
     for (int i = 0; i < 3; i++) begin
-      o_lines[i] = fresh_addr(5, shared_set[0]);
+      o_lines[i] = fresh_addr(7, shared_set[0]);
       o_next[i] = own_line(O, 6);
     end
     for (int round = 0; round < 3; round++)
@@ -1458,7 +1457,7 @@ module crag_tpf_tb;
     // Set B: O fills it with rows, U evicts the oldest O way and takes
     // an O row
     for (int i = 3; i < 7; i++) begin
-      o_lines[i] = fresh_addr(5, shared_set[1]);
+      o_lines[i] = fresh_addr(7, shared_set[1]);
       o_next[i] = own_line(O, 6);
     end
     for (int round = 0; round < 2; round++)
@@ -1466,7 +1465,7 @@ module crag_tpf_tb;
         miss_gap(o_lines[i], ctx_of(O), 6);
         miss_gap(o_next[i], ctx_of(O), 6);
       end
-    u_lines[2] = fresh_addr(5, shared_set[1]);
+    u_lines[2] = fresh_addr(7, shared_set[1]);
     u_next[2] = own_line(U, 6);
     for (int round = 0; round < 2; round++) begin
       miss_gap(u_lines[2], ctx_of(U), 6);
@@ -1480,9 +1479,9 @@ module crag_tpf_tb;
     // Set C: U fills it, O finds no way and the pair is dropped
     list.delete();
     for (int i = 0; i < 4; i++)
-      list.push_back(fresh_addr(5, shared_set[2]));
+      list.push_back(fresh_addr(7, shared_set[2]));
     train_into(U, list, 6);
-    o_lines[7] = fresh_addr(5, shared_set[2]);
+    o_lines[7] = fresh_addr(7, shared_set[2]);
     list.delete();
     list.push_back(o_lines[7]);
     train_into(O, list, 6);
@@ -1490,7 +1489,7 @@ module crag_tpf_tb;
     idle(80);
     for (int k = 1; k <= 2; k++)
       check_occupancy(k);
-    read_bank_counters(5);
+    read_bank_counters(7);
 
     // Flush of X over quota while T trains into the sets of X and Z
     for (int s = 0; s < 4; s++) begin
@@ -1519,19 +1518,19 @@ module crag_tpf_tb;
     for (int k = 1; k <= 5; k++)
       check_occupancy(k);
     read_bank_counters(2);
-    read_bank_counters(5);
+    read_bank_counters(7);
 
     // QUOTA rewrites of an unchanged value while tenant T trains into a
     // set that tenant 0 fills, so no allocation may take a way of 0
     reg_wr(A_QUOTA, 32'h81);
     list.delete();
     for (int i = 0; i < 4; i++)
-      list.push_back(fresh_addr(5, 150));
+      list.push_back(fresh_addr(7, 150));
     train_into(0, list, 6);
     idle(40);
     list.delete();
     for (int i = 0; i < 12; i++)
-      list.push_back(fresh_addr(5, 150));
+      list.push_back(fresh_addr(7, 150));
     fork
       for (int i = 0; i < 30; i++)
         reg_wr(A_QUOTA, 32'h81);
@@ -1543,7 +1542,7 @@ module crag_tpf_tb;
     idle(60);
     check_occupancy(0);
     check_occupancy(T);
-    read_bank_counters(5);
+    read_bank_counters(7);
   endtask
 
 
@@ -1686,6 +1685,7 @@ module crag_tpf_tb;
     check_occupancy(9);
 
     filter_flush();
+    purge_ctx = ctx_of(4);
     for (int b = 0; b < 8; b++) begin
       filter_slots(b);
       filter_purge(b);
@@ -1738,29 +1738,42 @@ module crag_tpf_tb;
     reg_rd(A_BANK + 12'(32 * bank) + 12'h14, bank_data);
   endtask
 
-  // A chain of 17 lines in one bank fills the filter with 16 entries of
-  // slot 4. After a flush the renamed slot trains the chain again and
-  // every link must be replayed, since the flush removed all 16 entries.
+  // A flush removes the slot's filter entries, so the renamed slot must
+  // replay lines that are still in the filter under the old name. Each
+  // round writes a chain of lines to the filter, and after the flush
+  // replays it newest first, so that half of the entries are compared
+  // before new writes reach them. The second round moves the write
+  // position by eight to cover the other half.
+  bit [9:0] purge_ctx = '0;
+  int       purge_serial = 0;
+
   task automatic filter_purge(int bank);
-    bit [39:0] chain [17];
-    bit [9:0] old_ctx;
+    purge_round(bank, 16);
+    purge_round(bank, 24);
+  endtask
+
+  task automatic purge_round(int bank, int length);
+    bit [39:0] chain [$];
     bit [9:0] renamed;
-    for (int i = 0; i < 17; i++)
-      chain[i] = fresh_addr(bank, int'($urandom % 256));
-    old_ctx = (bank == 0) ? ctx_of(4) : 10'h300 + 10'(bank - 1);
-    renamed = 10'h300 + 10'(bank);
+    for (int i = 0; i <= length; i++)
+      chain.push_back(fresh_addr(bank, int'($urandom % 256)));
+    purge_serial++;
+    renamed = 10'h300 + 10'(purge_serial);
     for (int pass = 0; pass < 2; pass++)
-      for (int i = 0; i < 17; i++)
-        miss_gap(chain[i], old_ctx, 4);
+      foreach (chain[i])
+        miss_gap(chain[i], purge_ctx, 4);
     wait_tick(8);
-    for (int i = 0; i < 17; i++)
-      miss_gap(chain[i], old_ctx, 4);
+    for (int i = 0; i < length; i++)
+      miss_gap(chain[i], purge_ctx, 4);
     idle(20);
     slot_write(4, 1, renamed);
+    purge_ctx = renamed;
     idle(40);
-    for (int pass = 0; pass < 3; pass++)
-      for (int i = 0; i < 17; i++)
-        miss_gap(chain[i], renamed, 4);
+    for (int pass = 0; pass < 2; pass++)
+      foreach (chain[i])
+        miss_gap(chain[i], purge_ctx, 4);
+    for (int i = length - 1; i >= 0; i--)
+      miss_gap(chain[i], purge_ctx, 4);
     idle(40);
   endtask
 
