@@ -253,21 +253,18 @@ module crag_bank
   logic [SET_W-1:0]            match_set;
 
   // The reset sweep writes zero words, one set per cycle, without reading
+  // The update stage clears the write data during the sweep.
   assign index_enable = read_enable | index_write | reset_sweep;
   assign index_we     = index_write | reset_sweep;
   assign index_addr   = reset_sweep ? reset_sweep_set : (index_write ? match_set : read_set);
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
-    logic [63:0] way_wdata;
-
-    assign way_wdata = reset_sweep ? 64'd0 : index_wdata[way];
-
     crag_sram_index u_index (
       .clk    (clk),
       .enable (index_enable),
       .write  (index_we),
       .addr   (index_addr),
-      .wdata  (way_wdata),
+      .wdata  (index_wdata[way]),
       .rdata  (index_rdata[way])
     );
   end
@@ -275,7 +272,9 @@ module crag_bank
   // ------------------------------------------------------------
   // Compare and row select
   // ------------------------------------------------------------
-  logic [TENANTS-1:0]          over_quota;
+  logic [TENANTS-1:0]          over_quota_low;
+  logic [TENANTS-1:0]          over_quota_high;
+  logic                        written_over;
   logic [1:0]                  history_read;
   logic                        match_valid;
   logic                        match_lookup;
@@ -312,7 +311,9 @@ module crag_bank
     .issue_tag              (issue_tag),
     .issue_next             (issue_next),
     .index_rdata            (index_rdata),
-    .over_quota             (over_quota),
+    .over_quota_low         (over_quota_low),
+    .over_quota_high        (over_quota_high),
+    .written_over           (written_over),
     .history_read           (history_read),
     .match_valid            (match_valid),
     .match_lookup           (match_lookup),
@@ -410,6 +411,7 @@ module crag_bank
     .match_row_evict_way    (match_row_evict_way),
     .history_rdata          (history_rdata),
     .throttle               (throttle_q),
+    .index_clear            (reset_sweep),
     .index_write            (index_write),
     .index_wdata            (index_wdata),
     .row_write_valid        (row_write_valid),
@@ -496,7 +498,9 @@ module crag_bank
     .decrement_valid  (decrement_valid),
     .decrement_tenant (decrement_tenant),
     .decrement_count  (decrement_count),
-    .over_quota       (over_quota),
+    .over_quota_low   (over_quota_low),
+    .over_quota_high  (over_quota_high),
+    .written_over     (written_over),
     .lookup_drop      (lookup_drop),
     .train_drop       (train_drop),
     .alloc_drop       (alloc_drop),

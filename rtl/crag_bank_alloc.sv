@@ -7,7 +7,9 @@ module crag_bank_alloc
   input  index_word_t [WAYS-1:0] words,
   input  logic [WAYS-1:0]      match,
   input  logic [TENANT_W-1:0]  tenant,
-  input  logic [TENANTS-1:0]   over_quota,
+  input  logic [TENANTS-1:0]   over_quota_low,
+  input  logic [TENANTS-1:0]   over_quota_high,
+  input  logic                 written_over,
 
   // Way for a training miss
   output logic                 way_ok,
@@ -28,76 +30,158 @@ module crag_bank_alloc
   localparam logic [1:0] CLASS_OVER = 2'd1;
   localparam logic [1:0] CLASS_NONE = 2'd0;
 
-  logic [3:0]           way_key [WAYS];
-  logic [WAY_W-1:0]     low_pick;
-  logic [WAY_W-1:0]     high_pick;
-  logic [WAY_W-1:0]     best_way;
+  // One row choice for each way that may hit, and one for no hit
+  localparam int CHOICES = WAYS + 1;
 
-  logic [WAYS-1:0]      owns [2];
-  logic                 owned [2];
-  logic [WAY_W-1:0]     owner [2];
-  logic [3:0]           row_key [2];
+  logic [WAYS-1:0]         same_tenant;
+  logic [WAYS-1:0]         over [2];
+  logic [WAYS-1:0]         owns_base [2];
+  logic [CHOICES-1:0]      choice_select;
 
-  // Way keys: class above age
+  logic [1:0]              flag_way_ok;
+  logic [WAY_W-1:0]        flag_way_pick [2];
+  logic [1:0]              flag_way_evict;
+  logic [TENANT_W-1:0]     flag_way_evict_tenant [2];
+  logic [1:0]              flag_row_ok;
+  logic [1:0]              flag_row_pick;
+  logic [1:0]              flag_row_evict;
+  logic [WAY_W-1:0]        flag_row_evict_way [2];
+
+  // Tenant compare and over-quota flags of each way
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      if (!words[way].valid) begin
-        way_key[way] = {CLASS_FREE, 2'd0};
-      end else if (words[way].tenant == tenant) begin
-        way_key[way] = {CLASS_SAME, words[way].age};
-      end else if (over_quota[words[way].tenant]) begin
-        way_key[way] = {CLASS_OVER, words[way].age};
-      end else begin
-        way_key[way] = {CLASS_NONE, words[way].age};
-      end
+      same_tenant[way] = (words[way].tenant == tenant);
+      over[0][way]     = over_quota_low[words[way].tenant];
+      over[1][way]     = over_quota_high[words[way].tenant];
     end
   end
 
-  // Highest key, lowest way on a tie
-  assign low_pick  = (way_key[1] > way_key[0]) ? 2'd1 : 2'd0;
-  assign high_pick = (way_key[3] > way_key[2]) ? 2'd3 : 2'd2;
-  assign best_way  = (way_key[high_pick] > way_key[low_pick]) ? high_pick : low_pick;
-
-  assign way_ok           = (way_key[best_way][3:2] != CLASS_NONE);
-  assign way_pick         = best_way;
-  assign way_evict        = words[best_way].valid;
-  assign way_evict_tenant = words[best_way].tenant;
-
-  // Row owners, not counting the trained way, which is taken as rowless
+  // Row owners before the trained way is known
   always_comb begin
     for (int row = 0; row < 2; row++) begin
       for (int way = 0; way < WAYS; way++) begin
-        owns[row][way] = words[way].valid & words[way].row_valid
-                       & (words[way].row == row[0]) & ~match[way];
+        owns_base[row][way] = words[way].valid & words[way].row_valid & (words[way].row == row[0]);
       end
-      owned[row] = |owns[row];
-      owner[row] = '0;
-      for (int way = WAYS - 1; way >= 0; way--) begin
-        if (owns[row][way]) begin
-          owner[row] = WAY_W'(way);
+    end
+  end
+
+  // The hit is one-hot or zero
+  assign choice_select = {~|match, match};
+
+  // Whole choice once with the written tenant's flag low and once high
+  for (genvar flag = 0; flag < 2; flag++) begin : g_flag
+    logic [3:0]              way_key [WAYS];
+    logic [WAYS-1:0]         way_usable;
+    logic [WAYS-1:0]         way_at_least [WAYS];
+    logic [WAYS-1:0]         way_best;
+    logic [CHOICES-1:0]      choice_ok;
+    logic [CHOICES-1:0]      choice_pick;
+    logic [CHOICES-1:0]      choice_evict;
+    logic [WAY_W-1:0]        choice_evict_way [CHOICES];
+
+    // Way keys: class above age
+    always_comb begin
+      for (int way = 0; way < WAYS; way++) begin
+        if (!words[way].valid) begin
+          way_key[way] = {CLASS_FREE, 2'd0};
+        end else if (same_tenant[way]) begin
+          way_key[way] = {CLASS_SAME, words[way].age};
+        end else if (over[flag][way]) begin
+          way_key[way] = {CLASS_OVER, words[way].age};
+        end else begin
+          way_key[way] = {CLASS_NONE, words[way].age};
+        end
+        way_usable[way] = (way_key[way][3:2] != CLASS_NONE);
+      end
+    end
+
+    // Highest key, lowest way on a tie, from all pairwise compares at once
+    always_comb begin
+      for (int way = 0; way < WAYS; way++) begin
+        for (int other = 0; other < WAYS; other++) begin
+          way_at_least[way][other] = (way_key[way] >= way_key[other]);
+        end
+      end
+      for (int way = 0; way < WAYS; way++) begin
+        way_best[way] = 1'b1;
+        for (int other = 0; other < WAYS; other++) begin
+          if (other < way) begin
+            way_best[way] = way_best[way] & ~way_at_least[other][way];
+          end else if (other > way) begin
+            way_best[way] = way_best[way] & way_at_least[way][other];
+          end
         end
       end
     end
-  end
 
-  // Row keys
-  always_comb begin
-    for (int row = 0; row < 2; row++) begin
-      if (!owned[row]) begin
-        row_key[row] = {CLASS_FREE, 2'd0};
-      end else if (words[owner[row]].tenant == tenant) begin
-        row_key[row] = {CLASS_SAME, words[owner[row]].age};
-      end else if (over_quota[words[owner[row]].tenant]) begin
-        row_key[row] = {CLASS_OVER, words[owner[row]].age};
-      end else begin
-        row_key[row] = {CLASS_NONE, words[owner[row]].age};
+    always_comb begin
+      flag_way_pick[flag]         = '0;
+      flag_way_evict[flag]        = 1'b0;
+      flag_way_evict_tenant[flag] = '0;
+      for (int way = 0; way < WAYS; way++) begin
+        flag_way_pick[flag]         = flag_way_pick[flag] | (way_best[way] ? WAY_W'(way) : '0);
+        flag_way_evict[flag]        = flag_way_evict[flag] | (way_best[way] & words[way].valid);
+        flag_way_evict_tenant[flag] = flag_way_evict_tenant[flag] | (way_best[way] ? words[way].tenant : '0);
+      end
+    end
+
+    assign flag_way_ok[flag] = |way_usable;
+
+    // Row choice for every way that may hit, the trained way taken as rowless
+    // The compare decides the hit late, so each outcome is worked out from
+    // the words alone and the hit selects one at the end.
+    for (genvar choice = 0; choice < CHOICES; choice++) begin : g_choice
+      logic [WAYS-1:0]   owns [2];
+      logic              owned [2];
+      logic [WAY_W-1:0]  owner [2];
+      logic [3:0]        row_key [2];
+      logic              pick;
+
+      always_comb begin
+        for (int row = 0; row < 2; row++) begin
+          for (int way = 0; way < WAYS; way++) begin
+            owns[row][way] = owns_base[row][way] & (way != choice);
+          end
+          owned[row] = |owns[row];
+          owner[row] = '0;
+          for (int way = WAYS - 1; way >= 0; way--) begin
+            if (owns[row][way]) begin
+              owner[row] = WAY_W'(way);
+            end
+          end
+          row_key[row] = owned[row] ? way_key[owner[row]] : {CLASS_FREE, 2'd0};
+        end
+      end
+
+      assign pick                     = (row_key[1] > row_key[0]);
+      assign choice_pick[choice]      = pick;
+      assign choice_ok[choice]        = (row_key[0][3:2] != CLASS_NONE) | (row_key[1][3:2] != CLASS_NONE);
+      assign choice_evict[choice]     = pick ? owned[1] : owned[0];
+      assign choice_evict_way[choice] = pick ? owner[1] : owner[0];
+    end
+
+    always_comb begin
+      flag_row_ok[flag]        = 1'b0;
+      flag_row_pick[flag]      = 1'b0;
+      flag_row_evict[flag]     = 1'b0;
+      flag_row_evict_way[flag] = '0;
+      for (int choice = 0; choice < CHOICES; choice++) begin
+        flag_row_ok[flag]        = flag_row_ok[flag] | (choice_select[choice] & choice_ok[choice]);
+        flag_row_pick[flag]      = flag_row_pick[flag] | (choice_select[choice] & choice_pick[choice]);
+        flag_row_evict[flag]     = flag_row_evict[flag] | (choice_select[choice] & choice_evict[choice]);
+        flag_row_evict_way[flag] = flag_row_evict_way[flag] | (choice_select[choice] ? choice_evict_way[choice] : '0);
       end
     end
   end
 
-  assign row_pick      = (row_key[1] > row_key[0]);
-  assign row_ok        = (row_key[row_pick][3:2] != CLASS_NONE);
-  assign row_evict     = owned[row_pick];
-  assign row_evict_way = owner[row_pick];
+  // Late select by the written tenant's own compare
+  assign way_ok           = flag_way_ok[written_over];
+  assign way_pick         = flag_way_pick[written_over];
+  assign way_evict        = flag_way_evict[written_over];
+  assign way_evict_tenant = flag_way_evict_tenant[written_over];
+  assign row_ok           = flag_row_ok[written_over];
+  assign row_pick         = flag_row_pick[written_over];
+  assign row_evict        = flag_row_evict[written_over];
+  assign row_evict_way    = flag_row_evict_way[written_over];
 
 endmodule

@@ -22,7 +22,9 @@ module crag_bank_counters
   input  logic                  decrement_valid,
   input  logic [TENANT_W-1:0]   decrement_tenant,
   input  logic [2:0]            decrement_count,
-  output logic [TENANTS-1:0]    over_quota,
+  output logic [TENANTS-1:0]    over_quota_low,
+  output logic [TENANTS-1:0]    over_quota_high,
+  output logic                  written_over,
 
   // Drops
   input  logic                  lookup_drop,
@@ -36,11 +38,34 @@ module crag_bank_counters
 
   localparam logic [OCC_W-1:0] QUOTA_RESET = OCC_W'(1024);
 
+  // Occupancy above quota, as a compare tree rather than a carry chain
+  function automatic logic greater(input logic [OCC_W-1:0] left, input logic [OCC_W-1:0] right);
+    logic [15:0] above;
+    logic [15:0] equal;
+    above = '0;
+    equal = '1;
+    for (int bit_index = 0; bit_index < OCC_W; bit_index++) begin
+      above[bit_index] = left[bit_index] & ~right[bit_index];
+      equal[bit_index] = ~(left[bit_index] ^ right[bit_index]);
+    end
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int low = 0; low < 16; low = low + 2 * span) begin
+        above[low] = above[low + span] | (equal[low + span] & above[low]);
+        equal[low] = equal[low + span] & equal[low];
+      end
+    end
+    return above[0];
+  endfunction
+
   logic [OCC_W-1:0]     occupancy [TENANTS];
   logic [OCC_W-1:0]     quota     [TENANTS];
   logic [COUNT_W-1:0]   drops     [DROPS];
   logic [1:0]           drop_step [DROPS];
   logic [COUNT_W-1:0]   selected;
+  logic [OCC_W-1:0]     occupancy_next [TENANTS];
+  logic [OCC_W-1:0]     quota_next     [TENANTS];
+  logic [TENANTS-1:0]   over_quota_q;
+  logic [TENANTS-1:0]   written;
 
   logic                 occupancy_enable;
   logic                 quota_enable;
@@ -81,9 +106,7 @@ module crag_bank_counters
       if (reset) begin
         occupancy[tenant] <= '0;
       end else begin
-        occupancy[tenant] <= occupancy[tenant]
-                           + OCC_W'(increment_valid && (increment_tenant == TENANT_W'(tenant)))
-                           - ((decrement_valid && (decrement_tenant == TENANT_W'(tenant))) ? OCC_W'(decrement_count) : '0);
+        occupancy[tenant] <= occupancy_next[tenant];
       end
     end
   end
@@ -99,17 +122,44 @@ module crag_bank_counters
     end
   end
 
-  // Over-quota flags from the counters after this edge
-  // A quota write counts from the cycle its input register holds it.
+  // Over-quota flags, registered from the next counter and quota values
+  // The flags feed the allocation choice behind the index read, so they leave
+  // a register. A quota write held in the input register counts in its own
+  // cycle, and its tenant's flag comes late from a direct compare: the flag
+  // vector is given with that tenant's flag low and high, and the choice is
+  // made for both.
   always_comb begin
     for (int tenant = 0; tenant < TENANTS; tenant++) begin
+      occupancy_next[tenant] = occupancy[tenant]
+                             + OCC_W'(increment_valid && (increment_tenant == TENANT_W'(tenant)))
+                             - ((decrement_valid && (decrement_tenant == TENANT_W'(tenant))) ? OCC_W'(decrement_count) : '0);
       if (quota_write && (quota_tenant == TENANT_W'(tenant))) begin
-        over_quota[tenant] = (occupancy[tenant] > quota_value);
+        quota_next[tenant] = quota_value;
       end else begin
-        over_quota[tenant] = (occupancy[tenant] > quota[tenant]);
+        quota_next[tenant] = quota[tenant];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int tenant = 0; tenant < TENANTS; tenant++) begin
+      if (reset) begin
+        over_quota_q[tenant] <= 1'b0;
+      end else begin
+        over_quota_q[tenant] <= greater(occupancy_next[tenant], quota_next[tenant]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int tenant = 0; tenant < TENANTS; tenant++) begin
+      written[tenant] = quota_write && (quota_tenant == TENANT_W'(tenant));
+    end
+  end
+
+  assign over_quota_low  = over_quota_q & ~written;
+  assign over_quota_high = over_quota_q | written;
+  assign written_over    = greater(occupancy[quota_tenant], quota_value);
 
   // Drop counters, saturating
   // Drops are counted one cycle after they happen, which keeps the

@@ -17,7 +17,9 @@ module crag_bank_match
   input  logic [TAG_W-1:0]           issue_tag,
   input  logic [ADDR_W-1:0]          issue_next,
   input  logic [WAYS-1:0][63:0]      index_rdata,
-  input  logic [TENANTS-1:0]         over_quota,
+  input  logic [TENANTS-1:0]         over_quota_low,
+  input  logic [TENANTS-1:0]         over_quota_high,
+  input  logic                       written_over,
 
   // History SRAM enables, one per row
   output logic [1:0]                 history_read,
@@ -68,6 +70,14 @@ module crag_bank_match
   logic                    row_pick;
   logic                    row_evict;
   logic [WAY_W-1:0]        row_evict_way;
+  logic                    alloc_way_ok;
+  logic [WAY_W-1:0]        alloc_way_pick;
+  logic                    alloc_way_evict;
+  logic [TENANT_W-1:0]     alloc_way_evict_tenant;
+  logic                    alloc_row_ok;
+  logic                    alloc_row_pick;
+  logic                    alloc_row_evict;
+  logic [WAY_W-1:0]        alloc_row_evict_way;
 
   assign raw_words = index_rdata;
 
@@ -106,20 +116,33 @@ module crag_bank_match
   end
 
   // Allocation choice, registered only
+  // It reads the raw words, so no gate sits on the SRAM outputs, and the
+  // result of an operation that keeps no words is forced to that of empty words.
   crag_bank_alloc u_alloc (
-    .words            (words),
+    .words            (raw_words),
     .match            (hit),
     .tenant           (issue_tenant),
-    .over_quota       (over_quota),
-    .way_ok           (way_ok),
-    .way_pick         (way_pick),
-    .way_evict        (way_evict),
-    .way_evict_tenant (way_evict_tenant),
-    .row_ok           (row_ok),
-    .row_pick         (row_pick),
-    .row_evict        (row_evict),
-    .row_evict_way    (row_evict_way)
+    .over_quota_low   (over_quota_low),
+    .over_quota_high  (over_quota_high),
+    .written_over     (written_over),
+    .way_ok           (alloc_way_ok),
+    .way_pick         (alloc_way_pick),
+    .way_evict        (alloc_way_evict),
+    .way_evict_tenant (alloc_way_evict_tenant),
+    .row_ok           (alloc_row_ok),
+    .row_pick         (alloc_row_pick),
+    .row_evict        (alloc_row_evict),
+    .row_evict_way    (alloc_row_evict_way)
   );
+
+  assign way_ok           = ~keep_words | alloc_way_ok;
+  assign way_pick         = keep_words ? alloc_way_pick : '0;
+  assign way_evict        = keep_words & alloc_way_evict;
+  assign way_evict_tenant = keep_words ? alloc_way_evict_tenant : '0;
+  assign row_ok           = ~keep_words | alloc_row_ok;
+  assign row_pick         = keep_words & alloc_row_pick;
+  assign row_evict        = keep_words & alloc_row_evict;
+  assign row_evict_way    = keep_words ? alloc_row_evict_way : '0;
 
   assign match_writes = match_valid & (match_train | match_sweep);
 

@@ -36,7 +36,8 @@ module crag_bank_update
   input  logic [1:0][127:0]          history_rdata,
   input  logic [TENANTS-1:0]         throttle,
 
-  // Index write at this edge
+  // Index write at this edge, zero words while index_clear
+  input  logic                       index_clear,
   output logic                       index_write,
   output index_word_t [WAYS-1:0]     index_wdata,
 
@@ -78,9 +79,13 @@ module crag_bank_update
   logic                    train_alloc;
   logic                    train_write;
   logic [WAY_W-1:0]        trained_way;
-  logic [SUCCESSORS-1:0]   successor_equal;
-  logic                    found;
-  history_word_t           updated_row;
+  logic                    train_base;
+  logic [1:0]              found_row;
+  logic [1:0]              owned_row;
+  logic                    select_found;
+  logic                    select_lost;
+  logic                    select_rowless;
+  history_word_t           written_row [2];
   history_word_t           taken_row;
   index_word_t             new_entry;
 
@@ -97,6 +102,7 @@ module crag_bank_update
     assign next_match[number][0] = (candidate_row.successor0 == match_next) & (candidate_row.count > 2'd0);
     assign next_match[number][1] = (candidate_row.successor1 == match_next) & (candidate_row.count > 2'd1);
     assign next_match[number][2] = (candidate_row.successor2 == match_next) & (candidate_row.count > 2'd2);
+    assign found_row[number]     = |next_match[number];
   end
 
   assign owner_ok = match_row_read & (match_row_number ? owner_match[1] : owner_match[0]);
@@ -113,33 +119,45 @@ module crag_bank_update
   end
 
   // Training cases
-  assign train_update  = match_valid & match_train & match_hit & owner_ok;
-  assign train_rowless = match_valid & match_train & match_hit & ~owner_ok;
+  assign train_base    = match_valid & match_train & match_hit;
+  assign train_update  = train_base & owner_ok;
+  assign train_rowless = train_base & ~owner_ok;
   assign train_take    = train_rowless & match_row_ok;
   assign train_alloc   = match_valid & match_train & ~match_hit & match_way_ok;
   assign train_write   = train_update | train_rowless | train_alloc;
   assign trained_way   = match_hit ? match_hit_way : match_way_pick;
 
-  // Row update: the successor moves or is inserted at the front
-  assign successor_equal = match_row_read ? (match_row_number ? next_match[1] : next_match[0]) : '0;
-  assign found           = |successor_equal;
+  // Late selects from the row read at this edge
+  assign owned_row[0]   = match_row_read & ~match_row_number & owner_match[0];
+  assign owned_row[1]   = match_row_read & match_row_number & owner_match[1];
+  assign select_found   = (owned_row[0] & found_row[0]) | (owned_row[1] & found_row[1]);
+  assign select_lost    = (owned_row[0] & ~found_row[0]) | (owned_row[1] & ~found_row[1]);
+  assign select_rowless = ~(owned_row[0] | owned_row[1]);
 
-  always_comb begin
-    updated_row            = row;
-    updated_row.successor0 = match_next;
-    updated_row.successor1 = successor_equal[0] ? row.successor1 : row.successor0;
-    updated_row.successor2 = (successor_equal[0] | successor_equal[1]) ? row.successor2 : row.successor1;
-    if (!found && (row.count != 2'd3)) begin
-      updated_row.count = row.count + 2'd1;
-    end
-  end
-
+  // Row written back, for each row read: the successor moves or is inserted at the front
   always_comb begin
     taken_row            = '0;
     taken_row.successor0 = match_next;
     taken_row.tenant     = match_tenant;
     taken_row.owner      = trained_way;
     taken_row.count      = 2'd1;
+  end
+
+  for (genvar number = 0; number < 2; number++) begin : g_row
+    history_word_t updated_row;
+
+    always_comb begin
+      updated_row            = history_rdata[number];
+      updated_row.successor0 = match_next;
+      updated_row.successor1 = next_match[number][0] ? history_rdata[number][79:40] : history_rdata[number][39:0];
+      updated_row.successor2 = (next_match[number][0] | next_match[number][1]) ? history_rdata[number][119:80]
+                                                                               : history_rdata[number][79:40];
+      if (!found_row[number] && (history_rdata[number][127:126] != 2'd3)) begin
+        updated_row.count = history_rdata[number][127:126] + 2'd1;
+      end
+    end
+
+    assign written_row[number] = (train_base & owned_row[number]) ? updated_row : taken_row;
   end
 
   always_comb begin
@@ -150,45 +168,67 @@ module crag_bank_update
   end
 
   // Index words written back
+  // Each way's word is built for the three outcomes of the row read (owned
+  // and successor found, owned and not found, rowless) and selected last,
+  // so only a one-hot select lies behind the history SRAM.
   for (genvar way = 0; way < WAYS; way++) begin : g_word
     index_word_t old_word;
-    index_word_t new_word;
+    index_word_t outcome_word [3];
 
     assign old_word = match_words[way];
 
-    always_comb begin
-      new_word = old_word;
-      if (match_sweep) begin
-        if (match_kill[way]) begin
+    for (genvar outcome = 0; outcome < 3; outcome++) begin : g_outcome
+      localparam logic OWNED = (outcome != 2);
+      localparam logic FOUND = (outcome == 0);
+
+      logic        update;
+      logic        take;
+      index_word_t new_word;
+
+      assign update = train_base & OWNED;
+      assign take   = train_base & ~OWNED & match_row_ok;
+
+      always_comb begin
+        new_word = old_word;
+        if (match_sweep) begin
+          if (match_kill[way]) begin
+            new_word = '0;
+          end
+        end else if (trained_way == WAY_W'(way)) begin
+          if (train_alloc) begin
+            new_word = new_entry;
+          end
+          if (update && FOUND && (old_word.confidence != 2'd3)) begin
+            new_word.confidence = old_word.confidence + 2'd1;
+          end
+          if (update && !FOUND && (old_word.confidence != 2'd0)) begin
+            new_word.confidence = old_word.confidence - 2'd1;
+          end
+          if (take) begin
+            new_word.row_valid  = 1'b1;
+            new_word.row        = match_row_pick;
+            new_word.confidence = 2'd0;
+          end
+          new_word.age = 2'd0;
+        end else begin
+          if (take && match_row_evict && (match_row_evict_way == WAY_W'(way))) begin
+            new_word.row_valid = 1'b0;
+          end
+          if (old_word.valid && (old_word.age != 2'd3)) begin
+            new_word.age = old_word.age + 2'd1;
+          end
+        end
+        if (index_clear) begin
           new_word = '0;
         end
-      end else if (trained_way == WAY_W'(way)) begin
-        if (train_alloc) begin
-          new_word = new_entry;
-        end
-        if (train_update && found && (old_word.confidence != 2'd3)) begin
-          new_word.confidence = old_word.confidence + 2'd1;
-        end
-        if (train_update && !found && (old_word.confidence != 2'd0)) begin
-          new_word.confidence = old_word.confidence - 2'd1;
-        end
-        if (train_take) begin
-          new_word.row_valid  = 1'b1;
-          new_word.row        = match_row_pick;
-          new_word.confidence = 2'd0;
-        end
-        new_word.age = 2'd0;
-      end else begin
-        if (train_take && match_row_evict && (match_row_evict_way == WAY_W'(way))) begin
-          new_word.row_valid = 1'b0;
-        end
-        if (old_word.valid && (old_word.age != 2'd3)) begin
-          new_word.age = old_word.age + 2'd1;
-        end
       end
+
+      assign outcome_word[outcome] = new_word;
     end
 
-    assign index_wdata[way] = new_word;
+    assign index_wdata[way] = (select_found ? outcome_word[0] : '0)
+                            | (select_lost ? outcome_word[1] : '0)
+                            | (select_rowless ? outcome_word[2] : '0);
   end
 
   assign index_write = train_write | (match_valid & match_sweep);
@@ -217,7 +257,7 @@ module crag_bank_update
       row_write_valid  <= train_update | train_take;
       row_write_number <= train_update ? match_row_number : match_row_pick;
       row_write_set    <= match_set;
-      row_write_data   <= train_update ? updated_row : taken_row;
+      row_write_data   <= match_row_number ? written_row[1] : written_row[0];
       candidate_valid  <= replay;
       candidate_addr   <= {row.successor2, row.successor1, row.successor0};
       candidate_tenant <= match_tenant;
