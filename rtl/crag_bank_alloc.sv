@@ -34,6 +34,8 @@ module crag_bank_alloc
   localparam int CHOICES = WAYS + 1;
 
   logic [WAYS-1:0]         same_tenant;
+  logic [3:0]              tenant_low [WAYS];
+  logic [3:0]              tenant_high [WAYS];
   logic [WAYS-1:0]         over [2];
   logic [WAYS-1:0]         owns_base [2];
   logic [CHOICES-1:0]      choice_select;
@@ -48,11 +50,21 @@ module crag_bank_alloc
   logic [WAY_W-1:0]        flag_row_evict_way [2];
 
   // Tenant compare and over-quota flags of each way
+  // The flag is picked by an AND-OR over a decoded tenant rather than a mux
+  // tree, so each tenant bit read from the SRAM drives only two decode gates.
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       same_tenant[way] = (words[way].tenant == tenant);
-      over[0][way]     = over_quota_low[words[way].tenant];
-      over[1][way]     = over_quota_high[words[way].tenant];
+      for (int value = 0; value < 4; value++) begin
+        tenant_low[way][value]  = (words[way].tenant[1:0] == 2'(value));
+        tenant_high[way][value] = (words[way].tenant[3:2] == 2'(value));
+      end
+      over[0][way] = 1'b0;
+      over[1][way] = 1'b0;
+      for (int number = 0; number < TENANTS; number++) begin
+        over[0][way] = over[0][way] | (tenant_high[way][number / 4] & tenant_low[way][number % 4] & over_quota_low[number]);
+        over[1][way] = over[1][way] | (tenant_high[way][number / 4] & tenant_low[way][number % 4] & over_quota_high[number]);
+      end
     end
   end
 

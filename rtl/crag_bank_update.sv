@@ -85,8 +85,14 @@ module crag_bank_update
   logic                    select_found;
   logic                    select_lost;
   logic                    select_rowless;
-  history_word_t           written_row [2];
-  history_word_t           taken_row;
+  history_word_t           row_write_old;
+  logic                    row_write_update;
+  logic                    row_write_keep1;
+  logic                    row_write_keep2;
+  logic                    row_write_found;
+  logic [ADDR_W-1:0]       row_write_next;
+  logic [TENANT_W-1:0]     row_write_tenant;
+  logic [WAY_W-1:0]        row_write_owner;
   index_word_t             new_entry;
 
   // Row read, gated by the match register so an unread SRAM selects nothing
@@ -133,32 +139,6 @@ module crag_bank_update
   assign select_found   = (owned_row[0] & found_row[0]) | (owned_row[1] & found_row[1]);
   assign select_lost    = (owned_row[0] & ~found_row[0]) | (owned_row[1] & ~found_row[1]);
   assign select_rowless = ~(owned_row[0] | owned_row[1]);
-
-  // Row written back, for each row read: the successor moves or is inserted at the front
-  always_comb begin
-    taken_row            = '0;
-    taken_row.successor0 = match_next;
-    taken_row.tenant     = match_tenant;
-    taken_row.owner      = trained_way;
-    taken_row.count      = 2'd1;
-  end
-
-  for (genvar number = 0; number < 2; number++) begin : g_row
-    history_word_t updated_row;
-
-    always_comb begin
-      updated_row            = history_rdata[number];
-      updated_row.successor0 = match_next;
-      updated_row.successor1 = next_match[number][0] ? history_rdata[number][79:40] : history_rdata[number][39:0];
-      updated_row.successor2 = (next_match[number][0] | next_match[number][1]) ? history_rdata[number][119:80]
-                                                                               : history_rdata[number][79:40];
-      if (!found_row[number] && (history_rdata[number][127:126] != 2'd3)) begin
-        updated_row.count = history_rdata[number][127:126] + 2'd1;
-      end
-    end
-
-    assign written_row[number] = (train_base & owned_row[number]) ? updated_row : taken_row;
-  end
 
   always_comb begin
     new_entry        = '0;
@@ -249,7 +229,14 @@ module crag_bank_update
       row_write_valid  <= 1'b0;
       row_write_number <= 1'b0;
       row_write_set    <= '0;
-      row_write_data   <= '0;
+      row_write_old    <= '0;
+      row_write_update <= 1'b0;
+      row_write_keep1  <= 1'b0;
+      row_write_keep2  <= 1'b0;
+      row_write_found  <= 1'b0;
+      row_write_next   <= '0;
+      row_write_tenant <= '0;
+      row_write_owner  <= '0;
       candidate_valid  <= '0;
       candidate_addr   <= '0;
       candidate_tenant <= '0;
@@ -257,11 +244,39 @@ module crag_bank_update
       row_write_valid  <= train_update | train_take;
       row_write_number <= train_update ? match_row_number : match_row_pick;
       row_write_set    <= match_set;
-      row_write_data   <= match_row_number ? written_row[1] : written_row[0];
+      row_write_old    <= match_row_number ? history_rdata[1] : history_rdata[0];
+      row_write_update <= train_update;
+      row_write_keep1  <= match_row_number ? next_match[1][0] : next_match[0][0];
+      row_write_keep2  <= match_row_number ? (next_match[1][0] | next_match[1][1]) : (next_match[0][0] | next_match[0][1]);
+      row_write_found  <= match_row_number ? found_row[1] : found_row[0];
+      row_write_next   <= match_next;
+      row_write_tenant <= match_tenant;
+      row_write_owner  <= trained_way;
       candidate_valid  <= replay;
       candidate_addr   <= {row.successor2, row.successor1, row.successor0};
       candidate_tenant <= match_tenant;
     end
+  end
+
+  // Row written back: the successor moves or is inserted at the front
+  // The row, the compare results and the pair are registered as read, and
+  // the row is rebuilt behind the register, so the successor shift stays off
+  // the path from the history SRAM.
+  always_comb begin
+    if (row_write_update) begin
+      row_write_data            = row_write_old;
+      row_write_data.successor1 = row_write_keep1 ? row_write_old.successor1 : row_write_old.successor0;
+      row_write_data.successor2 = row_write_keep2 ? row_write_old.successor2 : row_write_old.successor1;
+      if (!row_write_found && (row_write_old.count != 2'd3)) begin
+        row_write_data.count = row_write_old.count + 2'd1;
+      end
+    end else begin
+      row_write_data        = '0;
+      row_write_data.tenant = row_write_tenant;
+      row_write_data.owner  = row_write_owner;
+      row_write_data.count  = 2'd1;
+    end
+    row_write_data.successor0 = row_write_next;
   end
 
 endmodule
