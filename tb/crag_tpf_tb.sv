@@ -1299,6 +1299,7 @@ module crag_tpf_tb;
   // Training pairs into one bank all through a flush slow its sweep down,
   // and the acknowledge must still wait for it. The renamed slot then
   // misses at once on a trigger in the last set that the bank sweeps.
+  // The load keeps to sets that hold nothing of the slot.
   task automatic slow_sweep(int slot, bit [9:0] context_id, bit [9:0] renamed, int bank);
     bit [39:0] trigger;
     bit [39:0] successors [$];
@@ -1309,7 +1310,7 @@ module crag_tpf_tb;
       successors.push_back(own_line(slot));
     build_row(slot, trigger, successors, own_line(slot), 6, int'(context_id));
     for (int i = 0; i < 48; i++)
-      load.push_back(fresh_addr(bank, int'($urandom % 200)));
+      load.push_back(fresh_addr(bank, 128 + int'($urandom % 72)));
     idle(40);
     acknowledged = 0;
     fork
@@ -1419,7 +1420,7 @@ module crag_tpf_tb;
     bit [39:0] o_next [8];
     bit [31:0] data;
     int shared_set [3];
-    max_cycles = 16000;
+    max_cycles = 40000;
     wait_sweep();
     open_slots(6);
     reg_wr(A_QUOTA + 12'(O), 32'd1);
@@ -1520,28 +1521,49 @@ module crag_tpf_tb;
     read_bank_counters(2);
     read_bank_counters(7);
 
-    // QUOTA rewrites of an unchanged value while tenant T trains into a
-    // set that tenant 0 fills, so no allocation may take a way of 0
-    reg_wr(A_QUOTA, 32'h81);
-    list.delete();
-    for (int i = 0; i < 4; i++)
-      list.push_back(fresh_addr(7, 150));
-    train_into(0, list, 6);
+    quota_rewrites();
+  endtask
+
+  // Each tenant fills one set of bank 7 with four ways. Its QUOTA is then
+  // written again and again with one value, a single bit from 4 to 1024,
+  // while the next tenant trains into that set, so the compare in the
+  // write cycle must keep every way of the tenant.
+  task automatic quota_rewrites();
+    localparam int X = 3;
+    bit [39:0] list [$];
+    slot_write(X, 1, ctx_of(X));
+    for (int k = 6; k < 16; k++)
+      slot_write(k, 1, ctx_of(k));
     idle(40);
-    list.delete();
-    for (int i = 0; i < 12; i++)
-      list.push_back(fresh_addr(7, 150));
-    fork
-      for (int i = 0; i < 30; i++)
-        reg_wr(A_QUOTA, 32'h81);
-      begin
-        idle(3);
-        train_into(T, list, 5);
+    for (int k = 0; k < 16; k++) begin
+      int trainer;
+      trainer = (k + 1) % 16;
+      list.delete();
+      for (int i = 0; i < 4; i++)
+        list.push_back(fresh_addr(7, 100 + k));
+      train_into(k, list, 6);
+      for (int bit_index = 2; bit_index < 11; bit_index++) begin
+        bit [31:0] value;
+        value = 32'h1 << bit_index;
+        reg_wr(A_QUOTA + 12'(k), value);
+        idle(20);
+        list.delete();
+        for (int i = 0; i < 6; i++)
+          list.push_back(fresh_addr(7, 100 + k));
+        fork
+          for (int i = 0; i < 12; i++)
+            reg_wr(A_QUOTA + 12'(k), value);
+          begin
+            idle(2);
+            train_into(trainer, list, 5);
+          end
+        join
       end
-    join
+      reg_wr(A_QUOTA + 12'(k), 32'h400);
+    end
     idle(60);
-    check_occupancy(0);
-    check_occupancy(T);
+    for (int k = 0; k < 16; k++)
+      check_occupancy(k);
     read_bank_counters(7);
   endtask
 
@@ -1720,7 +1742,7 @@ module crag_tpf_tb;
       bit [39:0] list [$];
       int picks [$];
       owner[k] = 1 + k % 2;
-      trigger[k] = fresh_addr(bank, int'($urandom % 256));
+      trigger[k] = fresh_addr(bank, 80 + int'($urandom % 48));
       for (int i = 0; i < 24; i++)
         picks.push_back(i);
       picks.shuffle();
@@ -1747,16 +1769,21 @@ module crag_tpf_tb;
   bit [9:0] purge_ctx = '0;
   int       purge_serial = 0;
 
+  // The chains take sets of their own, so that every link keeps its row
   task automatic filter_purge(int bank);
-    purge_round(bank, 16);
-    purge_round(bank, 24);
+    int sets [$];
+    for (int set = 160; set < 256; set++)
+      sets.push_back(set);
+    sets.shuffle();
+    purge_round(bank, 16, sets);
+    purge_round(bank, 24, sets);
   endtask
 
-  task automatic purge_round(int bank, int length);
+  task automatic purge_round(int bank, int length, ref int sets [$]);
     bit [39:0] chain [$];
     bit [9:0] renamed;
     for (int i = 0; i <= length; i++)
-      chain.push_back(fresh_addr(bank, int'($urandom % 256)));
+      chain.push_back(fresh_addr(bank, sets.pop_front()));
     purge_serial++;
     renamed = 10'h300 + 10'(purge_serial);
     for (int pass = 0; pass < 2; pass++)
