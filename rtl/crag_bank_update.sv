@@ -206,9 +206,13 @@ module crag_bank_update
       assign outcome_word[outcome] = new_word;
     end
 
-    assign index_wdata[way] = (select_found ? outcome_word[0] : '0)
-                            | (select_lost ? outcome_word[1] : '0)
-                            | (select_rowless ? outcome_word[2] : '0);
+    // The outcomes differ only in confidence, row valid and row (bits 40:37)
+    always_comb begin
+      index_wdata[way]        = outcome_word[2];
+      index_wdata[way][40:37] = (select_found ? outcome_word[0][40:37] : 4'd0)
+                              | (select_lost ? outcome_word[1][40:37] : 4'd0)
+                              | (select_rowless ? outcome_word[2][40:37] : 4'd0);
+    end
   end
 
   assign index_write = train_write | (match_valid & match_sweep);
