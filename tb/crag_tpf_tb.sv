@@ -1420,7 +1420,7 @@ module crag_tpf_tb;
     bit [39:0] o_next [8];
     bit [31:0] data;
     int shared_set [3];
-    max_cycles = 40000;
+    max_cycles = 70000;
     wait_sweep();
     open_slots(6);
     reg_wr(A_QUOTA + 12'(O), 32'd1);
@@ -1522,6 +1522,38 @@ module crag_tpf_tb;
     read_bank_counters(7);
 
     quota_rewrites();
+    over_quota_ways();
+  endtask
+
+  // In every bank each tenant fills a set, and the next tenant trains
+  // into it with the first one over or under its quota, so a way of
+  // every tenant number is evicted or kept by class.
+  task automatic over_quota_ways();
+    bit [39:0] list [$];
+    for (int b = 0; b < 8; b++) begin
+      for (int k = 0; k < 16; k++) begin
+        bit over;
+        over = (b + k) % 2;
+        list.delete();
+        for (int i = 0; i < 4; i++)
+          list.push_back(fresh_addr(b, 160 + k));
+        train_into(k, list, 5);
+        if (over)
+          reg_wr(A_QUOTA + 12'(k), 32'd1);
+        idle(20);
+        list.delete();
+        for (int i = 0; i < 3; i++)
+          list.push_back(fresh_addr(b, 160 + k));
+        train_into((k + 1 + b) % 16, list, 5);
+        idle(20);
+        if (over) begin
+          reg_wr(A_QUOTA + 12'(k), 32'h400);
+          idle(20);
+        end
+      end
+    end
+    for (int k = 0; k < 16; k++)
+      check_occupancy(k);
   endtask
 
   // Each tenant fills one set of bank 7 with four ways. Its QUOTA is then
