@@ -262,7 +262,7 @@ The sequence is as follows.
    or earlier are matched with the old table. From edge w+1 the slot
    matches no miss.
 2. At edge w+1 every landing-buffer and issue-queue entry of the slot is
-      invalidated, also one that moves between them at that edge. From then
+   invalidated, also one that moves between them at that edge. From then
    until the acknowledge every candidate of the slot that lands is written
    invalid and discarded at the head, and the slot's feedback is ignored.
 3. The flush command enters the dispatch register at least one cycle after
@@ -371,7 +371,11 @@ A training pair has a second single-cycle SRAM path. The history row read
 at edge t+1 decides the index write at edge t+2: the owner check, the
 compare of C with three successors and the confidence change all lie
 between the history SRAM's clock to output and the index SRAM's data
-setup. It is timed with the edge-5 path and is as long.
+setup. Each index word is therefore built for every outcome of the row
+read, and only the four bits that depend on it (confidence, row valid and
+row) wait for the late select. The edge-5 row choice is likewise worked out
+for every possible hit way and selected by the one-hot hit at the end, and
+the over-quota flags come from a register set one cycle early.
 
 3.2 Latency
 -----------
