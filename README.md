@@ -30,15 +30,17 @@ the records beside it).
 | Misses observed per kcycle | at least 1000 | 1000 | bench `test=workload`, commit 6a5d9a4 |
 | Prefetches issued per kcycle | at least 1000 | 1000 | bench `test=workload`, commit 6a5d9a4 |
 | Miss to first prefetch | at most 12 cycles | 11 cycles, every bank | bench `test=latency`, commit 6a5d9a4 |
-| Bank cells (estimate 24,000) | ceiling 48,000 | 29,009 synthesized, 25,213 without buffers | bank-place-6 |
+| Bank cells (estimate 24,000) | ceiling 48,000 | 29,608 synthesized, 25,719 without buffers | bank-place-7 |
 | Top cells (estimate 16,000) | ceiling 32,000 | 22,758 synthesized, 20,781 without buffers | top-floorplan-1 |
 | Filter depth | 16 to 48 | 16, nearest to the bank estimate | bank-place-6 |
 | Bank utilization at start | 53% | 52.7% placed | bank-place-6 |
 | Top outline | 6:1 | 1,016.820 x 169.460 um (6.00:1) | top-floorplan-1 |
 | Channels between banks | at most 12 um | 10 um | top-floorplan-1 |
 | SLVT share | at most 35% | 28.3% of placed bank cells | bank-place-6 |
-| Bank setup at SS, placed, ideal clock | WNS near 0 | -1.7 ps with a 10% SRAM derate | bank-place-6 |
-| Mutants caught, bank | 26 of 30, 14 of 20 | 18 of 30, 13 of 20 (open) | `signoff --only mutants`, commit 70142aa |
+| Bank setup at SS, placed, ideal clock | WNS near 0 | -1.3 ps with the SRAMs derated by 1.52 | bank-place-7 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 23 of 30 (open), control draw passes | `signoff --only mutants`, commit 7e3cc50 |
+| Mutants caught, bank | 26 of 30, 14 of 20 | 21 of 30 (open), control draw passes | `signoff --only mutants`, commit 7e3cc50 |
+| Coverage, lines and branches | 90% | top 99.8% and 99.1%, bank 99.6% and 99.5% | `signoff --only coverage`, commit 7e3cc50 |
 | Clock skew, insertion, hold buffers, IR drop | 100 ps, 595 ps, 10%, 3% | not measured: no clock tree yet | none |
 
 ## What is closed and what is open
@@ -53,9 +55,12 @@ Closed:
   four-state reset simulation.
 
 Open:
-- Mutant kill below the bar on both levels (`signoff/pending`).
-- The bank's SRAM-launched paths fail by about 82 ps before repair once
-  the SRAMs carry the corner-scaled derate of the specification.
+- Mutant kill below the bar of 26 of 30 on both levels
+  (`signoff/pending`). Coverage passes but is not yet in CI, because the RTL
+  is not frozen.
+- The bank's placed WNS is -1.3 ps at SS (the `cand_` and `cfg_rdata`
+  outputs against the 150 ps output budget), with thin margins on the
+  SRAM-launched paths (run record bank_place_5).
 - Clock trees, routing, GDS, hand-off views, flat timing and full
   `signoff` runs of both levels. Placement of the top.
 - The bank's per-corner timing views for the top.
