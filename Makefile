@@ -22,10 +22,10 @@ sim:
 ci: ci-function-top ci-function-bank ci-own ci-flow ci-cases ci-early-bank ci-early-top
 
 ci-function-top:
-	signoff run signoff/crag_tpf.toml --only lock,design,bench,mutants -j $(SIM_JOBS) --out build/signoff/ci_top
+	signoff run signoff/crag_tpf.toml --only lock,design,bench,coverage,mutants -j $(SIM_JOBS) --out build/signoff/ci_top
 
 ci-function-bank: ci-function-top
-	signoff run signoff/crag_bank.toml --only lock,design,bench,mutants -j $(SIM_JOBS) --out build/signoff/ci_bank
+	signoff run signoff/crag_bank.toml --only lock,design,bench,coverage,mutants -j $(SIM_JOBS) --out build/signoff/ci_bank
 
 ci-own: check-reset-x check-reset-x-case
 

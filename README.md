@@ -56,8 +56,7 @@ Closed:
 
 Open:
 - Mutant kill below the bar of 26 of 30 on both levels
-  (`signoff/pending`). Coverage passes but is not yet in CI, because the RTL
-  is not frozen.
+  (`signoff/pending`). Coverage passes and runs in CI.
 - The bank's placed WNS is -1.3 ps at SS (the `cand_` and `cfg_rdata`
   outputs against the 150 ps output budget), with thin margins on the
   SRAM-launched paths (run record bank_place_5).
