@@ -126,16 +126,24 @@ module crag_bank_alloc
       end
     end
 
+    logic [WAY_W-1:0]    best_pick;
+    logic                best_evict;
+    logic [TENANT_W-1:0] best_evict_tenant;
+
     always_comb begin
-      flag_way_pick[flag]         = '0;
-      flag_way_evict[flag]        = 1'b0;
-      flag_way_evict_tenant[flag] = '0;
+      best_pick         = '0;
+      best_evict        = 1'b0;
+      best_evict_tenant = '0;
       for (int way = 0; way < WAYS; way++) begin
-        flag_way_pick[flag]         = flag_way_pick[flag] | (way_best[way] ? WAY_W'(way) : '0);
-        flag_way_evict[flag]        = flag_way_evict[flag] | (way_best[way] & words[way].valid);
-        flag_way_evict_tenant[flag] = flag_way_evict_tenant[flag] | (way_best[way] ? words[way].tenant : '0);
+        best_pick         = best_pick | (way_best[way] ? WAY_W'(way) : '0);
+        best_evict        = best_evict | (way_best[way] & words[way].valid);
+        best_evict_tenant = best_evict_tenant | (way_best[way] ? words[way].tenant : '0);
       end
     end
+
+    assign flag_way_pick[flag]         = best_pick;
+    assign flag_way_evict[flag]        = best_evict;
+    assign flag_way_evict_tenant[flag] = best_evict_tenant;
 
     assign flag_way_ok[flag] = |way_usable;
 
@@ -172,18 +180,28 @@ module crag_bank_alloc
       assign choice_evict_way[choice] = pick ? owner[1] : owner[0];
     end
 
+    logic             chosen_ok;
+    logic             chosen_pick;
+    logic             chosen_evict;
+    logic [WAY_W-1:0] chosen_evict_way;
+
     always_comb begin
-      flag_row_ok[flag]        = 1'b0;
-      flag_row_pick[flag]      = 1'b0;
-      flag_row_evict[flag]     = 1'b0;
-      flag_row_evict_way[flag] = '0;
+      chosen_ok        = 1'b0;
+      chosen_pick      = 1'b0;
+      chosen_evict     = 1'b0;
+      chosen_evict_way = '0;
       for (int choice = 0; choice < CHOICES; choice++) begin
-        flag_row_ok[flag]        = flag_row_ok[flag] | (choice_select[choice] & choice_ok[choice]);
-        flag_row_pick[flag]      = flag_row_pick[flag] | (choice_select[choice] & choice_pick[choice]);
-        flag_row_evict[flag]     = flag_row_evict[flag] | (choice_select[choice] & choice_evict[choice]);
-        flag_row_evict_way[flag] = flag_row_evict_way[flag] | (choice_select[choice] ? choice_evict_way[choice] : '0);
+        chosen_ok        = chosen_ok | (choice_select[choice] & choice_ok[choice]);
+        chosen_pick      = chosen_pick | (choice_select[choice] & choice_pick[choice]);
+        chosen_evict     = chosen_evict | (choice_select[choice] & choice_evict[choice]);
+        chosen_evict_way = chosen_evict_way | (choice_select[choice] ? choice_evict_way[choice] : '0);
       end
     end
+
+    assign flag_row_ok[flag]        = chosen_ok;
+    assign flag_row_pick[flag]      = chosen_pick;
+    assign flag_row_evict[flag]     = chosen_evict;
+    assign flag_row_evict_way[flag] = chosen_evict_way;
   end
 
   // Late select by the written tenant's own compare

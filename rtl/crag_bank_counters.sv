@@ -159,7 +159,9 @@ module crag_bank_counters
 
   assign over_quota_low  = over_quota_q & ~written;
   assign over_quota_high = over_quota_q | written;
-  assign written_over    = greater(occupancy[quota_tenant], quota_value);
+  // Without a quota write both flag vectors agree, and the select is held
+  // low so that an unwritten input register never reaches the choice.
+  assign written_over    = quota_write & greater(occupancy[quota_tenant], quota_value);
 
   // Drop counters, saturating
   // Drops are counted one cycle after they happen, which keeps the
