@@ -8,3 +8,4 @@ bank-place-5,b22db50,crag_bank,placed,-2.2,-5.2,+2.0 (ideal clock),none reported
 bank-place-6,b22db50 with RTL 58d2da8,crag_bank,placed,-1.7,-8.3,+3.2 (ideal clock),0 (29.4% usage),not run,3700,bank_place_4.rst
 top-floorplan-1,b22db50,crag_tpf,floorplan,not timed,not timed,not timed,not run,not run,3482 (synth),top_floorplan_1.rst
 bank-place-7,7e3cc50,crag_bank,placed,-1.3,n/a,n/a (ideal clock),n/a,not run,9460 (design area),bank_place_5.rst
+bank-place-8,6e8e1c1,crag_bank,placed (make ci on a clean clone),-0.4,n/a,n/a (ideal clock),n/a,not run,n/a,bank_place_5.rst

@@ -27,9 +27,9 @@ the records beside it).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Misses observed per kcycle | at least 1000 | 1000 | bench `test=workload`, commit 6a5d9a4 |
-| Prefetches issued per kcycle | at least 1000 | 1000 | bench `test=workload`, commit 6a5d9a4 |
-| Miss to first prefetch | at most 12 cycles | 11 cycles, every bank | bench `test=latency`, commit 6a5d9a4 |
+| Misses observed per kcycle | at least 1000 | 1000 | bench `test=workload`, commit 6e8e1c1 |
+| Prefetches issued per kcycle | at least 1000 | 1000 | bench `test=workload`, commit 6e8e1c1 |
+| Miss to first prefetch | at most 12 cycles | 11 cycles, every bank | bench `test=latency`, commit 6e8e1c1 |
 | Bank cells (estimate 24,000) | ceiling 48,000 | 29,608 synthesized, 25,719 without buffers | bank-place-7 |
 | Top cells (estimate 16,000) | ceiling 32,000 | 22,758 synthesized, 20,781 without buffers | top-floorplan-1 |
 | Filter depth | 16 to 48 | 16, nearest to the bank estimate | bank-place-6 |
@@ -37,10 +37,10 @@ the records beside it).
 | Top outline | 6:1 | 1,016.820 x 169.460 um (6.00:1) | top-floorplan-1 |
 | Channels between banks | at most 12 um | 10 um | top-floorplan-1 |
 | SLVT share | at most 35% | 28.3% of placed bank cells | bank-place-6 |
-| Bank setup at SS, placed, ideal clock | WNS near 0 | -1.3 ps with the SRAMs derated by 1.52 | bank-place-7 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 23 of 30 (open), control draw passes | `signoff --only mutants`, commit 7e3cc50 |
-| Mutants caught, bank | 26 of 30, 14 of 20 | 21 of 30 (open), control draw passes | `signoff --only mutants`, commit 7e3cc50 |
-| Coverage, lines and branches | 90% | top 99.8% and 99.1%, bank 99.6% and 99.5% | `signoff --only coverage`, commit 7e3cc50 |
+| Bank setup at SS, placed, ideal clock | WNS near 0 | -0.4 ps with the SRAMs derated by 1.52 | bank-place-8 (`make ci`, commit 6e8e1c1) |
+| Mutants caught, top | 26 of 30, 14 of 20 | 23 of 30 (open), control draw passes | `make ci`, commit 6e8e1c1 |
+| Mutants caught, bank | 26 of 30, 14 of 20 | 20 of 30 (open), control draw passes | `make ci`, commit 6e8e1c1 |
+| Coverage, lines and branches | 90% | top 99.8% and 99.1%, bank 99.6% and 99.5% | `signoff --only coverage`, commit 7e3cc50; passes in `make ci` at 6e8e1c1 |
 | Clock skew, insertion, hold buffers, IR drop | 100 ps, 595 ps, 10%, 3% | not measured: no clock tree yet | none |
 
 ## What is closed and what is open
@@ -57,7 +57,7 @@ Closed:
 Open:
 - Mutant kill below the bar of 26 of 30 on both levels
   (`signoff/pending`). Coverage passes and runs in CI.
-- The bank's placed WNS is -1.3 ps at SS (the `cand_` and `cfg_rdata`
+- The bank's placed WNS is -0.4 ps at SS (the `cand_` and `cfg_rdata`
   outputs against the 150 ps output budget), with thin margins on the
   SRAM-launched paths (run record bank_place_5).
 - Clock trees, routing, GDS, hand-off views, flat timing and full
@@ -75,7 +75,7 @@ Icarus Verilog, KLayout and Python 3.11.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command that CI runs: `make ci` |
+| `bash .ci/run` | The test command that CI runs: `make ci`, about 25 minutes on a clean clone |
 | `make sim` | Testbench runs on the RTL through `signoff` |
 | `make crag_bank-place` | Bank from RTL to a placed database |
 | `make crag_tpf-floorplan` | Top synthesis and floorplan from the bank's views |
