@@ -32,9 +32,20 @@ ci-own: check-reset-x check-reset-x-case
 # ==============================================================
 # Sign-off
 # ==============================================================
+# Every level is rebuilt to GDS, then sign-off and the project's
+# checks run on the final databases. Every part runs; the target
+# fails if any part failed, and open items stand in signoff/pending.
+FINAL_BANK_DB = build/crag_bank/results/asap7/crag_bank/base/6_final.odb
+FINAL_TOP_DB  = build/crag_tpf/results/asap7/crag_tpf/base/6_final.odb
+
 signoff:
-	signoff run signoff/crag_bank.toml
-	signoff run signoff/crag_tpf.toml
+	$(MAKE) crag_bank-final
+	$(MAKE) crag_bank-views crag_tpf-final
+	status=0; \
+	signoff run signoff/crag_bank.toml || status=1; \
+	signoff run signoff/crag_tpf.toml || status=1; \
+	$(MAKE) -k checks SCAN_BANK_DB=$(FINAL_BANK_DB) SCAN_TOP_DB=$(FINAL_TOP_DB) || status=1; \
+	exit $$status
 
 # ==============================================================
 # Physical flow and project checks

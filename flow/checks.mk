@@ -55,7 +55,7 @@ define reset_x_run
 	done
 endef
 
-.PHONY: check-reset-x check-reset-x-case
+.PHONY: check-reset-x check-reset-x-case check-reset-sync-case
 check-reset-x: $(CELL_MODELS)
 	$(call reset_x_run,rtl,$(call top_rtl,$(CHECKS_ROOT)))
 	$(if $(RESET_X_NETLIST)$(RESET_X_BANK_NETLIST),$(call reset_x_run,netlist,$(netlist_files)))
@@ -72,9 +72,24 @@ check-reset-x-case: $(CELL_MODELS)
 	  RESET_X_STARTS=x > $(RESET_X_CASE)/run.log 2>&1
 	grep -m3 'unknown output: pf_valid=x' $(CHECKS_BUILD)/reset_x/case_x.log
 
+# The reset synchronizer keeps one stage, so the block leaves reset
+# an edge early and takes the random requests that stand at its ports
+# in that cycle. The replay that the run expects then never comes.
+RESET_SYNC_CASE := $(CHECKS_BUILD)/reset_sync_case
+
+check-reset-sync-case: $(CELL_MODELS)
+	rm -rf $(RESET_SYNC_CASE) && mkdir -p $(RESET_SYNC_CASE)
+	cp -r $(CHECKS_ROOT)/rtl $(RESET_SYNC_CASE)/
+	patch -s -p1 -d $(RESET_SYNC_CASE) < $(CHECKS_ROOT)/tests/cases/crag_tpf_reset_sync_one_stage.patch
+	! $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/flow/checks.mk check-reset-x-copy RESET_X_COPY=$(RESET_SYNC_CASE) \
+	  RESET_X_RUN=sync_case RESET_X_STARTS=+seed=1 > $(RESET_SYNC_CASE)/run.log 2>&1
+	grep '^ERROR no prefetch was issued' $(CHECKS_BUILD)/reset_x/sync_case_seed=1.log
+
 .PHONY: check-reset-x-copy
+RESET_X_RUN ?= case
+
 check-reset-x-copy: $(CELL_MODELS)
-	$(call reset_x_run,case,$(call top_rtl,$(RESET_X_COPY)))
+	$(call reset_x_run,$(RESET_X_RUN),$(call top_rtl,$(RESET_X_COPY)))
 
 # ==============================================================
 # Scan shift simulation
@@ -203,9 +218,53 @@ check-latency-case:
 	grep '^CHECK clock_insertion *FAIL' $(FIGURE_BUILD)/latency_case.log
 
 # ==============================================================
+# Flat timing of both levels
+# ==============================================================
+# From the final netlists and parasitics of each level's sign-off
+# run, one SPEF a corner.
+FLAT_TOP_OUT         ?= $(CHECKS_ROOT)/build/signoff/crag_tpf
+FLAT_BANK_OUT        ?= $(CHECKS_ROOT)/build/signoff/crag_bank
+FLAT_TOP_NETLIST     ?= $(FLAT_TOP_OUT)/layout/final.v
+FLAT_BANK_NETLIST    ?= $(FLAT_BANK_OUT)/layout/final.v
+FLAT_TOP_PARASITICS  ?= $(FLAT_TOP_OUT)/parasitics
+FLAT_BANK_PARASITICS ?= $(FLAT_BANK_OUT)/parasitics
+FLAT_SLOW_CORNER     ?= SS
+FLAT_FAST_CORNER     ?= FF
+FLAT_BUILD           := $(CHECKS_BUILD)/flat
+FLAT_LIB_DIR         := $(CHECKS_FLOW)/platforms/asap7/lib/NLDM
+
+# The flow's cell libraries of the three flavours at one corner,
+# and the SRAMs' views
+FLAT_LIB_GROUPS := AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+                   SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib
+flat_libs = $(foreach group,$(FLAT_LIB_GROUPS),$(foreach flavour,LVT RVT SLVT, \
+              $(FLAT_LIB_DIR)/asap7sc7p5t_$(subst %,$(flavour)_$(1),$(group)))) \
+            $(FLAT_LIB_DIR)/fakeram_256x64.lib $(FLAT_LIB_DIR)/fakeram_256x128.lib
+
+# $(1) corner, $(2) log name, $(3) edit script
+flat_run = mkdir -p $(FLAT_BUILD) && cd $(CHECKS_ROOT) && env FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(1))" \
+           FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+           FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(1).spef FLAT_BANK_SPEF=$(FLAT_BANK_PARASITICS)/$(1).spef \
+           FLAT_EDIT=$(3) timeout 3600 sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$(2).log 2>&1; rc=$$?; \
+           grep '^FIGURE\|^CHECK\|^LATENCY\|^case\|^Error' $(FLAT_BUILD)/$(2).log; [ $$rc = 0 ]
+
+.PHONY: check-flat-timing check-flat-timing-case
+check-flat-timing:
+	{ $(call flat_run,$(FLAT_SLOW_CORNER),flat_$(FLAT_SLOW_CORNER),); }; slow=$$?; \
+	{ $(call flat_run,$(FLAT_FAST_CORNER),flat_$(FLAT_FAST_CORNER),); }; fast=$$?; \
+	[ $$slow = 0 ] && [ $$fast = 0 ]
+
+# A delay line in the clock of u_bank7 alone must break the skew
+check-flat-timing-case:
+	! { $(call flat_run,$(FLAT_FAST_CORNER),flat_case,tests/cases/crag_tpf_bank7_clock_delay_line.tcl); }
+	grep '^case:' $(FLAT_BUILD)/flat_case.log
+	grep '^CHECK clock_skew *FAIL.* to u_bank7/' $(FLAT_BUILD)/flat_case.log
+
+# ==============================================================
 # Groups
 # ==============================================================
 .PHONY: checks checks-bank checks-cases
 checks-bank: check-reset-x check-scan-bank check-hold-bank check-slvt-bank check-partitions-bank check-latency-bank
-checks: check-reset-x check-scan check-hold check-slvt check-partitions check-latency
-checks-cases: check-reset-x-case check-scan-case check-hold-case check-slvt-case check-channel-case check-latency-case
+checks: check-reset-x check-scan check-hold check-slvt check-partitions check-latency check-flat-timing
+checks-cases: check-reset-x-case check-reset-sync-case check-scan-case check-hold-case check-slvt-case check-channel-case \
+              check-latency-case check-flat-timing-case

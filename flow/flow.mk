@@ -46,6 +46,12 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# One make at a time drives a level's flow. A long run holds the
+# level's lock (CRAG_FLOW_LOCKED=1 flock build/LEVEL.lock make ...),
+# and a second make stops here instead of rebuilding under it.
+flow_guard = @mkdir -p $(BUILD) && if [ -z "$$CRAG_FLOW_LOCKED" ] && ! flock -n $(BUILD)/$(1).lock true; then \
+             echo "ERROR the $(1) flow is running in another make; wait for it"; exit 1; fi
+
 ORFS = cd $(CRAG_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        CRAG_ROOT=$(CRAG_ROOT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
@@ -56,7 +62,8 @@ RUN_TCL = $(OPENROAD) -exit -no_splash -threads $(NUM_CORES)
 # Stages of one level
 # ==============================================================
 # $(1) level, $(2) RTL files, $(3) extra ORFS arguments,
-# $(4) extra synthesis inputs, $(5) extra outline inputs
+# $(4) extra synthesis inputs, $(5) extra outline inputs,
+# $(6) extra inputs of the GDS merge
 define level_stages
 $(1)_WORK    := $(BUILD)/$(1)
 $(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -72,6 +79,7 @@ $$($(1)_STAMPS)/synth.sha: $(4) FORCE
 	$$(call stamp,$(2) $$($(1)_SDC) $$($(1)_FLOW)/config.mk $$($(1)_FLOW)/synth.mk $(4),$(2) $(DONT_USE_SYNTH))
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_STAMPS)/synth.sha
+	$$(call flow_guard,$(1))
 	rm -f $$($(1)_RESULTS)/1_*
 	$$($(1)_ORFS) DONT_USE_CELLS='$(DONT_USE_SYNTH)' do-yosys-canonicalize do-yosys do-1_synth
 	touch $$@
@@ -89,13 +97,16 @@ $$($(1)_WORK)/outline.args: $$($(1)_STAMPS)/outline.sha
 	$(SESSION) CRAG_LEVEL=$(1) CRAG_DB=$$($(1)_RESULTS)/1_synth.odb CRAG_OUT=$$($(1)_WORK) \
 	  CRAG_BANK_OUTLINE=$(BUILD)/crag_bank/outline.args $(RUN_TCL) flow/lib/outline.tcl 2>&1 | tee $$($(1)_WORK)/outline.log
 
-# Floorplan: macros, pins, scan flops, taps and power grid
+# Floorplan: macros, pins, scan flops, taps and power grid. The
+# synthesized SDC is hashed sorted, because its derates come out in
+# a different order from one synthesis to the next.
 $$($(1)_STAMPS)/floorplan.sha: $$($(1)_WORK)/outline.args FORCE
-	$$(call stamp,$$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_synth.sdc $$($(1)_WORK)/outline.args \
+	$$(call stamp,$$($(1)_RESULTS)/1_2_yosys.v <(sort $$($(1)_RESULTS)/1_synth.sdc) $$($(1)_WORK)/outline.args \
 	  $$(addprefix $$($(1)_FLOW)/,floorplan.mk settings.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl) \
 	  $(addprefix $(CRAG_ROOT)/flow/lib/,floorplan.tcl scan.tcl),$(DONT_USE))
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/floorplan.sha
+	$$(call flow_guard,$(1))
 	rm -f $$($(1)_RESULTS)/2_*
 	$$($(1)_ORFS) do-floorplan
 
@@ -105,6 +116,7 @@ $$($(1)_STAMPS)/place.sha: $$($(1)_RESULTS)/2_floorplan.odb FORCE
 	  $(addprefix $(CRAG_ROOT)/flow/lib/,scan.tcl connect.tcl),$(DONT_USE))
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_STAMPS)/place.sha
+	$$(call flow_guard,$(1))
 	rm -f $$($(1)_RESULTS)/3_*
 	$$($(1)_ORFS) do-place do-3_6_place_repair_timing
 	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$@
@@ -117,11 +129,47 @@ $$($(1)_WORK)/place_check.log: $$($(1)_RESULTS)/3_place.odb $$($(1)_WORK)/libs.t
 	grep '^CHECK\|^tns\|^wns\|^worst' $$@.tmp
 	mv $$@.tmp $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check
+# Clock tree, then timing repair against the built tree
+$$($(1)_STAMPS)/cts.sha: $$($(1)_RESULTS)/3_place.odb FORCE
+	$$(call stamp,$$($(1)_RESULTS)/3_place.odb $$(wildcard $$(addprefix $$($(1)_FLOW)/,cts.mk clock.tcl)) \
+	  $(addprefix $(CRAG_ROOT)/flow/lib/,post_cts.tcl sram_clock.tcl),$(DONT_USE))
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_STAMPS)/cts.sha
+	$$(call flow_guard,$(1))
+	rm -f $$($(1)_RESULTS)/4_* $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
+	$$($(1)_ORFS) do-cts
+
+# Global route, judged before the detailed router starts
+$$($(1)_STAMPS)/grt.sha: $$($(1)_RESULTS)/4_cts.odb FORCE
+	$$(call stamp,$$($(1)_RESULTS)/4_cts.odb $$(wildcard $$(addprefix $$($(1)_FLOW)/,route.mk route.tcl)) \
+	  $(CRAG_ROOT)/flow/lib/route_report.tcl,)
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_STAMPS)/grt.sha
+	$$(call flow_guard,$(1))
+	rm -f $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
+	$$($(1)_ORFS) do-5_1_grt
+
+# Detailed route and fill cells
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$(call flow_guard,$(1))
+	rm -f $$($(1)_RESULTS)/5_2_* $$($(1)_RESULTS)/5_3_* $$($(1)_RESULTS)/6_*
+	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report and GDS
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb $(6)
+	$$(call flow_guard,$(1))
+	rm -f $$($(1)_RESULTS)/6_*
+	$$($(1)_ORFS) do-finish do-gds
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-cts $(1)-grt $(1)-route $(1)-final
 $(1)-synth:     $$($(1)_WORK)/outline.args
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place:     $$($(1)_RESULTS)/3_place.odb
 $(1)-check:     $$($(1)_WORK)/place_check.log
+$(1)-cts:       $$($(1)_RESULTS)/4_cts.odb
+$(1)-grt:       $$($(1)_RESULTS)/5_1_grt.odb
+$(1)-route:     $$($(1)_RESULTS)/5_route.odb
+$(1)-final:     $$($(1)_RESULTS)/6_final.gds
 endef
 
 # ==============================================================
@@ -129,23 +177,108 @@ endef
 # ==============================================================
 $(eval $(call level_stages,crag_bank,$(CRAG_BANK_FILES),,,))
 
-# Abstract for the top: LEF and timing model of the placed bank
+# Hand-off views: the LEF and one Liberty view a corner, each in
+# an openroad session of its own. They come from the final database
+# once its GDS exists, and from the placed one before, so that CI
+# and the top's early stages need no routed bank. BANK_VIEW_STAGE
+# (place or final) overrides the choice.
+BANK_VIEW_STAGE ?= $(if $(wildcard $(crag_bank_RESULTS)/6_final.gds),final,place)
+BANK_VIEWS      := $(BUILD)/crag_bank/views
+
+$(if $(filter place final,$(BANK_VIEW_STAGE)),,$(error BANK_VIEW_STAGE must be place or final))
+BANK_VIEW_DB    := $(crag_bank_RESULTS)/$(if $(filter place,$(BANK_VIEW_STAGE)),3_place.odb,6_final.odb)
+BANK_VIEW_MADE  := $(crag_bank_RESULTS)/$(if $(filter place,$(BANK_VIEW_STAGE)),3_place.odb,6_final.gds)
+BANK_VIEW_SDC   := constraints/crag_bank/views.sdc
+
+# No stage of the flow reads the views' SDC, so it stays out of the
+# bank's synthesis stamp. The stamp recipe expands this list when it
+# runs, after this line.
+crag_bank_SDC := $(filter-out %/$(notdir $(BANK_VIEW_SDC)),$(crag_bank_SDC))
+
+CRAG_BANK_LEF         := $(BANK_VIEWS)/crag_bank.lef
+CRAG_BANK_LIB         := $(BANK_VIEWS)/crag_bank_slow.lib
+CRAG_BANK_TYPICAL_LIB := $(BANK_VIEWS)/crag_bank_typical.lib
+CRAG_BANK_FAST_LIB    := $(BANK_VIEWS)/crag_bank_fast.lib
+
+$(BANK_VIEWS)/source.sha: $(BANK_VIEW_MADE) FORCE
+	$(call stamp,$(BANK_VIEW_DB) $(addprefix $(CRAG_ROOT)/,flow/lib/abstract.tcl \
+	  $(BANK_VIEW_SDC) constraints/crag_bank/ports.sdc),$(BANK_VIEW_STAGE))
+
+# Liberty files of each view's corner, as the flow lists them
+view_corner = $(patsubst $(1):%,%,$(filter $(1):%,slow:WC typical:TC fast:BC))
+
+.PRECIOUS: $(BANK_VIEWS)/libs_%.txt
+$(BANK_VIEWS)/libs_%.txt: $(crag_bank_FLOW)/config.mk $(crag_bank_FLOW)/synth.mk
+	@mkdir -p $(@D)
+	$(crag_bank_ORFS) CORNER=$(call view_corner,$*) print-LIB_FILES | sed -n 's/^LIB_FILES: //p' > $@
+	test -s $@
+
+$(CRAG_BANK_LEF): $(BANK_VIEWS)/source.sha
+	$(SESSION) CRAG_DB=$(BANK_VIEW_DB) CRAG_LEF=$@.tmp \
+	  $(RUN_TCL) flow/lib/abstract.tcl > $(BANK_VIEWS)/lef.log 2>&1 || { tail -30 $(BANK_VIEWS)/lef.log; exit 1; }
+	grep '^VIEW' $(BANK_VIEWS)/lef.log
+	mv $@.tmp $@
+
+$(BANK_VIEWS)/crag_bank_%.lib: $(BANK_VIEWS)/source.sha $(BANK_VIEWS)/libs_%.txt
+	$(SESSION) SIGNOFF_ROLE=$* CRAG_DB=$(BANK_VIEW_DB) CRAG_SDC=$(BANK_VIEW_SDC) \
+	  CRAG_LIBS="$$(cat $(BANK_VIEWS)/libs_$*.txt)" CRAG_LIB=$@.tmp \
+	  $(RUN_TCL) flow/lib/abstract.tcl > $(BANK_VIEWS)/$*.log 2>&1 || { grep -v '^\[INFO' $(BANK_VIEWS)/$*.log | tail -30; exit 1; }
+	grep '^VIEW\|^note' $(BANK_VIEWS)/$*.log
+	mv $@.tmp $@
+
+# The top's flow reads the LEF and the slow view under these names
 BANK_ABSTRACT := $(BUILD)/crag_bank/crag_bank.lef $(BUILD)/crag_bank/crag_bank.lib
 
-$(BANK_ABSTRACT) &: $(crag_bank_RESULTS)/3_place.odb $(crag_bank_WORK)/libs.txt
-	$(SESSION) CRAG_DB=$(crag_bank_RESULTS)/3_place.odb CRAG_SDC=constraints/crag_bank/flow.sdc \
-	  CRAG_LIBS="$$(cat $(crag_bank_WORK)/libs.txt)" CRAG_OUT=$(crag_bank_WORK) \
-	  $(RUN_TCL) flow/lib/abstract.tcl 2>&1 | tee $(crag_bank_WORK)/abstract.log
+$(BUILD)/crag_bank/crag_bank.lef: $(CRAG_BANK_LEF)
+	cp $< $@
 
-.PHONY: crag_bank-abstract
-crag_bank-abstract: $(BANK_ABSTRACT)
+$(BUILD)/crag_bank/crag_bank.lib: $(CRAG_BANK_LIB)
+	cp $< $@
+
+.PHONY: crag_bank-views crag_bank-abstract
+crag_bank-views:    $(CRAG_BANK_LEF) $(CRAG_BANK_LIB) $(CRAG_BANK_TYPICAL_LIB) $(CRAG_BANK_FAST_LIB)
+crag_bank-abstract: $(BANK_ABSTRACT) crag_bank-views
 
 # ==============================================================
 # Top level
 # ==============================================================
+# The bank's routed GDS is merged into the top's.
+BANK_GDS := $(crag_bank_RESULTS)/6_final.gds
+
 $(eval $(call level_stages,crag_tpf,$(CRAG_TOP_FILES),\
-  CRAG_BANK_LEF=$(BUILD)/crag_bank/crag_bank.lef CRAG_BANK_LIB=$(BUILD)/crag_bank/crag_bank.lib,\
-  $(BANK_ABSTRACT),$(BUILD)/crag_bank/outline.args))
+  CRAG_BANK_LEF=$(BUILD)/crag_bank/crag_bank.lef CRAG_BANK_LIB=$(BUILD)/crag_bank/crag_bank.lib \
+  CRAG_BANK_GDS=$(BANK_GDS),\
+  $(BANK_ABSTRACT),$(BUILD)/crag_bank/outline.args,$(BANK_GDS)))
+
+# Liberty files of each corner, for the top's own sessions
+$(crag_tpf_WORK)/libs_%.txt: $(crag_tpf_RESULTS)/1_synth.odb
+	$(crag_tpf_ORFS) print-$(shell echo $* | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p' > $@
+
+# Clock arrival at the bank pins and the top's registers, one
+# session a corner: after the tree, or routed with its parasitics
+TOP_CLOCK_REPORT = $(SESSION) CRAG_DB=$(2) CRAG_SPEF=$(3) CRAG_SDC=constraints/crag_tpf/flow.sdc \
+                   CRAG_LIBS="$$(cat $(crag_tpf_WORK)/libs_$(1).txt)" CRAG_CORNER=$(1) \
+                   $(RUN_TCL) flow/crag_tpf/clock_report.tcl 2>&1 | grep '^CLOCK'
+
+.PHONY: crag_tpf-clock crag_tpf-clock-final
+crag_tpf-clock: $(crag_tpf_RESULTS)/4_cts.odb $(crag_tpf_WORK)/libs_slow.txt $(crag_tpf_WORK)/libs_fast.txt
+	mkdir -p $(crag_tpf_WORK)/reports
+	{ $(call TOP_CLOCK_REPORT,slow,$<,) && $(call TOP_CLOCK_REPORT,fast,$<,); } | tee $(crag_tpf_WORK)/reports/clock_cts.rpt
+
+crag_tpf-clock-final: $(crag_tpf_RESULTS)/6_final.gds $(crag_tpf_WORK)/libs_slow.txt $(crag_tpf_WORK)/libs_fast.txt
+	mkdir -p $(crag_tpf_WORK)/reports
+	{ $(call TOP_CLOCK_REPORT,slow,$(crag_tpf_RESULTS)/6_final.odb,$(crag_tpf_RESULTS)/6_final.spef) && \
+	  $(call TOP_CLOCK_REPORT,fast,$(crag_tpf_RESULTS)/6_final.odb,$(crag_tpf_RESULTS)/6_final.spef); } \
+	  | tee $(crag_tpf_WORK)/reports/clock_final.rpt
+
+# Layout pictures of the placed and the routed top
+TOP_PICTURE = $(SESSION) QT_QPA_PLATFORM=offscreen CRAG_DB=$(1) CRAG_PICTURE=$(2) CRAG_RESOLUTION=0.5 \
+              $(RUN_TCL) flow/crag_tpf/picture.tcl
+
+.PHONY: crag_tpf-picture
+crag_tpf-picture: $(crag_tpf_RESULTS)/3_place.odb $(crag_tpf_RESULTS)/6_final.gds
+	$(call TOP_PICTURE,$(crag_tpf_RESULTS)/3_place.odb,$(crag_tpf_WORK)/crag_tpf_placed.png)
+	$(call TOP_PICTURE,$(crag_tpf_RESULTS)/6_final.odb,$(crag_tpf_WORK)/crag_tpf_routed.png)
 
 # ==============================================================
 # Floorplan and scan targets

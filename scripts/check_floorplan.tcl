@@ -91,7 +91,8 @@ if {$level eq "crag_bank"} {
 verdict macro_orientation [expr {[llength $wrong] == 0}] "[llength $macros] macros [join $wrong {; }]"
 
 if {$level eq "crag_bank"} {
-  # Roles by master and name, columns west to east on the south edge
+  # Roles by master and name, columns west to east, each macro on
+  # its own edge
   set role_inst {}
   foreach {prefix master} $macro_roles {
     set index 0
@@ -104,20 +105,30 @@ if {$level eq "crag_bank"} {
   }
   set problems {}
   set previous_x -1
+  set row_pitch [expr {round(2.16 * $dbu)}]
   foreach column $macro_columns {
-    set column_y [$core yMin]
-    foreach role $column {
+    set south_y [$core yMin]
+    set north_y [$core yMax]
+    set column_x {}
+    foreach {edge role} $column {
       if {![dict exists $role_inst $role]} { lappend problems "$role missing"; continue }
       set inst [dict get $role_inst $role]
       set box [$inst getBBox]
       if {[$inst getOrient] ne [dict get $macro_orient $role]} {
         lappend problems "$role is [$inst getOrient], set [dict get $macro_orient $role]"
       }
-      if {[$box yMin] != $column_y} { lappend problems "$role not stacked from the south edge" }
-      if {[$box xMin] <= $previous_x} { lappend problems "$role out of column order" }
-      set column_y [$box yMax]
-      set column_x [$box xMin]
+      if {$edge eq "south"} {
+        if {[$box yMin] != $south_y} { lappend problems "$role not stacked from the south edge" }
+        set south_y [$box yMax]
+      } else {
+        set drop [expr {$north_y - [$box yMax]}]
+        if {$drop < 0 || $drop >= $row_pitch} { lappend problems "$role not hung from the north edge" }
+        set north_y [$box yMin]
+      }
+      if {$column_x eq ""} { set column_x [$box xMin] }
+      if {[$box xMin] != $column_x || [$box xMin] <= $previous_x} { lappend problems "$role out of column order" }
     }
+    if {$south_y > $north_y} { lappend problems "column of [lindex $column 1] overlaps" }
     set previous_x $column_x
   }
   verdict macro_arrangement [expr {[llength $problems] == 0}] [join $problems {; }]

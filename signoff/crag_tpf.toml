@@ -32,7 +32,11 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "crag_bank"
-lef  = "build/crag_bank/crag_bank.lef"
+lef         = "build/crag_bank/crag_bank.lef"
+gds         = "build/crag_bank/results/asap7/crag_bank/base/6_final.gds"
+lib.slow    = "build/crag_bank/views/crag_bank_slow.lib"
+lib.typical = "build/crag_bank/views/crag_bank_typical.lib"
+lib.fast    = "build/crag_bank/views/crag_bank_fast.lib"
 
 # ==============================================================
 # Port budgets beyond the locked ones
@@ -106,3 +110,50 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
+
+# ==============================================================
+# Power
+# ==============================================================
+# The supply enters at the slice's bumps, taken as a 120 um grid
+# for each rail: VDD at x = 60 + 120 i and VSS at x = 120 + 120 i,
+# both in rows 60 um above and below the middle of the die. Each
+# bump feeds its rail's M9 strap under a 16 um pad at three points.
+[power]
+sources.VDD = [
+  ["M9", 56.280, 20.635], ["M9", 56.280, 26.635], ["M9", 56.280, 32.635],
+  ["M9", 184.280, 20.635], ["M9", 184.280, 26.635], ["M9", 184.280, 32.635],
+  ["M9", 296.280, 20.635], ["M9", 296.280, 26.635], ["M9", 296.280, 32.635],
+  ["M9", 424.280, 20.635], ["M9", 424.280, 26.635], ["M9", 424.280, 32.635],
+  ["M9", 536.280, 20.635], ["M9", 536.280, 26.635], ["M9", 536.280, 32.635],
+  ["M9", 664.280, 20.635], ["M9", 664.280, 26.635], ["M9", 664.280, 32.635],
+  ["M9", 776.280, 20.635], ["M9", 776.280, 26.635], ["M9", 776.280, 32.635],
+  ["M9", 904.280, 20.635], ["M9", 904.280, 26.635], ["M9", 904.280, 32.635],
+  ["M9", 1016.280, 20.635], ["M9", 1016.280, 26.635], ["M9", 1016.280, 32.635],
+  ["M9", 56.280, 140.635], ["M9", 56.280, 146.635], ["M9", 56.280, 152.635],
+  ["M9", 184.280, 140.635], ["M9", 184.280, 146.635], ["M9", 184.280, 152.635],
+  ["M9", 296.280, 140.635], ["M9", 296.280, 146.635], ["M9", 296.280, 152.635],
+  ["M9", 424.280, 140.635], ["M9", 424.280, 146.635], ["M9", 424.280, 152.635],
+  ["M9", 536.280, 140.635], ["M9", 536.280, 146.635], ["M9", 536.280, 152.635],
+  ["M9", 664.280, 140.635], ["M9", 664.280, 146.635], ["M9", 664.280, 152.635],
+  ["M9", 776.280, 140.635], ["M9", 776.280, 146.635], ["M9", 776.280, 152.635],
+  ["M9", 904.280, 140.635], ["M9", 904.280, 146.635], ["M9", 904.280, 152.635],
+  ["M9", 1016.280, 140.635], ["M9", 1016.280, 146.635], ["M9", 1016.280, 152.635],
+]
+sources.VSS = [
+  ["M9", 117.080, 20.635], ["M9", 117.080, 26.635], ["M9", 117.080, 32.635],
+  ["M9", 245.080, 20.635], ["M9", 245.080, 26.635], ["M9", 245.080, 32.635],
+  ["M9", 357.080, 20.635], ["M9", 357.080, 26.635], ["M9", 357.080, 32.635],
+  ["M9", 485.080, 20.635], ["M9", 485.080, 26.635], ["M9", 485.080, 32.635],
+  ["M9", 597.080, 20.635], ["M9", 597.080, 26.635], ["M9", 597.080, 32.635],
+  ["M9", 725.080, 20.635], ["M9", 725.080, 26.635], ["M9", 725.080, 32.635],
+  ["M9", 837.080, 20.635], ["M9", 837.080, 26.635], ["M9", 837.080, 32.635],
+  ["M9", 965.080, 20.635], ["M9", 965.080, 26.635], ["M9", 965.080, 32.635],
+  ["M9", 117.080, 140.635], ["M9", 117.080, 146.635], ["M9", 117.080, 152.635],
+  ["M9", 245.080, 140.635], ["M9", 245.080, 146.635], ["M9", 245.080, 152.635],
+  ["M9", 357.080, 140.635], ["M9", 357.080, 146.635], ["M9", 357.080, 152.635],
+  ["M9", 485.080, 140.635], ["M9", 485.080, 146.635], ["M9", 485.080, 152.635],
+  ["M9", 597.080, 140.635], ["M9", 597.080, 146.635], ["M9", 597.080, 152.635],
+  ["M9", 725.080, 140.635], ["M9", 725.080, 146.635], ["M9", 725.080, 152.635],
+  ["M9", 837.080, 140.635], ["M9", 837.080, 146.635], ["M9", 837.080, 152.635],
+  ["M9", 965.080, 140.635], ["M9", 965.080, 146.635], ["M9", 965.080, 152.635],
+]

@@ -25,3 +25,4 @@ include $(CRAG_ROOT)/flow/crag_bank/synth.mk
 include $(CRAG_ROOT)/flow/crag_bank/floorplan.mk
 include $(CRAG_ROOT)/flow/crag_bank/place.mk
 include $(CRAG_ROOT)/flow/crag_bank/cts.mk
+include $(CRAG_ROOT)/flow/crag_bank/route.mk

@@ -5,40 +5,42 @@
 # ==============================================================
 # Macros
 # ==============================================================
-# Four columns on the south edge, west to east. A column lists its
-# macros from the bottom up as role names; roles are given to the
-# instances of a master in the order of their names. The fakeram
-# pins sit on the macro's left edge, so R0 faces them west and MY
-# faces them east.
+# Four columns west to east. A column lists its macros as pairs of
+# the core edge each stands on and a role name; roles are given to
+# the instances of a master in the order of their names. The index
+# ways stand in one row on the south edge, and the history SRAMs hang
+# from the north edge above the outer two ways, so the lookup logic
+# fills the middle with every SRAM pin facing it.
 set macro_roles {
   index    fakeram_256x64
   history  fakeram_256x128
 }
 set macro_columns {
-  {index0 index1}
-  {history0}
-  {history1}
-  {index2 index3}
+  {south index0 north history0}
+  {south index1}
+  {south index2}
+  {south index3 north history1}
 }
+
+# The fakeram pins sit on the macro's left edge, read data lowest and
+# address, enables and clock highest. The flips face each pair of
+# index ways across one pin channel and both history SRAMs inward,
+# and put every read port at the end nearer the middle: index read
+# data up, history address and enables down.
 set macro_orient {
-  index0    MY
-  index1    MY
-  history0  R0
-  history1  MY
-  index2    R0
-  index3    R0
+  index0    R180
+  index1    MX
+  index2    R180
+  index3    MX
+  history0  R180
+  history1  MX
 }
 set legal_orient {R0 R180 MX MY}
 
-# The middle gap is narrower than two halos, so it has no rows and
-# takes no cells: the history row select must sit above the macros
-# or in the channels, and no net crosses a history SRAM, where M2
-# and M4 are blocked. The two logic channels share the rest.
-set gap_width 3.0
-
-# Height in um of the strip above the history SRAMs that holds the
-# first gates of the row select
-set select_strip 15.0
+# Widths in um between the columns, west to east. The outer two are
+# pin channels shared by a pair of index ways; the middle one takes
+# the rest of the core's width.
+set pin_channel 14.0
 
 # Keep-out in um: rows stop this far from every macro edge, which
 # leaves the M4 pins room for their escapes. Partial placement

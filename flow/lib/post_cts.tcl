@@ -1,6 +1,10 @@
 # --------------------------------------------------------------
-# post_cts.tcl   Port budgets on the built tree, then repair
+# post_cts.tcl   SRAM clocks, port budgets, then repair
 # --------------------------------------------------------------
+
+if {[info exists ::crag_sram_clocks]} {
+  crag_attach_sram_clocks
+}
 
 # The budgets count from the mean register clock, which exists
 # only once the tree is built, so the SDC is read again here.
