@@ -37,7 +37,8 @@
       "+test=quota",
       "+test=evict",
       "+test=expiry",
-      "+test=throttle"
+      "+test=throttle",
+      "+test=history"
     ]
   },
   "spec": "doc/specification.rst",

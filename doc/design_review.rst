@@ -130,9 +130,9 @@ S8   minor     The order of the output-queue room check and the      Filter comp
 S9   minor     Allocation inputs were not tied to a cycle, invalid   Counters as they stand after the read edge, lowest    bench runs quota and evict
                ways were chosen by a stale age, and a rowless hit's  invalid way first, sweeps write zero words, every
                age write was unclear                                 training hit writes ages (2.5)
-S10  minor     The repeat rule compared with history entries that    The compare needs a valid A or B (2.2)                no directed test yet
-               were not valid, so a first miss to line 0 was never
-               recorded
+S10  minor     The repeat rule compared with history entries that    The compare needs a valid A or B (2.2)                bench run history (line 0 first
+               were not valid, so a first miss to line 0 was never                                                         after reset, old A or B after a
+               recorded                                                                                                    slot write and after reset)
 S11  minor     The clock trunk was put on M7, which is vertical in   Trunk on M6, drops on M7 (6)                          not yet run: clock tree of the top
                ASAP7, while the trunk runs east-west
 S12  minor     Feedback for a line of the old context, reported      Stated as a limit, because the tag pipeline carries   none, stated limit

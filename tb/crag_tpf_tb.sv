@@ -105,6 +105,11 @@ module crag_tpf_tb;
   int          probe_latency = 0;
   bit          probe_armed = '0;
 
+  // Handshakes recorded for a test's own checks
+  bit          pf_logging = '0;
+  bit [39:0]   pf_log_addr [$];
+  bit [3:0]    pf_log_tenant [$];
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 25)
@@ -346,6 +351,10 @@ module crag_tpf_tb;
                  pf_present_edge);
       if (message != "")
         fail(message);
+      if (pf_logging) begin
+        pf_log_addr.push_back(s0.pf_addr);
+        pf_log_tenant.push_back(s0.pf_tenant);
+      end
     end
     if (s1.pf_valid && (!s0.pf_valid || s0.pf_ready)) begin
       pf_present_edge = e;
@@ -662,6 +671,83 @@ module crag_tpf_tb;
     for (int c = 0; c < 21; c++)
       reg_rd(A_BANK + 12'(32 * bank) + 12'(c), data);
   endtask
+
+  // Occupancy of every tenant in one bank against a recount of the model
+  task automatic check_bank_occupancy(int bank);
+    bit [31:0] data;
+    for (int k = 0; k < 16; k++) begin
+      reg_rd(A_BANK + 12'(32 * bank) + 12'(k), data);
+      if (model.exact && int'(data) != model.recount(bank, k))
+        fail($sformatf("OCC[%0d][%0d] read %0d, recount of the model %0d", bank, k, data,
+                       model.recount(bank, k)));
+    end
+  endtask
+
+  // A set of the bank that holds no valid entry in the model, searched
+  // upward from a start and never below the first set given
+  function automatic int empty_set(int bank, int start, int lowest = 16);
+    for (int step = 0; step < 256; step++) begin
+      int set;
+      bit used;
+      set = lowest + (start - lowest + step) % (256 - lowest);
+      used = 0;
+      for (int w = 0; w < 4; w++)
+        used |= model.index_ways[bank][set][w].valid;
+      if (!used)
+        return set;
+    end
+    fail($sformatf("no empty set left in bank %0d", bank));
+    return start;
+  endfunction
+
+  // Tails of training chains go to the upper sets of the opposite bank,
+  // so they never land in the sets that a test prepares
+  int spare_serial = 0;
+
+  function automatic bit [39:0] spare_line(int bank);
+    spare_serial++;
+    return fresh_addr((bank + 4) % 8, 224 + spare_serial % 32);
+  endfunction
+
+  // Each trigger is trained by the miss after it, the last by a spare line
+  task automatic train_chain(int tenant, bit [39:0] triggers [$], int bank, int gap = 5);
+    foreach (triggers[i])
+      miss_gap(triggers[i], ctx_of(tenant), gap);
+    miss_gap(spare_line(bank), ctx_of(tenant), gap);
+  endtask
+
+  // QUOTA of one tenant written back to back with one value
+  bit quota_stream_stop = '0;
+
+  task automatic quota_stream(int tenant, bit [31:0] value);
+    while (!quota_stream_stop)
+      reg_wr(A_QUOTA + 12'(tenant), value);
+  endtask
+
+  // Misses four cycles apart against QUOTA writes three cycles apart, so
+  // three decisions in a row fall once on every cycle of the write
+  task automatic misses_under_writes(int tenant, bit [39:0] lines [$], int bank, int written, bit [31:0] value);
+    quota_stream_stop = 0;
+    fork
+      quota_stream(written, value);
+      begin
+        idle(2);
+        train_chain(tenant, lines, bank, 4);
+        idle(8);
+        quota_stream_stop = 1;
+      end
+    join
+  endtask
+
+  // Handshakes of a tenant and address in the log
+  function automatic int logged(bit [3:0] tenant, bit [39:0] addr);
+    int count;
+    count = 0;
+    foreach (pf_log_addr[i])
+      if (pf_log_addr[i] == addr && pf_log_tenant[i] == tenant)
+        count++;
+    return count;
+  endfunction
 
   task automatic finish_test();
     drain(400);
@@ -1135,6 +1221,21 @@ module crag_tpf_tb;
     reg_rd(A_UNMATCHED, data);
     idle(40);
     exact_round(2);
+
+    // In test mode rst_n drives the reset without the synchronizer. The
+    // block leaves reset up to two edges before the monitor assumes, so
+    // no request starts until the sweep is surely over.
+    test_mode = 1;
+    idle(4);
+    apply_hold(RESET_MIN, 0.4);
+    @(negedge clk);
+    rst_n = 1;
+    idle(FIRST_START + 20);
+    reg_rd(A_UNMATCHED, data);
+    open_slots(1, 3);
+    exact_round(3);
+    test_mode = 0;
+    idle(20);
   endtask
 
   // Assert rst_n inside a cycle and hold it for the given edges; the
@@ -1209,7 +1310,7 @@ module crag_tpf_tb;
     bit [31:0] data;
     bit ack_done;
     bit [9:0] new_ctx;
-    max_cycles = 16000;
+    max_cycles = 24000;
     new_ctx = 10'h2C5;
     neighbours = '{4, 7, 1, 13};
     wait_sweep();
@@ -1294,6 +1395,116 @@ module crag_tpf_tb;
     reg_rd(A_ISSUED + 12'(X), data);
     slow_sweep(X, new_ctx, 10'h2D9, 4);
     slow_sweep(X, 10'h2D9, 10'h2DA, 7);
+    queued_requests();
+  endtask
+
+  // Requests that wait in the queues of bank 7 keep their own payload,
+  // and lookups of tenant 4 that wait in the lookup queue when the flush
+  // of slot 5 arrives are served. Both need requests closer together
+  // than the model follows, so the model leaves exact mode here and the
+  // checks are the test's own.
+  task automatic queued_requests();
+    localparam int BANK = 7;
+    localparam int PAIRS = 12;
+    localparam int PROBES = 16;
+    bit [39:0] trigger [PAIRS];
+    bit [39:0] successor [PAIRS];
+    bit [39:0] probe [PROBES];
+    bit [39:0] target [PROBES];
+    bit [39:0] filler [8];
+    bit [39:0] list [$];
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    bit        acknowledged;
+    int        cursor;
+    int        served;
+
+    // Triggers of tenant 7 with a way and no row, triggers of tenant 4
+    // with a row of one successor, and lines of tenant 4 to keep bank 7
+    // busy
+    cursor = 16;
+    for (int i = 0; i < PAIRS; i++) begin
+      cursor = empty_set(BANK, cursor + 1);
+      trigger[i] = fresh_addr(BANK, cursor);
+      successor[i] = fresh_addr(i % 7, 200 + i);
+      list.push_back(trigger[i]);
+    end
+    train_chain(7, list, BANK);
+    for (int i = 0; i < PROBES; i++) begin
+      cursor = empty_set(BANK, cursor + 1);
+      probe[i] = fresh_addr(BANK, cursor);
+      target[i] = fresh_addr(i % 7, 180 + i);
+      for (int round = 0; round < 2; round++) begin
+        miss_gap(probe[i], ctx_of(4), 4);
+        miss_gap(target[i], ctx_of(4), 4);
+        miss_gap(spare_line(BANK), ctx_of(4), 4);
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (i % 4 == 0)
+        cursor = empty_set(BANK, cursor + 1);
+      filler[i] = fresh_addr(BANK, cursor);
+    end
+    idle(40);
+    check_occupancy(7);
+    check_occupancy(4);
+
+    exact_run = 0;
+    pf_log_addr.delete();
+    pf_log_tenant.delete();
+    pf_logging = 1;
+
+    // One miss per cycle, so the pairs queue behind the lookups; the
+    // bank serves one miss in three cycles and the queue holds eight
+    reg_rd(A_BANK + 12'(32 * BANK) + 12'h11, drops_before);
+    for (int i = 0; i < PAIRS; i++) begin
+      miss(trigger[i], ctx_of(7));
+      miss(successor[i], ctx_of(7));
+    end
+    idle(100);
+    reg_rd(A_BANK + 12'(32 * BANK) + 12'h11, drops_after);
+    if (drops_after != drops_before)
+      fail($sformatf("%0d of %0d training pairs of a burst dropped", drops_after - drops_before, PAIRS));
+    for (int i = 0; i < PAIRS; i++)
+      miss_gap(trigger[i], ctx_of(7), 10);
+    idle(100);
+    for (int i = 0; i < PAIRS; i++)
+      if (logged(4'd7, successor[i]) == 0)
+        fail($sformatf("trigger %h of a burst pair does not replay its successor %h", trigger[i], successor[i]));
+
+    // The lookups fill their queue through the flush of slot 13 and keep
+    // it full at one per cycle, so the probes wait there when the flush
+    // of slot 5 starts just after the first acknowledge
+    acknowledged = 0;
+    fork
+      begin
+        int j;
+        j = 0;
+        while (!acknowledged) begin
+          miss(filler[j % 8], ctx_of(4));
+          j++;
+        end
+        for (int i = 0; i < PROBES; i++)
+          miss(probe[i], ctx_of(4));
+      end
+      begin
+        slot_write(13, 1, ctx_of(13));
+        acknowledged = 1;
+        reg_rd(A_BANK + 12'(32 * BANK) + 12'h10, drops_before);
+        slot_write(5, 1, 10'h2DB);
+      end
+    join
+    idle(200);
+    reg_rd(A_BANK + 12'(32 * BANK) + 12'h10, drops_after);
+    pf_logging = 0;
+    served = 0;
+    for (int i = 0; i < PROBES; i++)
+      if (logged(4'd4, target[i]) != 0)
+        served++;
+    if (served != PROBES - int'(drops_after - drops_before))
+      fail($sformatf("%0d of %0d probes of tenant 4 replayed with %0d dropped across the flush of slot 5",
+                     served, PROBES, drops_after - drops_before));
+    $display("probes across the flush of slot 5: %0d replayed, %0d dropped", served, drops_after - drops_before);
   endtask
 
   // Training pairs into one bank all through a flush slow its sweep down,
@@ -1338,7 +1549,7 @@ module crag_tpf_tb;
     int occupancy_after;
     int outq_drops;
     longint write_edge;
-    max_cycles = 12000;
+    max_cycles = 20000;
     wait_sweep();
     open_slots(4);
     for (int k = 0; k < 2; k++)
@@ -1393,6 +1604,55 @@ module crag_tpf_tb;
     check_occupancy(3);
     check_occupancy(0);
     check_occupancy(1);
+    output_queue_fill();
+  endtask
+
+  // With pf_ready low from an empty block, the candidates of one bank
+  // fill the pf register, the issue queue, their landing buffer and the
+  // output queue, 1 + 16 + 6 + 8 = 31, in candidate order. Every later
+  // candidate is dropped and counted in OUTQ_DROP, and once pf_ready
+  // rises exactly those 31 are issued.
+  task automatic output_queue_fill();
+    localparam int BANK = 7;
+    localparam int HELD = 1 + ISSUE_DEPTH + LAND_DEPTH + OUTQ_DEPTH;
+    pattern_t  p [11];
+    bit [39:0] order [$];
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    int        cursor;
+    cursor = 100;
+    for (int j = 0; j < 11; j++) begin
+      cursor = empty_set(BANK, cursor + 1);
+      p[j] = new_pattern(0);
+      p[j].trigger = fresh_addr(BANK, cursor);
+      train_pattern(0, p[j], 6);
+      for (int i = 2; i >= 0; i--)
+        order.push_back(p[j].successors[i]);
+    end
+    idle(1100);
+
+    reg_rd(A_BANK + 12'(32 * BANK) + 12'h13, drops_before);
+    ready_mode = 0;
+    idle(4);
+    pf_log_addr.delete();
+    pf_log_tenant.delete();
+    pf_logging = 1;
+    for (int j = 0; j < 11; j++)
+      miss_gap(p[j].trigger, ctx_of(0), 8);
+    idle(60);
+    reg_rd(A_BANK + 12'(32 * BANK) + 12'h13, drops_after);
+    if (drops_after - drops_before != 33 - HELD)
+      fail($sformatf("OUTQ_DROP rose by %0d with %0d candidates held, expected %0d", drops_after - drops_before, HELD,
+                     33 - HELD));
+    ready_mode = 1;
+    idle(120);
+    pf_logging = 0;
+    if (pf_log_addr.size() != HELD)
+      fail($sformatf("%0d requests issued after pf_ready rose, expected %0d", pf_log_addr.size(), HELD));
+    for (int i = 0; i < pf_log_addr.size() && i < HELD; i++)
+      if (pf_log_addr[i] != order[i])
+        fail($sformatf("request %0d after pf_ready rose is %h, expected %h", i, pf_log_addr[i], order[i]));
+    check_occupancy(0);
   endtask
 
   // ----------------------------------------------------------
@@ -1420,9 +1680,15 @@ module crag_tpf_tb;
     bit [39:0] o_next [8];
     bit [31:0] data;
     int shared_set [3];
-    max_cycles = 70000;
+    max_cycles = 110000;
     wait_sweep();
-    open_slots(6);
+    open_slots(16);
+    full_bank();
+    for (int b = 0; b < 8; b++) begin
+      quota_edges(b);
+      choices_under_writes(b);
+    end
+
     reg_wr(A_QUOTA + 12'(O), 32'd1);
     reg_wr(A_QUOTA + 12'(X), 32'd0);
     idle(20);
@@ -1525,6 +1791,222 @@ module crag_tpf_tb;
     over_quota_ways();
   endtask
 
+  // Tenant 15 fills all 1024 ways of bank 7 and is not over the reset
+  // quota of 1024. Tenant 14 then trains into its full sets at a quota
+  // equal to the occupancy, where every pair is dropped, and at quotas
+  // that clear one bit of the occupancy, each bit in turn, where each
+  // pair evicts a way of tenant 15 while the quota lasts. The QUOTA is
+  // written back to back meanwhile, so decisions also fall in the cycle
+  // of a write.
+  task automatic full_bank();
+    localparam int BANK = 7;
+    localparam int FULL = 15;
+    localparam int TRAINER = 14;
+    bit [39:0] list [$];
+    bit [31:0] data;
+    bit [9:0]  covered;
+    int        next_set;
+
+    for (int set = 0; set < 256; set++)
+      for (int w = 0; w < 4; w++)
+        list.push_back(fresh_addr(BANK, set));
+    train_chain(FULL, list, BANK, 4);
+    idle(20);
+    reg_rd(A_BANK + 12'(32 * BANK) + 12'(FULL), data);
+    if (data != 1024)
+      fail($sformatf("OCC[%0d][%0d] is %0d after filling the bank", BANK, FULL, data));
+
+    // At the reset quota, and at 1023 after one eviction
+    next_set = 128;
+    list.delete();
+    for (int i = 0; i < 3; i++)
+      list.push_back(fresh_addr(BANK, next_set++));
+    misses_under_writes(TRAINER, list, BANK, FULL, 32'd1024);
+    reg_wr(A_QUOTA + 12'(FULL), 32'd1023);
+    idle(16);
+    list.delete();
+    list.push_back(fresh_addr(BANK, next_set++));
+    train_chain(TRAINER, list, BANK, 4);
+    list.delete();
+    for (int i = 0; i < 3; i++)
+      list.push_back(fresh_addr(BANK, next_set++));
+    misses_under_writes(TRAINER, list, BANK, FULL, 32'd1023);
+
+    // Quota below the occupancy in exactly one bit
+    covered = '0;
+    for (int round = 0; round < 10; round++) begin
+      int bit_index;
+      bit [31:0] quota;
+      reg_rd(A_BANK + 12'(32 * BANK) + 12'(FULL), data);
+      bit_index = -1;
+      for (int i = 9; i >= 0; i--)
+        if (!covered[i] && data[i])
+          bit_index = i;
+      if (bit_index < 0)
+        break;
+      covered[bit_index] = 1;
+      quota = data & ~(32'h1 << bit_index);
+      reg_wr(A_QUOTA + 12'(FULL), quota);
+      idle(16);
+      list.delete();
+      for (int i = 0; i < 3; i++)
+        list.push_back(fresh_addr(BANK, next_set++));
+      misses_under_writes(TRAINER, list, BANK, FULL, quota);
+    end
+    if (covered != '1)
+      fail($sformatf("quota bits %b of the full bank not reached", ~covered));
+    reg_wr(A_QUOTA + 12'(FULL), 32'h400);
+    idle(20);
+    check_bank_occupancy(BANK);
+    reg_rd(A_BANK + 12'(32 * BANK) + 12'h12, data);
+
+    // The flush empties the bank again
+    slot_write(FULL, 1, ctx_of(FULL));
+    idle(20);
+    check_bank_occupancy(BANK);
+  endtask
+
+  // Every tenant fills one set of the bank and holds an odd number of
+  // entries there. With every quota at 0 each tenant in turn gets a quota
+  // equal to its occupancy: pairs of another tenant into its full set
+  // must then find no way, also in the cycles of QUOTA writes of a third
+  // tenant that is over its quota. At one below, the oldest way goes.
+  task automatic quota_edges(int bank);
+    bit [39:0] list [$];
+    bit [31:0] data;
+
+    for (int k = 0; k < 16; k++) begin
+      list.delete();
+      for (int i = 0; i < 4; i++)
+        list.push_back(fresh_addr(bank, 16 + k));
+      train_chain(k, list, bank, 4);
+    end
+    idle(20);
+    for (int k = 0; k < 16; k++) begin
+      reg_rd(A_BANK + 12'(32 * bank) + 12'(k), data);
+      if (!data[0]) begin
+        list.delete();
+        list.push_back(fresh_addr(bank, 32 + k));
+        train_chain(k, list, bank, 4);
+      end
+    end
+    idle(20);
+    for (int k = 0; k < 16; k++)
+      reg_wr(A_QUOTA + 12'(k), 32'd0);
+    idle(16);
+
+    for (int t = 0; t < 16; t++) begin
+      int trainer;
+      int written;
+      int count;
+      trainer = (t + 5) % 16;
+      written = (t + 11) % 16;
+      reg_rd(A_BANK + 12'(32 * bank) + 12'(t), data);
+      count = int'(data);
+      reg_wr(A_QUOTA + 12'(t), 32'(count));
+      idle(16);
+      list.delete();
+      for (int i = 0; i < 3; i++)
+        list.push_back(fresh_addr(bank, 16 + t));
+      misses_under_writes(trainer, list, bank, written, 32'd0);
+      reg_wr(A_QUOTA + 12'(t), 32'(count - 1));
+      idle(16);
+      list.delete();
+      list.push_back(fresh_addr(bank, 16 + t));
+      train_chain(trainer, list, bank, 4);
+      reg_wr(A_QUOTA + 12'(t), 32'd0);
+      idle(16);
+    end
+
+    for (int k = 0; k < 16; k++)
+      reg_wr(A_QUOTA + 12'(k), 32'h400);
+    idle(20);
+    check_bank_occupancy(bank);
+    reg_rd(A_BANK + 12'(32 * bank) + 12'h12, data);
+  endtask
+
+  // The QUOTA of a tenant over its quota is written back to back while
+  // pairs of other tenants allocate the lowest invalid way of sets that
+  // hold one to three ways, and while rowless hits of every way take the
+  // row of the older of two owners. Lookups then show which ways kept
+  // their rows.
+  task automatic choices_under_writes(int bank);
+    bit [39:0] list [$];
+    bit [39:0] way_line [4][3][4];
+    bit [39:0] next_line [4][3][4];
+    bit [31:0] data;
+    int        written;
+    int        owner;
+    int        trainer;
+    int        cursor;
+
+    written = (bank + 3) % 16;
+    owner = (bank + 6) % 16;
+    trainer = (bank + 7) % 16;
+    cursor = 63;
+    reg_wr(A_QUOTA + 12'(written), 32'd0);
+    idle(16);
+
+    // Lowest invalid way
+    for (int used = 1; used < 4; used++) begin
+      int sets [3];
+      list.delete();
+      for (int r = 0; r < 3; r++) begin
+        cursor = empty_set(bank, cursor + 1);
+        sets[r] = cursor;
+        for (int i = 0; i < used; i++)
+          list.push_back(fresh_addr(bank, sets[r]));
+      end
+      train_chain(owner, list, bank, 4);
+      list.delete();
+      for (int r = 0; r < 3; r++)
+        list.push_back(fresh_addr(bank, sets[r]));
+      misses_under_writes(trainer, list, bank, written, 32'd0);
+    end
+
+    // Row taken from the older owner, ways 2 and 3 owning rows for hits
+    // of ways 0 and 1, and ways 0 and 1 for hits of ways 2 and 3
+    for (int hit = 0; hit < 4; hit++) begin
+      int first;
+      first = (hit < 2) ? 2 : 0;
+      for (int r = 0; r < 3; r++) begin
+        cursor = empty_set(bank, cursor + 1);
+        list.delete();
+        for (int w = 0; w < 4; w++) begin
+          way_line[hit][r][w] = fresh_addr(bank, cursor);
+          next_line[hit][r][w] = spare_line(bank);
+          list.push_back(way_line[hit][r][w]);
+        end
+        train_chain(owner, list, bank, 4);
+        for (int w = first; w < first + 2; w++) begin
+          miss_gap(way_line[hit][r][w], ctx_of(owner), 4);
+          miss_gap(next_line[hit][r][w], ctx_of(owner), 4);
+        end
+      end
+      list.delete();
+      for (int r = 0; r < 3; r++) begin
+        list.push_back(way_line[hit][r][hit]);
+        list.push_back(next_line[hit][r][hit]);
+      end
+      misses_under_writes(owner, list, bank, written, 32'd0);
+    end
+    reg_wr(A_QUOTA + 12'(written), 32'h400);
+    idle(16);
+
+    for (int hit = 0; hit < 4; hit++) begin
+      int first;
+      first = (hit < 2) ? 2 : 0;
+      for (int r = 0; r < 3; r++) begin
+        miss_gap(way_line[hit][r][first + 1], ctx_of(owner), 5);
+        miss_gap(way_line[hit][r][hit], ctx_of(owner), 5);
+        miss_gap(way_line[hit][r][first], ctx_of(owner), 5);
+      end
+    end
+    idle(40);
+    check_bank_occupancy(bank);
+    reg_rd(A_BANK + 12'(32 * bank) + 12'h12, data);
+  endtask
+
   // In every bank each tenant fills a set, and the next tenant trains
   // into it with the first one over or under its quota, so a way of
   // every tenant number is evicted or kept by class.
@@ -1611,7 +2093,7 @@ module crag_tpf_tb;
     bit [39:0] late [8];
     bit [31:0] data;
     int set;
-    max_cycles = 16000;
+    max_cycles = 30000;
     wait_sweep();
     open_slots(2);
 
@@ -1657,6 +2139,49 @@ module crag_tpf_tb;
     for (int b = 0; b < 8; b++)
       reg_rd(A_BANK + 12'(32 * b) + 12'h12, data);
     mixed_sets();
+    successor_positions();
+  endtask
+
+  // Two triggers of one set own its two rows, each row full with
+  // confidence 1. A pair then names the successor at one position of the
+  // row, so it moves to the front and confidence rises, which a lookup
+  // shows after the filter has forgotten the row. Every position is done
+  // in both rows, once with a line and once with its complement, so that
+  // each address bit is compared at both values. The lookups are far
+  // enough apart that the model requires every candidate of a row.
+  task automatic successor_positions();
+    bit [39:0] trigger [8][6][2];
+    bit [39:0] named [8][6][2];
+    bit [39:0] spacer;
+    spacer = own_line(0);
+    for (int b = 0; b < 8; b++)
+      for (int c = 0; c < 6; c++) begin
+        int set;
+        set = empty_set(b, 16 + 37 * c + 5 * b);
+        for (int row = 0; row < 2; row++) begin
+          bit [39:0] list [$];
+          bit [39:0] base;
+          base = own_line(0);
+          named[b][c][row] = (c < 3) ? base : ~base;
+          trigger[b][c][row] = fresh_addr(b, set);
+          for (int i = 0; i < 3; i++)
+            list.push_back((i == 2 - c % 3) ? named[b][c][row] : own_line(0));
+          build_row(0, trigger[b][c][row], list, spacer, 4);
+        end
+      end
+    for (int b = 0; b < 8; b++)
+      for (int c = 0; c < 6; c++)
+        for (int row = 0; row < 2; row++) begin
+          miss_gap(trigger[b][c][row], ctx_of(0), 4);
+          miss_gap(named[b][c][row], ctx_of(0), 4);
+        end
+    idle(1100);
+    for (int b = 0; b < 8; b++)
+      for (int c = 0; c < 6; c++)
+        for (int row = 0; row < 2; row++)
+          miss_gap(trigger[b][c][row], ctx_of(0), 20);
+    idle(60);
+    check_occupancy(0);
   endtask
 
   // Ways of tenants 0 and 1 alternate in one set of each bank, each
@@ -1905,6 +2430,100 @@ module crag_tpf_tb;
   bit [31:0] bank_data;
 
   // ----------------------------------------------------------
+  // Repeat rule with history entries that are not valid
+  // ----------------------------------------------------------
+  // A reset or a slot write makes A and B invalid while their registers
+  // keep the last misses. A miss equal to an invalid entry is no repeat:
+  // it is recorded, and it trains the pair that follows it or that ends
+  // in it. Occupancy against the model, and later lookups, show every
+  // pair that was trained.
+  task automatic test_history();
+    bit [39:0] older;
+    bit [39:0] newer;
+    bit [39:0] line;
+    bit [39:0] other;
+    max_cycles = 16000;
+    wait_sweep();
+    open_slots(2);
+
+    // Line 0 as the first miss after reset
+    line = own_line(0);
+    miss_gap(40'h0, ctx_of(0), 10);
+    miss_gap(line, ctx_of(0), 10);
+    miss_gap(40'h0, ctx_of(0), 10);
+    miss_gap(own_line(0), ctx_of(0), 10);
+    miss_gap(40'h0, ctx_of(0), 10);
+    miss_gap(line, ctx_of(0), 10);
+    miss_gap(own_line(0), ctx_of(0), 10);
+    check_occupancy(0);
+
+    // After a slot write the first miss equals the old B
+    older = own_line(1);
+    newer = own_line(1);
+    miss_gap(older, ctx_of(1), 10);
+    miss_gap(newer, ctx_of(1), 10);
+    slot_write(1, 1, ctx_of(1));
+    idle(40);
+    other = own_line(1);
+    miss_gap(newer, ctx_of(1), 10);
+    miss_gap(other, ctx_of(1), 10);
+    check_occupancy(1);
+
+    // After a slot write the second miss equals the old B, now the
+    // invalid A
+    older = other;
+    slot_write(1, 1, ctx_of(1));
+    idle(40);
+    line = own_line(1);
+    miss_gap(line, ctx_of(1), 10);
+    miss_gap(older, ctx_of(1), 10);
+    check_occupancy(1);
+
+    // With both valid, misses equal to A or B train nothing
+    miss_gap(line, ctx_of(1), 10);
+    miss_gap(older, ctx_of(1), 10);
+    miss_gap(own_line(1), ctx_of(1), 10);
+    check_occupancy(1);
+
+    // The same two cases after a reset of minimum length
+    older = own_line(0);
+    newer = own_line(0);
+    miss_gap(older, ctx_of(0), 10);
+    miss_gap(newer, ctx_of(0), 10);
+    idle(40);
+    apply_hold(RESET_MIN, 0.3);
+    @(negedge clk);
+    rst_n = 1;
+    wait_sweep();
+    open_slots(1);
+    miss_gap(newer, ctx_of(0), 10);
+    miss_gap(own_line(0), ctx_of(0), 10);
+    check_occupancy(0);
+    older = own_line(0);
+    newer = own_line(0);
+    miss_gap(older, ctx_of(0), 10);
+    miss_gap(newer, ctx_of(0), 10);
+    idle(40);
+    apply_hold(RESET_MIN, 0.7);
+    @(negedge clk);
+    rst_n = 1;
+    wait_sweep();
+    open_slots(1);
+    line = own_line(0);
+    miss_gap(line, ctx_of(0), 10);
+    miss_gap(newer, ctx_of(0), 10);
+    miss_gap(own_line(0), ctx_of(0), 10);
+    check_occupancy(0);
+
+    // Rows of the pairs replay once the filter has forgotten them
+    miss_gap(line, ctx_of(0), 10);
+    miss_gap(newer, ctx_of(0), 10);
+    miss_gap(own_line(0), ctx_of(0), 10);
+    idle(1100);
+    miss_gap(line, ctx_of(0), 30);
+  endtask
+
+  // ----------------------------------------------------------
   // Accuracy counts and the epoch throttle
   // ----------------------------------------------------------
   task automatic test_throttle();
@@ -2020,6 +2639,7 @@ module crag_tpf_tb;
       "evict":      test_evict();
       "expiry":     test_expiry();
       "throttle":   test_throttle();
+      "history":    test_history();
       default: begin
         fail({"unknown test ", test_name});
       end
