@@ -450,9 +450,16 @@ SS and early by 0.71 at FF, and by 10% the other way at each corner.
 The top outline is 6:1, squeezed between the tag pipeline to the north and
 the data arrays to the south. The banks sit in one row, west to east, every
 one in the same orientation, with channels of 10 um between them that hold
-repeaters, clock buffers and power vias. The top's own logic is a region
-about 33 um wide at the west end, beside the clock root and the register
-port. Miss, prefetch and feedback pins are on the north edge. Clock, reset,
+repeaters, clock buffers and power vias. The row ends at the core's east
+edge, and each bank's origin is set on a whole M5 track pitch so that its
+pins lie on the top's tracks. A margin of 5.5 um above and below the row
+leaves bands of rows beside the bank pins for the repeaters of the bank
+wires. The top's own logic is a region about 52 um wide at the west end,
+beside the clock root and the register port. Global placement keeps every
+cell of the synthesized netlist in this region, so that the top's registers
+stay near the tap of their clock tree, and the buffers that repair and the
+tree add later may also sit in the channels and bands. Miss, prefetch and
+feedback pins are on the north edge above the region. Clock, reset,
 register port and test pins are on the west edge. The south and east edges
 have no pins. The top routes over the banks on M6 and M7. M8 and M9 carry
 power only.
@@ -463,14 +470,18 @@ power only.
 ASAP7 is a FinFET process, so an SRAM may be placed only as R0, R180, MX or
 MY, never rotated by 90 degrees. The fakeram pins are all on the macro's
 left edge on M4, and its supply pins are horizontal M4 stripes that the
-bank's vertical M5 straps cross. The six SRAMs of a bank stand in four
-columns of 84 um on the south edge. Index ways 0 and 1 are stacked at the
-west edge, mirrored so that their pins face east. History SRAM 0 follows
-after a logic channel, with its pins facing west into that channel, and
-history SRAM 1 mirrors it east of the middle. Index ways 2 and 3 are
-stacked at the east edge with their pins facing west. Each channel thus
-holds the compare logic of two ways and one history SRAM, and the band
-above the SRAMs holds the queues, the filter and the output logic. All bank
+bank's vertical M5 straps cross. The four index ways of a bank stand in
+one row on the south edge, as two pairs that face each other across a pin
+channel of 14 um. Each way is flipped so that its read data, the lowest
+pins of the macro, are at its upper end. The two history SRAMs hang from
+the north edge above the outer two ways, flipped to face inward with their
+address and enables at the lower end and their read data at the upper end.
+The compare, allocation and update logic fills the middle of the bank,
+which every SRAM pin faces, and the row select and output logic sit
+between the history SRAMs' read pins below the ports. An arrangement in
+columns, with the history SRAMs between the index pairs, was routed first
+and dropped, because the read data of the far ways had to run round the
+history SRAMs, which block M2 and M4 over their full height. All bank
 ports are on the north edge. Partitions route on M2 to M5, with their
 supply pins on M5.
 
@@ -484,6 +495,21 @@ and margin m above and below the row of banks:
 
 * Wb x Hb = (Ab + Am) / 0.53,
 * 6 (Hb + 2m) = Wt + 8 Wb + 7c.
+
+The top region Wt is then sized from the top's placed cell area At (scan
+flops, timing repair, clock tree and hold buffers included) at a density
+of 0.55 in its rows. The rows lie between the core inset i = 1.08 um on the
+west and the bank halo of 1 um on the east, and span the core height, so
+
+* (Wt - 2i - 1 um) x (Hb + 2m - 2i) >= At / 0.55.
+
+With Hb = 162.27 um, Wb = 114.588 um, c = 10 um and At of about 4,700 um2,
+the second equation gives Wt = 12m - 13.08 um, and the rows need m = 5.5
+um: 49.8 um by 171.1 um, 8,514 um2. The bank keeps its size, because its
+own equation is solved with Wt and m together, and the die grows to
+1,039.716 by 173.270 um. Each micrometre of margin adds 12 um to the
+region, against 7 um for each micrometre taken from the channels, which
+also hold the clock buffers and the repeaters of the bank wires.
 
 The derived outlines are recorded in the integration notes and are fixed
 at RTL freeze.

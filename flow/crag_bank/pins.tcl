@@ -14,11 +14,29 @@ set middle [expr {$width / 2.0}]
 # ==============================================================
 # Clock and reset
 # ==============================================================
-# clk and rst_n stand at the middle of the edge, 1 um apart.
-set offset -0.5
+# clk and rst_n stand near the middle of the edge, 1 um apart, in
+# the gap east of the M5 strap pair nearest the middle: the straps
+# stand 1.5 um from the core's west edge and every 5.4 um after it,
+# and a pin on a strap has no access. The location is the pin's
+# centre, half a pin inside the edge, since a pin that reaches past
+# the die has no access either.
+set core_x0    [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set strap_x    [expr {$core_x0 + 1.5 + 5.4 * floor(($middle - $core_x0 - 1.5) / 5.4)}]
+# place_pin does not snap to the tracks, and an off-track pin of
+# minimum width has no access either, so each x is taken to the
+# nearest track of the pin layer.
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]] getGridX]
+set offset     1.0
+set pin_height 0.084
 foreach name [crag_ports_matching [dict get $pin_groups middle]] {
+  set wanted [expr {round(($strap_x + $offset) * $dbu)}]
+  set x [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $wanted) < abs($x - $wanted)} { set x $track }
+  }
   place_pin -pin_name $name -layer $pin_layer \
-    -location [list [expr {$middle + $offset}] $top] -pin_size {0.024 0.2}
+    -location [list [expr {$x / double($dbu)}] [expr {$top - $pin_height / 2.0}]] \
+    -pin_size [list 0.024 $pin_height]
   set offset [expr {$offset + 1.0}]
 }
 

@@ -1,0 +1,118 @@
+.. --------------------------------------------------------------
+.. bank_route_1.rst   Bank clock tree and global route, first pass
+.. --------------------------------------------------------------
+
+==================================================
+Runs bank-cts-1 to bank-grt-5: tree and global route
+==================================================
+
+The bank of commit 84988da was taken past placement for the first time,
+with setup repaired at SS and hold at FF in one session (CORNERS = slow
+fast from placement on, hold margin 12 ps) and the SRAM clock pins moved
+from the tree builder's macro tree onto the register tree.
+
+1. SRAM clocks on a gated leaf
+==============================
+
+The first tree (bank-cts-1) hung each SRAM clock pin on the nearest
+register leaf, and one of them landed behind the filter's clock gate:
+
+::
+
+    SRAM clock g_way\[3\].u_index/u_ram/clk on clknet_leaf_82_u_filter\/gated_clk, 5.7 um from its buffer
+
+The leaf search now follows each candidate net back through buffers and
+inverters and takes it only if it reaches ``clk`` without a clock gate.
+Measured on the tree with placement parasitics at SS (``make
+check-latency-bank`` on ``4_cts.odb``), the register clock arrives 140.6 to
+200.2 ps after the pin, 176.3 ps on average.
+
+2. Global route on the column floorplan
+=======================================
+
+With the stock 25% reserve the incremental route after repair left one
+overflowing gcell at the north-east corner of the east history SRAM
+(GRT-0232, bank-grt-1). The reserve was set to 20% in the flow's
+global-route settings, which first had no effect (bank-grt-2: the
+platform applies it at floorplan time) and then routed (bank-grt-3).
+
+Repair at global route then stalled. Setup read -380.8 ps against +0.4 ps
+after the tree, and 910 rounds of repair left -364.5 ps:
+
+::
+
+    Startpoint: g_way[2].u_index/u_ram
+    Endpoint: g_row[1].u_history/u_ram
+     9   60.9   33.6  331.4  647.3 ^ g_way[2].u_index/u_ram/rd_out[3] (fakeram_256x64)
+                44.8  325.8  973.1 ^ u_match/_1443_/B (XNOR2x1_ASAP7_75t_SL)
+                            -588.7   slack (VIOLATED)
+
+The read data of the east index ways fed compare and allocation logic in
+the west channel. Each such net ran around the north end of both history
+SRAMs, which block M2 and M4 over their full height: ``index_rdata[131]``
+carried 54 fF of wire from (97, 2) to (32, 55) um. Placement estimates
+wire by Steiner trees that ignore the macros, so it never saw the detour.
+
+3. Floorplan change
+===================
+
+Hanging the history SRAMs from the north edge, facing each other across
+a middle channel (bank-grt-4), left the core's north-west and north-east
+corners as pockets with one way out. Cells placed there reached the
+middle across the SRAMs, and global route overflowed 2,112 times (M2
+1,697, M4 390), every one over a history SRAM.
+
+The floorplan that routed (bank-grt-5) stands the four index ways in one
+row on the south edge, in two pairs that face each other across a 14 um
+pin channel, with read data at their upper end. The two history SRAMs
+hang from the north edge above the outer ways, facing inward with their
+address and enables at the lower end. The logic fills the middle, and
+every SRAM pin faces it. This is the ring of the plan as far as upright
+SRAMs allow.
+
+4. Figures
+==========
+
+The table gives the flow's own figures at global route (SS setup and FF
+hold with global-route parasitics, SRAMs derated as in the flow SDC).
+
+=========================  ==============  ==============  ==============
+Figure                     bank-grt-3      bank-grt-4      bank-grt-5
+=========================  ==============  ==============  ==============
+Floorplan                  columns         north pockets   ring
+Overflow                   0               2,112           0
+Routing usage              29.5%           25.8%           22.7%
+Setup WNS after repair     -364.5 ps       not reached     +0.2 ps
+Hold WNS after repair      not reached     not reached     +5.4 ps
+Hold buffers (tree, GRT)   1,410           1,928           1,928 and 91
+Design area                not read        not read        9,740 um2, 54%
+=========================  ==============  ==============  ==============
+
+The worst endpoints at global route are now the ``cand_`` and ``scan_out``
+outputs against their 150 ps inside the bank, not the SRAM paths.
+
+5. Detailed route
+=================
+
+The first detailed route (bank-route-1) stopped in its first pass:
+
+::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net clk in worker of routeBox ( 55860 159600 ) ( 59850 162270 ).
+
+Three faults stood at that pin, found one after another (bank-route-1
+to bank-route-3). It was placed with its centre on the die edge, so half
+of it lay outside the die (GRT-0036 had warned of it). It lay on the VDD
+strap of the M5 grid:
+
+::
+
+    clk   M5 56782 162170 56806 162370
+    strap VDD M5 56712 1071 56832 161213
+
+And ``place_pin`` had put it off the M5 track grid (tracks at 12 + 48k
+nm), where a pin of minimum width has no access point. A scratch run on
+the routed guides with the pin moved onto a track passed the place where
+each earlier route had stopped; taking the non-default rule off the net
+had not. The clock and reset pins now stand inside the edge, on tracks,
+in the gap east of the strap pair nearest the middle of the edge.
