@@ -247,8 +247,8 @@ BANK_GDS := $(crag_bank_RESULTS)/6_final.gds
 
 $(eval $(call level_stages,crag_tpf,$(CRAG_TOP_FILES),\
   CRAG_BANK_LEF=$(BUILD)/crag_bank/crag_bank.lef CRAG_BANK_LIB=$(BUILD)/crag_bank/crag_bank.lib \
-  CRAG_BANK_GDS=$(BANK_GDS),\
-  $(BANK_ABSTRACT),$(BUILD)/crag_bank/outline.args,$(BANK_GDS)))
+  CRAG_BANK_FAST_LIB=$(CRAG_BANK_FAST_LIB) CRAG_BANK_GDS=$(BANK_GDS),\
+  $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB),$(BUILD)/crag_bank/outline.args,$(BANK_GDS)))
 
 # Liberty files of each corner, for the top's own sessions
 $(crag_tpf_WORK)/libs_%.txt: $(crag_tpf_RESULTS)/1_synth.odb
@@ -323,7 +323,7 @@ ci-cases: check-floorplan-case check-place-case
 ci-early-bank: $(crag_bank_RESULTS)/3_place.odb
 	signoff run signoff/crag_bank.toml --early $(crag_bank_RESULTS)/3_place.odb
 
-ci-early-top: $(crag_tpf_RESULTS)/1_synth.odb
+ci-early-top: $(crag_tpf_RESULTS)/1_synth.odb crag_bank-views
 	signoff run signoff/crag_tpf.toml --early $(crag_tpf_RESULTS)/1_2_yosys.v
 
 # ==============================================================

@@ -9,3 +9,10 @@ bank-place-6,b22db50 with RTL 58d2da8,crag_bank,placed,-1.7,-8.3,+3.2 (ideal clo
 top-floorplan-1,b22db50,crag_tpf,floorplan,not timed,not timed,not timed,not run,not run,3482 (synth),top_floorplan_1.rst
 bank-place-7,7e3cc50,crag_bank,placed,-1.3,n/a,n/a (ideal clock),n/a,not run,9460 (design area),bank_place_5.rst
 bank-place-8,6e8e1c1,crag_bank,placed (make ci on a clean clone),-0.4,n/a,n/a (ideal clock),n/a,not run,n/a,bank_place_5.rst
+bank-cts-1,84988da + column floorplan,crag_bank,clock tree,+0.4,0.0,+3.2,not run,not run,not read,bank_route_1.rst
+bank-grt-1,84988da + column floorplan,crag_bank,global route (failed: GRT-0232),not read,not read,not read,1 gcell after repair,not run,not read,bank_route_1.rst
+bank-grt-3,84988da + 20% reserve,crag_bank,global route (repair stalled),-364.5,-41367.9,not read,0,not run,not read,bank_route_1.rst
+bank-grt-4,84988da + north pockets,crag_bank,global route (failed: GRT-0116),not read,not read,not read,2112,not run,not read,bank_route_1.rst
+bank-grt-5,2cb9972,crag_bank,global route,+0.2,0.0,+5.4,0,not run,9740,bank_route_1.rst
+bank-route-1,2cb9972,crag_bank,detailed route (failed: DRT-0255 on clk),n/a,n/a,n/a,0,not reached,9740,bank_route_1.rst
+bank-route-2,2cb9972 + pin inside die,crag_bank,detailed route (failed: DRT-0255 on clk),-12.6 (GRT),-23.9 (GRT),+5.5 (GRT),0,not reached,not read,bank_route_1.rst

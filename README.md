@@ -11,58 +11,83 @@ and history rows in six SRAMs, 48 in all.
 
 ![Placed bank](runs/crag_bank_placed.png)
 
-The picture is the placed bank of run bank-place-6 (power grid over the
-cells): index ways 0 and 1 at the west edge, ways 2 and 3 at the east edge,
-the two history SRAMs in the middle, and the fenced row select above them.
+The picture is the placed bank of run bank-route-4 (commit 0e10cba): the
+four index ways in one row on the south edge, the two history SRAMs hanging
+from the north edge above the outer ways, and the logic in the middle,
+which every SRAM pin faces.
 
-**Status: not signed off.** No level has been routed yet, so no `signoff`
-run has judged layout, timing with parasitics, DRC or LVS. The RTL is not
-frozen.
+**Status: not signed off.** No `signoff` run has judged either level in
+full. The bank has been taken through clock tree and global route with
+timing met at the flow's corners, and its detailed route is the current
+work. The top is placed but not routed, and the flat timing, skew and
+insertion have not been measured on routed layouts.
+
+**RTL freeze.** The RTL of both levels is frozen at commit 6e8e1c1, the
+last commit that changed `rtl/`. Later changes are to the testbench,
+constraints, flow and documents only. The outlines are derived in the
+specification (section Floorplan) and listed in the integration notes.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
 figures. Each figure names the run that made it (see `runs/runs.csv` and
-the records beside it).
+the records beside it). Figures on SRAM paths rest on typical-only SRAM
+views with a corner derate and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Misses observed per kcycle | at least 1000 | 1000 | bench `test=workload`, commit 6e8e1c1 |
-| Prefetches issued per kcycle | at least 1000 | 1000 | bench `test=workload`, commit 6e8e1c1 |
-| Miss to first prefetch | at most 12 cycles | 11 cycles, every bank | bench `test=latency`, commit 6e8e1c1 |
-| Bank cells (estimate 24,000) | ceiling 48,000 | 29,608 synthesized, 25,719 without buffers | bank-place-7 |
+| Misses observed per kcycle | at least 1000 | 1000 | bench `test=workload`, commit f4890d3 |
+| Prefetches issued per kcycle | at least 1000 | 1000 | bench `test=workload`, commit f4890d3 |
+| Miss to first prefetch | at most 12 cycles | 11 cycles, every bank | bench `test=latency`, commit f4890d3 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | `signoff --only mutants`, commit f4890d3 content |
+| Mutants caught, bank | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `signoff --only mutants`, commit f4890d3 content |
+| Coverage, lines and branches | 90% | top 99.8% and 99.4%, bank 99.6% and 99.5% | `signoff --only coverage`, commit f4890d3 content |
+| Bank cells (estimate 24,000) | ceiling 48,000 | 29,699 synthesized, 25,800 without buffers | bank-route-4 |
 | Top cells (estimate 16,000) | ceiling 32,000 | 22,758 synthesized, 20,781 without buffers | top-floorplan-1 |
 | Filter depth | 16 to 48 | 16, nearest to the bank estimate | bank-place-6 |
-| Bank utilization at start | 53% | 52.7% placed | bank-place-6 |
+| Bank utilization at start | 53% | 52.6% placed | bank-route-4 |
+| Bank setup at SS, global route | WNS near 0 | +0.1 ps (flow estimate) | bank-route-4 |
+| Bank hold at FF, global route | no miss | +5.4 ps (flow estimate) | bank-route-4 |
+| Bank clock insertion, SS | 170 ps by plan | 147.5 to 225.1 ps, mean 185.1 ps (placement parasitics) | bank-route-4, `make check-latency-bank` on the tree |
+| Hold buffers | under 10% of cell area | 3.57% of the bank's cell area | bank-route-4, after the tree |
+| SLVT share | at most 35% | 23.9% of the bank's cells | bank-route-4, after the tree |
 | Top outline | 6:1 | 1,016.820 x 169.460 um (6.00:1) | top-floorplan-1 |
 | Channels between banks | at most 12 um | 10 um | top-floorplan-1 |
-| SLVT share | at most 35% | 28.3% of placed bank cells | bank-place-6 |
-| Bank setup at SS, placed, ideal clock | WNS near 0 | -0.4 ps with the SRAMs derated by 1.52 | bank-place-8 (`make ci`, commit 6e8e1c1) |
-| Mutants caught, top | 26 of 30, 14 of 20 | 23 of 30 (open), control draw passes | `make ci`, commit 6e8e1c1 |
-| Mutants caught, bank | 26 of 30, 14 of 20 | 20 of 30 (open), control draw passes | `make ci`, commit 6e8e1c1 |
-| Coverage, lines and branches | 90% | top 99.8% and 99.1%, bank 99.6% and 99.5% | `signoff --only coverage`, commit 7e3cc50; passes in `make ci` at 6e8e1c1 |
-| Clock skew, insertion, hold buffers, IR drop | 100 ps, 595 ps, 10%, 3% | not measured: no clock tree yet | none |
+| Flat skew, insertion, IR drop | 100 ps, 595 ps, 3% | not measured: no routed level yet | none |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface, integration notes and design review in `doc/`.
 - RTL of both levels and the reference model with the self-checking
-  testbench of eleven runs, all passing in `signoff run --only
-  lock,design,bench` on both levels.
-- Constraints by mode, the flow through placement of the bank and the
-  floorplan of the top, the floorplan and scan target check, and the
-  four-state reset simulation.
+  testbench of twelve runs, passing `signoff run --only
+  lock,design,bench,coverage,mutants` on both levels; mutants at or above
+  the bar on both levels.
+- Constraints by mode, the floorplan and scan target check, the four-state
+  reset simulation, and the bank flow through placement, all in CI.
+- The bank's clock tree (SRAM clock pins moved onto the free-clock register
+  leaves) and global route without overflow, with setup and hold met at
+  the flow's corners (run record bank_route_1).
+- Per-corner bank views (slow, typical, fast), each written in a session
+  of its own from an SDC without a driving cell (`make crag_bank-views`).
+- The project's flat timing, skew and insertion check, with its bad case
+  (`make check-flat-timing`, `make check-flat-timing-case`), tested on
+  stand-in data only.
 
 Open:
-- Mutant kill below the bar of 26 of 30 on both levels
-  (`signoff/pending`). Coverage passes and runs in CI.
-- The bank's placed WNS is -0.4 ps at SS (the `cand_` and `cfg_rdata`
-  outputs against the 150 ps output budget), with thin margins on the
-  SRAM-launched paths (run record bank_place_5).
-- Clock trees, routing, GDS, hand-off views, flat timing and full
-  `signoff` runs of both levels. Placement of the top.
-- The bank's per-corner timing views for the top.
+- The bank's detailed route, GRT, final views and full `signoff` run.
+- The top's clock tree (own H-tree with the return copy), routing, power
+  grid to M9 with the bump-site sources, GDS and full `signoff` run.
+- Flat timing, skew and insertion on routed layouts at SS and FF, and the
+  scan shift through all 68 chains on the top's final database.
+- The bank's clock insertion measured after the tree is 185 ps on average
+  (225 ps latest) against the plan's 170 ps, which leaves the top's tree
+  at most about 370 ps against the 595 ps limit.
+- Three mutants survive. They are argued equivalent, without a proof: the
+  issue tag's bit 6 never separates two lines of one bank and set, the
+  bank's reset quota of 1536 in place of 1024 is never reached, since no
+  tenant holds more than 1024 ways of a bank, and the owner check of a
+  row never fails, because a valid row always belongs to its entry.
 
 ## Tools
 
@@ -75,13 +100,19 @@ Icarus Verilog, KLayout and Python 3.11.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command that CI runs: `make ci`, about 25 minutes on a clean clone |
+| `bash .ci/run` | The test command that CI runs: `make ci` |
 | `make sim` | Testbench runs on the RTL through `signoff` |
 | `make crag_bank-place` | Bank from RTL to a placed database |
+| `make crag_bank-cts`, `-grt`, `-route`, `-final` | Bank clock tree, global route, detailed route, GDS |
+| `make crag_bank-views` | Bank LEF and Liberty views at SS, TT and FF |
 | `make crag_tpf-floorplan` | Top synthesis and floorplan from the bank's views |
 | `make ci` | Function checks, reset check, bank flow and checks, early sign-off of both levels |
 | `make checks-cases` | Each project check failing on its bad input |
-| `make signoff` | Full `signoff` runs of both levels |
+| `make signoff` | Both levels to GDS, full `signoff` runs and the project's checks |
+
+One make at a time drives a level's flow. A long run can hold the level's
+lock (`CRAG_FLOW_LOCKED=1 flock build/crag_bank.lock make crag_bank-final`),
+and a second make then stops instead of rebuilding under it.
 
 ## Layout of the repository
 
