@@ -116,3 +116,46 @@ the routed guides with the pin moved onto a track passed the place where
 each earlier route had stopped; taking the non-default rule off the net
 had not. The clock and reset pins now stand inside the edge, on tracks,
 in the gap east of the strap pair nearest the middle of the edge.
+
+6. Routed bank and first sign-off
+=================================
+
+With the pin on a track, the bank routed without a violation in 38
+minutes (bank-route-4, 0 violations after the last pass). The final
+report's drop analysis stopped on the supply grid:
+
+::
+
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+and check_power_grid on the routed database lists every M1 and M2 rail
+and every M3 and M4 landing of the M2-to-M5 via stacks as unconnected,
+although the stacks are present (3,880 V2 and V3 cuts and 6,508 V4 cuts
+on VDD). ``signoff run signoff/crag_bank.toml`` agrees: the rows from
+y = 45 um up, above the index ways, and the west history SRAM's supply
+pins do not reach the VDD and VSS ports. The cause is not found yet; the
+final report now leaves its drop analysis to sign-off, so that the GDS
+is written and the rest of the layout can be judged.
+
+The table compares the bank after global route with the routed bank
+(SS setup, FF hold; flow figures from the flow's own extraction, clock
+figures from ``make check-latency-bank`` with the extracted SPEF).
+
+==============================  ================  ================
+Figure                          global route      routed
+==============================  ================  ================
+Setup WNS, SS                   +0.1 ps           -27.1 ps
+Setup TNS, SS                   0.0 ps            -1,010.6 ps
+Hold WNS                        +5.4 ps           +2.3 ps
+Clock insertion, SS             not measured      207.7 to 321.0 ps
+Mean register clock, SS         185.1 ps (tree)   262.3 ps
+Hold buffers                    3.57%             3.73% of cell area
+SLVT share                      23.9%             24.2% of cells
+Utilization                     53%               54.1%
+==============================  ================  ================
+
+The routed clock is 90 ps slower than the plan's 170 ps on average and
+spreads over 113 ps, so the plan's split of 330 ps outside and 170 ps
+inside a bank does not hold: with 321 ps latest inside the bank, the top
+has 274 ps for its tree against the limit of 595 ps. The worst setup path
+runs from ``u_update/candidate_addr`` to the filter's address compare.

@@ -16,3 +16,5 @@ bank-grt-4,84988da + north pockets,crag_bank,global route (failed: GRT-0116),not
 bank-grt-5,2cb9972,crag_bank,global route,+0.2,0.0,+5.4,0,not run,9740,bank_route_1.rst
 bank-route-1,2cb9972,crag_bank,detailed route (failed: DRT-0255 on clk),n/a,n/a,n/a,0,not reached,9740,bank_route_1.rst
 bank-route-2,2cb9972 + pin inside die,crag_bank,detailed route (failed: DRT-0255 on clk),-12.6 (GRT),-23.9 (GRT),+5.5 (GRT),0,not reached,not read,bank_route_1.rst
+bank-route-3,2cb9972 + pins clear of the straps,crag_bank,detailed route (failed: DRT-0255 on clk),n/a,n/a,n/a,0,not reached,not read,bank_route_1.rst
+bank-route-4,0e10cba (final stage without the flow's drop report),crag_bank,routed and GDS,-27.1,-1010.6,+2.3,0,0 router violations; signoff drc not read yet,9741,bank_route_1.rst

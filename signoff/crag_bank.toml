@@ -61,3 +61,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
+
+# ==============================================================
+# Allowed
+# ==============================================================
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the bank keeps the test port of the plan's bank interface; its reset is registered at the pin from the top's synchronized reset, so it has no bypass to select"

@@ -16,11 +16,14 @@ four index ways in one row on the south edge, the two history SRAMs hanging
 from the north edge above the outer ways, and the logic in the middle,
 which every SRAM pin faces.
 
-**Status: not signed off.** No `signoff` run has judged either level in
-full. The bank has been taken through clock tree and global route with
-timing met at the flow's corners, and its detailed route is the current
-work. The top is placed but not routed, and the flat timing, skew and
-insertion have not been measured on routed layouts.
+**Status: not signed off.** The bank is routed without a router
+violation and written to GDS (run bank-route-4), and its first full
+`signoff` run fails on its supply grid, setup at SS, the scan ports'
+buffers and the supply opens that follow from the grid (`signoff/pending`).
+The top is placed but not routed, and flat timing, skew and insertion
+have not been measured on routed layouts.
+
+![Routed bank](runs/crag_bank_routed.png)
 
 **RTL freeze.** The RTL of both levels is frozen at commit 6e8e1c1, the
 last commit that changed `rtl/`. Later changes are to the testbench,
@@ -45,12 +48,12 @@ views with a corner derate and are estimates.
 | Bank cells (estimate 24,000) | ceiling 48,000 | 29,699 synthesized, 25,800 without buffers | bank-route-4 |
 | Top cells (estimate 16,000) | ceiling 32,000 | 22,758 synthesized, 20,781 without buffers | top-floorplan-1 |
 | Filter depth | 16 to 48 | 16, nearest to the bank estimate | bank-place-6 |
-| Bank utilization at start | 53% | 52.6% placed | bank-route-4 |
-| Bank setup at SS, global route | WNS near 0 | +0.1 ps (flow estimate) | bank-route-4 |
-| Bank hold at FF, global route | no miss | +5.4 ps (flow estimate) | bank-route-4 |
-| Bank clock insertion, SS | 170 ps by plan | 147.5 to 225.1 ps, mean 185.1 ps (placement parasitics) | bank-route-4, `make check-latency-bank` on the tree |
-| Hold buffers | under 10% of cell area | 3.57% of the bank's cell area | bank-route-4, after the tree |
-| SLVT share | at most 35% | 23.9% of the bank's cells | bank-route-4, after the tree |
+| Bank utilization | 53% at start | 52.6% placed, 54.1% routed | bank-route-4 |
+| Bank setup at SS, routed | WNS 0 | -27.1 ps, 125 endpoints, TNS -1.011 ns (`signoff` slack, SS) | bank-route-4, `signoff run signoff/crag_bank.toml` |
+| Bank hold, routed | no miss | +2.3 ps (flow's final report); `signoff` hold passes at every corner | bank-route-4 |
+| Bank clock insertion, SS | 170 ps by plan | 207.7 to 321.0 ps, mean 262.3 ps (extracted) | bank-route-4, `make check-latency-bank` on the routed bank |
+| Hold buffers | under 10% of cell area | 3.73% of the bank's cell area | bank-route-4, routed |
+| SLVT share | at most 35% | 24.2% of the bank's cells | bank-route-4, routed |
 | Top outline | 6:1 | 1,016.820 x 169.460 um (6.00:1) | top-floorplan-1 |
 | Channels between banks | at most 12 um | 10 um | top-floorplan-1 |
 | Flat skew, insertion, IR drop | 100 ps, 595 ps, 3% | not measured: no routed level yet | none |
@@ -66,23 +69,30 @@ Closed:
 - Constraints by mode, the floorplan and scan target check, the four-state
   reset simulation, and the bank flow through placement, all in CI.
 - The bank's clock tree (SRAM clock pins moved onto the free-clock register
-  leaves) and global route without overflow, with setup and hold met at
-  the flow's corners (run record bank_route_1).
-- Per-corner bank views (slow, typical, fast), each written in a session
-  of its own from an SDC without a driving cell (`make crag_bank-views`).
+  leaves), global route without overflow and detailed route without a
+  violation, with GDS and views (run record bank_route_1). Its first
+  `signoff` run passes placement, equivalence, crossings, corners and
+  hold at every corner.
+- Per-corner bank views (slow, typical, fast) from the routed bank with
+  extracted parasitics, each written in a session of its own from an SDC
+  without a driving cell (`make crag_bank-views`).
 - The project's flat timing, skew and insertion check, with its bad case
   (`make check-flat-timing`, `make check-flat-timing-case`), tested on
   stand-in data only.
 
 Open:
-- The bank's detailed route, GRT, final views and full `signoff` run.
+- The bank's supply grid: the rows above the index ways and the west
+  history SRAM's supply pins do not reach the ports, although the via
+  stacks are present (cause not found; record bank_route_1).
+- Bank setup at SS (-27.1 ps on the filter's address compare) and buffers
+  on the scan ports; no timing ECO has been run.
+- The bank's clock tree is slower than planned: 262 ps on average and
+  321 ps latest, against 170 ps, which leaves the top's tree 274 ps
+  against the 595 ps limit and spreads the bank's registers over 113 ps.
 - The top's clock tree (own H-tree with the return copy), routing, power
   grid to M9 with the bump-site sources, GDS and full `signoff` run.
 - Flat timing, skew and insertion on routed layouts at SS and FF, and the
   scan shift through all 68 chains on the top's final database.
-- The bank's clock insertion measured after the tree is 185 ps on average
-  (225 ps latest) against the plan's 170 ps, which leaves the top's tree
-  at most about 370 ps against the 595 ps limit.
 - Three mutants survive. They are argued equivalent, without a proof: the
   issue tag's bit 6 never separates two lines of one bank and set, the
   bank's reset quota of 1536 in place of 1024 is never reached, since no
