@@ -131,11 +131,22 @@ report's drop analysis stopped on the supply grid:
 and check_power_grid on the routed database lists every M1 and M2 rail
 and every M3 and M4 landing of the M2-to-M5 via stacks as unconnected,
 although the stacks are present (3,880 V2 and V3 cuts and 6,508 V4 cuts
-on VDD). ``signoff run signoff/crag_bank.toml`` agrees: the rows from
-y = 45 um up, above the index ways, and the west history SRAM's supply
-pins do not reach the VDD and VSS ports. The cause is not found yet; the
-final report now leaves its drop analysis to sign-off, so that the GDS
-is written and the rest of the layout can be judged.
+on VDD). ``signoff run signoff/crag_bank.toml`` is more precise: VDD
+and VSS are each not in one piece, 2,000 pins and shapes are cut off from
+the ports, and the west history SRAM (``g_row[0]``, R180 against the
+core's west edge) reaches neither grid, while the other five SRAMs do.
+The SRAM grid's M5 straps over that macro join no strap that is a port.
+The cause is not fixed yet; the final report now leaves its drop
+analysis to sign-off, so that the GDS is written and the rest of the
+layout can be judged.
+
+The same run passed placement, routing (no router marker, no open or
+short on a signal net), equivalence, crossings, corners, sdc,
+constrained, exceptions, bench, gate-level simulation, coverage and
+power, with hold met at every corner. It failed setup at SS, clock slew
+at TT (72.9 ps against 60 ps at 11 register clock pins), buffers on the
+scan ports, and the unread ``test_mode`` input, which now stands under
+``[[allow]]`` with its reason.
 
 The table compares the bank after global route with the routed bank
 (SS setup, FF hold; flow figures from the flow's own extraction, clock
@@ -159,3 +170,16 @@ spreads over 113 ps, so the plan's split of 330 ps outside and 170 ps
 inside a bank does not hold: with 321 ps latest inside the bank, the top
 has 274 ps for its tree against the limit of 595 ps. The worst setup path
 runs from ``u_update/candidate_addr`` to the filter's address compare.
+
+A second run with the ``[[allow]]`` entry and ``--record`` ended:
+
+::
+
+    SIGNOFF OPEN crag_bank (not signed off): 20 passed; open: macros, grid,
+    ir, lvs, slack, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+Every open check stands in ``signoff/pending`` with its figure. The DRC
+deck ran on a sample of 41 of the die's 204 windows, as the command
+draws them, and found no marker outside the rules that stock blocks also
+break.

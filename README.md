@@ -17,9 +17,11 @@ from the north edge above the outer ways, and the logic in the middle,
 which every SRAM pin faces.
 
 **Status: not signed off.** The bank is routed without a router
-violation and written to GDS (run bank-route-4), and its first full
-`signoff` run fails on its supply grid, setup at SS, the scan ports'
-buffers and the supply opens that follow from the grid (`signoff/pending`).
+violation and written to GDS (run bank-route-4), and its full
+`signoff` run ends SIGNOFF OPEN with 20 checks passed. Open are its supply
+grid and what follows from it (macros, lvs, ir), setup at SS, clock slew
+at TT and the scan ports' buffers (`signoff/pending`; figures recorded in
+`runs/signoff.csv`).
 The top is placed but not routed, and flat timing, skew and insertion
 have not been measured on routed layouts.
 
@@ -81,11 +83,12 @@ Closed:
   stand-in data only.
 
 Open:
-- The bank's supply grid: the rows above the index ways and the west
-  history SRAM's supply pins do not reach the ports, although the via
-  stacks are present (cause not found; record bank_route_1).
-- Bank setup at SS (-27.1 ps on the filter's address compare) and buffers
-  on the scan ports; no timing ECO has been run.
+- The bank's supply grid: VDD and VSS are not in one piece, and the west
+  history SRAM reaches neither grid, so grid, macros, lvs and ir fail
+  (record bank_route_1).
+- Bank setup at SS (-27.1 ps on the filter's address compare), clock slew
+  at TT (72.9 ps against 60 ps at 11 pins) and buffers on the scan ports;
+  no timing ECO has been run.
 - The bank's clock tree is slower than planned: 262 ps on average and
   321 ps latest, against 170 ps, which leaves the top's tree 274 ps
   against the 595 ps limit and spreads the bank's registers over 113 ps.
