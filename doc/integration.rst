@@ -22,20 +22,45 @@ on layers above M9 only.
 ------------
 
 The outlines below were derived from the first synthesis at a filter
-depth of 16 (run bank-place-6 and top-floorplan-1 of the run table), with
-the bank core at 53% utilization. They are not yet frozen.
+depth of 16, with the bank core at 53% utilization, and the top's own
+region from the placed top. They are not yet frozen.
 
 ==========================  ==========================
 Item                        Size
 ==========================  ==========================
-Bank core                   112.104 x 159.300 um
-Bank die                    114.264 x 161.460 um
-Top die                     1,016.820 x 169.460 um
+Bank core                   112.428 x 160.110 um
+Bank die                    114.588 x 162.270 um
+Top die                     1,039.716 x 173.270 um
 Top die aspect              6.00 : 1
-Channels between banks      10 um
-Margin above and below row  4 um
-Top's own region, west end  31.6 um wide
+Channels between banks      9.97 to 10.02 um (on track)
+Margin above and below row  5.5 um
+Top's own region, west end  51.9 um to u_bank0
 ==========================  ==========================
+
+The top's region holds every cell of the synthesized netlist and the
+buffers that repair and the clock tree add beside them. It was first 31.6
+um wide, with a margin of 4 um, which leaves 5,339 um2 of rows. The placed
+top needs about 4,700 um2 of cells (scan flops, timing repair, clock tree
+and hold buffers included), and at a density of 0.55, which leaves room for
+the 219 west and 103 north pins and for the wires that leave the region
+for the banks, that is 8,550 um2 of rows. The region was widened by raising
+the margin. The die is six times as wide as it is high, so each micrometre
+of margin adds 12 um to the region. With the bank fixed, the rows of the
+region follow from the margin m (before the die is rounded to the site
+grid):
+
+* rows of the region: (12 m - 16.24 um) x (160.11 um + 2 m),
+* at m = 5.5 um: 49.76 um x 171.11 um = 8,514 um2.
+
+The channels were kept at 10 um. Narrowing the seven channels to 8 um
+would have added only 14 um to the region, and left 6 um of rows in each
+channel for the H-tree buffers, the repeaters of the bank wires and the
+supply stacks. Letting the top's cells spread into the channels was not
+chosen, because the top's registers would then sit far
+from the tap of their clock tree, on long branches that do not track the
+banks' tree. The bank outline does not change with the margin, because the
+bank is sized with the region and the margin together (a region 12 um wider
+for each micrometre of margin).
 
 2. Clock and reset
 ==================

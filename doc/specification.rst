@@ -452,13 +452,15 @@ the data arrays to the south. The banks sit in one row, west to east, every
 one in the same orientation, with channels of 10 um between them that hold
 repeaters, clock buffers and power vias. The row ends at the core's east
 edge, and each bank's origin is set on a whole M5 track pitch so that its
-pins lie on the top's tracks. A margin of 5.5 um above and below the row
-leaves bands of rows beside the bank pins for the repeaters of the bank
-wires. The top's own logic is a region about 52 um wide at the west end,
-beside the clock root and the register port. Global placement keeps every
-cell of the synthesized netlist in this region, so that the top's registers
-stay near the tap of their clock tree, and the buffers that repair and the
-tree add later may also sit in the channels and bands. Miss, prefetch and
+pins lie on the top's tracks. The bank pins are on M5 at the north edge,
+inside the M5 obstruction of the bank's abstract, so they are reached only
+from above the row. The bands of 5.5 um above and below the row therefore
+hold no rows and no core supply grid. The top's own logic is a region about
+52 um wide at the west end, beside the clock root and the register port.
+Global placement keeps every cell of the synthesized netlist in this
+region, so that the top's registers stay near the tap of their clock tree.
+The repeaters and buffers that repair and the tree add later may also sit
+in the channels. Miss, prefetch and
 feedback pins are on the north edge above the region. Clock, reset,
 register port and test pins are on the west edge. The south and east edges
 have no pins. The top routes over the banks on M6 and M7. M8 and M9 carry
@@ -509,7 +511,7 @@ um: 49.8 um by 171.1 um, 8,514 um2. The bank keeps its size, because its
 own equation is solved with Wt and m together, and the die grows to
 1,039.716 by 173.270 um. Each micrometre of margin adds 12 um to the
 region, against 7 um for each micrometre taken from the channels, which
-also hold the clock buffers and the repeaters of the bank wires.
+hold the clock buffers and the repeaters of the bank wires.
 
 The derived outlines are recorded in the integration notes and are fixed
 at RTL freeze.

@@ -18,3 +18,4 @@ bank-route-1,2cb9972,crag_bank,detailed route (failed: DRT-0255 on clk),n/a,n/a,
 bank-route-2,2cb9972 + pin inside die,crag_bank,detailed route (failed: DRT-0255 on clk),-12.6 (GRT),-23.9 (GRT),+5.5 (GRT),0,not reached,not read,bank_route_1.rst
 bank-route-3,2cb9972 + pins clear of the straps,crag_bank,detailed route (failed: DRT-0255 on clk),n/a,n/a,n/a,0,not reached,not read,bank_route_1.rst
 bank-route-4,0e10cba (final stage without the flow's drop report),crag_bank,routed and GDS,-27.1,-1010.6,+2.3,0,0 router violations; signoff drc not read yet,9741,bank_route_1.rst
+top-grt-1,working tree after 82c934c (committed with the top's flow),crag_tpf,global route (detailed route failed: DRT-0255 at bank pins),not read,not read,not read,0 (11.7% usage),not reached,153673 (with banks),none

@@ -17,6 +17,7 @@ export CRAG_SETTINGS     = $(CRAG_ROOT)/flow/crag_tpf/settings.tcl
 # read in synthesis from its timing model alone.
 export ADDITIONAL_LEFS   = $(CRAG_BANK_LEF)
 export ADDITIONAL_LIBS   = $(CRAG_BANK_LIB)
+export ADDITIONAL_GDS    = $(CRAG_BANK_GDS)
 
 # ==============================================================
 # Settings by stage
@@ -24,3 +25,5 @@ export ADDITIONAL_LIBS   = $(CRAG_BANK_LIB)
 include $(CRAG_ROOT)/flow/crag_tpf/synth.mk
 include $(CRAG_ROOT)/flow/crag_tpf/floorplan.mk
 include $(CRAG_ROOT)/flow/crag_tpf/place.mk
+include $(CRAG_ROOT)/flow/crag_tpf/cts.mk
+include $(CRAG_ROOT)/flow/crag_tpf/route.mk

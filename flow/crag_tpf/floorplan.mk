@@ -8,8 +8,13 @@ export CORE_AREA           = $(CRAG_CORE_AREA)
 export POST_FLOORPLAN_TCL  = $(CRAG_ROOT)/flow/crag_tpf/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(CRAG_ROOT)/flow/crag_tpf/macros.tcl
 export IO_CONSTRAINTS      = $(CRAG_ROOT)/flow/crag_tpf/pins.tcl
+# The bank pins lie on M5 at the north edge, inside the abstract's
+# M5 obstruction, so they are reached only from the band above the
+# row. The bands above and below the banks get no rows, and no core
+# grid (pdn.tcl), so that no strap stands within wide-metal spacing
+# of a pin. Repeaters go to the channels.
 export MACRO_ROWS_HALO_X   = 1.0
-export MACRO_ROWS_HALO_Y   = 1.0
+export MACRO_ROWS_HALO_Y   = 4.5
 export MACRO_PLACE_HALO    = 1.0 1.0
 export PDN_TCL             = $(CRAG_ROOT)/flow/crag_tpf/pdn.tcl
 

@@ -23,16 +23,18 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
-# M8 to M9 vias need a wider cut pitch than pdngen's default to
-# pass the deck's spacing rule.
+# pdngen packs the V6 cuts of a stack 34 nm apart, and V8 cuts
+# closer than the deck allows, so both stacks get a wider pitch.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ==============================================================
 # Banks
 # ==============================================================
 # Each bank's supply pins are its M5 straps; via stacks join them
-# to the M8 straps that cross the bank.
+# to the M8 straps that cross the bank. The halo clears the core
+# grid from the bands above and below the row, where the bank pins
+# are reached on M5.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells crag_bank \
-  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid banks -layers {M5 M8}
+  -orient {R0 R180 MX MY} -halo {1.0 4.5 1.0 4.5}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.08}

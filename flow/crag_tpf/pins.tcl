@@ -15,8 +15,14 @@ set west   [expr {$core_east - $bank_count * $bank_width - ($bank_count - 1) * $
 # ==============================================================
 # Clock root
 # ==============================================================
+# place_pin takes the centre as given, so the pin is set half its
+# length in from the edge, on the M6 track nearest the middle.
+set clock_layer [[ord::get_db_tech] findLayer [dict get $pin_layers west]]
+lassign [[$block findTrackGrid $clock_layer] getGridPatternY 0] origin count step
+set track [expr {round(($height / 2.0 * $dbu - $origin) / $step)}]
+set clock_y [expr {($origin + $track * $step) / double($dbu)}]
 place_pin -pin_name clk -layer [dict get $pin_layers west] \
-  -location [list 0 [expr {$height / 2.0}]] -pin_size {0.2 0.032}
+  -location [list 0.1 $clock_y] -pin_size {0.2 0.032}
 
 # ==============================================================
 # North edge

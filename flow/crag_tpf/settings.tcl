@@ -7,11 +7,14 @@
 # ==============================================================
 # Sizes in um. The die is six times as wide as it is high; the
 # banks stand in one row with this margin above and below them.
+# The bank outline is solved with the top region and the margin
+# together, so they move in the ratio 12 to 1 (twice the aspect)
+# and the bank keeps its size when the west region grows.
 set aspect         6.0
-set top_region     33.0
+set top_region     51.0
 set channel        10.0
 set channel_max    12.0
-set margin         4.0
+set margin         5.5
 
 # ==============================================================
 # Banks

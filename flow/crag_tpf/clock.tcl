@@ -1,0 +1,159 @@
+# --------------------------------------------------------------
+# clock.tcl   Top H-tree to the banks and its return copy
+# --------------------------------------------------------------
+source $::env(CRAG_ROOT)/flow/lib/floorplan.tcl
+source $::env(CRAG_SETTINGS)
+
+set block [ord::get_db_block]
+
+# The placement estimate gives every clock wire one RC. The H-tree's
+# 0.16 um M6 wires carry most of the tree's delay, so their values
+# are used (M6 resistance at five times its width, about 2.4 ohm/um,
+# and 0.25 fF/um). The short nets below the tap then read a little
+# fast until global route; at 51 ohm/um, the platform's default, the
+# trunk read several hundred ps slow and misled hold repair.
+set_wire_rc -clock -resistance 2.4e-3 -capacitance 0.25
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# ==============================================================
+# Geometry
+# ==============================================================
+# Bank clock pins in row order, and the channel centres between
+# neighbouring banks
+set banks [crag_macros_of $bank_master]
+set bank_pins {}
+foreach bank $banks {
+  lappend bank_pins [$bank findITerm clk]
+}
+
+set channels {}
+for {set k 0} {$k < [llength $banks] - 1} {incr k} {
+  set east_edge [[[lindex $banks $k] getBBox] xMax]
+  set west_edge [[[lindex $banks [expr {$k + 1}]] getBBox] xMin]
+  lappend channels [um [expr {($east_edge + $west_edge) / 2}]]
+}
+
+# The tree's horizontal wires run just below the banks' north edge,
+# where only M6 is free over a bank, so the trunk stays on M6 and
+# the drops to the bank pins stay short.
+set bank_top  [um [[[lindex $banks 0] getBBox] yMax]]
+set tree_y    [expr {$bank_top - 3.0}]
+set clk_port  [$block findBTerm clk]
+lassign [$clk_port getFirstPinLocation] found pin_x pin_y
+set root_x    [expr {[um [[$block getCoreArea] xMin]] + 4.0}]
+set root_y    [um $pin_y]
+
+# ==============================================================
+# Buffers
+# ==============================================================
+set tree_buffer BUFx16f_ASAP7_75t_L
+set master [[ord::get_db] findMaster $tree_buffer]
+
+proc tree_buffer {master name x y input output} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set inst  [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round(($x * $dbu) - [$master getWidth] / 2)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc tree_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# The port net keeps only the root buffer; every other sink moves
+# to the tap of the return copy or to the H-tree leaves.
+set clk_net   [$clk_port getNet]
+set top_sinks {}
+foreach iterm [$clk_net getITerms] {
+  if {[lsearch -exact $bank_pins $iterm] < 0} { lappend top_sinks $iterm }
+}
+foreach iterm $bank_pins { $iterm disconnect }
+foreach iterm $top_sinks { $iterm disconnect }
+
+# ==============================================================
+# Trunk
+# ==============================================================
+# Root beside the west pin, one repeater in channel 1 and the first
+# branch point in channel 3, the middle of the bank row.
+set trunk_net  [tree_net clk_trunk]
+set feed_net   [tree_net clk_feed]
+set branch_net [tree_net clk_branch]
+set tree_insts {}
+lappend tree_insts [tree_buffer $master clk_root_buffer $root_x $root_y $clk_net $trunk_net]
+lappend tree_insts [tree_buffer $master clk_trunk_buffer [lindex $channels 1] $tree_y $trunk_net $feed_net]
+lappend tree_insts [tree_buffer $master clk_branch_buffer [lindex $channels 3] $tree_y $feed_net $branch_net]
+
+# ==============================================================
+# Branches to the banks
+# ==============================================================
+# Halves in channels 1 and 5, quarters in channels 0, 2, 4 and 6,
+# each quarter driving the two banks on either side of it.
+foreach half {0 1} {
+  set half_net [tree_net clk_half_$half]
+  lappend tree_insts [tree_buffer $master clk_half_buffer_$half [lindex $channels [expr {4 * $half + 1}]] \
+    [expr {$tree_y - 1.08}] $branch_net $half_net]
+  foreach side {0 1} {
+    set quarter [expr {2 * $half + $side}]
+    set quarter_net [tree_net clk_quarter_$quarter]
+    lappend tree_insts [tree_buffer $master clk_quarter_buffer_$quarter [lindex $channels [expr {2 * $quarter}]] \
+      $tree_y $half_net $quarter_net]
+    foreach bank {0 1} {
+      [lindex $bank_pins [expr {2 * $quarter + $bank}]] connect $quarter_net
+    }
+  }
+}
+
+# ==============================================================
+# Return copy to the top's own registers
+# ==============================================================
+# The same two levels of wire and buffers as a bank branch lead
+# from the branch point back to channel 0, whose output is the tap
+# of the top's own tree. Wire and gate delay then track the banks
+# at both corners, and the path to the branch point is common.
+set return_net [tree_net clk_return]
+set tap_net    [tree_net clk_top]
+lappend tree_insts [tree_buffer $master clk_return_buffer [lindex $channels 1] [expr {$tree_y - 2.16}] \
+  $branch_net $return_net]
+lappend tree_insts [tree_buffer $master clk_tap_buffer [lindex $channels 0] [expr {$tree_y - 1.08}] \
+  $return_net $tap_net]
+foreach iterm $top_sinks { $iterm connect $tap_net }
+
+# Trunk and branch wires
+set ndr_nets [list $trunk_net $feed_net $branch_net $return_net \
+  [$block findNet clk_half_0] [$block findNet clk_half_1]]
+
+# ==============================================================
+# Wide trunk
+# ==============================================================
+# M6 and M7 take only the widths of their width table (0.032, 0.16,
+# 0.288 um), so the four-times-wide trunk of the plan is drawn at
+# 0.16 um, the nearest legal width above it.
+create_ndr -name clock_trunk -width {M1 0.018 M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.16 M7 0.16 M8 0.04 M9 0.04 Pad 0.04} \
+  -spacing {M1 0.018 M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.064 M7 0.064 M8 0.04 M9 0.04 Pad 0.04}
+foreach net $ndr_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# ==============================================================
+# Tree below the tap
+# ==============================================================
+# The tree builder balances the clock-gated branches only when it
+# traces them from a clock's source. Given the tap and the gated nets
+# by -clk_nets, it left the gated registers about 60 ps behind the
+# others, against 19 ps this way. So clk is defined at the tap while
+# the builder runs, which also leaves the H-tree above it as built.
+# post_cts.tcl reads the SDC again, and that puts clk back on its port.
+set period [get_property [get_clocks clk] period]
+create_clock -name clk -period $period [get_pins clk_tap_buffer/Y]
+utl::info FLW 930 "Clock tree: [llength $tree_insts] H-tree buffers, [llength $top_sinks] sinks at the tap."
+
+set ::env(CTS_ARGS) -sink_clustering_enable

@@ -1,0 +1,9 @@
+# --------------------------------------------------------------
+# final.tcl   Top final report hook: M8 and M9 resistance
+# --------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the drop
+# analysis of the final report (PSM-0021). The values are those of
+# the extraction rules, in kohm per um like the platform's own.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

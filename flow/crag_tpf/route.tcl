@@ -1,0 +1,37 @@
+# --------------------------------------------------------------
+# route.tcl   Top global route hook: M6 capacity over the banks
+# --------------------------------------------------------------
+
+# The global router halves M6 over a block whose M5 is a full
+# obstruction, as the bank abstract's is, although every M6 track
+# there is free but for the supply stacks. The long top wires cross
+# the banks on M6 alone, so M6 is raised back to its tracks, and
+# lowered again to the usual 25% derate over the west region, where
+# most of the top's own M6 wires start. The channels and bands keep
+# the raised value, since a region adjustment over those thin strips
+# was seen to raise M6 further instead of lowering it. The detailed
+# router then works from the real tracks.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+set_global_routing_layer_adjustment M6 -0.8
+
+# 1.8 x 0.42 leaves 0.75 of the tracks in the west region
+set first_bank [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set first_bank [expr {min($first_bank, [[$inst getBBox] xMin])}]
+  }
+}
+set_global_routing_region_adjustment \
+  [list [um [$core xMin]] [um [$core yMin]] [um $first_bank] [um [$core yMax]]] \
+  -layer M6 -adjustment 0.58
+
+# ==============================================================
+# Repair after global route
+# ==============================================================
+# Repair here covers the worst tenth of the failing endpoints. Over
+# all of them it ran past 2,000 rounds with the worst slack standing
+# still on the bank 7 inputs.
+set ::env(TNS_END_PERCENT) 10

@@ -22,8 +22,11 @@ violation and written to GDS (run bank-route-4), and its full
 grid and what follows from it (macros, lvs, ir), setup at SS, clock slew
 at TT and the scan ports' buffers (`signoff/pending`; figures recorded in
 `runs/signoff.csv`).
-The top is placed but not routed, and flat timing, skew and insertion
-have not been measured on routed layouts.
+The top is placed on a widened outline (1,039.716 x 173.270 um, 6.00:1,
+margin 5.5 um) with its own H-tree built and globally routed without
+overflow (run top-grt-1); its detailed route stops where nets meet the
+bank pins at the row's north edge (DRT-0255), and flat timing, skew and
+insertion have not been measured on routed layouts.
 
 ![Routed bank](runs/crag_bank_routed.png)
 
@@ -56,8 +59,10 @@ views with a corner derate and are estimates.
 | Bank clock insertion, SS | 170 ps by plan | 207.7 to 321.0 ps, mean 262.3 ps (extracted) | bank-route-4, `make check-latency-bank` on the routed bank |
 | Hold buffers | under 10% of cell area | 3.73% of the bank's cell area | bank-route-4, routed |
 | SLVT share | at most 35% | 24.2% of the bank's cells | bank-route-4, routed |
-| Top outline | 6:1 | 1,016.820 x 169.460 um (6.00:1) | top-floorplan-1 |
-| Channels between banks | at most 12 um | 10 um | top-floorplan-1 |
+| Top outline | 6:1 | 1,039.716 x 173.270 um (6.00:1), top region 51.9 um | top-grt-1 |
+| Top clock to the bank pins, SS | 330 ps by plan | 427.3 to 429.3 ps (placement parasitics) | top-grt-1, `make crag_tpf-clock` |
+| Top registers' clock, SS | near the banks' registers | 649.7 ps mean, skew 23.1 ps over 5,870 pins (placement parasitics) | top-grt-1 |
+| Channels between banks | at most 12 um | 9.97 to 10.02 um (on track) | top-grt-1 |
 | Flat skew, insertion, IR drop | 100 ps, 595 ps, 3% | not measured: no routed level yet | none |
 
 ## What is closed and what is open
@@ -92,8 +97,12 @@ Open:
 - The bank's clock tree is slower than planned: 262 ps on average and
   321 ps latest, against 170 ps, which leaves the top's tree 274 ps
   against the 595 ps limit and spreads the bank's registers over 113 ps.
-- The top's clock tree (own H-tree with the return copy), routing, power
-  grid to M9 with the bump-site sources, GDS and full `signoff` run.
+- Clock insertion: 428 ps to the bank pins at SS on the top's H-tree
+  (placement parasitics) plus up to 321 ps inside a routed bank is about
+  750 ps against the 595 ps limit. The plan's 330 plus 170 ps does not
+  hold; both trees need rework before the outlines can be fixed.
+- The top's detailed route (DRT-0255 at the bank pins), power grid check
+  with the bump-site sources, GDS and full `signoff` run.
 - Flat timing, skew and insertion on routed layouts at SS and FF, and the
   scan shift through all 68 chains on the top's final database.
 - Three mutants survive. They are argued equivalent, without a proof: the
