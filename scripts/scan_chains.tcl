@@ -15,7 +15,8 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 # From a net, the scan path continues at exactly one scan input
 # (SI of a scan flop, or scan_in of a hardened bank) or ends at
 # the scan output gate or, behind a bank, at the port itself.
-# Buffers and inverters on the way are followed a few levels.
+# Buffers and inverters on the way are followed, up to 64 of them,
+# since repair puts repeaters on the long wires to far banks.
 proc scan_successors {net depth inverted} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -30,9 +31,10 @@ proc scan_successors {net depth inverted} {
       lappend found [list flop $inst $inverted]
     } elseif {[string match {scan_in*} $pin] && [[$inst getMaster] isBlock]} {
       lappend found [list block $iterm $inverted]
-    } elseif {[string match {scan_out*_gate} [$inst getName]] && $pin eq "A"} {
+    } elseif {[string match {scan_out*_gate} [$inst getName]] && $pin in {A B}} {
+      # Timing repair may swap the AND gate's inputs
       lappend found [list end $inst $inverted]
-    } elseif {$depth < 6 && [regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {$depth < 64 && [regexp {^(BUF|HB|INV)} $master]} {
       set out [output_net $inst Y]
       if {$out eq ""} continue
       set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
@@ -47,7 +49,7 @@ proc reached_port {net depth} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT"} { return [$bterm getName] }
   }
-  if {$depth >= 6} { return "" }
+  if {$depth >= 64} { return "" }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]

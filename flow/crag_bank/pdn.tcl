@@ -23,12 +23,13 @@ add_pdn_connect -grid bank -layers {M1 M2}
 add_pdn_connect -grid bank -layers {M2 M5}
 
 # ==============================================================
-# SRAM grid
+# SRAM connections
 # ==============================================================
-# The fakeram supply pins are horizontal M4 stripes. The M5 straps
-# cross them and take vias where they meet.
+# The M5 straps of the cell grid run on over the SRAMs, whose supply
+# pins are horizontal M4 stripes, and take vias where they cross
+# them. A macro grid of its own M5 straps joined no strap of the
+# cell grid, so it is only a connection rule here.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeram_256x128} -orient {R0 R180 MX MY} \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}

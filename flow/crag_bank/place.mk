@@ -19,4 +19,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Flat timing reads hold inside a bank a few ps worse than the bank
 # alone, and the fakeram inputs need about 50 ps at every corner.
 export HOLD_SLACK_MARGIN  = 12
-export SETUP_SLACK_MARGIN = 0
+
+# Setup read 27 ps worse once routed and extracted than at global
+# route (run bank-route-4), so repair aims that much past zero.
+export SETUP_SLACK_MARGIN = 25

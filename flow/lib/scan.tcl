@@ -97,7 +97,23 @@ proc crag_scan_input_net {block port} {
       return [[[$iterm getInst] findITerm Y] getNet]
     }
   }
-  return $net
+
+  # The RTL leaves scan inputs unread, so the flow gave them no port
+  # buffer. One is added at the pin.
+  set label [string map {[ _ ] {}} $port]
+  set buffered [odb::dbNet_create $block "${label}_buffered"]
+  crag_scan_port_buffer $block $bterm "${label}_buffer" $net $buffered
+  return $buffered
+}
+
+proc crag_scan_port_buffer {block bterm name input output} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 proc crag_scan_output_net {block inst} {
@@ -151,5 +167,7 @@ proc crag_scan_drive_output {block port net enable_net} {
       if {[llength [$port_net getITerms]] == 0} { odb::dbNet_destroy $port_net }
     }
   }
-  $bterm connect $gated
+  set port_net [odb::dbNet_create $block "${label}_port"]
+  crag_scan_port_buffer $block $bterm "${label}_buffer" $gated $port_net
+  $bterm connect $port_net
 }

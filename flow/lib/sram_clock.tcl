@@ -30,9 +30,11 @@ proc crag_on_free_clock {net} {
   }
 }
 
-# Each pin joins the leaf net of the nearest clock buffer that
-# drives registers on the free clock, so it is clocked with the
-# registers around it and never through a clock gate.
+# Each pin gets a buffer of its own beside it, a twin of the nearest
+# clock buffer that drives registers on the free clock and fed from
+# the same net. The SRAM is then clocked with the registers around
+# it, never through a clock gate, and its 25 fF pin does not load a
+# register leaf (two on one leaf broke the clock slew limit).
 proc crag_attach_sram_clocks {} {
   set block [ord::get_db_block]
   set leaves {}
@@ -48,12 +50,13 @@ proc crag_attach_sram_clocks {} {
       if {[[$sink getMTerm] getName] eq "CLK" && [[$sink getInst] getName] ne [$inst getName]} { incr registers }
     }
     if {$registers == 0 || ![crag_on_free_clock $net]} { continue }
-    lappend leaves [list $net {*}[$inst getLocation]]
+    lappend leaves [list $inst {*}[$inst getLocation]]
   }
   if {[llength $leaves] == 0} {
     utl::error FLW 930 "No register leaf of the clock tree found."
   }
 
+  set dbu [$block getDbUnitsPerMicron]
   foreach entry $::crag_sram_clocks {
     lassign $entry inst_name pin_name old_net
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -61,15 +64,24 @@ proc crag_attach_sram_clocks {} {
     set best ""
     set best_distance 0
     foreach leaf $leaves {
-      lassign $leaf net lx ly
+      lassign $leaf buffer lx ly
       set distance [expr {abs($lx - $x) + abs($ly - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $net
+        set best $buffer
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    puts [format "SRAM clock %s/%s on %s, %.1f um from its buffer" $inst_name $pin_name \
-      [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+    set label [string map {[ _ ] _ . _ / _ \\ {}} $inst_name]
+    set twin [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$label"]
+    set net  [odb::dbNet_create $block "clk_sram_$label"]
+    $net setSigType CLOCK
+    [$twin findITerm A] connect [[$best findITerm A] getNet]
+    [$twin findITerm Y] connect $net
+    $iterm connect $net
+    $twin setLocation [expr {round($x - [[$best getMaster] getWidth] / 2)}] [expr {round($y)}]
+    $twin setPlacementStatus PLACED
+    puts [format "SRAM clock %s/%s on %s, twin of %s, which stands %.1f um away" $inst_name $pin_name \
+      [$twin getName] [$best getName] [expr {$best_distance / double($dbu)}]]
   }
 }

@@ -14,13 +14,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Walk chain 5 from its port to the middle flop
+# Walk chain 5 from its port, past the port buffer, to the middle flop
 set net [[$block findBTerm {scan_in[5]}] getNet]
 set flops {}
 while {$net ne "NULL"} {
   set next ""
+  set buffer ""
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
+  }
+  if {$next eq "" && $buffer ne ""} {
+    set net [[$buffer findITerm Y] getNet]
+    continue
   }
   if {$next eq ""} break
   lappend flops $next

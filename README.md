@@ -11,17 +11,16 @@ and history rows in six SRAMs, 48 in all.
 
 ![Placed bank](runs/crag_bank_placed.png)
 
-The picture is the placed bank of run bank-route-4 (commit 0e10cba): the
+The picture is the placed bank of run bank-route-5: the
 four index ways in one row on the south edge, the two history SRAMs hanging
 from the north edge above the outer ways, and the logic in the middle,
 which every SRAM pin faces.
 
-**Status: not signed off.** The bank is routed without a router
-violation and written to GDS (run bank-route-4), and its full
-`signoff` run ends SIGNOFF OPEN with 20 checks passed. Open are its supply
-grid and what follows from it (macros, lvs, ir), setup at SS, clock slew
-at TT and the scan ports' buffers (`signoff/pending`; figures recorded in
-`runs/signoff.csv`).
+**Status: not signed off.** The bank `crag_bank` is signed off: run
+bank-route-5 is routed without a router violation, written to GDS, and its
+full `signoff run signoff/crag_bank.toml --record` ends SIGNOFF PASS with
+27 checks passed (figures in `runs/signoff.csv`, record
+`runs/bank_route_2.rst`). The top is not signed off.
 The top is placed on a widened outline (1,039.716 x 173.270 um, 6.00:1,
 margin 5.5 um) with its own H-tree built and globally routed without
 overflow (run top-grt-1); its detailed route stops where nets meet the
@@ -50,15 +49,15 @@ views with a corner derate and are estimates.
 | Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | `signoff --only mutants`, commit f4890d3 content |
 | Mutants caught, bank | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `signoff --only mutants`, commit f4890d3 content |
 | Coverage, lines and branches | 90% | top 99.8% and 99.4%, bank 99.6% and 99.5% | `signoff --only coverage`, commit f4890d3 content |
-| Bank cells (estimate 24,000) | ceiling 48,000 | 29,699 synthesized, 25,800 without buffers | bank-route-4 |
+| Bank cells (estimate 24,000) | ceiling 48,000 | 29,699 synthesized, 25,800 without buffers; 29,613 routed | bank-route-5 |
 | Top cells (estimate 16,000) | ceiling 32,000 | 22,758 synthesized, 20,781 without buffers | top-floorplan-1 |
 | Filter depth | 16 to 48 | 16, nearest to the bank estimate | bank-place-6 |
-| Bank utilization | 53% at start | 52.6% placed, 54.1% routed | bank-route-4 |
-| Bank setup at SS, routed | WNS 0 | -27.1 ps, 125 endpoints, TNS -1.011 ns (`signoff` slack, SS) | bank-route-4, `signoff run signoff/crag_bank.toml` |
-| Bank hold, routed | no miss | +2.3 ps (flow's final report); `signoff` hold passes at every corner | bank-route-4 |
-| Bank clock insertion, SS | 170 ps by plan | 207.7 to 321.0 ps, mean 262.3 ps (extracted) | bank-route-4, `make check-latency-bank` on the routed bank |
-| Hold buffers | under 10% of cell area | 3.73% of the bank's cell area | bank-route-4, routed |
-| SLVT share | at most 35% | 24.2% of the bank's cells | bank-route-4, routed |
+| Bank utilization | 53% at start | 53.9% routed | bank-route-5, `make check-partitions-bank` |
+| Bank setup at SS, routed | WNS 0 | +7.6 ps (`signoff` slack, SS, every mode) | bank-route-5, `signoff run signoff/crag_bank.toml` |
+| Bank hold, routed | no miss | +6.2 ps, worst corner (`signoff`) | bank-route-5 |
+| Bank clock insertion, SS | 170 ps by plan | 169.4 to 230.0 ps, mean 215.1 ps (sign-off's SS parasitics) | bank-route-5, `make check-latency-bank` on the routed bank |
+| Hold buffers | under 10% of cell area | 2.82% of the bank's cell area | bank-route-5, `make check-hold-bank` |
+| SLVT share | at most 35% | 25.8% of the bank's cells | bank-route-5, `make check-slvt-bank` |
 | Top outline | 6:1 | 1,039.716 x 173.270 um (6.00:1), top region 51.9 um | top-grt-1 |
 | Top clock to the bank pins, SS | 330 ps by plan | 427.3 to 429.3 ps (placement parasitics) | top-grt-1, `make crag_tpf-clock` |
 | Top registers' clock, SS | near the banks' registers | 649.7 ps mean, skew 23.1 ps over 5,870 pins (placement parasitics) | top-grt-1 |
@@ -75,11 +74,11 @@ Closed:
   the bar on both levels.
 - Constraints by mode, the floorplan and scan target check, the four-state
   reset simulation, and the bank flow through placement, all in CI.
-- The bank's clock tree (SRAM clock pins moved onto the free-clock register
-  leaves), global route without overflow and detailed route without a
-  violation, with GDS and views (run record bank_route_1). Its first
-  `signoff` run passes placement, equivalence, crossings, corners and
-  hold at every corner.
+- The bank to GDS and SIGNOFF PASS (run bank-route-5, records
+  bank_route_1 and bank_route_2): one supply grid whose M5 straps cross the
+  SRAMs, an SLVT clock tree with an x16 root, each SRAM clock on a buffer
+  of its own beside the pin at the register leaves' level, buffered scan
+  ports, setup repaired with a 25 ps margin.
 - Per-corner bank views (slow, typical, fast) from the routed bank with
   extracted parasitics, each written in a session of its own from an SDC
   without a driving cell (`make crag_bank-views`).
@@ -88,15 +87,10 @@ Closed:
   stand-in data only.
 
 Open:
-- The bank's supply grid: VDD and VSS are not in one piece, and the west
-  history SRAM reaches neither grid, so grid, macros, lvs and ir fail
-  (record bank_route_1).
-- Bank setup at SS (-27.1 ps on the filter's address compare), clock slew
-  at TT (72.9 ps against 60 ps at 11 pins) and buffers on the scan ports;
-  no timing ECO has been run.
-- The bank's clock tree is slower than planned: 262 ps on average and
-  321 ps latest, against 170 ps, which leaves the top's tree 274 ps
-  against the 595 ps limit and spreads the bank's registers over 113 ps.
+- The bank's clock tree is still slower than planned: 215 ps on average
+  and 230 ps latest at SS, against 170 ps, which leaves the top's tree
+  365 ps against the 595 ps limit. The free registers pass three buffers
+  that only match them to the clock gates' deeper branches.
 - Clock insertion: 428 ps to the bank pins at SS on the top's H-tree
   (placement parasitics) plus up to 321 ps inside a routed bank is about
   750 ps against the 595 ps limit. The plan's 330 plus 170 ps does not
