@@ -454,13 +454,17 @@ repeaters, clock buffers and power vias. The row ends at the core's east
 edge, and each bank's origin is set on a whole M5 track pitch so that its
 pins lie on the top's tracks. The bank pins are on M5 at the north edge,
 inside the M5 obstruction of the bank's abstract, so they are reached only
-from above the row. The bands of 5.5 um above and below the row therefore
-hold no rows and no core supply grid. The top's own logic is a region about
-52 um wide at the west end, beside the clock root and the register port.
-Global placement keeps every cell of the synthesized netlist in this
-region, so that the top's registers stay near the tap of their clock tree.
-The repeaters and buffers that repair and the tree add later may also sit
-in the channels. Miss, prefetch and
+from above the row, and every bank pin must lie on a top M5 track (12 nm
+plus a multiple of 48 nm). A pin of minimum width off the track has no
+usable access point, and the detailed router stops there. In the bands of
+5.5 um above and below the row, rows and the core supply grid keep 2 um
+from the banks, which leaves the pins 41 M4 and 31 M6 tracks to turn on.
+The rest of each band holds rows for the repeaters of the bank wires.
+The top's own logic is a region about 52 um wide at the west end, beside
+the clock root and the register port. Global placement keeps every cell of
+the synthesized netlist in this region, so that the top's registers stay
+near the tap of their clock tree. The repeaters and buffers that repair
+and the tree add later sit in the channels and bands. Miss, prefetch and
 feedback pins are on the north edge above the region. Clock, reset,
 register port and test pins are on the west edge. The south and east edges
 have no pins. The top routes over the banks on M6 and M7. M8 and M9 carry
@@ -519,18 +523,101 @@ at RTL freeze.
 6. Clock
 ========
 
-The clock enters at the middle of the west edge. A top-level H-tree
-delivers equal arrival to the eight bank clock pins at the middle of each
-bank's north edge. ASAP7's M6 is horizontal and M7 vertical, so the
-east-west trunk runs four times wide on M6, with x16 buffers about every
-300 um in the channels, and M7 carries the short drops to the bank pins. The top's own registers take their
-clock from the H-tree's first branch point through a return copy of the
-same wire and buffers, so wire and gate delay track between the top and
-the banks at both corners, and the path to the branch point is common.
-Each bank's own tree puts its six SRAM clock pins on the register tree.
-The planned insertion is about 330 ps to a bank pin and at most 170 ps
-inside, 500 ps in all against the limit of 595 ps, and the skew over every
-register of the domain is planned at 60 ps against the limit of 100 ps.
+6.1 H-tree to the banks
+-----------------------
+
+The clock enters at the middle of the west edge. The top's H-tree takes it
+to the eight bank clock pins, one at the middle of each bank's north edge,
+over equal wire and through equal buffers. ASAP7's M6 is horizontal and M7
+vertical, so the long wires run east-west on M6 over the banks, the short
+ones north-south on M7, and the buffers stand in the channels. Over a bank,
+M6 is free but for the pads of the via stacks from the bank's M5 straps to
+the top's M8 straps, in rows every 16 um. Each stack has two rows of cuts,
+so its M6 pad is 0.29 um tall. The horizontal wires run in the middle of
+the highest gap between those rows (y = 166.46 um), so they need not go
+round a pad every 5.4 um. Every buffer of the tree is
+a BUFx16f_ASAP7_75t_SL, which at SS is about a sixth faster than the LVT
+cell at the same load.
+
+The stages of the tree are listed below. Wire lengths are Manhattan
+distances between the placed cells.
+
+=========  ==========================  =========================  ============
+Stage      Place                       Drives                     Wire
+=========  ==========================  =========================  ============
+root       east edge of the region     trunk buffer               320 um
+trunk      channel 1                   branch buffer              249 um
+branch     channel 3                   two halves and the return  3 x 249 um
+half       channels 1 and 5            two quarter buffers        2 x 125 um
+quarter    channels 0, 2, 4 and 6      two bank pins              2 x 71 um
+=========  ==========================  =========================  ============
+
+The path from the root to any bank pin is about 1,013 um long. It cannot
+be much shorter, because the pin of ``u_bank7`` lies 934 um east of the
+root and every path carries the same length. The wires from the root to
+the quarter buffers are 0.16 um wide with 0.064 um spacing, by a
+non-default rule on M6 and M7. The plan asked for a trunk four times wide,
+and the width table of M6 and M7 allows 0.032, 0.16 and 0.288 um. The
+wider step gains nothing at this buffer spacing. For a 250 um segment
+driven by an x16 at SS, the wire's own delay (0.38 R C) at 0.16 um is
+0.38 x 600 ohm x 62 fF, about 14 ps, and the buffer adds about 0.3 ps for
+each fF that it drives, about 19 ps. At 0.288 um the resistance falls to
+330 ohm, but the capacitance rises to about 75 fF by estimate, and the sum
+stays near 32 ps. The quarter wires to the pins are of minimum width.
+
+The root buffer stands at the east edge of the top's region, 47 um from
+the clock pin, so that the wide trunk starts clear of the region's wiring.
+A trunk that started beside the pin stopped the global router with a
+negative edge usage (GRT-0228) inside the region. The port net is driven
+by the slice's clock leaf, which the integration notes require to be at
+least a BUFx12f. From a BUFx2 it cost about 35 ps at SS.
+
+6.2 Return copy
+---------------
+
+The top's own registers take their clock from the H-tree's first branch
+point, in channel 3, through a return copy of a bank branch: a buffer in
+channel 1 and the tap buffer, with the same 0.16 um wire. Wire and gate
+delay then track between the top and the banks at both corners, and the
+path to the branch point is common. The tree builder moves the tap buffer
+to the middle of the top's registers, which makes the return wire about
+330 um long against 125 um and 71 um on a bank branch. Below the tap, the
+tree builder balances the top's 5,870 register clock pins, the clock-gated
+ones included.
+
+6.3 Insertion
+-------------
+
+The arrivals at SS and FF are listed below. The placement figures come
+from the tree stage's estimate, with the 0.16 um wires at 2.4 ohm/um and
+0.25 fF/um. The banks' registers follow each pin by the clock latency of
+the bank's own tree.
+
+======================  ===========  ===========  =====================
+Point                   SS           FF           Source
+======================  ===========  ===========  =====================
+Bank pins               379.2-381.1  242.4-244.4  placement estimate
+Top registers, mean     618.1        385.6        placement estimate
+Top registers, skew     22.5         16.1         placement estimate
+Top offset              +60.8        +40.5        against the view
+======================  ===========  ===========  =====================
+
+All figures are in ps and come from run top-route-1 after the tree stage.
+The top offset is the top registers' mean arrival less the mean bank pin
+arrival and the view's mean internal latency (177.2 ps at SS and 101.6 ps
+at FF), so the top's registers are clocked that much after the banks'.
+Routed figures with extracted parasitics are not measured yet.
+
+The insertion limit of 595 ps applies to every flop of the domain. The
+bank's own tree of run bank-route-4 adds 207.7 to 321.0 ps after its pin
+at SS, which leaves at most 274 ps for the top's tree, so the limit is not
+met yet. With the top's tree as built (380 ps by placement estimate), the
+bank's tree must stay within 215 ps at SS. The plan's figures were 330 ps
+to a bank pin and at most 170 ps inside, 500 ps in all, with the skew over
+every register of the domain at 60 ps against the limit of 100 ps.
+
+6.4 Bank budgets
+----------------
 
 Each bank input is captured in a register beside its pin, and each bank
 output leaves a register. The bank budgets are one set for all eight

@@ -19,4 +19,4 @@ bank-route-2,2cb9972 + pin inside die,crag_bank,detailed route (failed: DRT-0255
 bank-route-3,2cb9972 + pins clear of the straps,crag_bank,detailed route (failed: DRT-0255 on clk),n/a,n/a,n/a,0,not reached,not read,bank_route_1.rst
 bank-route-4,0e10cba (final stage without the flow's drop report),crag_bank,routed and GDS,-27.1,-1010.6,+2.3,0,0 router violations; signoff drc not read yet,9741,bank_route_1.rst
 top-grt-1,working tree after 82c934c (committed with the top's flow),crag_tpf,global route (detailed route failed: DRT-0255 at bank pins),not read,not read,not read,0 (11.7% usage),not reached,153673 (with banks),none
-bank-route-5,working tree after c14660b (committed with the record),crag_bank,routed and GDS,+7.6 (signoff SS),0.0,+6.2 (signoff),0,0 router violations; signoff drc passes (sampled),9695,bank_route_2.rst
+bank-route-5,7aad88c,crag_bank,routed and GDS,+7.6 (signoff SS),0.0,+6.2 (signoff),0,0 router violations; signoff drc passes (sampled),9695,bank_route_2.rst

@@ -115,45 +115,46 @@ reason = "scan flops are swapped in and stitched by placement after synthesis"
 # Power
 # ==============================================================
 # The supply enters at the slice's bumps, taken as a 120 um grid
-# for each rail: VDD at x = 60 + 120 i and VSS at x = 120 + 120 i,
-# both in rows 60 um above and below the middle of the die. Each
-# bump feeds its rail's M9 strap under a 16 um pad at three points.
+# for each rail and centred on the die: VDD at x = 39.858 + 120 i,
+# VSS 60 um east of each, both in rows 60 um above and below the
+# middle of the die. Each bump feeds its rail's nearest M9 strap
+# under a 16 um pad at three points.
 [power]
 sources.VDD = [
-  ["M9", 56.280, 20.635], ["M9", 56.280, 26.635], ["M9", 56.280, 32.635],
-  ["M9", 184.280, 20.635], ["M9", 184.280, 26.635], ["M9", 184.280, 32.635],
-  ["M9", 296.280, 20.635], ["M9", 296.280, 26.635], ["M9", 296.280, 32.635],
-  ["M9", 424.280, 20.635], ["M9", 424.280, 26.635], ["M9", 424.280, 32.635],
-  ["M9", 536.280, 20.635], ["M9", 536.280, 26.635], ["M9", 536.280, 32.635],
-  ["M9", 664.280, 20.635], ["M9", 664.280, 26.635], ["M9", 664.280, 32.635],
-  ["M9", 776.280, 20.635], ["M9", 776.280, 26.635], ["M9", 776.280, 32.635],
-  ["M9", 904.280, 20.635], ["M9", 904.280, 26.635], ["M9", 904.280, 32.635],
-  ["M9", 1016.280, 20.635], ["M9", 1016.280, 26.635], ["M9", 1016.280, 32.635],
-  ["M9", 56.280, 140.635], ["M9", 56.280, 146.635], ["M9", 56.280, 152.635],
-  ["M9", 184.280, 140.635], ["M9", 184.280, 146.635], ["M9", 184.280, 152.635],
-  ["M9", 296.280, 140.635], ["M9", 296.280, 146.635], ["M9", 296.280, 152.635],
-  ["M9", 424.280, 140.635], ["M9", 424.280, 146.635], ["M9", 424.280, 152.635],
-  ["M9", 536.280, 140.635], ["M9", 536.280, 146.635], ["M9", 536.280, 152.635],
-  ["M9", 664.280, 140.635], ["M9", 664.280, 146.635], ["M9", 664.280, 152.635],
-  ["M9", 776.280, 140.635], ["M9", 776.280, 146.635], ["M9", 776.280, 152.635],
-  ["M9", 904.280, 140.635], ["M9", 904.280, 146.635], ["M9", 904.280, 152.635],
-  ["M9", 1016.280, 140.635], ["M9", 1016.280, 146.635], ["M9", 1016.280, 152.635],
+  ["M9", 40.280, 20.635], ["M9", 40.280, 26.635], ["M9", 40.280, 32.635],
+  ["M9", 152.280, 20.635], ["M9", 152.280, 26.635], ["M9", 152.280, 32.635],
+  ["M9", 280.280, 20.635], ["M9", 280.280, 26.635], ["M9", 280.280, 32.635],
+  ["M9", 392.280, 20.635], ["M9", 392.280, 26.635], ["M9", 392.280, 32.635],
+  ["M9", 520.280, 20.635], ["M9", 520.280, 26.635], ["M9", 520.280, 32.635],
+  ["M9", 632.280, 20.635], ["M9", 632.280, 26.635], ["M9", 632.280, 32.635],
+  ["M9", 760.280, 20.635], ["M9", 760.280, 26.635], ["M9", 760.280, 32.635],
+  ["M9", 872.280, 20.635], ["M9", 872.280, 26.635], ["M9", 872.280, 32.635],
+  ["M9", 1000.280, 20.635], ["M9", 1000.280, 26.635], ["M9", 1000.280, 32.635],
+  ["M9", 40.280, 140.635], ["M9", 40.280, 146.635], ["M9", 40.280, 152.635],
+  ["M9", 152.280, 140.635], ["M9", 152.280, 146.635], ["M9", 152.280, 152.635],
+  ["M9", 280.280, 140.635], ["M9", 280.280, 146.635], ["M9", 280.280, 152.635],
+  ["M9", 392.280, 140.635], ["M9", 392.280, 146.635], ["M9", 392.280, 152.635],
+  ["M9", 520.280, 140.635], ["M9", 520.280, 146.635], ["M9", 520.280, 152.635],
+  ["M9", 632.280, 140.635], ["M9", 632.280, 146.635], ["M9", 632.280, 152.635],
+  ["M9", 760.280, 140.635], ["M9", 760.280, 146.635], ["M9", 760.280, 152.635],
+  ["M9", 872.280, 140.635], ["M9", 872.280, 146.635], ["M9", 872.280, 152.635],
+  ["M9", 1000.280, 140.635], ["M9", 1000.280, 146.635], ["M9", 1000.280, 152.635],
 ]
 sources.VSS = [
-  ["M9", 117.080, 20.635], ["M9", 117.080, 26.635], ["M9", 117.080, 32.635],
-  ["M9", 245.080, 20.635], ["M9", 245.080, 26.635], ["M9", 245.080, 32.635],
-  ["M9", 357.080, 20.635], ["M9", 357.080, 26.635], ["M9", 357.080, 32.635],
-  ["M9", 485.080, 20.635], ["M9", 485.080, 26.635], ["M9", 485.080, 32.635],
-  ["M9", 597.080, 20.635], ["M9", 597.080, 26.635], ["M9", 597.080, 32.635],
-  ["M9", 725.080, 20.635], ["M9", 725.080, 26.635], ["M9", 725.080, 32.635],
-  ["M9", 837.080, 20.635], ["M9", 837.080, 26.635], ["M9", 837.080, 32.635],
-  ["M9", 965.080, 20.635], ["M9", 965.080, 26.635], ["M9", 965.080, 32.635],
-  ["M9", 117.080, 140.635], ["M9", 117.080, 146.635], ["M9", 117.080, 152.635],
-  ["M9", 245.080, 140.635], ["M9", 245.080, 146.635], ["M9", 245.080, 152.635],
-  ["M9", 357.080, 140.635], ["M9", 357.080, 146.635], ["M9", 357.080, 152.635],
-  ["M9", 485.080, 140.635], ["M9", 485.080, 146.635], ["M9", 485.080, 152.635],
-  ["M9", 597.080, 140.635], ["M9", 597.080, 146.635], ["M9", 597.080, 152.635],
-  ["M9", 725.080, 140.635], ["M9", 725.080, 146.635], ["M9", 725.080, 152.635],
-  ["M9", 837.080, 140.635], ["M9", 837.080, 146.635], ["M9", 837.080, 152.635],
-  ["M9", 965.080, 140.635], ["M9", 965.080, 146.635], ["M9", 965.080, 152.635],
+  ["M9", 101.080, 20.635], ["M9", 101.080, 26.635], ["M9", 101.080, 32.635],
+  ["M9", 213.080, 20.635], ["M9", 213.080, 26.635], ["M9", 213.080, 32.635],
+  ["M9", 341.080, 20.635], ["M9", 341.080, 26.635], ["M9", 341.080, 32.635],
+  ["M9", 453.080, 20.635], ["M9", 453.080, 26.635], ["M9", 453.080, 32.635],
+  ["M9", 581.080, 20.635], ["M9", 581.080, 26.635], ["M9", 581.080, 32.635],
+  ["M9", 693.080, 20.635], ["M9", 693.080, 26.635], ["M9", 693.080, 32.635],
+  ["M9", 821.080, 20.635], ["M9", 821.080, 26.635], ["M9", 821.080, 32.635],
+  ["M9", 933.080, 20.635], ["M9", 933.080, 26.635], ["M9", 933.080, 32.635],
+  ["M9", 101.080, 140.635], ["M9", 101.080, 146.635], ["M9", 101.080, 152.635],
+  ["M9", 213.080, 140.635], ["M9", 213.080, 146.635], ["M9", 213.080, 152.635],
+  ["M9", 341.080, 140.635], ["M9", 341.080, 146.635], ["M9", 341.080, 152.635],
+  ["M9", 453.080, 140.635], ["M9", 453.080, 146.635], ["M9", 453.080, 152.635],
+  ["M9", 581.080, 140.635], ["M9", 581.080, 146.635], ["M9", 581.080, 152.635],
+  ["M9", 693.080, 140.635], ["M9", 693.080, 146.635], ["M9", 693.080, 152.635],
+  ["M9", 821.080, 140.635], ["M9", 821.080, 146.635], ["M9", 821.080, 152.635],
+  ["M9", 933.080, 140.635], ["M9", 933.080, 146.635], ["M9", 933.080, 152.635],
 ]

@@ -36,20 +36,58 @@ for {set k 0} {$k < [llength $banks] - 1} {incr k} {
   lappend channels [um [expr {($east_edge + $west_edge) / 2}]]
 }
 
-# The tree's horizontal wires run just below the banks' north edge,
-# where only M6 is free over a bank, so the trunk stays on M6 and
-# the drops to the bank pins stay short.
-set bank_top  [um [[[lindex $banks 0] getBBox] yMax]]
-set tree_y    [expr {$bank_top - 3.0}]
+# The tree's horizontal wires run on M6 over the banks, where M6 is
+# free but for the via stacks from the banks' M5 straps to the M8
+# straps. A stack's M6 pad is 1.6 um tall and stands every 5.4 um,
+# so a trunk at a stack row jogs round each one. The trunk runs in
+# the middle of the highest gap between stack rows instead, which
+# keeps the drops to the bank pins short.
+set bank_box  [[lindex $banks 0] getBBox]
+set bank_top  [um [$bank_box yMax]]
+set m6 [[ord::get_db_tech] findLayer M6]
+set pads {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m6} continue
+      if {[$box xMax] < [$bank_box xMin] || [$box xMin] > [$bank_box xMax]} continue
+      if {[$box yMax] < [$bank_box yMin] || [$box yMin] > [$bank_box yMax]} continue
+      lappend pads [list [um [$box yMin]] [um [$box yMax]]]
+    }
+  }
+}
+set tree_y ""
+set gap_top $bank_top
+foreach pad [lsort -real -decreasing -index 1 $pads] {
+  lassign $pad pad_bottom pad_top
+  if {$gap_top - $pad_top >= 2.0} {
+    set tree_y [expr {($gap_top + $pad_top) / 2.0}]
+    break
+  }
+  set gap_top [expr {min($gap_top, $pad_bottom)}]
+}
+if {$tree_y eq ""} {
+  utl::error FLW 931 "No gap between the supply stacks over the banks for the clock trunk."
+}
+utl::info FLW 932 [format "Clock trunk at y = %.2f um" $tree_y]
+
 set clk_port  [$block findBTerm clk]
 lassign [$clk_port getFirstPinLocation] found pin_x pin_y
-set root_x    [expr {[um [[$block getCoreArea] xMin]] + 4.0}]
+# The root buffer stands at the east edge of the top's region, so
+# that the wide trunk starts clear of the region, where M6 is
+# derated (route.tcl). A 0.16 um trunk that started beside the pin
+# stopped the global router there with a negative edge usage
+# (GRT-0228). The 47 um port net costs about 35 ps at SS.
+set root_x    [expr {[um [[[lindex $banks 0] getBBox] xMin]] - $bank_halo - 3.0}]
 set root_y    [um $pin_y]
 
 # ==============================================================
 # Buffers
 # ==============================================================
-set tree_buffer BUFx16f_ASAP7_75t_L
+# SLVT buffers: the tree is eleven cells, and at SS the SLVT x16 is
+# about a sixth faster than the LVT one at the same load.
+set tree_buffer BUFx16f_ASAP7_75t_SL
 set master [[ord::get_db] findMaster $tree_buffer]
 
 proc tree_buffer {master name x y input output} {
@@ -118,7 +156,9 @@ foreach half {0 1} {
 # The same two levels of wire and buffers as a bank branch lead
 # from the branch point back to channel 0, whose output is the tap
 # of the top's own tree. Wire and gate delay then track the banks
-# at both corners, and the path to the branch point is common.
+# at both corners, and the path to the branch point is common. The
+# tree builder moves the tap buffer to the middle of the top's
+# registers, which lengthens the return wire to about 330 um.
 set return_net [tree_net clk_return]
 set tap_net    [tree_net clk_top]
 lappend tree_insts [tree_buffer $master clk_return_buffer [lindex $channels 1] [expr {$tree_y - 2.16}] \

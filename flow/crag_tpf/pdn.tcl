@@ -32,9 +32,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Banks
 # ==============================================================
 # Each bank's supply pins are its M5 straps; via stacks join them
-# to the M8 straps that cross the bank. The halo clears the core
-# grid from the bands above and below the row, where the bank pins
-# are reached on M5.
+# to the M8 straps that cross the bank. The halo keeps the core
+# grid 2 um from the banks' north and south edges, as the rows are
+# (floorplan.mk), so no strap or stack stands beside a bank pin.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells crag_bank \
-  -orient {R0 R180 MX MY} -halo {1.0 4.5 1.0 4.5}
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.08}
+  -orient {R0 R180 MX MY} -halo {1.0 2.0 1.0 2.0}
+# Full stacks under the 1.6 um M8 straps blocked about 20 M6 tracks
+# every 5.4 um over the banks, and global route overflowed in those
+# rows. Two rows of cuts leave M6 pads 0.29 um tall.
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 2

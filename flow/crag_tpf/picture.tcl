@@ -3,11 +3,7 @@
 # --------------------------------------------------------------
 read_db $::env(CRAG_DB)
 
-# Outside the GUI the display controls are ignored, so the supply
-# grid, which would hide the cells and wires, is dropped from this
-# session's copy of the database. Nothing is written back.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} continue
-  foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
-}
-save_image -resolution $::env(CRAG_RESOLUTION) $::env(CRAG_PICTURE)
+# The supply grid would hide the cells and wires
+save_image -resolution $::env(CRAG_RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(CRAG_PICTURE)
