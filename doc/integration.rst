@@ -68,11 +68,9 @@ for each micrometre of margin).
 ``clk`` is the slice's core clock at 1.0 GHz, ratio-locked to the memory
 controller's DDR5-8000 command clock divided by four. It enters at the
 middle of the west edge and must be driven there by the slice's clock
-tree, from a leaf buffer at least as strong as BUFx12f_ASAP7_75t_R, which
-the block's constraints take as the pin's driver. The block's own
-insertion delay from the ``clk`` pin is at most 595 ps, and the slice
-tree is balanced against the figure given in the hand-off table of the
-README.
+tree. The block's own insertion delay from the ``clk`` pin is at most
+595 ps, counted with a BUFx2 driving the pin, and the slice tree is
+balanced against the figure given in the hand-off table of the README.
 
 ``rst_n`` may be asserted at any time without reference to ``clk`` and must
 stay low for at least 4 cycles of ``clk``. It is released through the

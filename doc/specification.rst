@@ -568,9 +568,9 @@ stays near 32 ps. The quarter wires to the pins are of minimum width.
 The root buffer stands at the east edge of the top's region, 47 um from
 the clock pin, so that the wide trunk starts clear of the region's wiring.
 A trunk that started beside the pin stopped the global router with a
-negative edge usage (GRT-0228) inside the region. The port net is driven
-by the slice's clock leaf, which the integration notes require to be at
-least a BUFx12f. From a BUFx2 it cost about 35 ps at SS.
+negative edge usage (GRT-0228) inside the region. The port net costs about
+35 ps at SS, because the port's driving cell (BUFx2) drives it with a slew
+of 111 ps.
 
 6.2 Return copy
 ---------------
@@ -588,33 +588,29 @@ ones included.
 6.3 Insertion
 -------------
 
-The arrivals at SS and FF are listed below. The placement figures come
-from the tree stage's estimate, with the 0.16 um wires at 2.4 ohm/um and
-0.25 fF/um. The banks' registers follow each pin by the clock latency of
-the bank's own tree.
+The arrivals at SS and FF after the tree stage are listed below, with
+placement parasitics and the 0.16 um wires at 2.4 ohm/um and 0.25 fF/um.
+The banks' registers follow each pin by the clock latency of the bank's
+own tree, which is 169.4 to 230.0 ps at SS in the signed-off bank.
 
-======================  ===========  ===========  =====================
-Point                   SS           FF           Source
-======================  ===========  ===========  =====================
-Bank pins               379.2-381.1  242.4-244.4  placement estimate
-Top registers, mean     618.1        385.6        placement estimate
-Top registers, skew     22.5         16.1         placement estimate
-Top offset              +60.8        +40.5        against the view
-======================  ===========  ===========  =====================
+======================  ===========  ===========
+Point                   SS           FF
+======================  ===========  ===========
+Bank pins               333.6-335.6  225.6-227.5
+Top registers, mean     578.0        371.7
+Top registers, range    564.5-591.5  364.1-377.7
+======================  ===========  ===========
 
-All figures are in ps and come from run top-route-1 after the tree stage.
-The top offset is the top registers' mean arrival less the mean bank pin
-arrival and the view's mean internal latency (177.2 ps at SS and 101.6 ps
-at FF), so the top's registers are clocked that much after the banks'.
-Routed figures with extracted parasitics are not measured yet.
-
-The insertion limit of 595 ps applies to every flop of the domain. The
-bank's own tree of run bank-route-4 adds 207.7 to 321.0 ps after its pin
-at SS, which leaves at most 274 ps for the top's tree, so the limit is not
-met yet. With the top's tree as built (380 ps by placement estimate), the
-bank's tree must stay within 215 ps at SS. The plan's figures were 330 ps
-to a bank pin and at most 170 ps inside, 500 ps in all, with the skew over
-every register of the domain at 60 ps against the limit of 100 ps.
+All figures are in ps. The insertion limit of 595 ps applies to every
+flop of the domain, so the bank's registers (at most about 566 ps) and
+the top's (at most 591.5 ps) are within it by this estimate, and the
+spread over both, about 88 ps, is within the skew limit of 100 ps. The
+top's registers are clocked about 113 ps after the banks' on average,
+because the return wire to the tap is longer than a bank branch and the
+free registers below the tap pass three buffers that match them to the
+clock gates' branches. The plan's figures were 330 ps to a bank pin and
+at most 170 ps inside, 500 ps in all, with the skew over every register
+of the domain at 60 ps.
 
 6.4 Bank budgets
 ----------------

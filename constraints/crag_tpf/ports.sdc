@@ -22,12 +22,6 @@ set_timing_derate -late  1.05 -net_delay
 # The slice drives every pin from a BUFx2 and each output loads
 # about 25 um of wire and a gate.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-
-# clk comes from a leaf of the slice's clock tree, which must be an x12
-# clock buffer or stronger (integration notes, Clock and reset). The
-# port net runs 47 um to the root buffer, and from a BUFx2 it cost
-# 35 ps of insertion at SS.
-set_driving_cell -lib_cell BUFx12f_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 5 [all_outputs]
 
 # ==============================================================
