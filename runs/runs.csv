@@ -20,3 +20,8 @@ bank-route-3,2cb9972 + pins clear of the straps,crag_bank,detailed route (failed
 bank-route-4,0e10cba (final stage without the flow's drop report),crag_bank,routed and GDS,-27.1,-1010.6,+2.3,0,0 router violations; signoff drc not read yet,9741,bank_route_1.rst
 top-grt-1,working tree after 82c934c (committed with the top's flow),crag_tpf,global route (detailed route failed: DRT-0255 at bank pins),not read,not read,not read,0 (11.7% usage),not reached,153673 (with banks),none
 bank-route-5,7aad88c,crag_bank,routed and GDS,+7.6 (signoff SS),0.0,+6.2 (signoff),0,0 router violations; signoff drc passes (sampled),9695,bank_route_2.rst
+top-place-2,c14660b + rows in no band,crag_tpf,placement (stopped: 29779 buffers; detailed placement did not end),not read,not read,not read,not run,not run,not read,top_route_1.rst
+top-grt-2,c14660b + rows 2 um from the banks,crag_tpf,global route (stopped in repair),-205.6 (tree),-19600 (tree),+10.0 (tree),24 after 50 rounds,not reached,not read,top_route_1.rst
+top-grt-3,as top-grt-2 without repair,crag_tpf,global route (failed: GRT-0116),not read,not read,not read,12,not reached,not read,top_route_1.rst
+top-grt-4,two-row stacks and bank-route-5 views,crag_tpf,global route (stopped: superseded),-201.9 (placed),-7158.6 (placed),not read,19 after 30 rounds,not reached,not read,top_route_1.rst
+top-route-2,44a2c80 (x12 clock driver in its SDC),crag_tpf,detailed route (stopped by a router error in the 7th pass: vector<bool>::_M_fill_insert),-243.9 (GRT),-15763.7 (GRT),+10.0 (GRT repair),0,87 after the 5th pass,36919 (with banks),top_route_1.rst

@@ -90,7 +90,11 @@ than the estimate took.
 
 The H-tree has eleven SLVT x16 buffers, its trunk in the highest gap
 between the stack rows (y = 166.46 um) and its root at the east edge of
-the top's region. ``clk`` is driven by an x12 leaf of the slice's tree.
+the top's region. Top-route-2 ran with an x12 driver on ``clk`` in its
+SDC. Sign-off's port table gives every pin a BUFx2, which CI's early
+sign-off enforced, so the committed SDC keeps the BUFx2 and a rebuild
+differs from this run by that driver (about 35 ps more to every sink at
+SS, by the tree-stage estimate).
 
 ==========================  ==============  ==============  ==============
 Arrival at SS               top-grt-1       top-grt-2       top-route-2
@@ -105,3 +109,33 @@ register ``u_accuracy/throttle[2]`` was clocked at 628 ps: the return wire
 to the tap, which the tree builder moves among the top's registers, costs
 82 ps, and three buffers below the tap (78 ps) only match the free
 registers to the clock gates' branches.
+
+6. Project checks on the global-route database
+==============================================
+
+The project's checks ran on the global-route database of top-route-2
+with the signed-off bank. Hold buffers are 3.40% of the cell area
+(36,919 um2 with the banks), SLVT 24.6% of 266,960 cells, the seven
+channels 9.97 to 10.02 um, and bank utilization 53.9%. The scan trace
+found all 68 chains with every one of 5,866 scan flops on a chain. The
+latency table gave 86.5 to 291.8 ps for the top's registers with no
+SPEF, against 564.5 to 591.5 ps from the tree stage's clock report; the
+cause was not found, so that row is not used.
+
+7. Detailed route
+=================
+
+Detailed route ran on 8 threads for 93 minutes. Its first pass ended
+with 40,873 violations, and the passes after it left 10,148, 7,392 and
+then 87 after the fifth. The seventh pass stopped on an internal error
+of the router, and no database was written:
+
+::
+
+    [INFO DRT-0195] Start 7th guides tiles iteration.
+    Error: detail_route.tcl, 54 vector<bool>::_M_fill_insert
+
+The cause was not looked into, and no search of the router's known
+faults found it. The top therefore has no routed database, GDS or
+``signoff`` run. Flat timing, skew and insertion on routed layouts are
+open.

@@ -20,14 +20,22 @@ which every SRAM pin faces.
 bank-route-5 is routed without a router violation, written to GDS, and its
 full `signoff run signoff/crag_bank.toml --record` ends SIGNOFF PASS with
 27 checks passed (figures in `runs/signoff.csv`, record
-`runs/bank_route_2.rst`). The top is not signed off.
-The top is placed on a widened outline (1,039.716 x 173.270 um, 6.00:1,
-margin 5.5 um) with its own H-tree built and globally routed without
-overflow (run top-grt-1); its detailed route stops where nets meet the
-bank pins at the row's north edge (DRT-0255), and flat timing, skew and
-insertion have not been measured on routed layouts.
+`runs/bank_route_2.rst`). The top is not signed off. Against the signed-off
+bank's views it is placed, clocked by its SLVT H-tree and globally routed
+without overflow (run top-route-2, commit 44a2c80 with an x12 clock
+driver in its SDC, record `runs/top_route_1.rst`). Its detailed route
+stopped in the seventh pass on an internal error of the router, with 87
+violations left, so the top has no GDS or `signoff` run, and flat
+timing, skew and insertion on routed layouts are open
+(`signoff/pending`).
 
 ![Routed bank](runs/crag_bank_routed.png)
+
+![Top after the tree stage](runs/crag_tpf_placed.png)
+
+The second picture is the top after the tree stage of run top-route-2:
+the eight banks west to east, the top's region at the west end and the
+10 um channels. Its standard cells are too small to show at this scale.
 
 **RTL freeze.** The RTL of both levels is frozen at commit 6e8e1c1, the
 last commit that changed `rtl/`. Later changes are to the testbench,
@@ -59,10 +67,14 @@ views with a corner derate and are estimates.
 | Hold buffers | under 10% of cell area | 2.82% of the bank's cell area | bank-route-5, `make check-hold-bank` |
 | SLVT share | at most 35% | 25.8% of the bank's cells | bank-route-5, `make check-slvt-bank` |
 | Top outline | 6:1 | 1,039.716 x 173.270 um (6.00:1), top region 51.9 um | top-grt-1 |
-| Top clock to the bank pins, SS | 330 ps by plan | 427.3 to 429.3 ps (placement parasitics) | top-grt-1, `make crag_tpf-clock` |
-| Top registers' clock, SS | near the banks' registers | 649.7 ps mean, skew 23.1 ps over 5,870 pins (placement parasitics) | top-grt-1 |
-| Channels between banks | at most 12 um | 9.97 to 10.02 um (on track) | top-grt-1 |
-| Flat skew, insertion, IR drop | 100 ps, 595 ps, 3% | not measured: no routed level yet | none |
+| Top clock to the bank pins, SS | 330 ps by plan | 333.6 to 335.6 ps (tree stage, placement parasitics) | top-route-2, clock report |
+| Top registers' clock, SS | near the banks' registers | 578.0 ps mean, 564.5 to 591.5 ps (tree stage); 628 ps at `u_accuracy/throttle[2]` at global route | top-route-2 |
+| Top setup at SS | WNS 0 | -243.9 ps, TNS -15.8 ns after global route (flow) | top-route-2 |
+| Hold buffers, whole top | under 10% of cell area | 3.40% of 36,919 um2 (global route) | top-route-2, `make check-hold` |
+| SLVT share, whole top | at most 35% | 24.6% of 266,960 cells (global route) | top-route-2, `make check-slvt` |
+| Channels between banks | at most 12 um | 9.97 to 10.02 um (on track) | top-route-2, `make check-partitions` |
+| Scan chains at the top | 68 chains flushed | 68 traced, 5,866 scan flops all on chains (global route); shift on the placed top of c14660b passes all 68 | top-route-2; check-scan |
+| Flat skew, insertion, IR drop | 100 ps, 595 ps, 3% | not measured: no routed top yet | none |
 
 ## What is closed and what is open
 
@@ -85,20 +97,33 @@ Closed:
 - The project's flat timing, skew and insertion check, with its bad case
   (`make check-flat-timing`, `make check-flat-timing-case`), tested on
   stand-in data only.
+- The top's flow to global route without overflow (run top-route-2): rows
+  2 um from the banks, two rows of cuts in the bank supply stacks, signal
+  wire estimated at M6's RC from placement on, and an H-tree that brings
+  the bank pins to 334 ps at SS after the tree.
 
 Open:
 - The bank's clock tree is still slower than planned: 215 ps on average
   and 230 ps latest at SS, against 170 ps, which leaves the top's tree
   365 ps against the 595 ps limit. The free registers pass three buffers
   that only match them to the clock gates' deeper branches.
-- Clock insertion: 428 ps to the bank pins at SS on the top's H-tree
-  (placement parasitics) plus up to 321 ps inside a routed bank is about
-  750 ps against the 595 ps limit. The plan's 330 plus 170 ps does not
-  hold; both trees need rework before the outlines can be fixed.
-- The top's detailed route (DRT-0255 at the bank pins), power grid check
-  with the bump-site sources, GDS and full `signoff` run.
+- Clock insertion: 334 ps to the bank pins plus up to 230 ps inside a
+  bank, and 591.5 ps at the top's latest register after the tree, leave
+  under 4 ps against the 595 ps limit by estimate; at global route one
+  top register was clocked at 628 ps. The return wire to the tap is longer
+  than a bank branch, and the top's free registers pass three buffers that
+  only match them to the clock gates' branches.
+- The top's detailed route (stopped in its seventh pass by a router error,
+  `vector<bool>::_M_fill_insert`, with 87 violations left), GDS, power grid with the bump-site sources and the full
+  `signoff` run. Setup at SS after global route is -243.9 ps on long
+  wires to the far banks.
 - Flat timing, skew and insertion on routed layouts at SS and FF, and the
   scan shift through all 68 chains on the top's final database.
+- The latency table's top row disagrees with the clock report on the
+  unextracted top (`signoff/pending`, latency_table).
+- Run top-route-2 used an x12 clock driver in its SDC; the committed SDC
+  has the BUFx2 that sign-off's port table requires, so a rebuild differs
+  by that driver.
 - Three mutants survive. They are argued equivalent, without a proof: the
   issue tag's bit 6 never separates two lines of one bank and set, the
   bank's reset quota of 1536 in place of 1024 is never reached, since no
