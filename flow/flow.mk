@@ -115,7 +115,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/floorplan.sha
 
 # Placement with timing repair
 $$($(1)_STAMPS)/place.sha: $$($(1)_RESULTS)/2_floorplan.odb FORCE
-	$$(call stamp,$$($(1)_RESULTS)/2_floorplan.odb $$(addprefix $$($(1)_FLOW)/,place.mk stitch.tcl) \
+	$$(call stamp,$$($(1)_RESULTS)/2_floorplan.odb $$(wildcard $$(addprefix $$($(1)_FLOW)/,place.mk stitch.tcl parasitics.tcl)) \
 	  $(addprefix $(CRAG_ROOT)/flow/lib/,scan.tcl connect.tcl),$(DONT_USE))
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_STAMPS)/place.sha

@@ -88,7 +88,7 @@ set root_y    [um $pin_y]
 # ==============================================================
 # Buffers
 # ==============================================================
-# SLVT buffers: the tree is eleven cells, and at SS the SLVT x16 is
+# SLVT buffers: the tree is sixteen cells, and at SS the SLVT x16 is
 # about a sixth faster than the LVT one at the same load.
 set tree_buffer BUFx16f_ASAP7_75t_SL
 set master [[ord::get_db] findMaster $tree_buffer]
@@ -123,25 +123,45 @@ foreach iterm $top_sinks { $iterm disconnect }
 # ==============================================================
 # Trunk
 # ==============================================================
-# Root beside the west pin, one repeater in channel 1 and the first
-# branch point in channel 3, the middle of the bank row.
-set trunk_net  [tree_net clk_trunk]
-set feed_net   [tree_net clk_feed]
-set branch_net [tree_net clk_branch]
+# Root beside the west pin, the trunk buffer in channel 1 and the
+# first branch point in channel 3, the middle of the bank row. Every
+# stage of the tree spans about 125 um of wire, so that each long
+# leg carries a repeater at its middle: the 250 to 330 um legs of
+# run top-route-8 each took 43 to 68 ps of extracted wire delay at
+# SS and reached their buffers with slews of 150 to 220 ps at FF,
+# and left the bank pins about 55 ps after their budget. A repeater
+# halves a leg's wire delay to about a quarter each for one more
+# buffer of about 25 ps, and the next buffer switches faster.
+set trunk_net   [tree_net clk_trunk]
+set trunk2_net  [tree_net clk_trunk_mid]
+set feed_net    [tree_net clk_feed]
+set feed2_net   [tree_net clk_feed_mid]
+set branch_net  [tree_net clk_branch]
 set tree_insts {}
 lappend tree_insts [tree_buffer $master clk_root_buffer $root_x $root_y $clk_net $trunk_net]
-lappend tree_insts [tree_buffer $master clk_trunk_buffer [lindex $channels 1] $tree_y $trunk_net $feed_net]
-lappend tree_insts [tree_buffer $master clk_branch_buffer [lindex $channels 3] $tree_y $feed_net $branch_net]
+lappend tree_insts [tree_buffer $master clk_trunk_repeater [lindex $channels 0] [expr {$tree_y - 2.16}] \
+  $trunk_net $trunk2_net]
+lappend tree_insts [tree_buffer $master clk_trunk_buffer [lindex $channels 1] $tree_y $trunk2_net $feed_net]
+lappend tree_insts [tree_buffer $master clk_feed_repeater [lindex $channels 2] [expr {$tree_y - 1.08}] \
+  $feed_net $feed2_net]
+lappend tree_insts [tree_buffer $master clk_branch_buffer [lindex $channels 3] $tree_y $feed2_net $branch_net]
 
 # ==============================================================
 # Branches to the banks
 # ==============================================================
-# Halves in channels 1 and 5, quarters in channels 0, 2, 4 and 6,
-# each quarter driving the two banks on either side of it.
+# From the branch point a repeater in channel 2 or 4 leads to each
+# half, halves in channels 1 and 5, quarters in channels 0, 2, 4
+# and 6, each quarter driving the two banks on either side of it.
+set ndr_nets [list $trunk_net $trunk2_net $feed_net $feed2_net $branch_net]
 foreach half {0 1} {
+  set leg_net  [tree_net clk_branch_mid_$half]
   set half_net [tree_net clk_half_$half]
+  lappend ndr_nets $leg_net $half_net
+  set leg_y [expr {$half == 0 ? $tree_y - 2.16 : $tree_y - 1.08}]
+  lappend tree_insts [tree_buffer $master clk_branch_repeater_$half [lindex $channels [expr {2 + 2 * $half}]] \
+    $leg_y $branch_net $leg_net]
   lappend tree_insts [tree_buffer $master clk_half_buffer_$half [lindex $channels [expr {4 * $half + 1}]] \
-    [expr {$tree_y - 1.08}] $branch_net $half_net]
+    [expr {$tree_y - 1.08}] $leg_net $half_net]
   foreach side {0 1} {
     set quarter [expr {2 * $half + $side}]
     set quarter_net [tree_net clk_quarter_$quarter]
@@ -159,21 +179,26 @@ foreach half {0 1} {
 # The top's registers are three cells below their tap and the
 # banks' registers five below their pin, so the tap is fed from the
 # west half's net, one level below the branch point, through a
-# return buffer in channel 1 beside the half buffer. The tap stands
-# at the centre of the top's branches, about 250 um west. Wire and
-# gate delay then track the banks at both corners, and the path to
-# the half buffer is common with banks 0 to 3.
-set return_net [tree_net clk_return]
-set tap_net    [tree_net clk_top]
-lappend tree_insts [tree_buffer $master clk_return_buffer [lindex $channels 1] [expr {$tree_y - 2.16}] \
+# return buffer in channel 0 beside quarter buffer 0, where that net
+# ends. A repeater at the east edge of the top's region takes it on
+# to the tap, which stands at the centre of the top's branches. Wire
+# and gate delay then track the banks at both corners, and the path
+# to the half buffer is common with banks 0 to 3. In top-route-8 the
+# return buffer stood in channel 1 and its 330 um wire to the tap
+# took 68 ps at SS.
+set return_net  [tree_net clk_return]
+set return2_net [tree_net clk_return_mid]
+set tap_net     [tree_net clk_top]
+lappend tree_insts [tree_buffer $master clk_return_buffer [lindex $channels 0] [expr {$tree_y - 3.24}] \
   [$block findNet clk_half_0] $return_net]
+lappend tree_insts [tree_buffer $master clk_return_repeater $root_x [expr {$tree_y - 1.08}] \
+  $return_net $return2_net]
 lappend tree_insts [tree_buffer $master clk_tap_buffer [lindex $channels 0] [expr {$tree_y - 1.08}] \
-  $return_net $tap_net]
+  $return2_net $tap_net]
 foreach iterm $top_sinks { $iterm connect $tap_net }
 
-# Trunk and branch wires
-set ndr_nets [list $trunk_net $feed_net $branch_net $return_net \
-  [$block findNet clk_half_0] [$block findNet clk_half_1]]
+# Trunk, leg and branch wires
+lappend ndr_nets $return_net $return2_net
 
 # ==============================================================
 # Wide trunk
