@@ -34,3 +34,15 @@ set_multicycle_path -hold  9  -to   [get_ports {scan_out[*]}]
 # bank and no hold check, which would only add buffers.
 set_multicycle_path -setup 4 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold  3 -from [get_ports {scan_en test_mode}]
+
+# ==============================================================
+# Input hold
+# ==============================================================
+# The port budgets count from the register nearest the mean clock.
+# The flow finds it with both corners loaded, sign-off at each corner
+# alone, and at FF sign-off's can sit about 15 ps earlier: in
+# top-route-8 the flow read +0.9 ps of hold from miss_addr[39] where
+# sign-off read -13.7 ps. The flow repairs the data inputs' hold
+# against an arrival 20 ps earlier than the budget.
+set_input_delay {*}$outside -min -20 [get_ports {miss_valid miss_addr[*] miss_ctx[*] pf_ready \
+  fb_valid fb_tenant[*] fb_useful reg_req reg_write reg_addr[*] reg_wdata[*]}]

@@ -20,11 +20,10 @@ export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(CRAG_FAKERAM_LIBS) $(CRAG_BANK_LIB)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(CRAG_FAKERAM_LIBS) $(CRAG_BANK_FAST_LIB)
 
-# Hold is repaired to 25 ps. The input budgets count from a register
-# near the mean clock, which the flow picks in its two-corner session
-# and sign-off at each corner alone: in top-route-8 the flow read
-# +0.9 ps at FF from miss_addr[39] where sign-off read -13.7 ps.
-export HOLD_SLACK_MARGIN = 25
+# The flow repairs hold to 10 ps. A margin of 25 ps took in every
+# scan path, which put 7,046 hold buffers after the tree (9.6% of the
+# top's cell area) in top-route-9, stopped in global route.
+export HOLD_SLACK_MARGIN = 10
 
 # Setup is repaired to 15 ps, for the rest of the gap between the
 # estimate and the extracted wires.
