@@ -66,7 +66,8 @@ RUN_TCL = $(OPENROAD) -exit -no_splash -threads $(NUM_CORES)
 # ==============================================================
 # $(1) level, $(2) RTL files, $(3) extra ORFS arguments,
 # $(4) extra synthesis inputs, $(5) extra outline inputs,
-# $(6) extra inputs of the GDS merge
+# $(6) extra inputs of the GDS merge, $(7) commands after the GDS,
+# $(8) database that the final stage reads in place of 5_route.odb
 define level_stages
 $(1)_WORK    := $(BUILD)/$(1)
 $(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -161,10 +162,16 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
 # Metal fill, final report and GDS. The final report's own drop
 # analysis is left out: it stops on the first grid fault, and the
 # grid and drop are judged by sign-off from the bump sources.
-$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb $(6)
+#
+# A level with a repair stage after routing hands its result to the
+# final report as 6_1_fill.odb. The fill step that it replaces only
+# copies 5_route.odb, because USE_FILL is unset on this platform.
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/$(or $(8),5_route.odb) $(6)
 	$$(call flow_guard,$(1))
 	rm -f $$($(1)_RESULTS)/6_*
-	$$($(1)_ORFS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-finish do-gds
+	$(if $(8),cp $$($(1)_RESULTS)/$(8) $$($(1)_RESULTS)/6_1_fill.odb)
+	$$($(1)_ORFS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
+	  $(if $(8),do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed,do-finish) do-gds
 	$(7)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-cts $(1)-grt $(1)-route $(1)-final
@@ -263,7 +270,7 @@ $(eval $(call level_stages,crag_tpf,$(CRAG_TOP_FILES),\
   NUM_CORES=$(TOP_CORES) \
   CRAG_BANK_LEF=$(BUILD)/crag_bank/crag_bank.lef CRAG_BANK_LIB=$(BUILD)/crag_bank/crag_bank.lib \
   CRAG_BANK_FAST_LIB=$(CRAG_BANK_FAST_LIB) CRAG_BANK_GDS=$(BANK_GDS),\
-  $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB),$(BUILD)/crag_bank/outline.args,$(BANK_GDS)))
+  $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB),$(BUILD)/crag_bank/outline.args,$(BANK_GDS),,5_4_eco.odb))
 
 # The top's flow reads flow.sdc, which sources ports.sdc. The mode
 # files are sign-off's alone, so they stay out of the stamps, as the
@@ -277,17 +284,29 @@ $(crag_tpf_RESULTS)/5_route.odb: $(crag_tpf_STAMPS)/route.sha
 $(crag_tpf_STAMPS)/route.sha: $(crag_tpf_RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,$(crag_tpf_RESULTS)/5_1_grt.odb $(addprefix $(crag_tpf_FLOW)/,detail_route.mk route_eco.tcl),)
 
-# Repair on the extracted wires after routing: extract.tcl writes
-# the SPEF in a session of its own, eco.tcl repairs on it and routes
-# the changed nets. Not yet part of the final stage, whose input
-# stays the routed database (see runs/top_route_3.rst).
-$(crag_tpf_RESULTS)/5_4_eco.odb: $(crag_tpf_RESULTS)/5_route.odb $(addprefix $(crag_tpf_FLOW)/,extract.tcl eco.tcl)
+# ==============================================================
+# Top repair after routing
+# ==============================================================
+# The final stage reads 5_4_eco.odb: the routed top repaired on its
+# extracted wires, with only the nets that changed routed again.
+# Each extraction runs in a session of its own, because the router
+# reads an extracted database as if every net were shorted. eco.tcl
+# stops when the router leaves violations, and eco_check.tcl when
+# the repaired top times worse than the routed one.
+$(crag_tpf_STAMPS)/eco.sha: $(crag_tpf_RESULTS)/5_route.odb FORCE
+	$(call stamp,$(crag_tpf_RESULTS)/5_route.odb $(crag_tpf_SDC) $(addprefix $(crag_tpf_FLOW)/,eco.mk \
+	  detail_route.mk route.tcl extract.tcl eco.tcl eco_timing.tcl eco_check.tcl),)
+
+$(crag_tpf_RESULTS)/5_4_eco.odb: $(crag_tpf_STAMPS)/eco.sha
 	$(call flow_guard,crag_tpf)
-	rm -f $@ $(crag_tpf_RESULTS)/5_4_eco_*
-	$(crag_tpf_ORFS) CRAG_EXTRACT_DB=5_3_fillcell.odb CRAG_EXTRACT_SPEF=5_4_eco_routed.spef \
-	  run RUN_SCRIPT=$(crag_tpf_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	rm -f $(crag_tpf_RESULTS)/5_4_*
+	$(crag_tpf_ORFS) CRAG_EXTRACT_DB=5_route.odb CRAG_EXTRACT_SPEF=5_4_eco_routed.spef \
+	  run RUN_SCRIPT=$(crag_tpf_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_routed
 	$(crag_tpf_ORFS) run RUN_SCRIPT=$(crag_tpf_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $@
+	$(crag_tpf_ORFS) CRAG_EXTRACT_DB=5_4_eco_unchecked.odb CRAG_EXTRACT_SPEF=5_4_eco.spef \
+	  run RUN_SCRIPT=$(crag_tpf_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_eco
+	$(crag_tpf_ORFS) run RUN_SCRIPT=$(crag_tpf_FLOW)/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
+	mv $(crag_tpf_RESULTS)/5_4_eco_unchecked.odb $@
 
 .PHONY: crag_tpf-eco
 crag_tpf-eco: $(crag_tpf_RESULTS)/5_4_eco.odb

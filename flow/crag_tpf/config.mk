@@ -28,3 +28,4 @@ include $(CRAG_ROOT)/flow/crag_tpf/place.mk
 include $(CRAG_ROOT)/flow/crag_tpf/cts.mk
 include $(CRAG_ROOT)/flow/crag_tpf/route.mk
 include $(CRAG_ROOT)/flow/crag_tpf/detail_route.mk
+include $(CRAG_ROOT)/flow/crag_tpf/eco.mk

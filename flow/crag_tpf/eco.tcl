@@ -1,127 +1,267 @@
 # --------------------------------------------------------------
 # eco.tcl   Top repair on extracted wires after routing
 # --------------------------------------------------------------
-# make crag_tpf-eco runs it through the flow's own environment on
-# the routed database with fill cells, after extract.tcl, and writes
-# 5_4_eco.odb.
-#
-# Global route's estimate put the long bank wires on M6, and the
-# router laid much of them on M4 and M2 in the band above the banks,
-# so the extracted wires were far slower than the estimate: -487 ps
-# in the flow's final report against +0.11 ps after global route,
-# and 395 pins over the slew limit (run top-route-4). Here the
-# wires are extracted as sign-off extracts them, slew and timing are
-# repaired against them, and only the nets that changed are routed
-# again.
+# The routed wires extract slower than global route's estimate. This
+# round repairs the residue on the extracted wires with only new and
+# resized cells free to move, and routes again only the nets it
+# changed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-
-set ::clock_tree_built 1
-read_sdc $::env(CRAG_SDC)
-set_propagated_clock [all_clocks]
+load_design 5_route.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
+set ::crag_eco_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+source $::env(CRAG_ROOT)/flow/crag_tpf/eco_timing.tcl
+
 set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
+set start [clock seconds]
 
-# ==============================================================
-# Parasitics
-# ==============================================================
-# From extract.tcl, run on the same database just before
-foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef }
-
-set setup [worst_slack -max]
-set hold  [worst_slack -min]
-puts [format "ECO routed   setup %8.1f ps  hold %7.1f ps  slew misses %4d  cap misses %3d" \
-  $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+set before [crag_eco_figures]
+puts [crag_eco_line routed $before]
+set figures [open $::env(RESULTS_DIR)/5_4_eco_before.txt w]
+puts $figures $before
+close $figures
 
 # ==============================================================
 # Net snapshot
 # ==============================================================
-# Each net's pins and their cells' places, to find the nets that
-# the repair touches.
+# A net is routed again when a pin joins or leaves it, or when the
+# cell of one of its pins is moved, flipped or resized. The kit's
+# threshold flavours of a cell share one layout, so a swap between
+# them keeps its wires and needs only a new GDS.
+proc crag_footprint {inst} {
+  regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {} footprint
+  return $footprint
+}
+
 proc crag_net_key {net} {
   set key {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend key [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]
+    lappend key [$inst getName]/[[$iterm getMTerm] getName]/[crag_footprint $inst]/[$inst getLocation]/[$inst getOrient]
   }
   return [lsort $key]
 }
 
-set before [dict create]
+remove_fillers
+
+set net_keys [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  dict set before [$net getName] [crag_net_key $net]
+  dict set net_keys [$net getName] [crag_net_key $net]
 }
+set footprints [dict create]
+foreach inst [$block getInsts] {
+  dict set footprints [$inst getName] [crag_footprint $inst]
+}
+
+# ==============================================================
+# Flights to the far banks
+# ==============================================================
+# The buses to and from u_bank4 to u_bank7 carry the worst setup
+# paths. Every net of their repeater chains, from the bank pin back
+# to the driving register or forward to the loads, is held during
+# the first hold round, so that hold buffers go on the branches to
+# the near banks and on the top's own paths.
+proc crag_is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc crag_chain_nets {net inward} {
+  set nets [list $net]
+  set index 0
+  while {$index < [llength $nets]} {
+    set current [lindex $nets $index]
+    incr index
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || ![crag_is_repeater $inst]} continue
+      if {$inward && [$iterm isOutputSignal]} {
+        set next [[$inst findITerm A] getNet]
+      } elseif {!$inward && [$iterm isInputSignal]} {
+        set next [[$inst findITerm Y] getNet]
+      } else {
+        continue
+      }
+      if {$next ne "NULL" && [lsearch -exact $nets $next] < 0} {
+        lappend nets $next
+      }
+    }
+  }
+  return $nets
+}
+
+set far_nets {}
+foreach index $::env(CRAG_ECO_FAR_BANKS) {
+  foreach iterm [[$block findInst u_bank$index] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    lappend far_nets {*}[crag_chain_nets $net [$iterm isInputSignal]]
+  }
+}
+set far_nets [lsort -unique $far_nets]
+set far_names [dict create]
+foreach net $far_nets { dict set far_names [$net getName] 1 }
+utl::info FLW 972 "ECO: [llength $far_nets] nets on the flights to banks $::env(CRAG_ECO_FAR_BANKS)."
 
 # ==============================================================
 # Repair
 # ==============================================================
-remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
 
-# Only new and resized cells move in legalization.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# Slew and setup are repaired by sizing alone. A resized cell keeps
+# its nets and their extracted wires, so this session times it
+# correctly. A new repeater splits a net whose extracted wire then
+# no longer fits: on top-route-8, repair_design put a BUFx2 in the
+# middle of the flight to u_bank7/cfg_wdata[3], which read well here
+# and extracted at 386 ps of slew once routed.
+#
+# Setup first, in a bounded number of iterations
+repair_timing -setup -setup_margin $::env(CRAG_ECO_SETUP_MARGIN) \
+  -repair_tns $::env(CRAG_ECO_SETUP_TNS_PERCENT) -max_iterations $::env(CRAG_ECO_SETUP_ITERATIONS) \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+puts [crag_eco_line setup [crag_eco_figures]]
+
+# Slew by sizing up the driver of each net over the limit, one step
+# a round, within the driver's threshold flavour
+proc crag_slew_drivers {block} {
+  set report $::env(RESULTS_DIR)/5_4_eco_slew.txt
+  report_check_types -max_slew -violators > $report
+  set stream [open $report r]
+  set drivers [dict create]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} continue
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clk* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    dict set drivers [[$driver getInst] getName] [$driver getInst]
   }
+  close $stream
+  return [dict values $drivers]
 }
 
-# The global router's M6 capacity over the banks, as in the flow.
-# route.tcl also narrows the flow's repair, which is kept wide here.
-set tns_end $::env(TNS_END_PERCENT)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-set ::env(TNS_END_PERCENT) $tns_end
+proc crag_upsize {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} { return 0 }
+  set cell [lindex [get_lib_cells */$name] 0]
+  set area [get_property $cell area]
+  set choice ""
+  foreach equivalent [sta::find_equiv_cells $cell] {
+    set candidate [get_name $equivalent]
+    if {![string match *_$flavour $candidate]} continue
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $candidate]} { set barred 1 }
+    }
+    if {$barred} continue
+    set candidate_area [get_property $equivalent area]
+    if {$candidate_area > $area && ($choice eq "" || $candidate_area < $choice_area)} {
+      set choice $candidate
+      set choice_area $candidate_area
+    }
+  }
+  if {$choice eq ""} { return 0 }
+  $inst swapMaster [[ord::get_db] findMaster $choice]
+  return 1
+}
 
-repair_design_helper
-repair_timing_helper -setup -max_iterations 300
-repair_timing_helper -hold
+for {set round 1} {$round <= $::env(CRAG_ECO_SLEW_ROUNDS)} {incr round} {
+  set sized 0
+  foreach inst [crag_slew_drivers $block] { incr sized [crag_upsize $inst] }
+  utl::info FLW 979 "ECO slew round $round: $sized drivers sized up."
+  if {$sized == 0} break
+}
+puts [crag_eco_line slew [crag_eco_figures]]
 
-foreach inst $held {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+# Hold at both corners, the fast one binding
+foreach net $far_nets { $net setDoNotTouch 1 }
+repair_timing -hold -hold_margin $::env(CRAG_ECO_HOLD_MARGIN) \
+  -max_buffer_percent $::env(CRAG_ECO_HOLD_BUFFER_PERCENT) -verbose
+foreach net $far_nets { $net setDoNotTouch 0 }
+puts [crag_eco_line hold [crag_eco_figures]]
+
+# What the held flights keep from being repaired gets a second
+# round on them, still without giving up setup slack.
+if {[worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin $::env(CRAG_ECO_HOLD_MARGIN) \
+    -max_buffer_percent $::env(CRAG_ECO_HOLD_BUFFER_PERCENT) -verbose
+  puts [crag_eco_line flights [crag_eco_figures]]
+}
+
+# ==============================================================
+# Legalization
+# ==============================================================
+# Unchanged cells are locked, so that only new and resized ones
+# move, and placed again afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $footprints $name] || [dict get $footprints $name] ne [crag_footprint $inst]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
-
-write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
 
 # ==============================================================
 # Changed nets
 # ==============================================================
 set changed 0
+set far_changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [crag_net_key $net]} continue
+  if {[dict exists $net_keys $name] && [dict get $net_keys $name] eq [crag_net_key $net]} continue
   incr changed
+  if {[dict exists $far_names $name]} { incr far_changed }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 970 "ECO: $changed nets changed or new."
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $footprints $name]} {
+    incr added
+  } elseif {[dict get $footprints $name] ne [crag_footprint $inst]} {
+    incr resized
+  }
+}
+utl::info FLW 973 "ECO: $changed nets changed or new ($far_changed on the far flights), $added cells added, $resized resized."
+if {$changed > $::env(CRAG_ECO_MAX_NETS)} {
+  utl::error FLW 974 "ECO: $changed nets changed, more than the $::env(CRAG_ECO_MAX_NETS) of a residue; the routed database needs another pass of the flow, not an ECO."
+}
 
-# Incremental global route from a fresh session stayed in its maze
-# router for over 20 minutes on these nets. A full global route
-# takes only the nets without wires, in about 6 minutes.
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware \
+global_route -end_incremental -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ==============================================================
 # Detailed route of the changed nets
 # ==============================================================
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+# The router keeps the wires that exist and routes nets that have
+# guides and no wires.
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_report \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 set violations 0
-set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-while {[gets $report line] >= 0} {
+set stream [open $drc_report r]
+while {[gets $stream line] >= 0} {
   if {[string match "violation type:*" $line]} { incr violations }
 }
-close $report
-utl::info FLW 971 "ECO: $violations router violations left."
+close $stream
+
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed -verbose]} {
+  utl::error FLW 981 "ECO route: nets left unrouted."
+}
 
 # ==============================================================
 # Fill cells and result
@@ -130,4 +270,13 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+set summary [open $::env(RESULTS_DIR)/5_4_eco_summary.txt w]
+puts $summary [dict create nets $changed far_nets $far_changed cells $added resized $resized \
+  violations $violations minutes [expr {([clock seconds] - $start) / 60.0}]]
+close $summary
+
+if {$violations > 0} {
+  write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+  utl::error FLW 976 "ECO route: $violations violations left (see $drc_report); the database is kept as 5_4_eco_failed.odb."
+}
+write_db $::env(RESULTS_DIR)/5_4_eco_unchecked.odb

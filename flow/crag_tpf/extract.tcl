@@ -8,7 +8,7 @@
 # SPEF and never extracts.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(CRAG_EXTRACT_DB) 5_1_grt.sdc
+load_design $::env(CRAG_EXTRACT_DB) 5_route.sdc
 
 # Cut resistances as sign-off sets them
 set tech [ord::get_db_tech]

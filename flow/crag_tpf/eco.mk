@@ -1,0 +1,39 @@
+# --------------------------------------------------------------
+# eco.mk       Top repair after routing
+# --------------------------------------------------------------
+
+# ==============================================================
+# Scope
+# ==============================================================
+# A round that changes more nets than this is not a residue, and the
+# stage stops before routing them. On top-route-8, 819 changed nets
+# routed clean in seven passes. A full repair on top-route-5 changed
+# 3,574, and the router's second pass still stood at 14,648
+# violations when it was stopped.
+export CRAG_ECO_MAX_NETS = 1000
+
+# The flights to these banks carry the worst setup paths, and hold
+# buffers stay off them where other paths allow.
+export CRAG_ECO_FAR_BANKS = 4 5 6 7
+
+# ==============================================================
+# Repair
+# ==============================================================
+# The extracted wires are sign-off's, so only a small margin is
+# left for the nets that are routed again.
+export CRAG_ECO_SETUP_MARGIN = 5
+
+# Rounds of driver sizing for slew, one size step each
+export CRAG_ECO_SLEW_ROUNDS = 4
+
+# Setup is repaired by sizing alone, under repair_timing's iteration
+# limit. On top-route-10 it ended in two minutes, after 616 cells.
+export CRAG_ECO_SETUP_ITERATIONS  = 200
+export CRAG_ECO_SETUP_TNS_PERCENT = 100
+
+# Hold is repaired to 8 ps. The input budgets count from a register
+# near the mean clock, which this two-corner session picks apart
+# from sign-off's one-corner sessions: on top-route-8, miss_addr[39]
+# read -8.9 ps of hold at FF here and -13.7 ps at sign-off.
+export CRAG_ECO_HOLD_MARGIN         = 8
+export CRAG_ECO_HOLD_BUFFER_PERCENT = 2
