@@ -270,7 +270,7 @@ $(eval $(call level_stages,crag_tpf,$(CRAG_TOP_FILES),\
   NUM_CORES=$(TOP_CORES) \
   CRAG_BANK_LEF=$(BUILD)/crag_bank/crag_bank.lef CRAG_BANK_LIB=$(BUILD)/crag_bank/crag_bank.lib \
   CRAG_BANK_FAST_LIB=$(CRAG_BANK_FAST_LIB) CRAG_BANK_GDS=$(BANK_GDS),\
-  $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB),$(BUILD)/crag_bank/outline.args,$(BANK_GDS),,5_4_eco.odb))
+  $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB),$(BUILD)/crag_bank/outline.args,$(BANK_GDS)))
 
 # The top's flow reads flow.sdc, which sources ports.sdc. The mode
 # files are sign-off's alone, so they stay out of the stamps, as the
@@ -287,8 +287,13 @@ $(crag_tpf_STAMPS)/route.sha: $(crag_tpf_RESULTS)/5_1_grt.odb FORCE
 # ==============================================================
 # Top repair after routing
 # ==============================================================
-# The final stage reads 5_4_eco.odb: the routed top repaired on its
-# extracted wires, with only the nets that changed routed again.
+# 5_4_eco.odb is the routed top repaired on its extracted wires, with
+# only the nets that changed routed again. The final stage does not
+# read it yet: in run eco-10 the nets that it routed again came closer
+# to the 0.16 um clock trunk than the LEF's spacing allows (133 markers
+# in sign-off's routing check), although its own router reported none.
+# A level whose final stage should read it passes 5_4_eco.odb as the
+# eighth argument of level_stages.
 # Each extraction runs in a session of its own, because the router
 # reads an extracted database as if every net were shorted. eco.tcl
 # stops when the router leaves violations, and eco_check.tcl when
