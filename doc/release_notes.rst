@@ -1,31 +1,40 @@
 .. --------------------------------------------------------------
-.. release_notes.rst   Crag-TPF release 1.0
+.. release_notes.rst   Crag-TPF release notes
 .. --------------------------------------------------------------
 
 =============================
-Crag-TPF release 1.0, notes
+Crag-TPF release 1.1, notes
 =============================
 
 1. Release
 ==========
 
-Release 1.0 of Crag-TPF is the implementation repository at the commit
-whose README and these notes name it. It is made as not signed off: the
-bank ``crag_bank`` is signed off, and the top ``crag_tpf`` is laid out to
-GDS with the open items of section 4.
+Release 1.1 of Crag-TPF is the implementation repository at the commit
+whose README and these notes name it. Like release 1.0 it is made as not
+signed off: the bank ``crag_bank`` is signed off, and the top
+``crag_tpf`` is laid out to GDS with the open items of section 4.
 
 ``signoff run signoff/crag_bank.toml --release`` ended SIGNOFF PASS on
-the bank of run bank-route-7. The top's ``--release`` run compares its
-figures with the record, which the top's own sign-off run wrote last in
-this release, and it was not made; it would end on the open items of
-section 4 in any case.
+the bank of run bank-route-7. The top's ``--release`` run was not made;
+it would end on the open items of section 4.
 
 The release is built from the repository alone, with the tools that the
 README lists. ``make signoff`` rebuilds both levels to GDS and runs
 sign-off and the project's checks, and ``make handoff`` writes the
 hand-off views with their manifest. The figures below name the runs that
-made them. These runs were made in this session's build folder, not by
-one ``make signoff`` from an empty one (section 5).
+made them. They come from one ``make signoff`` from an empty build folder
+at commit 0ed5374, whose flow the later commits of this release keep; the
+bank rebuilt there has a layout equal to run bank-route-7's.
+
+Since release 1.0 the top has had its H-tree legs shortened to about
+125 um, its wire estimate after global route fitted to the extracted
+buses, its inputs' hold repaired with the margin that sign-off's
+reference register needs, and a repair stage on the routed database.
+Hold now passes at every corner and setup at FF, and the endpoints that
+miss setup at SS fell from 342 to 184. The repair stage, run on its own
+as ``make crag_tpf-eco``, took setup at SS to -57.2 ps on 20 endpoints,
+but broke the wire spacing at the clock trunk, so the delivered layout is
+the routed one.
 
 2. Delivered
 ============
@@ -53,7 +62,7 @@ Hand-off views                  ``make handoff``, built, not committed
 
 The main figures of the release are listed below. The bank's come from
 run bank-route-7 (commit 0179a22, its GDS renamed by commit e97be71), the
-top's from run top-route-8 (commit 433cd17).
+top's from run top-route-10 (commit 0ed5374).
 
 ==================================  ==============  =========================
 Figure                              Limit           Measured
@@ -62,15 +71,18 @@ Bank sign-off                       PASS            SIGNOFF PASS, also with
                                                     ``--release``
 Bank setup SS, hold FF              0               +3.1 ps, +7.5 ps
 Bank static drop                    1%              0.60%
-Top setup SS                        0               -0.211 ns, 342 endpoints
-Top hold FF                         0               -13.7 ps
-Top slew                            320 ps          152 pins over
+Top setup SS                        0               -0.200 ns, 184 endpoints
+Top setup TT, FF                    0               -34.5 ps on 3, pass
+Top hold, every corner              0               pass, FF +1.1 ps
+Top slew                            320 ps          27 pins over
 Top static drop, VDD and VSS        2%              4.79%, 6.37%
-Top routing, lvs, clocks            pass            pass
+Top routing, lvs, clocks, levels    pass            pass
 Top drc                             no marker       2 of V1.S.2
-Flat skew SS and FF                 100 ps          63.9 ps, 60.2 ps
-Clock insertion SS and FF           595 ps          631.7 ps, 507.1 ps
-Hold buffers, SLVT                  10%, 35%        2.13%, 24.68%
+Flat setup SS and FF                0               -295.2 ps, -43.4 ps
+Flat hold SS and FF                 0               +24.4 ps, +1.1 ps
+Flat skew SS and FF                 100 ps          57.2 ps, 50.0 ps
+Clock insertion SS and FF           595 ps          599.7 ps, 459.6 ps
+Hold buffers, SLVT                  10%, 35%        2.19%, 24.75%
 Scan chains                         68              68 shift, no effect in
                                                     the functional mode
 Workload                            1000 per kcyc   1000 misses, 1000
@@ -85,12 +97,17 @@ Miss to first prefetch              12 cycles       11 cycles
 The items below stand open in ``signoff/pending`` with their figures and
 causes.
 
-- Setup at SS and hold at FF, and slew, on the flights of up to 934 um
-  between the top's region and banks 4 to 7.
+- Setup at SS, -0.200 ns on 184 endpoints into banks 4 to 7, and at TT,
+  -34.5 ps on 3, and 27 slews over the limit, 26 of them on the last wires
+  into the far banks, which run up to 430 um from their repeaters. Run
+  top-route-11 splits every wire over 200 um after global route; it was
+  not finished in this release. The repair stage reached -57.2 ps at SS
+  (run eco-10) but broke the wire spacing at the clock trunk.
 - Static drop at the top, 4.79% and 6.37% against 2%, after three
   attempts.
-- Two V1.S.2 markers of the DRC deck in the top's region.
-- Flat timing and clock insertion at SS (631.7 ps against 595 ps).
+- Two V1.S.2 markers of the DRC deck in the top's region, a rule that
+  the detailed router does not model.
+- Flat setup, and clock insertion at SS (599.7 ps against 595 ps).
 
 Four mutants of the bank's control set survive without a proof. The
 three survivors of the full sets are proved equivalent.
@@ -109,8 +126,13 @@ three survivors of the full sets are proved equivalent.
   slice's bump map has not confirmed. No dynamic drop, electromigration
   beyond the static currents, crosstalk or on-chip variation beyond the
   flat 5% derates is analysed.
-- The top run of this release reused the placement of top-route-6; its
-  tree, global route and detailed route are its own (runs/top_route_4.rst).
-- ``make signoff`` from an empty build folder, as one run, was not made
-  for this release. The levels' stages and sign-off runs were made one by
-  one, as the run record lists.
+- The repair stage's detailed route left no violation of its own, but
+  sign-off's routing check found 133 spacing markers between its rerouted
+  nets and the 0.16 um clock trunk. Until that is understood the stage is
+  a trial, and the final stage reads the routed database.
+- A top sign-off run without the bank's own run in its build folder
+  analyses the drop without the banks' currents: top-route-10's first run
+  read 0.78% and 1.28%, and the same grid reads 4.79% and 6.37% with them.
+  Its levels check fails in that case, so such a run is never a pass.
+- The bank views carry no slew limit on their inputs, so neither repair
+  nor sign-off judges the slew at a bank pin.

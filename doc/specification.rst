@@ -576,17 +576,20 @@ sixth faster than the LVT cell at the same load.
 The stages of the tree are listed below. Wire lengths are Manhattan
 distances between the placed cells.
 
-=========  ==========================  =========================  ============
-Stage      Place                       Drives                     Wire
-=========  ==========================  =========================  ============
-root       east edge of the region     trunk buffer               320 um
-trunk      channel 1                   branch buffer              249 um
-branch     channel 3                   two halves                 2 x 249 um
-half       channels 1 and 5            two quarter buffers        2 x 125 um
-quarter    channels 0, 2, 4 and 6      two bank pins              2 x 71 um
-=========  ==========================  =========================  ============
+=================  ==========================  =========================  ============
+Stage              Place                       Drives                     Wire
+=================  ==========================  =========================  ============
+root               east edge of the region     trunk repeater             200 um
+trunk repeater     channel 0                   trunk buffer               125 um
+trunk              channel 1                   feed repeater              125 um
+feed repeater      channel 2                   branch buffer              125 um
+branch             channel 3                   two branch repeaters       2 x 125 um
+branch repeater    channels 2 and 4            one half each              125 um
+half               channels 1 and 5            two quarter buffers        2 x 125 um
+quarter            channels 0, 2, 4 and 6      two bank pins              2 x 71 um
+=================  ==========================  =========================  ============
 
-The path from the root to any bank pin is about 1,013 um long. It cannot
+The path from the root to any bank pin is about 1,020 um long. It cannot
 be much shorter, because the pin of ``u_bank7`` lies 934 um east of the
 root and every path carries the same length. The wires from the root to
 the half buffers are 0.16 um wide with 0.064 um spacing, by a non-default
@@ -598,7 +601,12 @@ a minimum-width wire at minimum spacing, which is why the rule is kept.
 For a 250 um segment driven by an x16 at SS, the extracted wire's own
 delay (0.38 R C) is 0.38 x 3,000 ohm x 28 fF, about 32 ps, and the buffer
 adds about 30 ps. Sign-off sees the tree this way, so the budget does
-too. The flow's estimate before this budget took the drawn width, 2.4
+too. In the routed run top-route-8 the legs of 250 to 330 um, with one
+buffer each, took 43 to 68 ps of extracted wire delay at SS and reached
+their buffers with slews of 150 to 220 ps at FF, and the bank pins came
+about 55 ps after their budget. Every leg of more than 125 um therefore
+has a repeater at its middle. A repeater quarters each half's wire delay
+for one more buffer of about 25 ps, and the next buffer switches faster. The flow's estimate before this budget took the drawn width, 2.4
 ohm/um, and the routed H-tree of run top-route-5 read 44 to 75 ps later
 than it.
 
@@ -644,9 +652,12 @@ delay buffers that matched them to the gates' deeper branches.
 ------------
 
 The top's own registers take their clock from the west half's net, one
-level below the branch point, through a return buffer in channel 1 beside
-the half buffer and a tap buffer at the centre of the top's registers,
-with the same 0.16 um wire. Wire and gate delay then track between the top
+level below the branch point, through a return buffer in channel 0 beside
+quarter buffer 0, where that net ends, a repeater at the east edge of the
+top's region and a tap buffer at the centre of the top's registers, with
+the same 0.16 um wire. In run top-route-8 the return buffer stood beside
+the half buffer in channel 1, and its 330 um wire to the tap took 68 ps
+at SS. Wire and gate delay then track between the top
 and the banks at both corners, and the path to the half buffer is common
 with banks 0 to 3. Below the tap, branch buffers each drive up to twelve
 cells of the next level, the clock gates and the leaf buffers of the free
@@ -665,26 +676,25 @@ the tap, and reached 627 to 728 ps at SS in run top-route-5.
 
 The routed figures of each run are in its run record, from flat timing
 with every bank copy's parasitics (``make check-flat-timing``) and from
-``flow/crag_tpf/clock_report.tcl`` on the same parasitics. Run top-route-8
-gave the arrivals below, in ps from the ``clk`` pin at SS, early and late
-with the 5% derates.
+``flow/crag_tpf/clock_report.tcl`` on the same parasitics. Run
+top-route-10 gave the arrivals below, in ps from the ``clk`` pin at SS,
+early and late with the 5% derates.
 
-========================  ==============  ==============  ===============
-Point                     Budget          top-route-8     top-route-5
-========================  ==============  ==============  ===============
-Bank pins, late           345-360         402.0-413.6     397.3-430.8
-Bank registers            500-560         489.1-610.8     up to 660.8
-Top registers             500-560         509.2-631.7     627.5-727.8
-Skew, every flop          100             63.9            131.4
-========================  ==============  ==============  ===============
+========================  ==============  ==============  ==============
+Point                     Budget          top-route-10    top-route-8
+========================  ==============  ==============  ==============
+Bank pins, late           345-360         377.4-387.2     402.0-413.6
+Bank registers            500-560         463.9-584.1     489.1-610.8
+Top registers             500-560         464.8-599.7     509.2-631.7
+Skew, every flop          100             57.2            63.9
+========================  ==============  ==============  ==============
 
-The trees below the pins now hold their budgets: the bank pins are
-reached within 11.7 ps of each other, the bank's tree takes 139 to 204 ps
-(bank-route-7), and the domain's skew is 63.9 ps at SS and 60.2 ps at FF.
-The routed H-tree is about 55 ps slower than its budget, although the
-estimate now takes the clock wires at their extracted RC, and the latest
-registers reach 631.7 ps against the 595 ps limit at SS. The limit holds
-at FF (507.1 ps).
+The repeaters at the middle of the legs brought the bank pins about 25 ps
+earlier, and the pins are reached within 9.8 ps of each other. The bank's
+tree takes 139 to 204 ps (bank-route-7), and the domain's skew is 57.2 ps
+at SS and 50.0 ps at FF. The routed H-tree is still about 25 ps slower
+than its budget, and the latest register of the top reaches 599.7 ps
+against the 595 ps limit at SS. The limit holds at FF (459.6 ps).
 
 6.6 Bank budgets
 ----------------
