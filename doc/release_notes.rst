@@ -100,8 +100,9 @@ causes.
 - Setup at SS, -0.200 ns on 184 endpoints into banks 4 to 7, and at TT,
   -34.5 ps on 3, and 27 slews over the limit, 26 of them on the last wires
   into the far banks, which run up to 430 um from their repeaters. Run
-  top-route-11 splits every wire over 200 um after global route; it was
-  not finished in this release. The repair stage reached -57.2 ps at SS
+  top-route-11 splits every wire over 200 um after global route, and its
+  flow report read -136.7 ps at SS; it was not signed off in this
+  release. The repair stage reached -57.2 ps at SS
   (run eco-10) but broke the wire spacing at the clock trunk.
 - Static drop at the top, 4.79% and 6.37% against 2%, after three
   attempts.

@@ -182,9 +182,11 @@ last wire into a far bank unbuffered. Top-route-11 starts from
 top-route-10's tree and splits every wire longer than 200 um in the
 repair after global route (commit e0b76ec). Repair inserted 1,564
 buffers on 992 nets (983 on 661 in top-route-10) and ended at -53.3 ps in
-the flow's estimate (-63.3 ps). The detailed route was not finished in
-this release, and the commit was reverted so that the flow stays the one
-of the delivered run.
+the flow's estimate (-63.3 ps). The detailed router left no violation,
+and the flow's final report read -136.7 ps and a total of -4,540 ps at SS
+(top-route-10: -200.0 and -7,483 ps). The run was not signed off in this
+release, and the commit was reverted so that the flow stays the one of
+the delivered run.
 
 8. make signoff from an empty build folder
 ==========================================

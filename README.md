@@ -83,8 +83,9 @@ Open (each stands in `signoff/pending`):
   slews over the limit: the last wires into the far banks run up to
   430 um from their repeaters, because the bank views carry no input slew
   limit and repair did not split them. Run top-route-11 splits every wire
-  over 200 um after global route; its routed result was not signed off in
-  this release. The repair stage on the routed database (`make
+  over 200 um after global route: routed without a violation, its flow
+  report read -136.7 ps at SS (top-route-10: -200.0 ps); it was not signed
+  off in this release. The repair stage on the routed database (`make
   crag_tpf-eco`, run eco-10) took setup at SS to -57.2 ps on 20 endpoints
   and TT to +56.2 ps, but its rerouted nets came closer to the 0.16 um
   clock trunk than the LEF allows (133 markers in sign-off's routing
