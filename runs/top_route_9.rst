@@ -200,4 +200,19 @@ top-route-10 made in a build folder of its own, and its sign-off gave the
 figures of section 4 with the levels check passing. The bank's run ended
 SIGNOFF PASS. The top's run ended SIGNOFF FAIL on its open items and on
 the record check, whose recorded cell area and power came from
-top-route-8's run (power there without the banks).
+top-route-8's run (power there without the banks). A second run of the
+top's sign-off with ``--record`` on the same build ended SIGNOFF OPEN
+(25 passed; ir, drc, slack and electrical open) and wrote the figures of
+``runs/signoff.csv``.
+
+The project's checks in that run found two faults of the ``signoff``
+target, both fixed in ``Makefile`` since: the latency checks stopped
+because an empty build folder has no list of each level's Liberty files
+(now made with the layouts), and the checks were called without
+sign-off's SPEF, so the top's latency check estimated its wires with the
+platform's clock RC and read 1,104.1 ps. With sign-off's SS extraction
+it read 139.4 to 204.3 ps for the bank's tree and 599.7 ps for the top's
+latest register, which fails the insertion limit as the flat check does.
+The other checks passed but flat setup and insertion: reset, scan shift
+and scan in the functional mode, hold buffers 2.19%, SLVT 24.75%,
+channels and bank utilization, and the mutant proofs.

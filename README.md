@@ -76,7 +76,9 @@ Closed in this release:
 - H-tree legs of about 125 um, each long leg with a repeater at its middle:
   the latest register moved from 631.7 to 599.7 ps at SS.
 - One `make signoff` from an empty build folder; the bank rebuilt there
-  equals bank-route-7.
+  equals bank-route-7, and the top equals top-route-10. Its checks found
+  two faults of the target, fixed since in `Makefile`: the latency checks
+  lacked each level's list of Liberty files and sign-off's SPEF.
 
 Open (each stands in `signoff/pending`):
 - Setup at SS (-0.200 ns on 184 endpoints) and TT (-34.5 ps on 3), and 27
