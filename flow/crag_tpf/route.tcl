@@ -74,6 +74,15 @@ set_global_routing_region_adjustment \
 # ==============================================================
 # Repair after global route
 # ==============================================================
+# The bank views give their inputs no slew limit, so repair left the
+# last wire into a far bank unbuffered: in top-route-10 the net into
+# u_bank7/lookup_valid ran about 400 um from its last repeater and
+# took 436 ps at SS. Repair splits every wire longer than 200 um.
+proc repair_design_helper {} {
+  log_cmd repair_design -verbose -max_wire_length 200 \
+    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+
 # Repair here covers the worst tenth of the failing endpoints. Over
 # all of them it ran past 2,000 rounds with the worst slack standing
 # still on the bank 7 inputs.
