@@ -22,19 +22,20 @@ The release is built from the repository alone, with the tools that the
 README lists. ``make signoff`` rebuilds both levels to GDS and runs
 sign-off and the project's checks, and ``make handoff`` writes the
 hand-off views with their manifest. The figures below name the runs that
-made them. They come from one ``make signoff`` from an empty build folder
-at commit 0ed5374, whose flow the later commits of this release keep; the
-bank rebuilt there has a layout equal to run bank-route-7's.
+made them. The top's come from run top-route-11, the flow of commit
+2301740 run from the tree stage of run top-route-10. One ``make signoff``
+from an empty build folder at commit 0ed5374 rebuilt the bank with a
+layout equal to run bank-route-7's and the top equal to run top-route-10.
 
 Since release 1.0 the top has had its H-tree legs shortened to about
 125 um, its wire estimate after global route fitted to the extracted
 buses, its inputs' hold repaired with the margin that sign-off's
 reference register needs, and a repair stage on the routed database.
-Hold now passes at every corner and setup at FF, and the endpoints that
-miss setup at SS fell from 342 to 184. The repair stage, run on its own
-as ``make crag_tpf-eco``, took setup at SS to -57.2 ps on 20 endpoints,
-but broke the wire spacing at the clock trunk, so the delivered layout is
-the routed one.
+Hold now passes at every corner and setup at TT and FF, and the
+endpoints that miss setup at SS fell from 342 to 122. The repair stage,
+run on its own as ``make crag_tpf-eco``, took top-route-10's setup at SS
+to -57.2 ps on 20 endpoints, but broke the wire spacing at the clock
+trunk, so the delivered layout is the routed one.
 
 2. Delivered
 ============
@@ -62,7 +63,8 @@ Hand-off views                  ``make handoff``, built, not committed
 
 The main figures of the release are listed below. The bank's come from
 run bank-route-7 (commit 0179a22, its GDS renamed by commit e97be71), the
-top's from run top-route-10 (commit 0ed5374).
+top's from run top-route-11 (commit 2301740, from the tree stage of
+top-route-10).
 
 ==================================  ==============  =========================
 Figure                              Limit           Measured
@@ -71,18 +73,18 @@ Bank sign-off                       PASS            SIGNOFF PASS, also with
                                                     ``--release``
 Bank setup SS, hold FF              0               +3.1 ps, +7.5 ps
 Bank static drop                    1%              0.60%
-Top setup SS                        0               -0.200 ns, 184 endpoints
-Top setup TT, FF                    0               -34.5 ps on 3, pass
-Top hold, every corner              0               pass, FF +1.1 ps
-Top slew                            320 ps          27 pins over
+Top setup SS                        0               -136.7 ps, 122 endpoints
+Top setup TT, FF                    0               pass, pass
+Top hold, every corner              0               pass, FF +0.5 ps
+Top slew                            320 ps          9 pins over
 Top static drop, VDD and VSS        2%              4.79%, 6.37%
 Top routing, lvs, clocks, levels    pass            pass
 Top drc                             no marker       2 of V1.S.2
-Flat setup SS and FF                0               -295.2 ps, -43.4 ps
-Flat hold SS and FF                 0               +24.4 ps, +1.1 ps
-Flat skew SS and FF                 100 ps          57.2 ps, 50.0 ps
-Clock insertion SS and FF           595 ps          599.7 ps, 459.6 ps
-Hold buffers, SLVT                  10%, 35%        2.19%, 24.75%
+Flat setup SS and FF                0               -195.1 ps, +144.0 ps
+Flat hold SS and FF                 0               +24.3 ps, +0.5 ps
+Flat skew SS and FF                 100 ps          62.9 ps, 55.8 ps
+Clock insertion SS and FF           595 ps          606.5 ps, 466.0 ps
+Hold buffers, SLVT                  10%, 35%        2.18%, 24.77%
 Scan chains                         68              68 shift, no effect in
                                                     the functional mode
 Workload                            1000 per kcyc   1000 misses, 1000
@@ -97,18 +99,16 @@ Miss to first prefetch              12 cycles       11 cycles
 The items below stand open in ``signoff/pending`` with their figures and
 causes.
 
-- Setup at SS, -0.200 ns on 184 endpoints into banks 4 to 7, and at TT,
-  -34.5 ps on 3, and 27 slews over the limit, 26 of them on the last wires
-  into the far banks, which run up to 430 um from their repeaters. Run
-  top-route-11 splits every wire over 200 um after global route, and its
-  flow report read -136.7 ps at SS; it was not signed off in this
-  release. The repair stage reached -57.2 ps at SS
-  (run eco-10) but broke the wire spacing at the clock trunk.
+- Setup at SS, -136.7 ps on 122 endpoints, 71 of them inputs of banks 6
+  and 7, and 9 slews over the limit. The repair stage reached -57.2 ps at
+  SS on top-route-10 (run eco-10) but broke the wire spacing at the clock
+  trunk.
 - Static drop at the top, 4.79% and 6.37% against 2%, after three
   attempts.
 - Two V1.S.2 markers of the DRC deck in the top's region, a rule that
   the detailed router does not model.
-- Flat setup, and clock insertion at SS (599.7 ps against 595 ps).
+- Flat setup at SS (-195.1 ps), and clock insertion at SS (606.5 ps
+  against 595 ps).
 
 Four mutants of the bank's control set survive without a proof. The
 three survivors of the full sets are proved equivalent.

@@ -677,24 +677,25 @@ the tap, and reached 627 to 728 ps at SS in run top-route-5.
 The routed figures of each run are in its run record, from flat timing
 with every bank copy's parasitics (``make check-flat-timing``) and from
 ``flow/crag_tpf/clock_report.tcl`` on the same parasitics. Run
-top-route-10 gave the arrivals below, in ps from the ``clk`` pin at SS,
+top-route-11 gave the arrivals below, in ps from the ``clk`` pin at SS,
 early and late with the 5% derates.
 
 ========================  ==============  ==============  ==============
-Point                     Budget          top-route-10    top-route-8
+Point                     Budget          top-route-11    top-route-8
 ========================  ==============  ==============  ==============
-Bank pins, late           345-360         377.4-387.2     402.0-413.6
-Bank registers            500-560         463.9-584.1     489.1-610.8
-Top registers             500-560         464.8-599.7     509.2-631.7
-Skew, every flop          100             57.2            63.9
+Bank pins, late           345-360         377.7-390.5     402.0-413.6
+Bank registers            500-560         464.6-587.5     489.1-610.8
+Top registers             500-560         468.3-606.5     509.2-631.7
+Skew, every flop          100             62.9            63.9
 ========================  ==============  ==============  ==============
 
 The repeaters at the middle of the legs brought the bank pins about 25 ps
-earlier, and the pins are reached within 9.8 ps of each other. The bank's
-tree takes 139 to 204 ps (bank-route-7), and the domain's skew is 57.2 ps
-at SS and 50.0 ps at FF. The routed H-tree is still about 25 ps slower
-than its budget, and the latest register of the top reaches 599.7 ps
-against the 595 ps limit at SS. The limit holds at FF (459.6 ps).
+earlier, and the pins are reached within 12.9 ps of each other. The
+bank's tree takes 139 to 204 ps (bank-route-7), and the domain's skew is
+62.9 ps at SS and 55.8 ps at FF. The routed H-tree is still about 25 ps
+slower than its budget, and the latest register of the top reaches 606.5
+ps against the 595 ps limit at SS (599.7 ps in top-route-10, whose tree
+is the same). The limit holds at FF (466.0 ps).
 
 6.6 Bank budgets
 ----------------

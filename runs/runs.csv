@@ -44,5 +44,5 @@ top-route-9,ef3d991,crag_tpf,stopped in global route (7046 hold buffers after th
 top-route-10,0ed5374 (from synthesis),crag_tpf,routed and GDS; signoff: hold clocks lvs routing pass; slack electrical ir drc open,-200.0 (signoff SS); -63.3 (flow GRT),-7537.5 (ECO session SS),+1.1 (signoff FF),0 (extra rounds),0 router violations after 6 passes; 2 V1.S.2 markers,4859.9 (signoff cell area),top_route_9.rst
 ndr-trial,tree stage of top-route-10 with spacing rule on 2626 nets,crag_tpf,stopped at once in global route (GRT-0228),not reached,not reached,not reached,edge usage 3434 over 3300,not reached,not read,top_route_9.rst
 eco-10,ed12a07 repair stage on top-route-10's routed database (4 threads),crag_tpf,repaired and GDS; signoff routing fails (133 spacing markers at the clock trunk); not used,-57.2 (signoff SS),-334.8 (ECO session SS),+7.5 (signoff FF),not run,0 router violations after 4 passes; drc not run,not read,top_route_9.rst
-top-route-11,e0b76ec (tree stage of top-route-10; wires over 200 um split after global route; reverted),crag_tpf,routed and GDS; not signed off,-136.7 (flow final SS); -53.3 (flow GRT),-4540.1 (flow final SS),not read,0,0 router violations,not read,top_route_9.rst
+top-route-11,2301740 (tree stage of top-route-10; wires over 200 um split after global route),crag_tpf,routed and GDS; signoff: hold clocks lvs routing levels pass; slack (SS) electrical ir drc open,-136.7 (signoff SS); -53.3 (flow GRT),-4888 (signoff SS),+0.5 (signoff FF),0,0 router violations; 2 V1.S.2 markers,5031.8 (signoff cell area),top_route_9.rst
 top-route-10c,0ed5374 (make signoff from an empty build folder),crag_tpf,routed and GDS; DEF equal to top-route-10's; full signoff and checks,-200.0 (signoff SS),-7792 (signoff SS),+1.1 (signoff FF),0,0 router violations; 2 V1.S.2 markers,4859.9 (signoff cell area),top_route_9.rst

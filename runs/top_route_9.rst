@@ -56,6 +56,8 @@ registers.
 * After global route the layer estimate takes the fitted M4, M6 and M7
   values (``flow/crag_tpf/parasitics.tcl``).
 * Repair margins of 15 ps in setup and 15% in slew and capacitance.
+* Repair after global route splits every wire over 200 um
+  (top-route-11).
 * The flow's SDC repairs the data inputs' hold against an arrival 20 ps
   earlier than the budget.
 * A repair stage on the routed database (``make crag_tpf-eco``), which
@@ -180,13 +182,33 @@ its levels check failed, and the drop with the bank's run is 4.79% and
 The bank views carry no slew limit on their inputs, so repair left the
 last wire into a far bank unbuffered. Top-route-11 starts from
 top-route-10's tree and splits every wire longer than 200 um in the
-repair after global route (commit e0b76ec). Repair inserted 1,564
-buffers on 992 nets (983 on 661 in top-route-10) and ended at -53.3 ps in
-the flow's estimate (-63.3 ps). The detailed router left no violation,
-and the flow's final report read -136.7 ps and a total of -4,540 ps at SS
-(top-route-10: -200.0 and -7,483 ps). The run was not signed off in this
-release, and the commit was reverted so that the flow stays the one of
-the delivered run.
+repair after global route (``flow/crag_tpf/route.tcl``, commit 2301740).
+Repair inserted 1,564 buffers on 992 nets (983 on 661 in top-route-10)
+and ended at -53.3 ps in the flow's estimate (-63.3 ps). The detailed
+router left no violation.
+
+=====================================  =================  =================
+Sign-off                               top-route-10       top-route-11
+=====================================  =================  =================
+Setup SS, endpoints                    -0.200 ns, 184     -136.7 ps, 122
+Setup TT                               -34.5 ps, 3        +69.8 ps
+Hold FF                                +1.1 ps            +0.5 ps
+Slew over 320 ps at SS                 27 pins            9 pins
+Routing, lvs, clocks, levels           pass               pass
+Static drop VDD / VSS                  4.79% / 6.37%      4.79% / 6.37%
+DRC V1.S.2 markers                     2                  2 (the same)
+Cell area                              4,859.9 um2        5,031.8 um2
+Flat setup SS / FF                     -295.2 / -43.4 ps  -195.1 / +144.0 ps
+Flat hold SS / FF                      +24.4 / +1.1 ps    +24.3 / +0.5 ps
+Flat skew SS / FF                      57.2 / 50.0 ps     62.9 / 55.8 ps
+Insertion SS / FF                      599.7 / 459.6 ps   606.5 / 466.0 ps
+=====================================  =================  =================
+
+Of the 122 endpoints that miss at SS, 71 are inputs of ``u_bank6`` and
+``u_bank7``; the rest are top registers fed from the far banks or from
+the register port. The latest register of the top moved 6.8 ps later with
+the new routing around the tree's leaves. The record in
+``runs/signoff.csv`` stays top-route-10's, from its ``--record`` run.
 
 8. make signoff from an empty build folder
 ==========================================
