@@ -58,7 +58,7 @@ typical-only SRAM views with a corner derate and are estimates.
 | Hold buffers | under 10% of cell area | 2.18% | top-route-11, `make check-hold` |
 | SLVT share | at most 35% of cells | 24.77% | top-route-11, `make check-slvt` |
 | Channels, bank utilization | at most 12 um, 53% | 9.97 to 10.02 um, 53.27% | top-route-11, `make check-partitions` |
-| Scan | 68 chains | 68 chains shift (top-route-11); scan data changes no output and no flop or SRAM word in the functional mode (top-route-10) | `make check-scan check-scan-func` |
+| Scan | 68 chains | 68 chains shift; scan data changes no output and no flop or SRAM word in the functional mode | top-route-11, `make check-scan check-scan-func` |
 | Outlines | frozen | 114.588 x 162.270 um, 1,039.716 x 173.270 um | both levels, `signoff` goals |
 
 ## Closed and open
