@@ -654,19 +654,23 @@ delay buffers that matched them to the gates' deeper branches.
 The top's own registers take their clock from the west half's net, one
 level below the branch point, through a return buffer in channel 0 beside
 quarter buffer 0, where that net ends, a repeater at the east edge of the
-top's region and a tap buffer at the centre of the top's registers, with
-the same 0.16 um wire. In run top-route-8 the return buffer stood beside
+top's region and two tap buffers, one at the centre of each half of the
+region's branch buffers, with the same 0.16 um wire. In run top-route-8 the return buffer stood beside
 the half buffer in channel 1, and its 330 um wire to the tap took 68 ps
 at SS. Wire and gate delay then track between the top
 and the banks at both corners, and the path to the half buffer is common
 with banks 0 to 3. Below the tap, branch buffers each drive up to twelve
 cells of the next level, the clock gates and the leaf buffers of the free
 registers. Each clock gate drives its own registers, and a gate with more
-than 44, of the 16 to 80 that the 112 gates hold, or whose registers
+than 24, of the 16 to 80 that the 112 gates hold, or whose registers
 spread over more than 30 um, is split into copies with the same enables,
 so that the gate delay stays within a few ps and the clock pins within
-their slew limit. Each leaf drives up to 40 registers. The top's registers are therefore three
-cells below the tap. Before this budget, the tap was fed from the branch
+their slew limit. Each leaf drives up to 30 registers. The top's registers
+are therefore three cells below a tap. In run top-route-11 one tap drove
+all 21 branches over the 162 um height of the region, its net reached the
+branch inputs from 467 to 506 ps at SS, and with gates of up to 44 and
+leaves of up to 40 registers the top's registers spread from 510 to 606
+ps, the latest of them in the landing buffers of banks 4 and 5. Before this budget, the tap was fed from the branch
 point and the tree builder built the tree below it. The gated registers
 then passed four tree buffers, the clock gate and two more buffers below
 the tap, and reached 627 to 728 ps at SS in run top-route-5.

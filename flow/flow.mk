@@ -116,7 +116,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/floorplan.sha
 
 # Placement with timing repair
 $$($(1)_STAMPS)/place.sha: $$($(1)_RESULTS)/2_floorplan.odb FORCE
-	$$(call stamp,$$($(1)_RESULTS)/2_floorplan.odb $$(wildcard $$(addprefix $$($(1)_FLOW)/,place.mk stitch.tcl parasitics.tcl)) \
+	$$(call stamp,$$($(1)_RESULTS)/2_floorplan.odb $$(wildcard $$(addprefix $$($(1)_FLOW)/,place.mk stitch.tcl parasitics.tcl place_repair.tcl long_wires.tcl)) \
 	  $(addprefix $(CRAG_ROOT)/flow/lib/,scan.tcl connect.tcl),$(DONT_USE))
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_STAMPS)/place.sha
@@ -145,7 +145,7 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_STAMPS)/cts.sha
 
 # Global route, judged before the detailed router starts
 $$($(1)_STAMPS)/grt.sha: $$($(1)_RESULTS)/4_cts.odb FORCE
-	$$(call stamp,$$($(1)_RESULTS)/4_cts.odb $$(wildcard $$(addprefix $$($(1)_FLOW)/,route.mk route.tcl)) \
+	$$(call stamp,$$($(1)_RESULTS)/4_cts.odb $$(wildcard $$(addprefix $$($(1)_FLOW)/,route.mk route.tcl long_wires.tcl)) \
 	  $(CRAG_ROOT)/flow/lib/route_report.tcl,)
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_STAMPS)/grt.sha

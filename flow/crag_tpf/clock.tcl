@@ -223,18 +223,22 @@ set db [ord::get_db]
 set leaf_master   [$db findMaster BUFx12f_ASAP7_75t_SL]
 set branch_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set gate_cell     ICGx8DC_ASAP7_75t_SL
-set leaf_size     40
+set leaf_size     30
 set branch_size   12
-set gate_size     44
+set gate_size     24
 set gate_span     30
 
-# The gates drive 16 to 80 registers. One with more than 44 is split
+# The gates drive 16 to 80 registers. One with more than 24 is split
 # into copies with the same enables, so that the gate delay stays
 # within a few ps: at SS an ICGx8DC takes 23 ps into 12 fF and 47 ps
-# into the 56 fF of 80 registers. The issue queue's gates reach 44
-# registers spread over up to 69 um, which left 28 clock pins at up
-# to 67 ps at TT against 60 ps (top-route-6), so a copy also spans at
-# most 30 um.
+# into the 56 fF of 80 registers. With copies of up to 44 registers
+# (top-route-11) the landing buffers' gates of banks 4 and 5 clocked
+# their registers at 601 to 602 ps at SS, the latest of the domain,
+# against the limit of 595 ps, and the leaves of 40 registers came up
+# to 603 ps; gates of 24 and leaves of 30 take about 15 ps less. The
+# issue queue's gates reach 44 registers spread over up to 69 um,
+# which left 28 clock pins at up to 67 ps at TT against 60 ps
+# (top-route-6), so a copy also spans at most 30 um.
 crag_tree_check_sinks $tap_net
 set gates {}
 foreach gate [crag_tree_gates $tap_net] {
@@ -258,10 +262,32 @@ foreach item [crag_tree_sinks $free_net] {
 odb::dbNet_destroy $free_net
 set branches [crag_tree_group $tap_net [concat $gates $leaves] $branch_master $branch_size clk_top_branch]
 
-# The tap stands at the centre of its branches.
+# Two taps, each at the centre of its half of the branches. With one
+# tap at the centre of all 21 branches of the 162 um tall region, its
+# 94 fF net reached the branch inputs from 467 to 506 ps at SS
+# (top-route-11, sign-off's extraction): the south branches, up to
+# 80 um from the tap, were the latest, and their registers sat up to
+# 75 ps after the top's mean. The return repeater's net, on the wide
+# trunk rule, feeds both taps.
 set tap [$block findInst clk_tap_buffer]
+set tap_items {}
+foreach branch $branches {
+  lassign [$branch getLocation] x y
+  lappend tap_items [list $branch $x $y]
+}
+set tap_halves [crag_tree_split $tap_items 2]
+set south_net [tree_net clk_top_south]
+set south_tap [tree_buffer $master clk_tap_buffer_south [lindex $channels 0] [expr {$tree_y - 1.08}] \
+  $return2_net $south_net]
+lappend tree_insts $south_tap
+foreach item [lindex $tap_halves 0] {
+  set iterm [[lindex $item 0] findITerm A]
+  $iterm disconnect
+  $iterm connect $south_net
+}
 crag_tree_centre_driver $tap Y
-utl::info FLW 930 "Clock tree: [llength $tree_insts] H-tree buffers, [llength $gates] gates, [llength $leaves] leaves and [llength $branches] branches below the tap."
+crag_tree_centre_driver $south_tap Y
+utl::info FLW 930 "Clock tree: [llength $tree_insts] H-tree buffers, [llength $gates] gates, [llength $leaves] leaves and [llength $branches] branches below two taps."
 
 # The tree is complete, so the stage's call of the tree builder only
 # reports that.

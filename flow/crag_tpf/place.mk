@@ -5,6 +5,7 @@
 export PLACE_DENSITY                     = 0.60
 export TNS_END_PERCENT                   = 100
 export POST_GLOBAL_PLACE_TCL             = $(CRAG_ROOT)/flow/crag_tpf/stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(CRAG_ROOT)/flow/crag_tpf/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CRAG_ROOT)/flow/lib/connect.tcl
 export LAYER_PARASITICS_FILE             = $(CRAG_ROOT)/flow/crag_tpf/parasitics.tcl
 
@@ -34,3 +35,11 @@ export SETUP_SLACK_MARGIN = 15
 # sign-off found 152 slews over it on the extracted long wires.
 export SLEW_MARGIN = 15
 export CAP_MARGIN  = 15
+
+# ==============================================================
+# Long wires
+# ==============================================================
+# Buffers on nets that span this many um or more are x12 or larger
+# (long_wires.tcl), after repair at placement and at global route.
+export CRAG_LONG_WIRE_SPAN   = 40
+export CRAG_LONG_WIRE_BUFFER = BUFx12f_ASAP7_75t_SL

@@ -77,10 +77,31 @@ set_global_routing_region_adjustment \
 # The bank views give their inputs no slew limit, so repair left the
 # last wire into a far bank unbuffered: in top-route-10 the net into
 # u_bank7/lookup_valid ran about 400 um from its last repeater and
-# took 436 ps at SS. Repair splits every wire longer than 200 um.
+# took 436 ps at SS. Repair splits every wire longer than 150 um: at
+# 200 um (top-route-11) the last wire into u_bank7/train_prev[10]
+# still took 83 ps and reached the pin with a slew of 252 ps, and 8 of
+# the 9 slews over the limit were at repeater inputs on such wires.
+# The long wires' buffers are x12 or larger after repair_design and
+# after repair_timing (long_wires.tcl).
+source $::env(CRAG_ROOT)/flow/crag_tpf/long_wires.tcl
+
 proc repair_design_helper {} {
-  log_cmd repair_design -verbose -max_wire_length 200 \
+  log_cmd repair_design -verbose -max_wire_length 150 \
     -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  crag_long_wire_buffers
+}
+
+if {[info commands crag_orfs_repair_timing_helper] eq ""} {
+  rename repair_timing_helper crag_orfs_repair_timing_helper
+}
+# The buffers that repair_timing adds on the long wires are swapped
+# after it, ahead of the stage's incremental route. A swap just before
+# repair_timing stopped it with EST-0104 (inconsistent parasitics
+# state), even with the estimate renewed; the swaps after
+# repair_design are taken in by the incremental route that follows.
+proc repair_timing_helper {args} {
+  crag_orfs_repair_timing_helper {*}$args
+  crag_long_wire_buffers
 }
 
 # Repair here covers the worst tenth of the failing endpoints. Over
