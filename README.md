@@ -26,7 +26,10 @@ insertion open, each in `signoff/pending` with its figure. One `make
 signoff` from an empty build folder at commit 0ed5374 rebuilt the bank
 equal to bank-route-7 and the top equal to top-route-10. A repair stage on
 the routed database (`make crag_tpf-eco`) is a trial: in run eco-10 it
-broke the wire spacing at the clock trunk. The release notes are
+broke the wire spacing at the clock trunk. Since commit 782505f the top's flow puts
+x12 buffers on every long wire and feeds the top's registers from two
+clock taps; no run of that flow has reached sign-off yet, so the figures
+below are still top-route-11's. The release notes are
 `doc/release_notes.rst`; the runs are listed in `runs/runs.csv`, those of
 this release in `runs/top_route_9.rst`.
 
