@@ -288,12 +288,14 @@ $(crag_tpf_STAMPS)/route.sha: $(crag_tpf_RESULTS)/5_1_grt.odb FORCE
 # Top repair after routing
 # ==============================================================
 # 5_4_eco.odb is the routed top repaired on its extracted wires, with
-# only the nets that changed routed again. The final stage does not
-# read it yet: in run eco-10 the nets that it routed again came closer
-# to the 0.16 um clock trunk than the LEF's spacing allows (133 markers
-# in sign-off's routing check), although its own router reported none.
-# A level whose final stage should read it passes 5_4_eco.odb as the
-# eighth argument of level_stages.
+# only the nets that changed routed again, with the clock trunk held
+# at its drawn width (eco.tcl). In run eco-10, before that hold, the
+# nets that it routed again came 0.032 um from the 0.16 um trunk
+# (133 markers in sign-off's routing check); rerun with it on the same
+# top (eco-10b), sign-off's routing check passed. The final stage does
+# not read it yet, since no run of the present flow has been through
+# it. A level whose final stage should read it passes 5_4_eco.odb as
+# the eighth argument of level_stages.
 # Each extraction runs in a session of its own, because the router
 # reads an extracted database as if every net were shorted. eco.tcl
 # stops when the router leaves violations, and eco_check.tcl when

@@ -218,6 +218,9 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $net_keys $name] && [dict get $net_keys $name] eq [crag_net_key $net]} continue
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    utl::error FLW 982 "ECO: clock trunk net $name changed; the stage keeps the trunk as routed."
+  }
   incr changed
   if {[dict exists $far_names $name]} { incr far_changed }
   if {[$net getWire] ne "NULL"} {
@@ -243,6 +246,93 @@ global_route -end_incremental -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ==============================================================
+# Clock trunk held
+# ==============================================================
+# The detailed router reads an existing wire at its layer's default
+# width and ignores the wire's non-default rule, so it took the
+# 0.16 um trunk for a 0.032 um wire and routed neighbours 0.032 um
+# from its edge (LEF spacing 0.072 um). During the route each trunk
+# net is a special net whose shapes are its drawn wire, at full
+# width and never rerouted. The router deletes the ordinary wire of
+# a special net, so that wire is detached meanwhile and attached
+# again afterwards.
+proc crag_wire_data {wire} {
+  set data {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend data [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $data
+}
+
+proc crag_hold_box {swire layer x1 y1 x2 y2} {
+  set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL}]
+  odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE $direction
+}
+
+proc crag_hold_trunk {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+
+  # Segments at their drawn width, and vias
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] COREWIRE
+      } else {
+        crag_hold_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      }
+    }
+  }
+
+  # Patches at the pins. Only the raw wire data gives their offsets
+  # (opcode 14, then three operands).
+  set data [crag_wire_data $wire]
+  set offsets {}
+  for {set index 0} {$index < [llength $data]} {incr index 2} {
+    if {([lindex $data $index] & 31) == 14} {
+      lappend offsets [lmap step {1 3 5 7} { lindex $data [expr {$index + $step}] }]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      set offsets [lassign $offsets offset]
+      lassign $offset x1 y1 x2 y2
+      crag_hold_box $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    }
+  }
+
+  # With its guides the router took a held net for one to route, and
+  # stopped with DRT-0053. The route needs no guides of these nets.
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  $net setSpecial
+}
+
+set trunk {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getNonDefaultRule] eq "NULL" || $wire eq "NULL"} continue
+  dict set trunk [$net getName] [list $wire [crag_wire_data $wire]]
+  crag_hold_trunk $net
+  $wire detach
+}
+utl::info FLW 983 "ECO: [dict size $trunk] clock trunk nets held at their drawn width."
+
+# ==============================================================
 # Detailed route of the changed nets
 # ==============================================================
 # The router keeps the wires that exist and routes nets that have
@@ -250,6 +340,18 @@ global_route -end_incremental -resistance_aware \
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 detailed_route -output_drc $drc_report \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# Trunk released
+dict for {name held} $trunk {
+  lassign $held wire data
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL" || [crag_wire_data $wire] ne $data} {
+    utl::error FLW 984 "ECO route: clock trunk net $name was routed again."
+  }
+  $wire attach $net
+}
 
 set violations 0
 set stream [open $drc_report r]
