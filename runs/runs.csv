@@ -47,3 +47,4 @@ eco-10,ed12a07 repair stage on top-route-10's routed database (4 threads),crag_t
 top-route-11,2301740 (tree stage of top-route-10; wires over 200 um split after global route),crag_tpf,routed and GDS; signoff: hold clocks lvs routing levels pass; slack (SS) electrical ir drc open,-136.7 (signoff SS); -53.3 (flow GRT),-4888 (signoff SS),+0.5 (signoff FF),0,0 router violations; 2 V1.S.2 markers,5031.8 (signoff cell area),top_route_9.rst
 top-route-10c,0ed5374 (make signoff from an empty build folder),crag_tpf,routed and GDS; DEF equal to top-route-10's; full signoff and checks,-200.0 (signoff SS),-7792 (signoff SS),+1.1 (signoff FF),0,0 router violations; 2 V1.S.2 markers,4859.9 (signoff cell area),top_route_9.rst
 top-route-12a,782505f (from placement),crag_tpf,stopped in global route: a swap of long-wire buffers just ahead of repair_timing left the parasitics inconsistent (EST-0104),not reached,not reached,not reached,0 (first pass),not reached,not read,top_route_12.rst
+eco-10b,e21aa50 repair stage with the clock trunk held at its drawn width (on top-route-10; 4 threads),crag_tpf,repaired and GDS; signoff routing and clocks pass (0 markers); slack open; not used by the final stage,-62.2 (signoff SS),not read,+7.5 (signoff FF),not run,0 router violations after 4 passes; drc not run,not read,top_route_12.rst

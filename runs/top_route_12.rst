@@ -78,7 +78,48 @@ ahead of repair_timing left the parasitics inconsistent (EST-0104), and
 a renewed estimate did not clear it. The swaps now follow each repair,
 ahead of the stage's incremental route.
 
-3. Results
+3. Repair stage on the routed top
+=================================
+
+In run eco-10 the repair stage on top-route-10 had left 133 spacing
+markers in sign-off's routing check, all between 9 trunk nets and 36
+signal nets that the stage had routed again. The trunk's own geometry
+was unchanged. The detailed router reads an existing wire at its
+layer's default width and ignores the wire's non-default rule, so it
+took the 0.16 um trunk for a 0.032 um wire and routed neighbours 0.032
+um from its edge, where the LEF asks for 0.072 um:
+
+=============  ==================================================
+Routing        Closest parallel wire to a trunk segment, same layer
+=============  ==================================================
+top-route-10   0.096 um
+eco-10         0.032 um (92 pieces of 36 nets)
+eco-10b        0.096 um, none below 0.072 um
+=============  ==================================================
+
+The stage now holds each trunk net as a special net at its drawn width
+while the changed nets are routed, and gives it back its wire and rule
+afterwards (``flow/crag_tpf/eco.tcl``). It stops if the router wrote to
+a held net. Rerun on top-route-10 (eco-10b), sign-off's routing and
+clocks checks passed:
+
+=======================  ==============  ==============
+Figure                   eco-10          eco-10b
+=======================  ==============  ==============
+Nets changed             329             427
+Router passes            4, clean        4, clean
+Routing check markers    133             0
+Setup at SS, sign-off    -57.2 ps        -62.2 ps
+Hold at FF, sign-off     +7.5 ps         +7.5 ps
+Bank pin spread, SS      19.0 ps         8.8 ps
+=======================  ==============  ==============
+
+The starting point of eco-10b read 1.2 ps worse hold at FF than
+eco-10's, for reasons not found, so it placed more hold buffers. Its
+drc, lvs, ir, levels and the project's checks were not run, and the
+final stage still reads the routed top.
+
+4. Results
 ==========
 
 The run had not reached sign-off at this commit.
