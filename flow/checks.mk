@@ -379,6 +379,44 @@ prove-bank-owner-case:
 	grep 'failed assertion .*$(OWNER_CLAIM)' $(PROVE_BUILD)/owner_case.log
 	! grep 'failed assertion' $(PROVE_BUILD)/owner_case.log | grep -v '$(OWNER_CLAIM)'
 
+# The issue register never marks an operation without its valid bit,
+# and a hit on a way that lost row 1 finds that row carrying another
+# way or tenant, so the extra row read reaches no output
+.PHONY: prove-bank-issue prove-bank-rowless prove-bank-issue-case prove-bank-rowless-case
+prove-mutants: prove-bank-issue prove-bank-rowless
+prove-mutants-case: prove-bank-issue-case prove-bank-rowless-case
+
+prove-bank-issue:
+	$(call prove_run,$(CHECKS_ROOT)/formal/bank_issue.sby,,$(PROVE_BUILD)/bank_issue)
+
+# The update run takes as given what the index run shows at the hit,
+# and the queue run what the update run shows of candidate addresses
+prove-bank-rowless:
+	$(call prove_run,$(CHECKS_ROOT)/formal/bank_rowless.sby,index,$(PROVE_BUILD)/bank_rowless_index)
+	$(call prove_run,$(CHECKS_ROOT)/formal/bank_rowless.sby,update,$(PROVE_BUILD)/bank_rowless_update)
+	$(call prove_run,$(CHECKS_ROOT)/formal/bank_rowless.sby,queue,$(PROVE_BUILD)/bank_rowless_queue)
+
+# A stuck operation term differs at every lookup, a new entry names
+# row 0 while that row may still carry its way's evicted entry, and the
+# extra row does reach the candidate register, whose address counts
+# only when valid
+ISSUE_CLAIM   = bank_issue_proof.sv:$(shell grep -n 'assert .dut.writer_ahead == issue_valid' $(CHECKS_ROOT)/formal/bank_issue_proof.sv | cut -d: -f1)\.
+ROWLESS_CLAIM = bank_owner_proof.sv:$(shell grep -n 'assert .!owns.rows.ROWLESS_ROW' $(CHECKS_ROOT)/formal/bank_owner_proof.sv | cut -d: -f1)\.
+UPDATE_CLAIM  = bank_update_proof.sv:$(shell grep -n 'assert .candidate_addr.0..slot. ==' $(CHECKS_ROOT)/formal/bank_update_proof.sv | cut -d: -f1)\.
+
+prove-bank-issue-case:
+	! { $(call prove_run,$(CHECKS_ROOT)/tests/cases/crag_bank_issue_operation_stuck.sby,,$(PROVE_BUILD)/issue_case); }
+	grep 'failed assertion .*$(ISSUE_CLAIM)' $(PROVE_BUILD)/issue_case.log
+	! grep 'failed assertion' $(PROVE_BUILD)/issue_case.log | grep -v '$(ISSUE_CLAIM)'
+
+prove-bank-rowless-case:
+	! { $(call prove_run,$(CHECKS_ROOT)/tests/cases/crag_bank_rowless_row_0.sby,,$(PROVE_BUILD)/rowless_case); }
+	grep 'failed assertion .*$(ROWLESS_CLAIM)' $(PROVE_BUILD)/rowless_case.log
+	! grep 'failed assertion' $(PROVE_BUILD)/rowless_case.log | grep -v '$(ROWLESS_CLAIM)'
+	! { $(call prove_run,$(CHECKS_ROOT)/tests/cases/crag_bank_rowless_all_slots.sby,,$(PROVE_BUILD)/update_case); }
+	grep 'failed assertion .*$(UPDATE_CLAIM)' $(PROVE_BUILD)/update_case.log
+	! grep 'failed assertion' $(PROVE_BUILD)/update_case.log | grep -v '$(UPDATE_CLAIM)'
+
 # ==============================================================
 # Groups
 # ==============================================================

@@ -5,12 +5,18 @@
 // way's pointer, the row carries that way and its tenant, so the
 // owner check in the update stage never fails. The index and history
 // SRAMs keep one set, chosen freely, which covers every set.
+// With ROWLESS set, a hit on way 0 through a pointer that lost row 1
+// reads no row, and row 1 then carries another way or tenant.
 
 module bank_owner_proof
   import crag_pkg::*;
 #(
   // Claim on the row not read, for the case that must fail
-  parameter logic OTHER_ROW = 1'b0
+  parameter logic OTHER_ROW = 1'b0,
+
+  // Claims for a hit on a way that lost the row it names, and that row
+  parameter logic ROWLESS     = 1'b0,
+  parameter logic ROWLESS_ROW = 1'b1
 ) (
   input logic                   rst_n,
   input logic                   lookup_valid,
@@ -213,6 +219,61 @@ module bank_owner_proof
     // The claim: the owner check passes on every row read
     if (dut.match_valid && dut.match_row_read && dut.match_set == watch) begin
       assert (OTHER_ROW ? dut.u_update.owner_match[!dut.match_row_number] : dut.u_update.owner_ok);
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Ways that lost their row
+  // ------------------------------------------------------------
+  // A way that loses its row to a take keeps the row number, and the
+  // row is written with its taker. A new entry names row 0 with the row
+  // not valid, and row 0 may still carry an evicted entry of the same
+  // way and tenant, so only row 1 is free of such leftovers.
+  logic lost_hit;
+  logic lost_hit_seen;
+  logic row_read_seen;
+
+  assign lost_hit = dut.issue_valid && (dut.issue_lookup || dut.issue_train) && dut.issue_set == watch
+                 && dut.u_match.hit[0] && !read_words[0].row_valid && read_words[0].row == ROWLESS_ROW;
+
+  // A reset in that cycle clears the match register instead
+  always @(posedge clk) begin
+    lost_hit_seen   <= lost_hit && !dut.reset;
+    row_read_seen   <= dut.history_read[1] && !dut.reset;
+  end
+
+  always @* begin
+    if (ROWLESS) begin
+      for (int way = 0; way < WAYS; way++) begin
+        if (settled && stored[way].valid && !stored[way].row_valid && stored[way].row == ROWLESS_ROW) begin
+          if (row_pending && dut.row_write_number == ROWLESS_ROW) begin
+            assert (!owns(row_due, stored[way], way));
+          end else begin
+            assert (!owns(rows[ROWLESS_ROW], stored[way], way));
+          end
+        end
+      end
+
+      // Row 1 counts at the match stage only after a read of it
+      assert (!dut.match_row_number || dut.match_row_read);
+      if (dut.match_row_read && dut.match_row_number) begin
+        assert (row_read_seen);
+      end
+
+      // A hit on way 0 that names its lost row enables no history SRAM,
+      // and no row write is due
+      if (lost_hit) begin
+        assert (dut.history_read == 2'b00);
+        assert (!dut.row_write_valid);
+      end
+
+      // The claim: at the match stage that hit reads no row, and the row
+      // that it names fails the owner check
+      if (lost_hit_seen) begin
+        assert (dut.match_valid && (dut.match_lookup || dut.match_train) && dut.match_hit && dut.match_hit_way == '0
+                && !dut.match_row_read && !dut.match_row_number
+                && !(rows[ROWLESS_ROW].tenant == dut.match_tenant && rows[ROWLESS_ROW].owner == '0));
+      end
     end
   end
 

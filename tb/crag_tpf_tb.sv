@@ -2225,7 +2225,7 @@ module crag_tpf_tb;
     bit [39:0] loop [8];
     bit [31:0] data;
     longint start_count;
-    max_cycles = 60000;
+    max_cycles = 70000;
     wait_sweep();
     slot_write(3, 1, 10'h055);
     slot_write(9, 1, 10'h055);
@@ -2269,6 +2269,7 @@ module crag_tpf_tb;
       filter_slots(b);
       filter_purge(b);
     end
+    filter_entries(7);
   endtask
 
   // Lines that differ from one base line in a single bit each
@@ -2359,6 +2360,88 @@ module crag_tpf_tb;
     for (int i = length - 1; i >= 0; i--)
       miss_gap(chain[i], purge_ctx, 4);
     idle(40);
+  endtask
+
+  // One of the seven other banks
+  function automatic int other_bank(int bank, int serial);
+    return (bank + 1 + serial % 7) % 8;
+  endfunction
+
+  // Every filter entry of one bank, at each write position. Hits of
+  // three new candidates, one for each entry, place the third candidate
+  // once in every entry, and a second hit of the same trigger right
+  // after must find all three. When the depth is a multiple of three, a
+  // single candidate after each third of the hits moves the position on.
+  // Single candidates then fill every entry once, and after 1,100 quiet
+  // cycles each of them must be prefetched again. Successors and spacers
+  // lie in other banks, so only the triggers write this bank's filter.
+  task automatic filter_entries(int bank);
+    pattern_t three [FILTER_DEPTH];
+    bit [39:0] single [FILTER_DEPTH + 2];
+    bit [39:0] next_line [FILTER_DEPTH + 2];
+    int third;
+    int set;
+    slot_write(6, 1, ctx_of(6));
+    idle(40);
+
+    // Rows of three successors, and triggers with one
+    set = 128;
+    foreach (three[k]) begin
+      set = empty_set(bank, set + 1);
+      three[k].trigger = fresh_addr(bank, set);
+      three[k].spacer = own_line(6, other_bank(bank, k + 3));
+      for (int i = 0; i < 3; i++)
+        three[k].successors[i] = own_line(6, other_bank(bank, k + i));
+      train_pattern(6, three[k], 4);
+    end
+    foreach (single[i]) begin
+      set = empty_set(bank, set + 1);
+      single[i] = fresh_addr(bank, set);
+      next_line[i] = own_line(6, other_bank(bank, i));
+    end
+    for (int round = 0; round < 2; round++)
+      foreach (single[i]) begin
+        miss_gap(single[i], ctx_of(6), 4);
+        miss_gap(next_line[i], ctx_of(6), 4);
+      end
+    idle(1100);
+
+    // Third candidate at every position, each hit repeated
+    third = (FILTER_DEPTH % 3 == 0) ? FILTER_DEPTH / 3 : FILTER_DEPTH;
+    pf_log_addr.delete();
+    pf_log_tenant.delete();
+    pf_logging = 1;
+    foreach (three[k]) begin
+      miss_gap(three[k].trigger, ctx_of(6), 8);
+      miss_gap(three[k].trigger, ctx_of(6), 8);
+      if ((k + 1) % third == 0 && k + 1 < FILTER_DEPTH) begin
+        miss_gap(single[FILTER_DEPTH + (k + 1) / third - 1], ctx_of(6), 4);
+        miss_gap(next_line[FILTER_DEPTH + (k + 1) / third - 1], ctx_of(6), 4);
+      end
+    end
+    idle(40);
+    foreach (three[k])
+      for (int i = 0; i < 3; i++)
+        if (logged(6, three[k].successors[i]) != 1)
+          fail($sformatf("successor %0d of hit %0d prefetched %0d times over two hits in bank %0d", i, k,
+                         logged(6, three[k].successors[i]), bank));
+
+    // Every entry written once, then expired
+    for (int round = 0; round < 2; round++) begin
+      pf_log_addr.delete();
+      pf_log_tenant.delete();
+      for (int i = 0; i < FILTER_DEPTH; i++) begin
+        miss_gap(single[i], ctx_of(6), 4);
+        miss_gap(next_line[i], ctx_of(6), 4);
+      end
+      idle(round == 0 ? 1100 : 40);
+    end
+    pf_logging = 0;
+    for (int i = 0; i < FILTER_DEPTH; i++)
+      if (logged(6, next_line[i]) != 1)
+        fail($sformatf("line %0d of a full filter prefetched %0d times after expiry in bank %0d", i,
+                       logged(6, next_line[i]), bank));
+    reg_rd(A_BANK + 12'(32 * bank) + 12'h14, bank_data);
   endtask
 
   // Filter entries of a flushed tenant go, those of its neighbours stay
