@@ -2,7 +2,7 @@
 # Makefile   Crag-TPF build entry points
 # --------------------------------------------------------------
 
-.PHONY: all sim signoff ci ci-function-top ci-function-bank ci-own
+.PHONY: all sim signoff ci ci-function-top ci-function-bank ci-own ci-lane
 all: crag_bank-place
 
 # Cores for the simulation-based sign-off checks; the flow pins its own
@@ -17,15 +17,37 @@ sim:
 # ==============================================================
 # Continuous integration
 # ==============================================================
-# The function checks of both levels run beside the bank flow, and
-# every part must pass; open items stand in signoff/pending.
-ci: ci-function-top ci-function-bank ci-own ci-flow ci-cases ci-early-bank ci-early-top
+# CI takes the machine's cores, at most eight. From eight on they
+# form two lanes, each wide enough for the four threads that the bank
+# flow pins. One lane runs the top's function checks. The other runs
+# the bank's flow, the project's checks and the early sign-off runs,
+# and then the bank's function checks. Every part must pass, and open
+# items stand in signoff/pending.
+CI_CORES ?= $(shell n=$$(nproc); echo $$((n < 8 ? n : 8)))
+CI_LANES := $(shell echo $$(($(CI_CORES) < 8 ? 1 : 2)))
+CI_JOBS  := $(shell echo $$(($(CI_CORES) / $(CI_LANES))))
+
+ci:
+	$(MAKE) --no-print-directory -j $(CI_LANES) ci-function-top ci-lane SIM_JOBS=$(CI_JOBS)
 
 ci-function-top:
 	signoff run signoff/crag_tpf.toml --only lock,design,bench,coverage,mutants -j $(SIM_JOBS) --out build/signoff/ci_top
 
-ci-function-bank: ci-function-top
+ci-function-bank:
 	signoff run signoff/crag_bank.toml --only lock,design,bench,coverage,mutants -j $(SIM_JOBS) --out build/signoff/ci_bank
+
+# The lane has three steps. In the first, a make of its own runs the
+# flow, the project's checks and the bank's early sign-off run, one
+# core a recipe, with the project's OpenROAD sessions on one thread.
+# Placement is the only recipe with more threads, and the four-state
+# runs that start beside the synthesis have ended long before it. The
+# top's early run and then the bank's function checks follow on all
+# of the lane's cores.
+ci-lane:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) SESSION_THREADS=1 $(crag_tpf_RESULTS)/1_synth.odb crag_bank-views \
+	  ci-early-bank ci-flow ci-cases ci-own
+	$(MAKE) --no-print-directory ci-early-top
+	$(MAKE) --no-print-directory ci-function-bank
 
 ci-own: check-reset-x check-reset-x-case
 

@@ -58,8 +58,12 @@ flow_guard = @mkdir -p $(BUILD) && if [ -z "$$CRAG_FLOW_LOCKED" ] && ! flock -n 
 ORFS = cd $(CRAG_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        CRAG_ROOT=$(CRAG_ROOT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
+# The project's own sessions take the flow's threads unless CI holds
+# them to one, which leaves their reports unchanged.
+SESSION_THREADS ?= $(NUM_CORES)
+
 SESSION = cd $(CRAG_ROOT) && env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
-RUN_TCL = $(OPENROAD) -exit -no_splash -threads $(NUM_CORES)
+RUN_TCL = $(OPENROAD) -exit -no_splash -threads $(SESSION_THREADS)
 
 # ==============================================================
 # Stages of one level
@@ -404,11 +408,13 @@ ci-flow: crag_bank-check check-floorplan
 
 ci-cases: check-floorplan-case check-place-case check-pin-table-case
 
-ci-early-bank: $(crag_bank_RESULTS)/3_place.odb | ci-function-bank
-	signoff run signoff/crag_bank.toml --early $(crag_bank_RESULTS)/3_place.odb
+# The bank's run shares the CI lane with other recipes, so it takes
+# one core. The top's runs alone and takes the lane.
+ci-early-bank: $(crag_bank_RESULTS)/3_place.odb
+	signoff run signoff/crag_bank.toml --early $(crag_bank_RESULTS)/3_place.odb -j 1
 
-ci-early-top: $(crag_tpf_RESULTS)/1_synth.odb crag_bank-views | ci-early-bank
-	signoff run signoff/crag_tpf.toml --early $(crag_tpf_RESULTS)/1_2_yosys.v
+ci-early-top: $(crag_tpf_RESULTS)/1_synth.odb crag_bank-views
+	signoff run signoff/crag_tpf.toml --early $(crag_tpf_RESULTS)/1_2_yosys.v -j $(SIM_JOBS)
 
 # ==============================================================
 # Congestion estimate
