@@ -274,7 +274,7 @@ $(eval $(call level_stages,crag_tpf,$(CRAG_TOP_FILES),\
   NUM_CORES=$(TOP_CORES) \
   CRAG_BANK_LEF=$(BUILD)/crag_bank/crag_bank.lef CRAG_BANK_LIB=$(BUILD)/crag_bank/crag_bank.lib \
   CRAG_BANK_FAST_LIB=$(CRAG_BANK_FAST_LIB) CRAG_BANK_GDS=$(BANK_GDS),\
-  $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB),$(BUILD)/crag_bank/outline.args,$(BANK_GDS)))
+  $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB),$(BUILD)/crag_bank/outline.args,$(BANK_GDS),,5_5_fix.odb))
 
 # The top's flow reads flow.sdc, which sources ports.sdc. The mode
 # files are sign-off's alone, so they stay out of the stamps, as the
@@ -287,6 +287,19 @@ $(crag_tpf_RESULTS)/5_route.odb: $(crag_tpf_STAMPS)/route.sha
 
 $(crag_tpf_STAMPS)/route.sha: $(crag_tpf_RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,$(crag_tpf_RESULTS)/5_1_grt.odb $(addprefix $(crag_tpf_FLOW)/,detail_route.mk route_eco.tcl),)
+
+# Nets that the detailed router leaves with violations are routed
+# again, with every other wire held (route_fix.tcl). In top-route-12
+# the router's seven passes left 15 violations on the trunk net
+# clk_branch_mid_1 and two signal nets, one a short that failed lvs.
+$(crag_tpf_STAMPS)/route_fix.sha: $(crag_tpf_RESULTS)/5_route.odb FORCE
+	$(call stamp,$(crag_tpf_RESULTS)/5_route.odb $(addprefix $(crag_tpf_FLOW)/,route_fix.tcl route_eco.tcl),)
+
+$(crag_tpf_RESULTS)/5_5_fix.odb: $(crag_tpf_STAMPS)/route_fix.sha
+	$(call flow_guard,crag_tpf)
+	rm -f $(crag_tpf_RESULTS)/5_5_* $(crag_tpf_RESULTS)/6_*
+	$(crag_tpf_ORFS) run RUN_SCRIPT=$(crag_tpf_FLOW)/route_fix.tcl RUN_LOG_NAME_STEM=5_5_fix
+	test -s $@
 
 # ==============================================================
 # Top repair after routing
