@@ -165,6 +165,7 @@ $(HANDOFF_OUT)/spef/%.spef: $(HANDOFF_WORK)/sources.sha
 	@mkdir -p $(@D) $(HANDOFF_WORK)/$*/results/asap7/$*/base
 	ln -sf $(call handoff_final,$*)/6_final.odb $(HANDOFF_WORK)/$*/results/asap7/$*/base/6_final.odb
 	ln -sf $(call handoff_final,$*)/5_1_grt.sdc $(HANDOFF_WORK)/$*/results/asap7/$*/base/5_1_grt.sdc
+	ln -sf $(call handoff_final,$*)/5_route.sdc $(HANDOFF_WORK)/$*/results/asap7/$*/base/5_route.sdc
 	rm -f $(HANDOFF_WORK)/$*/results/asap7/$*/base/$*.spef
 	$(call handoff_run,$(HANDOFF_LOGS)/spef_$*.log,$(call HANDOFF_ORFS,$*) CRAG_EXTRACT_DB=6_final.odb \
 	  CRAG_EXTRACT_SPEF=$*.spef run RUN_SCRIPT=$(HANDOFF_ROOT)/flow/crag_tpf/extract.tcl RUN_LOG_NAME_STEM=extract,RCX-0045)
