@@ -465,6 +465,12 @@ usable access point, and the detailed router stops there. In the bands of
 5.5 um above and below the row, rows and the core supply grid keep 2 um
 from the banks, which leaves the pins 41 M4 and 31 M6 tracks to turn on.
 The rest of each band holds rows for the repeaters of the bank wires.
+Those repeaters are BUFx12f_ASAP7_75t_SL or larger: after each repair the
+flow swaps every buffer on a net that spans 40 um or more to that cell,
+and the repair after global route splits every wire longer than 150 um.
+Sized for the slew limit alone, the repeaters of run top-route-11 were
+BUFx3 to BUFx6f cells of 100 to 146 ps each, and the flight from the
+dispatch register to ``u_bank7`` took 925 ps at SS.
 The top's own logic is a region about 52 um wide at the west end, beside
 the clock root and the register port. Global placement keeps every cell of
 the synthesized netlist in this region, so that the top's registers stay
@@ -681,25 +687,25 @@ the tap, and reached 627 to 728 ps at SS in run top-route-5.
 The routed figures of each run are in its run record, from flat timing
 with every bank copy's parasitics (``make check-flat-timing``) and from
 ``flow/crag_tpf/clock_report.tcl`` on the same parasitics. Run
-top-route-11 gave the arrivals below, in ps from the ``clk`` pin at SS,
+top-route-12 gave the arrivals below, in ps from the ``clk`` pin at SS,
 early and late with the 5% derates.
 
 ========================  ==============  ==============  ==============
-Point                     Budget          top-route-11    top-route-8
+Point                     Budget          top-route-12    top-route-11
 ========================  ==============  ==============  ==============
-Bank pins, late           345-360         377.7-390.5     402.0-413.6
-Bank registers            500-560         464.6-587.5     489.1-610.8
-Top registers             500-560         468.3-606.5     509.2-631.7
-Skew, every flop          100             62.9            63.9
+Bank pins, late           345-360         370.5-379.0     377.7-390.5
+Bank registers            500-560         458.9-575.3     464.6-587.5
+Top registers             500-560         452.4-559.4     468.3-606.5
+Skew, every flop          100             51.4            62.9
 ========================  ==============  ==============  ==============
 
-The repeaters at the middle of the legs brought the bank pins about 25 ps
-earlier, and the pins are reached within 12.9 ps of each other. The
-bank's tree takes 139 to 204 ps (bank-route-7), and the domain's skew is
-62.9 ps at SS and 55.8 ps at FF. The routed H-tree is still about 25 ps
-slower than its budget, and the latest register of the top reaches 606.5
-ps against the 595 ps limit at SS (599.7 ps in top-route-10, whose tree
-is the same). The limit holds at FF (466.0 ps).
+The bank pins are reached within 8.5 ps of each other, and the bank's
+tree takes 139 to 204 ps (bank-route-7). With two taps and gate and leaf
+groups of at most 24 and 30 registers, the top's registers lie within 35
+ps of each other at their late arrival, against 96 ps with one tap. The
+latest register of the domain, in ``u_bank6``, reaches 575.3 ps against
+the 595 ps limit at SS, and 440.9 ps at FF. The routed H-tree is still
+about 15 ps slower than its budget.
 
 6.6 Bank budgets
 ----------------

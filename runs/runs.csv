@@ -48,3 +48,4 @@ top-route-11,2301740 (tree stage of top-route-10; wires over 200 um split after 
 top-route-10c,0ed5374 (make signoff from an empty build folder),crag_tpf,routed and GDS; DEF equal to top-route-10's; full signoff and checks,-200.0 (signoff SS),-7792 (signoff SS),+1.1 (signoff FF),0,0 router violations; 2 V1.S.2 markers,4859.9 (signoff cell area),top_route_9.rst
 top-route-12a,782505f (from placement),crag_tpf,stopped in global route: a swap of long-wire buffers just ahead of repair_timing left the parasitics inconsistent (EST-0104),not reached,not reached,not reached,0 (first pass),not reached,not read,top_route_12.rst
 eco-10b,e21aa50 repair stage with the clock trunk held at its drawn width (on top-route-10; 4 threads),crag_tpf,repaired and GDS; signoff routing and clocks pass (0 markers); slack open; not used by the final stage,-62.2 (signoff SS),not read,+7.5 (signoff FF),not run,0 router violations after 4 passes; drc not run,not read,top_route_12.rst
+top-route-12,8125576 (from placement; long-wire buffers, two clock taps, route fix stage),crag_tpf,routed and GDS; signoff OPEN: routing lvs clocks levels record pass; slack (SS setup; shift hold FF) electrical ir drc open,-57.7 (signoff SS); +8.1 (flow GRT),-374 (signoff SS),+2.7 (signoff FF); -1.2 (shift FF),0,15 router violations on 3 nets left by the router and 0 after the route fix; 1 V1.S.2 marker,5598.5 (signoff cell area),top_route_12.rst

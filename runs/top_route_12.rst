@@ -122,4 +122,74 @@ final stage still reads the routed top.
 4. Results
 ==========
 
-The run had not reached sign-off at this commit.
+The run started from placement (synthesis and floorplan were equal to
+top-route-11's), with the flow of commit 8125576 and 8 threads. Global
+route's repair ran 34 minutes (2,082 buffers on 1,586 nets, against 983 at
+200 um), and global route ended at +8.1 ps of setup and +10.0 ps of hold
+on the flow's estimate (top-route-11: -53.3 ps). The detailed router's
+seven passes left 15 violations on the trunk net ``clk_branch_mid_1`` and
+two signal nets, one of them a short that sign-off's lvs check found in
+a first sign-off run. The route fix stage then routed those three nets
+again with every other wire held, and left no violation (19 minutes).
+
+Sign-off of the final database, and the project's checks on it:
+
+=================================  ==============  ==============
+Figure                             top-route-11    top-route-12
+=================================  ==============  ==============
+Setup at SS                        -136.7 ps       -57.7 ps
+Endpoints missing setup at SS      122             28
+Setup TNS at SS                    -4,888 ps       -374 ps
+Setup at TT, FF                    pass            pass
+Hold at FF, functional mode        +0.5 ps         +2.7 ps
+Hold at FF, shift mode             +0.5 ps         -1.2 ps
+Slews over the limit at SS         9               1
+Bank pins, spread at SS            12.9 ps         8.5 ps
+Latest top register at SS          606.5 ps        559.4 ps
+Hold buffers                       2.18%           2.00%
+SLVT share                         24.77%          25.55%
+Static drop, VDD and VSS           4.79%, 6.37%    4.80%, 6.37%
+Flat setup at SS, FF               -195.1, +144.0  -97.3, +179.8
+Flat hold at SS, FF                +24.3, +0.5     +25.3, +4.3
+Flat skew at SS, FF                62.9, 55.8      51.4, 50.4
+Clock insertion at SS, FF          606.5, 466.0    575.3, 440.9
+=================================  ==============  ==============
+
+All 28 endpoints that miss at SS are flights: 27 from the dispatch and
+accuracy registers into ``u_bank6`` and ``u_bank7``, and one from
+``u_bank5/cfg_rdata`` into the register port. The input paths that
+missed before now pass: the top's registers lie within 21 ps of their
+mean clock (539.0 ps at SS, late, in the clock report), so the inputs' budgets, which count from
+that mean, no longer meet capture registers 60 ps earlier, and their
+hold needs fewer buffers. The worst flight still takes 789 ps from the register's
+output to the pin of ``u_bank7``: its repeaters are x12 to x24 cells, but
+several of the RVT and LVT ones that repair chose take 100 to 129 ps into
+33 to 41 fF, so each stage of about 150 um is slower than the H-tree's.
+The miss in hold at FF in the shift mode, -1.2 ps from ``scan_in[1]`` to
+``u_map/g_history[0].newer_q[27]``, is new: the flow repairs the scan
+inputs' hold against their budget, without the 20 ps that it keeps for
+the data inputs, and sign-off's reference register lies 56 ps before
+that register's clock.
+
+The stand-alone cell area of the top grew from 5,032 to 5,598 um2 in
+sign-off, by the larger repeaters and the wires split at 150 um.
+
+Sign-off ended SIGNOFF OPEN: 26 checks passed, and slack, electrical, ir
+and drc failed only on items that stand in ``signoff/pending``. The drc
+check found one V1.S.2 marker in the top's region, at (43.80, 84.61) um,
+in its 375 sampled windows. A ``--record`` run (``--only`` the checks
+that give the recorded figures) renewed ``runs/signoff.csv``, and the full
+run's record check passed against it. ``make handoff`` built and read
+back the 18 hand-off views of this run, once its SPEF session linked the
+SDC that the extraction reads.
+
+5. Not run or not checked
+=========================
+
+* The repair stage on the routed database was not run on this top; a
+  trial started on the routed database was stopped to give its cores to
+  the route fix.
+* The RC of the placement estimate for the clock nets below the taps is
+  the H-tree's (0.16 um wire), so the tree stage placed the top's
+  registers about 40 ps earlier than the routed figures; global route and
+  the later stages use the layers' own values.
