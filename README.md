@@ -120,7 +120,7 @@ Yices, Verilator, Icarus Verilog, KLayout with its Python module in
 | `bash .ci/run` | The test command that CI runs: `make ci`, in two lanes of up to four cores |
 | `make signoff` | Both levels to GDS, full `signoff` runs and the project's checks |
 | `make crag_bank-final`, `crag_bank-views` | Bank to GDS, and its LEF and Liberty views at SS, TT and FF |
-| `make crag_tpf-route`, `crag_tpf-final` | Top through detailed route, then fill, final report and GDS |
+| `make crag_tpf-route`, `crag_tpf-final` | Top through detailed route, then the route fix of the nets left with violations, final report and GDS |
 | `make crag_tpf-eco` | Repair on the routed top's extracted wires, routing only the changed nets (trial stage) |
 | `make checks`, `checks-cases` | The project's checks on the final databases, and each failing on its bad input |
 | `make prove-mutants` | Equivalence proofs of the surviving mutants |
