@@ -16,7 +16,8 @@ made as not signed off: the bank ``crag_bank`` is signed off, and the top
 
 ``signoff run signoff/crag_bank.toml --release`` ended SIGNOFF PASS on
 the bank of run bank-route-7. The top's ``--release`` run on top-route-12
-had not ended at this commit; its full sign-off run ended SIGNOFF OPEN,
+ended SIGNOFF FAIL on the open items of section 4 (slack, electrical, ir
+and drc, with 26 checks passed), and its full sign-off run SIGNOFF OPEN,
 every failing item being in ``signoff/pending``. The figures of
 ``runs/signoff.csv`` are top-route-12's, from its ``--record`` run.
 

@@ -179,7 +179,8 @@ and drc failed only on items that stand in ``signoff/pending``. The drc
 check found one V1.S.2 marker in the top's region, at (43.80, 84.61) um,
 in its 375 sampled windows. A ``--record`` run (``--only`` the checks
 that give the recorded figures) renewed ``runs/signoff.csv``, and the full
-run's record check passed against it. ``make handoff`` built and read
+run's record check passed against it. The ``--release`` run ended
+SIGNOFF FAIL on slack, electrical, ir and drc, with 26 checks passed. ``make handoff`` built and read
 back the 18 hand-off views of this run, once its SPEF session linked the
 SDC that the extraction reads.
 

@@ -101,7 +101,8 @@ Open (each stands in `signoff/pending`):
   that the detailed router does not model.
 - Flat setup at SS, -97.3 ps at the outputs of banks 5 to 7 and the
   inputs of bank 7.
-- The top's `--release` run on top-route-12 had not ended at this commit.
+- The top's `--release` run on top-route-12 ends SIGNOFF FAIL on the
+  four open checks above (slack, electrical, ir, drc); 26 checks pass.
   The record in `runs/signoff.csv` is top-route-12's, from its `--record`
   run, and the full sign-off run's record check passes against it.
 
