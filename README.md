@@ -83,7 +83,8 @@ Closed in this release:
 - Mutants: 103 and 108 of the bank's control draw are killed by a filter
   test of every entry and write position, and 91 and 100 are proved
   unobservable (`make prove-mutants`).
-- CI in two lanes: 951 s on a clean clone (1,367 s before).
+- CI in two lanes: 951 s on a clean clone of db359fc, and 1,165 s on
+  8125576 beside two sign-off runs (1,367 s before).
 
 Open (each stands in `signoff/pending`):
 - Setup at SS, -57.7 ps on 28 endpoints, 27 of them flights into banks 6
