@@ -211,6 +211,7 @@ $(if $(filter place final,$(BANK_VIEW_STAGE)),,$(error BANK_VIEW_STAGE must be p
 BANK_VIEW_DB    := $(crag_bank_RESULTS)/$(if $(filter place,$(BANK_VIEW_STAGE)),3_place.odb,6_final.odb)
 BANK_VIEW_MADE  := $(crag_bank_RESULTS)/$(if $(filter place,$(BANK_VIEW_STAGE)),3_place.odb,6_final.gds)
 BANK_VIEW_SDC   := constraints/crag_bank/views.sdc
+BANK_VIEW_SPEF  := $(if $(filter final,$(BANK_VIEW_STAGE)),$(crag_bank_RESULTS)/6_final.spef)
 
 # No stage of the flow reads the views' SDC, so it stays out of the
 # bank's synthesis stamp. The stamp recipe expands this list when it
@@ -223,7 +224,7 @@ CRAG_BANK_TYPICAL_LIB := $(BANK_VIEWS)/crag_bank_typical.lib
 CRAG_BANK_FAST_LIB    := $(BANK_VIEWS)/crag_bank_fast.lib
 
 $(BANK_VIEWS)/source.sha: $(BANK_VIEW_MADE) FORCE
-	$(call stamp,$(BANK_VIEW_DB) $(addprefix $(CRAG_ROOT)/,flow/lib/abstract.tcl \
+	$(call stamp,$(BANK_VIEW_DB) $(BANK_VIEW_SPEF) $(addprefix $(CRAG_ROOT)/,flow/lib/abstract.tcl \
 	  $(BANK_VIEW_SDC) constraints/crag_bank/ports.sdc),$(BANK_VIEW_STAGE))
 
 # Liberty files of each view's corner, as the flow lists them
@@ -242,7 +243,7 @@ $(CRAG_BANK_LEF): $(BANK_VIEWS)/source.sha
 	mv $@.tmp $@
 
 $(BANK_VIEWS)/crag_bank_%.lib: $(BANK_VIEWS)/source.sha $(BANK_VIEWS)/libs_%.txt
-	$(SESSION) SIGNOFF_ROLE=$* CRAG_DB=$(BANK_VIEW_DB) CRAG_SDC=$(BANK_VIEW_SDC) \
+	$(SESSION) SIGNOFF_ROLE=$* CRAG_DB=$(BANK_VIEW_DB) CRAG_SPEF=$(BANK_VIEW_SPEF) CRAG_SDC=$(BANK_VIEW_SDC) \
 	  CRAG_LIBS="$$(cat $(BANK_VIEWS)/libs_$*.txt)" CRAG_LIB=$@.tmp \
 	  $(RUN_TCL) flow/lib/abstract.tcl > $(BANK_VIEWS)/$*.log 2>&1 || { grep -v '^\[INFO' $(BANK_VIEWS)/$*.log | tail -30; exit 1; }
 	grep '^VIEW\|^note' $(BANK_VIEWS)/$*.log
@@ -274,7 +275,7 @@ $(eval $(call level_stages,crag_tpf,$(CRAG_TOP_FILES),\
   NUM_CORES=$(TOP_CORES) \
   CRAG_BANK_LEF=$(BUILD)/crag_bank/crag_bank.lef CRAG_BANK_LIB=$(BUILD)/crag_bank/crag_bank.lib \
   CRAG_BANK_FAST_LIB=$(CRAG_BANK_FAST_LIB) CRAG_BANK_GDS=$(BANK_GDS),\
-  $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB),$(BUILD)/crag_bank/outline.args,$(BANK_GDS),,5_5_fix.odb))
+  $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB),$(BUILD)/crag_bank/outline.args,$(BANK_GDS),,5_6_eco.odb))
 
 # The top's flow reads flow.sdc, which sources ports.sdc. The mode
 # files are sign-off's alone, so they stay out of the stamps, as the
@@ -304,36 +305,35 @@ $(crag_tpf_RESULTS)/5_5_fix.odb: $(crag_tpf_STAMPS)/route_fix.sha
 # ==============================================================
 # Top repair after routing
 # ==============================================================
-# 5_4_eco.odb is the routed top repaired on its extracted wires, with
-# only the nets that changed routed again, with the clock trunk held
-# at its drawn width (eco.tcl). In run eco-10, before that hold, the
-# nets that it routed again came 0.032 um from the 0.16 um trunk
-# (133 markers in sign-off's routing check); rerun with it on the same
-# top (eco-10b), sign-off's routing check passed. The final stage does
-# not read it yet, since no run of the present flow has been through
-# it. A level whose final stage should read it passes 5_4_eco.odb as
-# the eighth argument of level_stages.
+# 5_6_eco.odb is the routed top (after the route fix) repaired on its
+# extracted wires, with only the nets that changed routed again and
+# the clock trunk held at its drawn width (eco.tcl); the final stage
+# reads it. In run eco-10, before that hold, the nets that it routed
+# again came 0.032 um from the 0.16 um trunk (133 markers in
+# sign-off's routing check); rerun with it on the same top (eco-10b),
+# sign-off's routing check passed.
 # Each extraction runs in a session of its own, because the router
 # reads an extracted database as if every net were shorted. eco.tcl
-# stops when the router leaves violations, and eco_check.tcl when
-# the repaired top times worse than the routed one.
-$(crag_tpf_STAMPS)/eco.sha: $(crag_tpf_RESULTS)/5_route.odb FORCE
-	$(call stamp,$(crag_tpf_RESULTS)/5_route.odb $(crag_tpf_SDC) $(addprefix $(crag_tpf_FLOW)/,eco.mk \
-	  detail_route.mk route.tcl extract.tcl eco.tcl eco_timing.tcl eco_check.tcl),)
+# stops when the router still leaves violations after its fix
+# rounds, and eco_check.tcl when the repaired top times worse than
+# the routed one.
+$(crag_tpf_STAMPS)/eco.sha: $(crag_tpf_RESULTS)/5_5_fix.odb $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB) FORCE
+	$(call stamp,$(crag_tpf_RESULTS)/5_5_fix.odb $(crag_tpf_SDC) $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB) $(addprefix $(crag_tpf_FLOW)/,eco.mk \
+	  detail_route.mk route.tcl extract.tcl eco.tcl eco_timing.tcl eco_check.tcl route_eco.tcl),)
 
-$(crag_tpf_RESULTS)/5_4_eco.odb: $(crag_tpf_STAMPS)/eco.sha
+$(crag_tpf_RESULTS)/5_6_eco.odb: $(crag_tpf_STAMPS)/eco.sha
 	$(call flow_guard,crag_tpf)
-	rm -f $(crag_tpf_RESULTS)/5_4_*
-	$(crag_tpf_ORFS) CRAG_EXTRACT_DB=5_route.odb CRAG_EXTRACT_SPEF=5_4_eco_routed.spef \
-	  run RUN_SCRIPT=$(crag_tpf_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_routed
-	$(crag_tpf_ORFS) run RUN_SCRIPT=$(crag_tpf_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(crag_tpf_ORFS) CRAG_EXTRACT_DB=5_4_eco_unchecked.odb CRAG_EXTRACT_SPEF=5_4_eco.spef \
-	  run RUN_SCRIPT=$(crag_tpf_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_eco
-	$(crag_tpf_ORFS) run RUN_SCRIPT=$(crag_tpf_FLOW)/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
-	mv $(crag_tpf_RESULTS)/5_4_eco_unchecked.odb $@
+	rm -f $(crag_tpf_RESULTS)/5_6_* $(crag_tpf_RESULTS)/6_*
+	$(crag_tpf_ORFS) CRAG_EXTRACT_DB=5_5_fix.odb CRAG_EXTRACT_SPEF=5_6_eco_routed.spef \
+	  run RUN_SCRIPT=$(crag_tpf_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_6_extract_routed
+	$(crag_tpf_ORFS) run RUN_SCRIPT=$(crag_tpf_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_6_eco
+	$(crag_tpf_ORFS) CRAG_EXTRACT_DB=5_6_eco_unchecked.odb CRAG_EXTRACT_SPEF=5_6_eco.spef \
+	  run RUN_SCRIPT=$(crag_tpf_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_6_extract_eco
+	$(crag_tpf_ORFS) run RUN_SCRIPT=$(crag_tpf_FLOW)/eco_check.tcl RUN_LOG_NAME_STEM=5_6_eco_check
+	mv $(crag_tpf_RESULTS)/5_6_eco_unchecked.odb $@
 
 .PHONY: crag_tpf-eco
-crag_tpf-eco: $(crag_tpf_RESULTS)/5_4_eco.odb
+crag_tpf-eco: $(crag_tpf_RESULTS)/5_6_eco.odb
 
 # Liberty files of each corner, for the top's own sessions
 $(crag_tpf_WORK)/libs_%.txt: $(crag_tpf_RESULTS)/1_synth.odb

@@ -43,6 +43,9 @@ set_multicycle_path -hold  3 -from [get_ports {scan_en test_mode}]
 # alone, and at FF sign-off's can sit about 15 ps earlier: in
 # top-route-8 the flow read +0.9 ps of hold from miss_addr[39] where
 # sign-off read -13.7 ps. The flow repairs the data inputs' hold
-# against an arrival 20 ps earlier than the budget.
+# against an arrival 20 ps earlier than the budget, and the scan
+# inputs' too: in top-route-12, repaired without it, scan_in[1]
+# missed hold by 1.2 ps at FF in sign-off's shift mode.
 set_input_delay {*}$outside -min -20 [get_ports {miss_valid miss_addr[*] miss_ctx[*] pf_ready \
   fb_valid fb_tenant[*] fb_useful reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -min -20 [get_ports {scan_in[*]}]

@@ -28,7 +28,7 @@ export CRAG_ECO_SLEW_ROUNDS = 4
 
 # Setup is repaired by sizing alone, under repair_timing's iteration
 # limit. On top-route-10 it ended in two minutes, after 616 cells.
-export CRAG_ECO_SETUP_ITERATIONS  = 200
+export CRAG_ECO_SETUP_ITERATIONS  = 400
 export CRAG_ECO_SETUP_TNS_PERCENT = 100
 
 # Hold is repaired to 8 ps. The input budgets count from a register
@@ -37,3 +37,35 @@ export CRAG_ECO_SETUP_TNS_PERCENT = 100
 # read -8.9 ps of hold at FF here and -13.7 ps at sign-off.
 export CRAG_ECO_HOLD_MARGIN         = 8
 export CRAG_ECO_HOLD_BUFFER_PERCENT = 2
+
+# ==============================================================
+# Route
+# ==============================================================
+# Rounds of the route fix (the nets of each violation that the
+# router leaves are routed again with every other wire held).
+export CRAG_ECO_FIX_ROUNDS = 2
+
+# Sign-off's layout markers on rules that the router does not model,
+# x and y in um, from the sign-off run of the routed top that this
+# stage reads (top-route-12: V1.S.2 between the V1 cut of the clock
+# net clk_top_branch_10 and a neighbour's). The nets with a shape
+# within the reach of a marker are routed again.
+export CRAG_ECO_MARKERS      = 43.80 84.61
+export CRAG_ECO_MARKER_REACH = 0.05
+
+# ==============================================================
+# Bank outputs
+# ==============================================================
+# A bank output that misses setup by less than this slack (ps), with
+# its nearest load farther than the reach (um), gets a buffer at the
+# pin (eco.tcl). The bank's budget assumes a load within about 15 um.
+export CRAG_ECO_BANK_OUTPUT_SLACK  = 20
+export CRAG_ECO_BANK_OUTPUT_REACH  = 20
+export CRAG_ECO_BANK_OUTPUT_BUFFER = BUFx12f_ASAP7_75t_SL
+
+# Setup margin (ps) of the banks' inputs beyond the view, for the
+# slew at the pin that the view's scalar arcs leave out (eco_timing.tcl)
+export CRAG_ECO_BANK_INPUT_MARGIN = 30
+
+# Restarts of the route after DRT-1231 on a pin of an untouched net
+export CRAG_ECO_ACCESS_ROUNDS = 3

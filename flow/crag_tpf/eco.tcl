@@ -2,15 +2,17 @@
 # eco.tcl   Top repair on extracted wires after routing
 # --------------------------------------------------------------
 # The routed wires extract slower than global route's estimate. This
-# round repairs the residue on the extracted wires with only new and
-# resized cells free to move, and routes again only the nets it
-# changed.
+# round repairs the residue on the extracted wires of the routed top
+# (after the route fix stage) with only new and resized cells free to
+# move, and routes again only the nets it changed, and the nets at
+# the layout markers that eco.mk lists.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_5_fix.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(CRAG_ROOT)/flow/crag_tpf/route_eco.tcl
 
-set ::crag_eco_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+set ::crag_eco_spef $::env(RESULTS_DIR)/5_6_eco_routed.spef
 source $::env(CRAG_ROOT)/flow/crag_tpf/eco_timing.tcl
 
 set block [ord::get_db_block]
@@ -18,7 +20,7 @@ set start [clock seconds]
 
 set before [crag_eco_figures]
 puts [crag_eco_line routed $before]
-set figures [open $::env(RESULTS_DIR)/5_4_eco_before.txt w]
+set figures [open $::env(RESULTS_DIR)/5_6_eco_before.txt w]
 puts $figures $before
 close $figures
 
@@ -110,6 +112,79 @@ utl::info FLW 972 "ECO: [llength $far_nets] nets on the flights to banks $::env(
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
+# ==============================================================
+# Bank outputs over their load
+# ==============================================================
+# The bank's outputs are budgeted for a top repeater within about
+# 15 um of the pin (4 fF). In top-route-12, 437 of the 560 bank
+# outputs drove more than 6 fF, and the read data of banks 6 and 7
+# up to 38 fF: u_bank6/cfg_rdata[4] then took 297 ps from the clock
+# pin with a 113 ps transition, against 245 ps at 3 fF. Each bank
+# output that misses setup by the margin below and whose nearest load
+# lies farther than the reach gets a buffer at the pin. The long net,
+# which keeps its name and loads, loses its extracted wire when its
+# driver changes, so until it is routed again this session times it
+# with its extracted wire capacitance as a lumped load.
+proc crag_net_wire_cap {name} {
+  sta::redirect_string_begin
+  report_net -digits 3 $name
+  set text [sta::redirect_string_end]
+  set cap 0.0
+  if {[regexp {Wire capacitance:\s+(\S+)} $text -> field]} {
+    foreach value [split $field -] { set cap [expr {max($cap, $value)}] }
+  }
+  return $cap
+}
+
+proc crag_bank_output_buffers {block} {
+  set master [[ord::get_db] findMaster $::env(CRAG_ECO_BANK_OUTPUT_BUFFER)]
+  if {$master eq "NULL"} { utl::error FLW 994 "ECO: no cell $::env(CRAG_ECO_BANK_OUTPUT_BUFFER)." }
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(CRAG_ECO_BANK_OUTPUT_REACH) * $dbu}]
+  set buffered {}
+  foreach index {0 1 2 3 4 5 6 7} {
+    set bank [$block findInst u_bank$index]
+    foreach iterm [$bank getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin_name u_bank$index/[[$iterm getMTerm] getName]
+      set slack [get_property [get_pins $pin_name] slack_max]
+      if {$slack >= $::env(CRAG_ECO_BANK_OUTPUT_SLACK)} continue
+      lassign [$iterm getAvgXY] found px py
+      set nearest ""
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} continue
+        lassign [$load getAvgXY] found lx ly
+        set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+      }
+      if {$nearest eq "" || $nearest <= $reach} continue
+
+      set wire_cap [crag_net_wire_cap [$net getName]]
+      set label [string map {[ _ ] {} / _} $pin_name]
+      set short [odb::dbNet_create $block "${label}_eco"]
+      set buffer [odb::dbInst_create $block $master "eco_out_$label"]
+      $iterm disconnect
+      $iterm connect $short
+      [$buffer findITerm A] connect $short
+      [$buffer findITerm Y] connect $net
+      # Just above the bank's north edge, where its pins are; the
+      # legalizer moves it onto a row of the band
+      set edge [[$bank getBBox] yMax]
+      $buffer setLocation [expr {round($px - [$master getWidth] / 2)}] $edge
+      $buffer setPlacementStatus PLACED
+      set_load $wire_cap [get_nets [$net getName]]
+      lappend buffered [format "%s (%.1f ps, %.1f fF, %.1f um)" $pin_name $slack $wire_cap [expr {$nearest / double($dbu)}]]
+    }
+  }
+  return $buffered
+}
+
+set bank_buffers [crag_bank_output_buffers $block]
+utl::info FLW 995 "ECO: [llength $bank_buffers] bank outputs buffered at the pin[expr {[llength $bank_buffers] ? ": [join $bank_buffers {, }]" : ""}]."
+puts [crag_eco_line bank_out [crag_eco_figures]]
+
 # Slew and setup are repaired by sizing alone. A resized cell keeps
 # its nets and their extracted wires, so this session times it
 # correctly. A new repeater splits a net whose extracted wire then
@@ -126,7 +201,7 @@ puts [crag_eco_line setup [crag_eco_figures]]
 # Slew by sizing up the driver of each net over the limit, one step
 # a round, within the driver's threshold flavour
 proc crag_slew_drivers {block} {
-  set report $::env(RESULTS_DIR)/5_4_eco_slew.txt
+  set report $::env(RESULTS_DIR)/5_6_eco_slew.txt
   report_check_types -max_slew -violators > $report
   set stream [open $report r]
   set drivers [dict create]
@@ -169,9 +244,28 @@ proc crag_upsize {inst} {
   return 1
 }
 
+# A driver at the largest size of its flavour goes to the SLVT cell of
+# the same size and layout, the strongest drive the kit has for it. In
+# eco-12a the RVT BUFx16f driving 243 um of wire into wire15288 was
+# left at 322.6 ps of slew that way.
+proc crag_faster {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} faster]} { return 0 }
+  set master [[ord::get_db] findMaster $faster]
+  if {$master eq "NULL"} { return 0 }
+  $inst swapMaster $master
+  return 1
+}
+
 for {set round 1} {$round <= $::env(CRAG_ECO_SLEW_ROUNDS)} {incr round} {
   set sized 0
-  foreach inst [crag_slew_drivers $block] { incr sized [crag_upsize $inst] }
+  foreach inst [crag_slew_drivers $block] {
+    if {[crag_upsize $inst]} {
+      incr sized
+    } else {
+      incr sized [crag_faster $inst]
+    }
+  }
   utl::info FLW 979 "ECO slew round $round: $sized drivers sized up."
   if {$sized == 0} break
 }
@@ -238,6 +332,62 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 973 "ECO: $changed nets changed or new ($far_changed on the far flights), $added cells added, $resized resized."
+
+# ==============================================================
+# Nets at layout markers
+# ==============================================================
+# Sign-off's layout check reads rules that the detailed router does
+# not model, such as V1.S.2 between two V1 cuts whose M2 end caps
+# meet corner to corner. eco.mk lists such markers (x and y in um)
+# from the sign-off run of the database that this stage reads; the
+# signal and clock nets with a shape within CRAG_ECO_MARKER_REACH of
+# a marker lose their wires and are routed again with the changed
+# nets. A marker that meets no net, or only the clock trunk, stops
+# the stage: the list then belongs to another database.
+proc crag_marker_nets {block x y reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set x1 [expr {round(($x - $reach) * $dbu)}]
+  set y1 [expr {round(($y - $reach) * $dbu)}]
+  set x2 [expr {round(($x + $reach) * $dbu)}]
+  set y2 [expr {round(($y + $reach) * $dbu)}]
+  set found {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $paths begin [$net getWire]
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape xMax] >= $x1 && [$shape xMin] <= $x2 && [$shape yMax] >= $y1 && [$shape yMin] <= $y2} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} { lappend found $net }
+  }
+  return $found
+}
+
+set marker_nets 0
+foreach {x y} $::env(CRAG_ECO_MARKERS) {
+  set nets [crag_marker_nets $block $x $y $::env(CRAG_ECO_MARKER_REACH)]
+  set names {}
+  foreach net $nets {
+    if {[$net getNonDefaultRule] ne "NULL"} continue
+    lappend names [$net getName]
+    odb::dbWire_destroy [$net getWire]
+    incr marker_nets
+  }
+  if {[llength $names] == 0} {
+    utl::error FLW 985 "ECO: no net to route again at the marker ($x, $y) um."
+  }
+  utl::info FLW 986 "ECO: marker at ($x, $y) um, routed again: [join $names {, }]."
+}
+incr changed $marker_nets
 if {$changed > $::env(CRAG_ECO_MAX_NETS)} {
   utl::error FLW 974 "ECO: $changed nets changed, more than the $::env(CRAG_ECO_MAX_NETS) of a residue; the routed database needs another pass of the flow, not an ECO."
 }
@@ -337,9 +487,71 @@ utl::info FLW 983 "ECO: [dict size $trunk] clock trunk nets held at their drawn 
 # ==============================================================
 # The router keeps the wires that exist and routes nets that have
 # guides and no wires.
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-detailed_route -output_drc $drc_report \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# The router can stop with DRT-1231 on a pin of a net that the ECO
+# left alone, whose access a new neighbour took (eco-12b:
+# u_dispatch/lookup_valid[4]$_SDFF_PN0_/SI in the router's third
+# pass). The nets of such pins, named in this stage's log, lose their
+# wires too and the route starts again, for at most
+# CRAG_ECO_ACCESS_ROUNDS restarts.
+set ::crag_access_pins {}
+proc crag_eco_route {block report} {
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report \
+                   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] || $attempt >= $::env(CRAG_ECO_ACCESS_ROUNDS)} {
+      error $message
+    }
+    set stream [open $::env(LOG_DIR)/5_6_eco.log r]
+    set text [read $stream]
+    close $stream
+    set nets {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set pin [string map [list \\ {}] $pin]
+      if {[lsearch -exact $::crag_access_pins $pin] >= 0} continue
+      lappend ::crag_access_pins $pin
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 997 "ECO route: DRT-1231 on $pin, which has no net here."
+      }
+      lappend nets [$iterm getNet]
+    }
+    if {[llength $nets] == 0} { error $message }
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    utl::warn FLW 996 "ECO route: DRT-1231 on [join $::crag_access_pins {, }]; their nets are routed again."
+  }
+}
+
+set drc_report $::env(REPORTS_DIR)/5_6_eco_drc.rpt
+crag_eco_route $block $drc_report
+
+# Nets that the router leaves with violations lose their wires and
+# are routed again, with every other wire held, as in the route fix
+# stage, for at most CRAG_ECO_FIX_ROUNDS rounds, the trunk still held.
+lassign [crag_route_violations $drc_report] violations names kinds
+set fixes {}
+for {set round 1} {$violations > 0 && $round <= $::env(CRAG_ECO_FIX_ROUNDS)} {incr round} {
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 987 "ECO route fix: no net $name." }
+    # A held trunk net keeps its drawn wire; its neighbour moves.
+    if {[$net getNonDefaultRule] ne "NULL"} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  set drc_report $::env(REPORTS_DIR)/5_6_eco_fix${round}_drc.rpt
+  crag_eco_route $block $drc_report
+  set before_fix $violations
+  lassign [crag_route_violations $drc_report] violations names kinds
+  lappend fixes "round $round: [llength $names] nets, $before_fix violations before, $violations after"
+  utl::info FLW 989 "ECO route fix [lindex $fixes end]."
+}
 
 # Trunk released
 dict for {name held} $trunk {
@@ -353,14 +565,7 @@ dict for {name held} $trunk {
   $wire attach $net
 }
 
-set violations 0
-set stream [open $drc_report r]
-while {[gets $stream line] >= 0} {
-  if {[string match "violation type:*" $line]} { incr violations }
-}
-close $stream
-
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_6_eco_antennas.log
 if {![design_is_routed -verbose]} {
   utl::error FLW 981 "ECO route: nets left unrouted."
 }
@@ -372,13 +577,13 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-set summary [open $::env(RESULTS_DIR)/5_4_eco_summary.txt w]
-puts $summary [dict create nets $changed far_nets $far_changed cells $added resized $resized \
-  violations $violations minutes [expr {([clock seconds] - $start) / 60.0}]]
+set summary [open $::env(RESULTS_DIR)/5_6_eco_summary.txt w]
+puts $summary [dict create nets $changed far_nets $far_changed marker_nets $marker_nets access_pins $::crag_access_pins cells $added resized $resized \
+  violations $violations fixes $fixes minutes [expr {([clock seconds] - $start) / 60.0}]]
 close $summary
 
 if {$violations > 0} {
-  write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
-  utl::error FLW 976 "ECO route: $violations violations left (see $drc_report); the database is kept as 5_4_eco_failed.odb."
+  write_db $::env(RESULTS_DIR)/5_6_eco_failed.odb
+  utl::error FLW 976 "ECO route: $violations violations left (see $drc_report); the database is kept as 5_6_eco_failed.odb."
 }
-write_db $::env(RESULTS_DIR)/5_4_eco_unchecked.odb
+write_db $::env(RESULTS_DIR)/5_6_eco_unchecked.odb

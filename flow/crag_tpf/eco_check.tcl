@@ -6,40 +6,56 @@
 # that passed now fails. A slack that stays met may shrink.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_unchecked.odb 5_route.sdc
+load_design 5_6_eco_unchecked.odb 5_route.sdc
 
-set ::crag_eco_spef $::env(RESULTS_DIR)/5_4_eco.spef
+set ::crag_eco_spef $::env(RESULTS_DIR)/5_6_eco.spef
 source $::env(CRAG_ROOT)/flow/crag_tpf/eco_timing.tcl
 
-set stream [open $::env(RESULTS_DIR)/5_4_eco_before.txt r]
+set stream [open $::env(RESULTS_DIR)/5_6_eco_before.txt r]
 set before [read $stream]
 close $stream
-set stream [open $::env(RESULTS_DIR)/5_4_eco_summary.txt r]
+set stream [open $::env(RESULTS_DIR)/5_6_eco_summary.txt r]
 set summary [read $stream]
 close $stream
 
-# Violations after each pass of the router, from the ECO's log
+# Violations after each pass of the router, from the ECO's log. A
+# pass that a DRT-1231 stopped has a start and no count; it is counted
+# as stopped.
 set passes {}
-set stream [open $::env(LOG_DIR)/5_4_eco.log r]
+set stopped 0
+set pending ""
+set stream [open $::env(LOG_DIR)/5_6_eco.log r]
 while {[gets $stream line] >= 0} {
   if {[regexp {DRT-0195\] Start (\d+)} $line -> pass]} {
-    lappend passes $pass
+    if {$pending ne ""} { incr stopped }
+    set pending $pass
   } elseif {[regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> count]} {
-    lappend passes $count
+    if {$pending eq ""} { utl::error FLW 998 "A count of violations without its pass in 5_6_eco.log." }
+    lappend passes $pending $count
+    set pending ""
+  } elseif {[string match *DRT-1231* $line] && $pending ne ""} {
+    incr stopped
+    set pending ""
   }
 }
 close $stream
-if {[llength $passes] == 0 || [llength $passes] % 2} {
-  utl::error FLW 980 "No complete pass of the detailed router in 5_4_eco.log."
+if {$pending ne ""} { incr stopped }
+if {[llength $passes] == 0} {
+  utl::error FLW 980 "No complete pass of the detailed router in 5_6_eco.log."
 }
 
 set after [crag_eco_figures]
 set lines [list [crag_eco_line routed $before] [crag_eco_line repaired $after]]
 dict with summary {
   lappend lines "ECO changed    $nets nets ($far_nets on the far flights), $cells cells added, $resized resized"
+  lappend lines "ECO markers    $marker_nets nets routed again at sign-off's layout markers"
   lappend lines "ECO route      [join [lmap {pass count} $passes { format "pass %d %d" $pass $count }] {, }]; $violations left, [format %.1f $minutes] minutes"
+  foreach fix $fixes { lappend lines "ECO route fix  $fix" }
+  if {[llength $access_pins]} {
+    lappend lines "ECO access     $stopped passes stopped by DRT-1231; nets of [join $access_pins {, }] routed again"
+  }
 }
-set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+set report [open $::env(REPORTS_DIR)/5_6_eco.rpt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]

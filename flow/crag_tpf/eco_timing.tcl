@@ -9,6 +9,16 @@ set ::clock_tree_built 1
 read_sdc $::env(CRAG_SDC)
 set_propagated_clock [all_clocks]
 
+# The bank's view times each input's setup by a scalar arc, taken at
+# a sharp transition. The top drives the bank's inputs through up to
+# 150 um of wire: in flat timing of eco-12a the input buffer behind
+# u_bank7/train_prev[34] took 95 ps at the transition it gets, and
+# bank 7's inputs missed setup by 20.9 ps where the view read +8.3 ps.
+# The ECO times the banks' inputs with CRAG_ECO_BANK_INPUT_MARGIN of
+# setup uncertainty at their clock pins on top of the 30 ps of
+# ports.sdc.
+set_clock_uncertainty -setup [expr {30 + $::env(CRAG_ECO_BANK_INPUT_MARGIN)}] [get_pins u_bank*/clk]
+
 # ASAP7 has one set of extraction rules, so both corners read the
 # same SPEF. Each corner reads it on its own, because a SPEF read
 # once leaves the fast corner's hold about 6 ps off sign-off's.

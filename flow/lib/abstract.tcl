@@ -53,13 +53,18 @@ foreach net [$block getNets] {
   }
 }
 
-if {[info exists ::env(CRAG_SPEF)] && $::env(CRAG_SPEF) ne ""} {
+# A routed bank is timed on the final stage's SPEF, the extraction
+# that sign-off repeats. Parasitics extracted in this session were not
+# used by the timer: bank-route-7's slow view, so written, read a clock
+# tree of 62 to 90 ps where the SPEF gives 113 to 175 ps, and a clock
+# to cfg_rdata[4] of 177 ps where the bank times 270 ps.
+if {$routed} {
+  if {![info exists ::env(CRAG_SPEF)] || ![file isfile $::env(CRAG_SPEF)]} {
+    puts "Error: a routed bank needs its final SPEF (CRAG_SPEF)"
+    exit 1
+  }
   read_spef $::env(CRAG_SPEF)
   set source "parasitics from [file tail $::env(CRAG_SPEF)]"
-} elseif {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set source "extracted parasitics"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
