@@ -691,20 +691,23 @@ top-route-12 gave the arrivals below, in ps from the ``clk`` pin at SS,
 early and late with the 5% derates.
 
 ========================  ==============  ==============  ==============
-Point                     Budget          top-route-12    top-route-11
+Point                     Budget          eco-12d         top-route-12
 ========================  ==============  ==============  ==============
-Bank pins, late           345-360         370.5-379.0     377.7-390.5
-Bank registers            500-560         458.9-575.3     464.6-587.5
-Top registers             500-560         452.4-559.4     468.3-606.5
-Skew, every flop          100             51.4            62.9
+Bank pins, late           345-360         383.5-391.6     370.5-379.0
+Bank registers            500-560         458.9-575.4     458.9-575.3
+Top registers             500-560         452.3-559.3     452.4-559.4
+Skew, every flop          100             51.6            51.4
 ========================  ==============  ==============  ==============
 
-The bank pins are reached within 8.5 ps of each other, and the bank's
-tree takes 139 to 204 ps (bank-route-7). With two taps and gate and leaf
+The bank pins are reached within 8.1 ps of each other, and the bank's
+tree takes 139 to 204 ps (bank-route-7). The bank pin figures of eco-12d
+come from the bank's views of its final SPEF, whose clock pin carries the
+14.0 fF of the bank's clock input net; the registers' figures come from
+flat timing with both levels' netlists. With two taps and gate and leaf
 groups of at most 24 and 30 registers, the top's registers lie within 35
 ps of each other at their late arrival, against 96 ps with one tap. The
-latest register of the domain, in ``u_bank6``, reaches 575.3 ps against
-the 595 ps limit at SS, and 440.9 ps at FF. The routed H-tree is still
+latest register of the domain, in ``u_bank6``, reaches 575.4 ps against
+the 595 ps limit at SS, and 441.0 ps at FF (eco-12d). The routed H-tree is still
 about 15 ps slower than its budget.
 
 6.6 Bank budgets
@@ -719,6 +722,19 @@ that carries the ``u_bank7`` setup path. Only the functional inputs are
 registered at the pin. ``clk``, ``scan_en``, ``test_mode`` and ``scan_in``
 go straight to their loads, because a registered scan enable would shift
 once more after shift mode ends.
+
+Each bank output is budgeted for a load of 4 fF, a top repeater within
+about 15 um of the pin. Where a bank output misses setup and its nearest
+load is farther than 20 um, the repair on the routed top puts a
+BUFx12f_ASAP7_75t_SL at the pin (12 of the read-data outputs of banks 6
+and 7 in runs eco-12c and eco-12d).
+
+The top times the bank by its Liberty views, written from the bank's
+final SPEF. Their setup and hold arcs are scalars taken at a sharp
+transition at the pin, so the top's repair keeps 30 ps more setup
+margin at the bank inputs, which it drives through up to 150 um of
+wire; flat timing with every bank copy's netlist and parasitics judges
+both levels together.
 
 7. Power
 ========

@@ -49,3 +49,7 @@ top-route-10c,0ed5374 (make signoff from an empty build folder),crag_tpf,routed 
 top-route-12a,782505f (from placement),crag_tpf,stopped in global route: a swap of long-wire buffers just ahead of repair_timing left the parasitics inconsistent (EST-0104),not reached,not reached,not reached,0 (first pass),not reached,not read,top_route_12.rst
 eco-10b,e21aa50 repair stage with the clock trunk held at its drawn width (on top-route-10; 4 threads),crag_tpf,repaired and GDS; signoff routing and clocks pass (0 markers); slack open; not used by the final stage,-62.2 (signoff SS),not read,+7.5 (signoff FF),not run,0 router violations after 4 passes; drc not run,not read,top_route_12.rst
 top-route-12,8125576 (from placement; long-wire buffers, two clock taps, route fix stage),crag_tpf,routed and GDS; signoff OPEN: routing lvs clocks levels record pass; slack (SS setup; shift hold FF) electrical ir drc open,-57.7 (signoff SS); +8.1 (flow GRT),-374 (signoff SS),+2.7 (signoff FF); -1.2 (shift FF),0,15 router violations on 3 nets left by the router and 0 after the route fix; 1 V1.S.2 marker,5598.5 (signoff cell area),top_route_12.rst
+eco-12a,a2dade6 without the bank output buffers and the bank input margin; repair stage on top-route-12 with the bank views as written before (8 threads),crag_tpf,repaired and GDS; signoff slack (with those views) routing clocks pass; 1 slew; stopped in drc; flat setup SS -87.3,+4.2 (ECO session with those views); -85.3 (corrected views),not read,+3.6 (ECO session FF),0,0 router violations after 4 passes (896 first),not read,top_eco_12.rst
+eco-12b,a2dade6 without the bank output buffers and the bank input margin; corrected bank views,crag_tpf,stopped in detailed route (DRT-1231 on a pin of an untouched net),-72.4 (ECO session),-123.4 (ECO session),+7.4 (ECO session FF),not reached,not reached,not read,top_eco_12.rst
+eco-12c,a2dade6 without the bank input margin (12 bank outputs buffered at the pin),crag_tpf,repaired and GDS; signoff slack -67.5; electrical lvs clocks routing pass; stopped in drc,-67.5 (signoff SS),-257.8 (ECO check SS),+7.0 (ECO check FF),0,0 router violations after 4 passes,not read,top_eco_12.rst
+eco-12d,a2dade6 (repair stage on top-route-12's routed database; 8 threads),crag_tpf,repaired and GDS; signoff OPEN: 26 pass; slack (SS setup on the register read return) ir drc open; flat setup SS -57.7,-58.2 (signoff SS),-306.6 (signoff SS),+7.3 (signoff FF),0,0 router violations after 4 passes (2815 first); 1 V1.S.2 marker,5612.4 (signoff cell area),top_eco_12.rst
