@@ -138,10 +138,10 @@ S11  minor     The clock trunk was put on M7, which is vertical in   Trunk on M6
 S12  minor     Feedback for a line of the old context, reported      Stated as a limit, because the tag pipeline carries   none, stated limit
                after the acknowledge, is counted for the new         no generation bit (2.10)
                context
-S13  minor     Register rules could not be checked: bank-range read  Bank range always acknowledges in n+4, STATUS         bench run registers
-               latency, a STATUS bit that always read 1, threshold   removed, threshold used as written, epoch counter
-               above 16, epoch start, read timing of changing        loaded at reset release, read value defined
-               counts                                                (interface 2.4, 3, 6)
+S13  minor     Register rules could not be checked: bank-range read  Bank range always acknowledges in n+4 (n+5 since      bench run registers
+               latency, a STATUS bit that always read 1, threshold   section 6), STATUS removed, threshold used as
+               above 16, epoch start, read timing of changing        written, epoch counter loaded at reset release,
+               counts                                                read value defined (interface 2.4, 3, 6)
 S14  minor     Registering ``scan_en`` at the bank pin would shift   Only functional inputs are registered at the pin      scan shift simulation (make check-
                once more after shift mode ends                       (interface 4)                                         scan-bank)
 S15  minor     Bank outputs and top ports had no minimum delays, so  Bank outputs change no earlier than the mean          not yet run: flat hold at FF
@@ -187,4 +187,39 @@ C8   minor     The SRAM clock pins were under the limits in the      The flat ch
                specification but not in the flat check
 C9   minor     The port net was given as 5 ps in one place and       One figure, from the tree stage                       top-route-8, clock report
                35 ps in another
+===  ========  ====================================================  ====================================================  ==================================
+
+6. Review of the register read return stage
+============================================
+
+Run eco-12d missed setup at SS on the register read return from banks 5
+to 7 (-58.2 ps): one cycle from a bank's read register over up to 970 um
+and the eight-way OR with the merge of the top's own read data. The OR is
+now registered on its own, with a synchronous reset, and the read data
+register takes it one cycle later, so a bank counter read is acknowledged
+in cycle n+5 (Crag-TPF interface specification, section Register port).
+The change was reviewed before any layout of it, case by case: a read
+alone, reads at the earliest following edge in both orders, a minimum
+reset at every phase of a bank read and the first request after reset,
+unmapped bank addresses, flushes and QUOTA writes around a read, and scan.
+Every case holds. The bench passes with it (every test of the sign-off
+bench, and the register rules with an acknowledge after 5 cycles in the
+bank range), as does the four-state reset check. The findings are listed
+below.
+
+===  ========  ====================================================  ====================================================  ==================================
+Id   Severity  Failing case                                          Fix                                                   Covered by
+===  ========  ====================================================  ====================================================  ==================================
+R1   minor     The row for the bank range in section 4 still gave    Row S13 gives both figures                            this table
+               an acknowledge in n+4
+R2   minor     The bench's minimum reset in the middle of a bank     Open: a directed sweep of the reset phase is to be    bench runs reset_mid (k = 3) and
+               counter read starts it at one phase (k = 3); the      added to the bench                                    reset_random (other phases by
+               new phases k = 4 and 5 are reached only by chance                                                           chance)
+R3   minor     The synchronous reset of the new register puts an     Kept, since reset clears every register; the next     not yet run: top layout of this RTL
+               AND on the late path, about 20 to 30 ps, against an   top run from synthesis shows the margin; without      from synthesis
+               estimated margin of +15 to +35 ps                     the reset the register is zero from r+3, before
+                                                                     release at r+5
+R4   minor     A new short path from the registered read data to     Hold at FF between the two clock taps is judged by    not yet run: flat hold at FF of
+               the read data register crosses the top's two clock    sign-off and flat timing                              this RTL
+               taps
 ===  ========  ====================================================  ====================================================  ==================================

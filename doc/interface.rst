@@ -105,7 +105,7 @@ Request                    Acknowledge
 =========================  ====================================================
 Top register, read/write   cycle n+1
 QUOTA write                cycle n+1
-Bank counter read          cycle n+4
+Bank counter read          cycle n+5
 SLOT write                 after the flush of the slot (section 5)
 First request after reset  starts when every bank has finished its sweep
 =========================  ====================================================
@@ -113,7 +113,7 @@ First request after reset  starts when every bank has finished its sweep
 A write to a read-only or unmapped address changes nothing and is
 acknowledged in cycle n+1. A read of an unmapped address returns zero in
 cycle n+1, except in the bank range 0x100 to 0x1FF, where every read is
-acknowledged in cycle n+4.
+acknowledged in cycle n+5.
 
 3. Registers
 ============

@@ -52,7 +52,7 @@ module crag_top_regs
   localparam logic [OCC_W-1:0] QUOTA_RESET   = 11'h400;
   localparam logic [15:0]      EPOCH_RESET   = 16'h1000;
   localparam logic [4:0]       COUNTER_LAST  = CNT_FILTER_DROP;
-  localparam logic [1:0]       BANK_WAIT_END = 2'd2;
+  localparam logic [1:0]       BANK_WAIT_END = 2'd3;
 
   typedef enum logic [2:0] {
     PORT_IDLE,
@@ -94,6 +94,7 @@ module crag_top_regs
   logic                              ack_next;
   logic [31:0]                       top_read_data;
   logic [COUNT_W-1:0]                bank_read_data;
+  logic [COUNT_W-1:0]                bank_read_q;
 
   // ------------------------------------------------------------
   // Request capture
@@ -304,12 +305,21 @@ module crag_top_regs
 
   // A bank drives cfg_rdata only in the cycle of its read return, and only
   // the addressed bank gets a read, so a plain OR selects it. The bank
-  // outputs arrive late from the far end of the row, which leaves no room
-  // for a select.
+  // outputs arrive late from the far end of the row, up to 970 um away,
+  // so the OR is registered on its own and the read data register takes
+  // it one cycle later. A bank counter read is acknowledged in cycle n+5.
   always_comb begin
     bank_read_data = '0;
     for (int b = 0; b < BANKS; b++) begin
       bank_read_data = bank_read_data | cfg_rdata[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_read_q <= '0;
+    end else begin
+      bank_read_q <= bank_read_data;
     end
   end
 
@@ -324,12 +334,11 @@ module crag_top_regs
     end
   end
 
-  // The read data register has no reset, to keep the late bank data one
-  // gate shorter. Its input is zero throughout a reset of the minimum
-  // length, because the banks are in reset two cycles after the top and
-  // no request executes.
+  // The read data register has no reset. Its input is zero from the
+  // second cycle of a reset, because the registered bank read data is
+  // reset and no request executes.
   always_ff @(posedge clk) begin
-    reg_rdata_q <= 32'(bank_read_data) | (top_read_data & {32{exec_simple && !request_write}});
+    reg_rdata_q <= 32'(bank_read_q) | (top_read_data & {32{exec_simple && !request_write}});
   end
 
 endmodule

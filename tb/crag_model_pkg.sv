@@ -1282,13 +1282,13 @@ package crag_model_pkg;
     // ----------------------------------------------------------
     // Registers
     // ----------------------------------------------------------
-    // Acknowledge latency of a request: 1, 4, 0 for SLOT writes, -1 for
+    // Acknowledge latency of a request: 1, 5, 0 for SLOT writes, -1 for
     // the bank addresses that may answer either way.
     function int ack_latency(bit write, bit [11:0] addr);
       if (write)
         return (addr < 12'h010) ? 0 : 1;
       if (addr >= 12'h100 && addr <= 12'h1FF)
-        return 4;
+        return 5;
       return 1;
     endfunction
 

@@ -997,7 +997,7 @@ module crag_tpf_tb;
     fb_mode = 0;
     idle(40);
 
-    // Counters of every bank, acknowledged in cycle n+4
+    // Counters of every bank, acknowledged in cycle n+5
     for (int b = 0; b < 8; b++)
       read_bank_counters(b);
     for (int b = 0; b < 8; b++)

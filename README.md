@@ -15,7 +15,13 @@ The routed top of run eco-12d, 1,039.716 by 173.270 um: the top's own
 logic at the west end, the eight banks in one row, and the top's M6 wires
 over the banks' upper part.
 
-**Status: release 1.3, not signed off.** The bank is signed off (run
+**Status: release 1.3 (commit 034bf1e), not signed off.** At this later
+commit the RTL adds a register stage on the register read return, so a
+bank counter read is acknowledged in cycle n+5 (it was n+4). It passes
+the bench and the four-state reset check and was reviewed case by case
+(design review, section 6), but it has not been laid out: every layout
+and sign-off figure below is of release 1.3's RTL, and the next top run
+from synthesis lays out the new one. The bank is signed off (run
 bank-route-7, SIGNOFF PASS, also with `--release`). The top's figures
 come from run eco-12d: top-route-12's routed database (placement, tree
 and route of the flow of commit 8125576) taken through the repair stage
@@ -88,8 +94,8 @@ Open (each stands in `signoff/pending`):
   one cycle from the bank's read register (about 270 ps to the pin),
   up to 970 um of repeated M6 and the eight-way OR into
   `u_regs/reg_rdata_q`. Every repeater is SLVT and the loaded bank
-  outputs are buffered at the pin; a register stage on the read return
-  is an RTL change, not yet made.
+  outputs are buffered at the pin. The register stage on the read return
+  is in the RTL at this commit and not yet laid out.
 - Static drop 4.80% and 6.38% against 2%, third attempt: the M9 and M8
   mesh, at the deck's widest straps, carries the banks' current from the
   120 um bump grid; a denser bump grid is a question for the slice.
