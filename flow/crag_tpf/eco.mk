@@ -47,10 +47,12 @@ export CRAG_ECO_FIX_ROUNDS = 2
 
 # Sign-off's layout markers on rules that the router does not model,
 # x and y in um, from the sign-off run of the routed top that this
-# stage reads (top-route-12: V1.S.2 between the V1 cut of the clock
-# net clk_top_branch_10 and a neighbour's). The nets with a shape
-# within the reach of a marker are routed again.
-export CRAG_ECO_MARKERS      = 43.80 84.61
+# stage reads. The nets with a shape within the reach of a marker are
+# routed again, and a marker that meets no net stops the stage. The
+# list is empty for a new layout. In eco-12d the V1.S.2 marker of
+# top-route-12 at 43.80 84.61 came back: the router put the cut at the
+# same access point of the clock gate's CLK pin.
+export CRAG_ECO_MARKERS      =
 export CRAG_ECO_MARKER_REACH = 0.05
 
 # ==============================================================

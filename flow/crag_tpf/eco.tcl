@@ -373,7 +373,8 @@ proc crag_marker_nets {block x y reach} {
 }
 
 set marker_nets 0
-foreach {x y} $::env(CRAG_ECO_MARKERS) {
+set markers [expr {[info exists ::env(CRAG_ECO_MARKERS)] ? $::env(CRAG_ECO_MARKERS) : ""}]
+foreach {x y} $markers {
   set nets [crag_marker_nets $block $x $y $::env(CRAG_ECO_MARKER_REACH)]
   set names {}
   foreach net $nets {
