@@ -1505,6 +1505,54 @@ module crag_tpf_tb;
       fail($sformatf("%0d of %0d probes of tenant 4 replayed with %0d dropped across the flush of slot 5",
                      served, PROBES, drops_after - drops_before));
     $display("probes across the flush of slot 5: %0d replayed, %0d dropped", served, drops_after - drops_before);
+
+    for (int b = 0; b < BANK; b++)
+      queued_pairs(b);
+  endtask
+
+  // The burst of training pairs in each other bank, so that every slot of
+  // each training queue holds a pair while later pairs are written. The
+  // triggers take sets that this test leaves empty.
+  task automatic queued_pairs(int bank);
+    localparam int PAIRS = 12;
+    bit [39:0] trigger [PAIRS];
+    bit [39:0] successor [PAIRS];
+    bit [39:0] list [$];
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    int        cursor;
+
+    cursor = 32;
+    for (int i = 0; i < PAIRS; i++) begin
+      cursor = empty_set(bank, cursor + 1);
+      trigger[i] = fresh_addr(bank, cursor);
+      successor[i] = fresh_addr(other_bank(bank, i), 200 + i);
+      list.push_back(trigger[i]);
+    end
+    train_chain(7, list, bank);
+    idle(40);
+
+    pf_log_addr.delete();
+    pf_log_tenant.delete();
+    pf_logging = 1;
+    reg_rd(A_BANK + 12'(32 * bank) + 12'h11, drops_before);
+    for (int i = 0; i < PAIRS; i++) begin
+      miss(trigger[i], ctx_of(7));
+      miss(successor[i], ctx_of(7));
+    end
+    idle(100);
+    reg_rd(A_BANK + 12'(32 * bank) + 12'h11, drops_after);
+    if (drops_after != drops_before)
+      fail($sformatf("%0d of %0d training pairs of a burst dropped in bank %0d", drops_after - drops_before, PAIRS,
+                     bank));
+    for (int i = 0; i < PAIRS; i++)
+      miss_gap(trigger[i], ctx_of(7), 10);
+    idle(100);
+    pf_logging = 0;
+    for (int i = 0; i < PAIRS; i++)
+      if (logged(4'd7, successor[i]) == 0)
+        fail($sformatf("trigger %h of a burst pair does not replay its successor %h in bank %0d", trigger[i],
+                       successor[i], bank));
   endtask
 
   // Training pairs into one bank all through a flush slow its sweep down,
@@ -1934,6 +1982,8 @@ module crag_tpf_tb;
     bit [39:0] list [$];
     bit [39:0] way_line [4][3][4];
     bit [39:0] next_line [4][3][4];
+    bit [39:0] free_line [4][3];
+    bit [39:0] free_next [4][3];
     bit [31:0] data;
     int        written;
     int        owner;
@@ -1990,8 +2040,49 @@ module crag_tpf_tb;
       end
       misses_under_writes(owner, list, bank, written, 32'd0);
     end
+
+    // Free second row for rowless hits of every way, while the first row
+    // belongs to a tenant under its quota, which the hit may not take
+    for (int hit = 0; hit < 4; hit++) begin
+      bit [39:0] held_line [$];
+      bit [39:0] held_next [$];
+      bit [39:0] lower [$];
+      bit [39:0] upper [$];
+      for (int r = 0; r < 3; r++) begin
+        cursor = empty_set(bank, cursor + 1);
+        held_line.push_back(fresh_addr(bank, cursor));
+        held_next.push_back(spare_line(bank));
+        for (int w = 1; w < hit; w++)
+          upper.push_back(fresh_addr(bank, cursor));
+        free_line[hit][r] = fresh_addr(bank, cursor);
+        free_next[hit][r] = spare_line(bank);
+        if (hit == 0)
+          lower.push_back(free_line[hit][r]);
+        else
+          upper.push_back(free_line[hit][r]);
+      end
+      if (hit == 0)
+        train_chain(trainer, lower, bank, 4);
+      train_chain(owner, held_line, bank, 4);
+      if (hit > 0)
+        train_chain(trainer, upper, bank, 4);
+      for (int r = 0; r < 3; r++) begin
+        miss_gap(held_line[r], ctx_of(owner), 4);
+        miss_gap(held_next[r], ctx_of(owner), 4);
+      end
+      list.delete();
+      for (int r = 0; r < 3; r++) begin
+        list.push_back(free_line[hit][r]);
+        list.push_back(free_next[hit][r]);
+      end
+      misses_under_writes(trainer, list, bank, written, 32'd0);
+    end
     reg_wr(A_QUOTA + 12'(written), 32'h400);
     idle(16);
+
+    for (int hit = 0; hit < 4; hit++)
+      for (int r = 0; r < 3; r++)
+        miss_gap(free_line[hit][r], ctx_of(trainer), 5);
 
     for (int hit = 0; hit < 4; hit++) begin
       int first;
@@ -2270,6 +2361,7 @@ module crag_tpf_tb;
       filter_purge(b);
     end
     filter_entries(7);
+    filter_gaps();
   endtask
 
   // Lines that differ from one base line in a single bit each
@@ -2442,6 +2534,56 @@ module crag_tpf_tb;
         fail($sformatf("line %0d of a full filter prefetched %0d times after expiry in bank %0d", i,
                        logged(6, next_line[i]), bank));
     reg_rd(A_BANK + 12'(32 * bank) + 12'h14, bank_data);
+  endtask
+
+  // Hits whose middle candidate is already in the filter, so that the
+  // third one takes the entry right after the first. A hit of a trigger
+  // with that middle line as its only successor goes just before, and
+  // each hit moves the write position by three, so the third candidate
+  // reaches every entry of every bank. A second hit right after must
+  // find both candidates.
+  task automatic filter_gaps();
+    bit [39:0] single [8][FILTER_DEPTH];
+    pattern_t  three [8][FILTER_DEPTH];
+    int set;
+
+    for (int b = 0; b < 8; b++) begin
+      set = 160;
+      foreach (three[b][k]) begin
+        set = empty_set(b, set + 1);
+        single[b][k] = fresh_addr(b, set);
+        set = empty_set(b, set + 1);
+        three[b][k].trigger = fresh_addr(b, set);
+        three[b][k].spacer = own_line(6, other_bank(b, k + 3));
+        for (int i = 0; i < 3; i++)
+          three[b][k].successors[i] = own_line(6, other_bank(b, k + i));
+        train_pattern(6, three[b][k], 4);
+      end
+      for (int round = 0; round < 2; round++)
+        foreach (three[b][k]) begin
+          miss_gap(single[b][k], ctx_of(6), 4);
+          miss_gap(three[b][k].successors[1], ctx_of(6), 4);
+        end
+    end
+    idle(1100);
+
+    pf_log_addr.delete();
+    pf_log_tenant.delete();
+    pf_logging = 1;
+    for (int b = 0; b < 8; b++)
+      foreach (three[b][k]) begin
+        miss_gap(single[b][k], ctx_of(6), 8);
+        miss_gap(three[b][k].trigger, ctx_of(6), 8);
+        miss_gap(three[b][k].trigger, ctx_of(6), 8);
+      end
+    idle(40);
+    pf_logging = 0;
+    for (int b = 0; b < 8; b++)
+      foreach (three[b][k])
+        for (int i = 0; i < 3; i++)
+          if (logged(6, three[b][k].successors[i]) != 1)
+            fail($sformatf("successor %0d of hit %0d prefetched %0d times beside a repeated one in bank %0d", i, k,
+                           logged(6, three[b][k].successors[i]), b));
   endtask
 
   // Filter entries of a flushed tenant go, those of its neighbours stay

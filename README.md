@@ -22,10 +22,14 @@ the bench and the four-state reset check and was reviewed case by case
 (design review, section 6), but it has not been laid out: every layout
 and sign-off figure below is of release 1.3's RTL, and the next top run
 from synthesis lays out the new one. The changed RTL also changed the
-top's mutant draw, and five mutants of its control draw survive the top
-bench (92, 97, 100, 101 and 105, in the filter, training queue,
-allocation and sweep of single bank copies); the draw still passes (15
-of 20), and each survivor needs a test or a proof. The bank is signed off (run
+top's mutant draw: three new checks of the top bench (filter gaps in
+every bank, a training burst in every bank, rowless hits of every way
+during QUOTA writes) kill four of its new survivors, and the control
+draw passes at 19 of 20. Mutant 105 (a sweep step that ignores its
+issue count in one bank) survives: its only effect at the ports is a
+one-cycle delay of prefetches near the end of a flush, which the
+specification allows, so no test or output-equivalence proof can retire
+it. The bank is signed off (run
 bank-route-7, SIGNOFF PASS, also with `--release`). The top's figures
 come from run eco-12d: top-route-12's routed database (placement, tree
 and route of the flow of commit 8125576) taken through the repair stage
