@@ -231,11 +231,17 @@ check-partitions:
 	$(call require_file,$(CHECK_TOP_DB))
 	$(call figure_run,partitions,partitions_top,CHECK_DB=$(CHECK_TOP_DB) CHECK_BLOCKS="$(CHECK_BLOCKS)")
 
+# The bank's clock latency is tabled over these transitions at its
+# clock pin, with no driving cell, and read at the top for each bank
+# at the transition that the top's tree gives it (SS).
+LATENCY_SLEWS := 10 20 40 60 80 100 120 160
+
 check-latency-bank:
 	$(call require_file,$(CHECK_BANK_DB))
 	$(call require_file,$(BANK_LIBS))
 	$(call figure_run,clock_latency,latency_bank,CHECK_DB=$(CHECK_BANK_DB) CHECK_LIBS="$$(cat $(BANK_LIBS))" \
-	  CHECK_SDC=constraints/crag_bank/flow.sdc CHECK_SPEF=$(CHECK_BANK_SPEF) CHECK_LATENCY_OUT=$(FIGURE_BUILD)/crag_bank.latency)
+	  CHECK_SDC=constraints/crag_bank/views.sdc CHECK_SPEF=$(CHECK_BANK_SPEF) CHECK_LATENCY_OUT=$(FIGURE_BUILD)/crag_bank.latency \
+	  CHECK_LATENCY_SLEWS="$(LATENCY_SLEWS)")
 
 check-latency: check-latency-bank
 	$(call require_file,$(CHECK_TOP_DB))

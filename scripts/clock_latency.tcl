@@ -31,13 +31,32 @@ proc verdict {rule ok detail} {
 # Sinks
 # ==============================================================
 # Register and SRAM clock pins, rising edge, late and early. A
-# hardened bank is one sink group at the top: its own table, from
-# its own run, is added to the arrival at its clock pin.
+# hardened bank is one sink group at the top. Its own run tables its
+# registers' arrivals from the clock pin over a range of transitions
+# at that pin, and the row at the transition that the top's tree gives
+# the pin is added to the arrival there. A driving cell in the bank's
+# SDC would add its own delay, which that arrival already holds.
 set inner [dict create]
 if {[info exists ::env(CHECK_BLOCK_LATENCY)] && $::env(CHECK_BLOCK_LATENCY) ne ""} {
   set handle [open $::env(CHECK_BLOCK_LATENCY)]
-  foreach {master early mean late} [read $handle] { dict set inner $master [list $early $mean $late] }
+  foreach {master slew early mean late} [read $handle] {
+    dict lappend inner $master [list $slew $early $mean $late]
+  }
   close $handle
+}
+
+proc at_slew {table slew} {
+  set below [lindex $table 0]
+  foreach row [lrange $table 1 end] {
+    if {$slew <= [lindex $row 0]} {
+      set fraction [expr {($slew - [lindex $below 0]) / double([lindex $row 0] - [lindex $below 0])}]
+      return [lmap low [lrange $below 1 end] high [lrange $row 1 end] {
+        expr {$low + $fraction * ($high - $low)}
+      }]
+    }
+    set below $row
+  }
+  return {}
 }
 
 set groups [dict create]
@@ -54,7 +73,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [get_pins [$inst getName]/clk]
-  lassign [dict get $inner $master] early mean late
+  set table [lsort -real -index 0 [dict get $inner $master]]
+  set slew [get_property $pin slew_max_rise]
+  set row [expr {$slew < [lindex $table 0 0] ? {} : [at_slew $table $slew]}]
+  if {$row eq {}} {
+    verdict latency_[$inst getName] 0 [format "clock transition %.1f ps at the pin outside the table of %s" $slew $master]
+    continue
+  }
+  lassign $row early mean late
+  puts [format "LATENCY %-14s clock pin transition %.1f ps, arrival %.1f ps" [$inst getName] $slew [get_property $pin arrival_max_rise]]
   dict lappend groups [$inst getName] [list [expr {[get_property $pin arrival_min_rise] + $early}] \
     [expr {[get_property $pin arrival_max_rise] + $late}] [expr {[get_property $pin arrival_max_rise] + $mean}]]
 }
@@ -73,11 +100,37 @@ dict for {name sinks} $groups {
   puts [format "LATENCY %-14s %8d %8.1f %8.1f %8.1f" $name [llength $sinks] $early $mean $late]
   lappend all_early $early
   lappend all_late $late
-  if {$name eq [$block getName] && [info exists ::env(CHECK_LATENCY_OUT)]} {
-    set handle [open $::env(CHECK_LATENCY_OUT) w]
-    puts $handle [format "%s %.1f %.1f %.1f" $name $early $mean $late]
-    close $handle
+}
+
+# ==============================================================
+# Table for the level above
+# ==============================================================
+# The clock pin's transition is swept with no driving cell, so the
+# SDC given here must not set one on the clock pin. The level's own
+# verdict takes the latest arrival over the table.
+if {[info exists ::env(CHECK_LATENCY_OUT)]} {
+  set clock_pins [get_ports [lmap pin [get_property [lindex [all_clocks] 0] sources] {get_full_name $pin}]]
+  set rows {}
+  foreach slew $::env(CHECK_LATENCY_SLEWS) {
+    set_input_transition $slew $clock_pins
+    set sinks {}
+    foreach pin [all_registers -clock_pins] {
+      if {[string match ICG* [[[$pin instance] cell] name]]} continue
+      lappend sinks [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    }
+    set early [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 0}]]
+    set late  [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+    set mean  [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    puts [format "LATENCY %-14s transition %5.1f ps %8.1f %8.1f %8.1f" [$block getName] $slew $early $mean $late]
+    lappend rows [format "%s %.1f %.1f %.1f %.1f" [$block getName] $slew $early $mean $late]
+    if {$late > [lindex $all_late 0]} {
+      set all_early [list $early]
+      set all_late [list $late]
+    }
   }
+  set handle [open $::env(CHECK_LATENCY_OUT) w]
+  puts $handle [join $rows \n]
+  close $handle
 }
 
 set insertion [tcl::mathfunc::max {*}$all_late]

@@ -58,7 +58,7 @@ typical-only SRAM views with a corner derate and are estimates.
 | Mutants caught, bank | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20; the two survivors of each draw and the top's one (issue tag bit 6) proved unobservable by `make prove-mutants`, which sign-off's own proof leaves undecided | bank sign-off `--only bench,mutants` at commit b2ce9d7 |
 | Bank setup at SS and hold | 0 | +3.1 ps setup, +7.5 ps hold (FF) | bank-route-7, `signoff` |
 | Bank static drop | 1% | 0.60% | bank-route-7, `signoff` ir |
-| Bank clock tree, SS | budget 165 to 195 ps | 139.4 to 204.3 ps early to late, mean 182.2 ps | bank-route-7, `make check-latency-bank` |
+| Bank clock tree, SS | budget 165 to 195 ps | 121.6 to 183.4 ps early to late, mean 161.5 ps, at an 80 ps transition at the clock pin (176.5 to 188.3 ps late over 10 to 160 ps) | bank-route-7, `make check-latency-bank` |
 | Bank cells (planned 30,000) | ceiling 48,000 | 29,700 synthesized | bank-route-7 |
 | Top setup at SS | 0 | -58.2 ps on 10 endpoints, all the register read return from `cfg_rdata` of banks 5 to 7 into `u_regs/reg_rdata_q` (top-route-12: -99.0 ps on 29 with the corrected views, -57.7 ps with the former ones) | eco-12d, `signoff` slack |
 | Top setup at TT and FF | 0 | pass | eco-12d, `signoff` slack |
@@ -70,7 +70,7 @@ typical-only SRAM views with a corner derate and are estimates.
 | Flat setup SS / FF | 0 | -57.7 ps / +189.3 ps (top-route-12: -97.3 / +179.8) | eco-12d, `make check-flat-timing` |
 | Flat hold SS / FF | 0 | +25.3 ps / +7.3 ps | eco-12d, `make check-flat-timing` |
 | Flat clock skew, every flop and SRAM | 100 ps | 51.6 ps SS, 50.6 ps FF | eco-12d, `make check-flat-timing` |
-| Clock insertion from `clk` | 595 ps | 575.4 ps SS, 441.0 ps FF; the sum of `make check-latency` reads 595.9 ps (fails) | eco-12d, `make check-flat-timing`, `make check-latency` |
+| Clock insertion from `clk` | 595 ps | 575.4 ps SS, 441.0 ps FF; `make check-latency` also reads 575.4 ps SS | eco-12d, `make check-flat-timing`, `make check-latency` |
 | Hold buffers | under 10% of cell area | 2.02% | eco-12d, `make check-hold` |
 | SLVT share | at most 35% of cells | 25.56% | eco-12d, `make check-slvt` |
 | Channels, bank utilization | at most 12 um, 53% | 9.97 to 10.02 um, 53.27% | eco-12d, `make check-partitions` |
@@ -96,6 +96,12 @@ Closed in this release:
 - Hold in the shift mode: the scan inputs carry the flow's 20 ps of
   input hold margin.
 - Slew: a slew driver at its flavour's largest size goes to SLVT.
+- Clock insertion in `make check-latency`: the bank's run tables its
+  registers' arrivals over the transition at its clock pin, with no
+  driving cell, and the top adds the row at each bank pin's own
+  transition. It read 595.9 ps with the bank timed behind the budget's
+  BUFx4, whose delay the top's pin arrival already held; on eco-12d's
+  databases it now reads 575.4 ps, as flat timing does.
 
 Open (each stands in `signoff/pending`):
 - Setup at SS on the register read return, -58.2 ps on 10 endpoints:
@@ -110,10 +116,6 @@ Open (each stands in `signoff/pending`):
 - Flat setup at SS, -57.7 ps on the read return and -2.7 ps into the
   inputs of bank 7: the repair's 30 ps of extra setup margin at the bank
   inputs left bank 7's 2.7 ps short of the flat figure.
-- `make check-latency` reads 595.9 ps against 595 ps: it adds the top's
-  arrival at each bank pin, now with the view's 14.0 fF of pin load, to
-  the bank's own insertion of 204.3 ps with its pin driven by a BUFx4.
-  Flat timing of the same registers reads 575.4 ps.
 - DRC: 1 V1.S.2 marker at (43.80, 84.61) um, between the router's cut at
   the CLK pin of a clock gate and a cut of the cell's own obstruction.
   Routing the net again put the cut back at the same access point.
