@@ -66,8 +66,10 @@ export CRAG_ECO_BANK_OUTPUT_REACH  = 20
 export CRAG_ECO_BANK_OUTPUT_BUFFER = BUFx12f_ASAP7_75t_SL
 
 # Setup margin (ps) of the banks' inputs beyond the view, for the
-# slew at the pin that the view's scalar arcs leave out (eco_timing.tcl)
-export CRAG_ECO_BANK_INPUT_MARGIN = 30
+# slew at the pin that the view's scalar arcs leave out (eco_timing.tcl).
+# With 30 ps, flat timing of eco-12d still read bank 7's inputs at
+# -2.7 ps at SS.
+export CRAG_ECO_BANK_INPUT_MARGIN = 40
 
 # Restarts of the route after DRT-1231 on a pin of an untouched net
 export CRAG_ECO_ACCESS_ROUNDS = 3

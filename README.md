@@ -90,9 +90,9 @@ Closed in this release:
 - The bank's views: written from the bank's final SPEF. Written before
   from a session whose timer did not use its own extraction, they read
   the clock to `cfg_rdata[4]` at 177 ps where the bank times 270 ps.
-- Setup into the banks in sign-off: the repair keeps 30 ps more setup
+- Setup into the banks in sign-off: the repair kept 30 ps more setup
   margin at the bank inputs than the view's scalar arcs ask for (flat
-  timing: within 2.7 ps, see below).
+  timing: within 2.7 ps, see below); from this commit on it keeps 40 ps.
 - Hold in the shift mode: the scan inputs carry the flow's 20 ps of
   input hold margin.
 - Slew: a slew driver at its flavour's largest size goes to SLVT.
