@@ -212,9 +212,11 @@ Id   Severity  Failing case                                          Fix        
 ===  ========  ====================================================  ====================================================  ==================================
 R1   minor     The row for the bank range in section 4 still gave    Row S13 gives both figures                            this table
                an acknowledge in n+4
-R2   minor     The bench's minimum reset in the middle of a bank     Open: a directed sweep of the reset phase is to be    bench runs reset_mid (k = 3) and
-               counter read starts it at one phase (k = 3); the      added to the bench                                    reset_random (other phases by
-               new phases k = 4 and 5 are reached only by chance                                                           chance)
+R2   minor     The bench's minimum reset in the middle of a bank     reset_mid now also resets a counter read of banks 0   bench run reset_mid (k = 0 to 6 in
+               counter read starts it at one phase (k = 3); the      and 7 in each cycle from n to n+6 and checks the      banks 0 and 7); seen to fail at
+               new phases k = 4 and 5 are reached only by chance     fresh read after it                                   k = 4 and 5 on a copy of the RTL
+                                                                                                                           whose reg_rdata is not masked in
+                                                                                                                           reset
 R3   minor     The synchronous reset of the new register puts an     Kept, since reset clears every register; the next     not yet run: top layout of this RTL
                AND on the late path, about 20 to 30 ps, against an   top run from synthesis shows the margin; without      from synthesis
                estimated margin of +15 to +35 ps                     the reset the register is zero from r+3, before

@@ -1126,6 +1126,64 @@ module crag_tpf_tb;
     fb_mode = 0;
   endtask
 
+  // Minimum reset in each cycle from n to n+6 of a bank counter read
+  // started at edge n. The bank answers in n+3, the registered OR holds the
+  // value in n+4 and reg_rdata carries it in n+5, so every stage is cut
+  // once. Bank 7 takes the reset after the negedge and has its fresh read
+  // as the first request after reset.
+  task automatic reset_read_phases(int tenant);
+    int banks [2] = '{0, 7};
+    bit [31:0] data;
+    bit done;
+    longint start_edge;
+    foreach (banks[i]) begin
+      bit [11:0] counter;
+      counter = A_BANK + 12'(32 * banks[i]) + 12'(tenant);
+      for (int delay = 0; delay <= 6; delay++) begin
+        bit [39:0] triggers [$];
+
+        // Known count
+        triggers.delete();
+        for (int t = 0; t < 3; t++)
+          triggers.push_back(own_line(tenant, banks[i]));
+        train_chain(tenant, triggers, banks[i]);
+        idle(20);
+        reg_rd(counter, data);
+        if (data == 0 || (model.exact && int'(data) != model.recount(banks[i], tenant)))
+          fail($sformatf("OCC[%0d][%0d] read %0d before the reset, recount of the model %0d", banks[i], tenant,
+                         data, model.recount(banks[i], tenant)));
+
+        // Read cut by the reset
+        start_edge = edge_count + 1;
+        fork
+          reg_access(0, counter, '0, data, done);
+        join_none
+        repeat (delay) @(posedge clk);
+        apply_hold(RESET_MIN, (i == 0) ? 0.2 : 0.6);
+        disable fork;
+        reg_req = 0;
+        if (reg_start != start_edge)
+          fail($sformatf("read of %h started at edge %0d, not %0d", counter, reg_start, start_edge));
+
+        // First request after reset, then a fresh read
+        if (i == 0) begin
+          release_with_accesses(tenant);
+          reg_rd(counter, data);
+        end else begin
+          @(negedge clk);
+          rst_n = 1;
+          idle(FIRST_EDGE - 1);
+          reg_rd(counter, data);
+          slot_write(tenant, 1, ctx_of(tenant));
+        end
+        if (data != 0)
+          fail($sformatf("OCC[%0d][%0d] read %0d after a reset in cycle n+%0d of a read", banks[i], tenant, data,
+                         delay));
+        idle(40);
+      end
+    end
+  endtask
+
   // ----------------------------------------------------------
   // Reset in mid-traffic, in a register transfer and a pf transfer
   // ----------------------------------------------------------
@@ -1135,7 +1193,7 @@ module crag_tpf_tb;
     bit done;
     pattern_t p [4];
     int length;
-    max_cycles = 16000;
+    max_cycles = 26000;
     wait_sweep();
     open_slots(4);
     for (int k = 0; k < 4; k++) begin
@@ -1221,6 +1279,9 @@ module crag_tpf_tb;
     reg_rd(A_UNMATCHED, data);
     idle(40);
     exact_round(2);
+
+    // Minimum reset at each cycle of a bank counter read
+    reset_read_phases(2);
 
     // In test mode rst_n drives the reset without the synchronizer. The
     // block leaves reset up to two edges before the monitor assumes, so
