@@ -508,8 +508,8 @@ proc crag_eco_route {block report} {
     set text [read $stream]
     close $stream
     set nets {}
+    # The log names the pin as the database does, brackets escaped.
     foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set pin [string map [list \\ {}] $pin]
       if {[lsearch -exact $::crag_access_pins $pin] >= 0} continue
       lappend ::crag_access_pins $pin
       set iterm [$block findITerm $pin]
