@@ -71,5 +71,9 @@ export CRAG_ECO_BANK_OUTPUT_BUFFER = BUFx12f_ASAP7_75t_SL
 # -2.7 ps at SS.
 export CRAG_ECO_BANK_INPUT_MARGIN = 40
 
+# Nets on cells within this gap (um) of a new or resized cell in the
+# same row are routed again (eco.tcl)
+export CRAG_ECO_NEIGHBOUR_GAP = 0.108
+
 # Restarts of the route after DRT-1231 on a pin of an untouched net
 export CRAG_ECO_ACCESS_ROUNDS = 3

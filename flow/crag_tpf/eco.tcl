@@ -334,6 +334,50 @@ foreach inst [$block getInsts] {
 utl::info FLW 973 "ECO: $changed nets changed or new ($far_changed on the far flights), $added cells added, $resized resized."
 
 # ==============================================================
+# Nets beside new and resized cells
+# ==============================================================
+# A new or resized cell can take the access point of a neighbour's
+# pin, whose old via then no longer fits, and the router stops with
+# DRT-1231 on a net that the ECO left alone (eco-12b, and the clean
+# run of e5f9d72 on an SE pin beside a hold buffer). A second
+# detailed_route in the same session routed the whole top again. So
+# every net on a cell in the same row within CRAG_ECO_NEIGHBOUR_GAP
+# of a new or resized cell loses its wires before the route.
+set dbu [$block getDbUnitsPerMicron]
+set gap [expr {round($::env(CRAG_ECO_NEIGHBOUR_GAP) * $dbu)}]
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $footprints $name] || [dict get $footprints $name] ne [crag_footprint $inst]} {
+    lappend moved [$inst getBBox]
+  }
+}
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  set near 0
+  foreach other $moved {
+    if {[$box yMin] < [$other yMax] && [$box yMax] > [$other yMin] &&
+        [$box xMin] <= [$other xMax] + $gap && [$box xMax] >= [$other xMin] - $gap} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr neighbour_nets
+  }
+}
+incr changed $neighbour_nets
+utl::info FLW 969 "ECO: $neighbour_nets nets beside new or resized cells routed again."
+
+# ==============================================================
 # Nets at layout markers
 # ==============================================================
 # Sign-off's layout check reads rules that the detailed router does
