@@ -275,7 +275,7 @@ $(eval $(call level_stages,crag_tpf,$(CRAG_TOP_FILES),\
   NUM_CORES=$(TOP_CORES) \
   CRAG_BANK_LEF=$(BUILD)/crag_bank/crag_bank.lef CRAG_BANK_LIB=$(BUILD)/crag_bank/crag_bank.lib \
   CRAG_BANK_FAST_LIB=$(CRAG_BANK_FAST_LIB) CRAG_BANK_GDS=$(BANK_GDS),\
-  $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB),$(BUILD)/crag_bank/outline.args,$(BANK_GDS),,5_6_eco.odb))
+  $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB),$(BUILD)/crag_bank/outline.args,$(BANK_GDS),,5_7_swap.odb))
 
 # The top's flow reads flow.sdc, which sources ports.sdc. The mode
 # files are sign-off's alone, so they stay out of the stamps, as the
@@ -334,6 +334,19 @@ $(crag_tpf_RESULTS)/5_6_eco.odb: $(crag_tpf_STAMPS)/eco.sha
 
 .PHONY: crag_tpf-eco
 crag_tpf-eco: $(crag_tpf_RESULTS)/5_6_eco.odb
+
+# Setup left after the repair's own route is repaired by threshold
+# swaps alone, on the repair's extraction (swap.tcl); the final stage
+# reads the result. In the clean run of 2226111 the nets that the
+# repair routed again left u_regs/bank_read_q[8] at -18.6 ps.
+$(crag_tpf_STAMPS)/swap.sha: $(crag_tpf_RESULTS)/5_6_eco.odb FORCE
+	$(call stamp,$(crag_tpf_RESULTS)/5_6_eco.odb $(crag_tpf_SDC) $(addprefix $(crag_tpf_FLOW)/,eco.mk swap.tcl eco_timing.tcl),)
+
+$(crag_tpf_RESULTS)/5_7_swap.odb: $(crag_tpf_STAMPS)/swap.sha
+	$(call flow_guard,crag_tpf)
+	rm -f $(crag_tpf_RESULTS)/5_7_* $(crag_tpf_RESULTS)/6_*
+	$(crag_tpf_ORFS) run RUN_SCRIPT=$(crag_tpf_FLOW)/swap.tcl RUN_LOG_NAME_STEM=5_7_swap
+	test -s $@
 
 # Liberty files of each corner, for the top's own sessions
 $(crag_tpf_WORK)/libs_%.txt: $(crag_tpf_RESULTS)/1_synth.odb

@@ -1,0 +1,120 @@
+# --------------------------------------------------------------
+# swap.tcl   Threshold swaps on the repaired, routed top
+# --------------------------------------------------------------
+# The repair stage times its edits on the extraction of the database
+# that it reads, and the nets that it routes again can come out
+# slower. Setup left after it is repaired here by threshold swaps
+# alone: the kit's flavours of a cell share one layout, so no wire
+# changes and the stage's extraction stays valid.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_6_eco.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::crag_eco_spef $::env(RESULTS_DIR)/5_6_eco.spef
+source $::env(CRAG_ROOT)/flow/crag_tpf/eco_timing.tcl
+
+set block [ord::get_db_block]
+set before [crag_eco_figures]
+puts [crag_eco_line repaired $before]
+
+# Layout of each cell before the swaps
+proc crag_layout {inst} {
+  set master [$inst getMaster]
+  regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] {} footprint
+  return [list $footprint [$master getWidth] [$master getHeight] [$inst getLocation] [$inst getOrient]]
+}
+set layouts [dict create]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set layouts [$inst getName] [crag_layout $inst]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ==============================================================
+# Setup by threshold swaps
+# ==============================================================
+# Every data cell of a failing path at SS that has an SLVT flavour
+# takes it, worst paths first, until setup is met with the repair
+# stage's margin or no cell is left to swap. Clock cells keep their
+# flavour, so the tree's arrivals stay as built. repair_timing's own
+# swap move needs global route's state, which this session lacks.
+proc crag_faster {inst} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> stem]} { return NULL }
+  return [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+}
+
+proc crag_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
+set margin $::env(CRAG_ECO_SETUP_MARGIN)
+set rounds 20
+set paths_per_round 50
+for {set round 1} {$round <= $rounds} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin \
+    -group_path_count $paths_per_round -endpoint_path_count 1]
+  if {[llength $paths] == 0} break
+  set count 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || $inst eq ""} continue
+      set faster [crag_faster $inst]
+      if {$faster eq "NULL" || [crag_clock_cell $inst]} continue
+      $inst swapMaster $faster
+      incr count
+    }
+  }
+  utl::info FLW 962 "Swap round $round: [llength $paths] paths within ${margin} ps, $count cells swapped."
+  if {$count == 0} break
+}
+set after [crag_eco_figures]
+puts [crag_eco_line swapped $after]
+
+# ==============================================================
+# Checks
+# ==============================================================
+set swaps {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $layouts $name]} {
+    utl::error FLW 968 "Swap stage: cell $name was added."
+  }
+  if {[dict get $layouts $name] ne [crag_layout $inst]} {
+    utl::error FLW 967 "Swap stage: cell $name changed its layout or place."
+  }
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend swaps "$name [dict get $masters $name] -> [[$inst getMaster] getName]"
+  }
+}
+if {[llength [$block getInsts]] != [dict size $layouts]} {
+  utl::error FLW 966 "Swap stage: cells were removed."
+}
+
+# A swap may not cost hold or slew where they were met
+foreach figure {hold_fast hold_slow} {
+  if {[dict get $after $figure] < 0 && [dict get $after $figure] < [dict get $before $figure]} {
+    utl::error FLW 965 "Swap stage: $figure fell from [dict get $before $figure] to [dict get $after $figure]."
+  }
+}
+foreach figure {slew capacitance} {
+  if {[dict get $after $figure] > [dict get $before $figure]} {
+    utl::error FLW 964 "Swap stage: $figure violations rose from [dict get $before $figure] to [dict get $after $figure]."
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/5_7_swap.rpt w]
+puts $report [crag_eco_line repaired $before]
+puts $report [crag_eco_line swapped $after]
+puts $report "SWAP   [llength $swaps] cells"
+foreach swap $swaps { puts $report "  $swap" }
+close $report
+utl::info FLW 963 "Swap stage: [llength $swaps] cells swapped."
+
+write_db $::env(RESULTS_DIR)/5_7_swap.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_7_swap.sdc
