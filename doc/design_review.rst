@@ -217,11 +217,11 @@ R2   minor     The bench's minimum reset in the middle of a bank     reset_mid n
                new phases k = 4 and 5 are reached only by chance     fresh read after it                                   k = 4 and 5 on a copy of the RTL
                                                                                                                            whose reg_rdata is not masked in
                                                                                                                            reset
-R3   minor     The synchronous reset of the new register puts an     Kept, since reset clears every register; the next     not yet run: top layout of this RTL
-               AND on the late path, about 20 to 30 ps, against an   top run from synthesis shows the margin; without      from synthesis
-               estimated margin of +15 to +35 ps                     the reset the register is zero from r+3, before
+R3   minor     The synchronous reset of the new register puts an     Kept, since reset clears every register; the next     top-route-13: +18.8 ps at SS into
+               AND on the late path, about 20 to 30 ps, against an   top run from synthesis shows the margin; without      bank_read_q (OA21 of 42 ps before
+               estimated margin of +15 to +35 ps                     the reset the register is zero from r+3, before       the swap stage took it to SLVT)
                                                                      release at r+5
-R4   minor     A new short path from the registered read data to     Hold at FF between the two clock taps is judged by    not yet run: flat hold at FF of
-               the read data register crosses the top's two clock    sign-off and flat timing                              this RTL
-               taps
+R4   minor     A new short path from the registered read data to     Hold at FF between the two clock taps is judged by    top-route-13: +31.0 ps of hold at
+               the read data register crosses the top's two clock    sign-off and flat timing                              FF into reg_rdata_q; sign-off and
+               taps                                                                                                        flat hold pass at every corner
 ===  ========  ====================================================  ====================================================  ==================================

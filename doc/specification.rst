@@ -686,29 +686,30 @@ the tap, and reached 627 to 728 ps at SS in run top-route-5.
 
 The routed figures of each run are in its run record, from flat timing
 with every bank copy's parasitics (``make check-flat-timing``) and from
-``flow/crag_tpf/clock_report.tcl`` on the same parasitics. Run
-top-route-12 gave the arrivals below, in ps from the ``clk`` pin at SS,
-early and late with the 5% derates.
+``flow/crag_tpf/clock_report.tcl`` on the same parasitics. The runs
+below gave these arrivals, in ps from the ``clk`` pin at SS, early and
+late with the 5% derates.
 
 ========================  ==============  ==============  ==============
-Point                     Budget          eco-12d         top-route-12
+Point                     Budget          top-route-13    eco-12d
 ========================  ==============  ==============  ==============
-Bank pins, late           345-360         383.5-391.6     370.5-379.0
-Bank registers            500-560         458.9-575.4     458.9-575.3
-Top registers             500-560         452.3-559.3     452.4-559.4
-Skew, every flop          100             51.6            51.4
+Bank pins, late           345-360         380.1-401.2     383.5-391.6
+Bank registers            500-560         455.1-585.0     458.9-575.4
+Top registers             500-560         453.7-567.4     452.3-559.3
+Skew, every flop          100             61.1            51.6
 ========================  ==============  ==============  ==============
 
-The bank pins are reached within 8.1 ps of each other, and the bank's
-tree takes 139 to 204 ps (bank-route-7). The bank pin figures of eco-12d
-come from the bank's views of its final SPEF, whose clock pin carries the
-14.0 fF of the bank's clock input net; the registers' figures come from
-flat timing with both levels' netlists. With two taps and gate and leaf
-groups of at most 24 and 30 registers, the top's registers lie within 35
-ps of each other at their late arrival, against 96 ps with one tap. The
-latest register of the domain, in ``u_bank6``, reaches 575.4 ps against
-the 595 ps limit at SS, and 441.0 ps at FF (eco-12d). The routed H-tree is still
-about 15 ps slower than its budget.
+In top-route-13 the bank pins are reached within 21.0 ps of each other
+(8.1 ps in eco-12d), and the bank's tree takes 113 to 188 ps with the
+transitions that the top gives its pin (bank-route-7). The bank pin
+figures come from the bank's views of its final SPEF, whose clock pin
+carries the 14.0 fF of the bank's clock input net; the registers' figures
+come from flat timing with both levels' netlists. With two taps and gate
+and leaf groups of at most 24 and 30 registers, the top's registers lie
+within 35 ps of each other at their late arrival, against 96 ps with one
+tap. The latest register of the domain, in ``u_bank6``, reaches 585.0 ps
+against the 595 ps limit at SS, and 449.8 ps at FF (top-route-13). The
+routed H-tree is still about 20 to 40 ps slower than its budget.
 
 6.6 Bank budgets
 ----------------
@@ -727,11 +728,11 @@ Each bank output is budgeted for a load of 4 fF, a top repeater within
 about 15 um of the pin. Where a bank output misses setup and its nearest
 load is farther than 20 um, the repair on the routed top puts a
 BUFx12f_ASAP7_75t_SL at the pin (12 of the read-data outputs of banks 6
-and 7 in runs eco-12c and eco-12d).
+and 7 in runs eco-12c and eco-12d, 2 of bank 7 in top-route-13).
 
 The top times the bank by its Liberty views, written from the bank's
 final SPEF. Their setup and hold arcs are scalars taken at a sharp
-transition at the pin, so the top's repair keeps 30 ps more setup
+transition at the pin, so the top's repair keeps 40 ps more setup
 margin at the bank inputs, which it drives through up to 150 um of
 wire; flat timing with every bank copy's netlist and parasitics judges
 both levels together.
