@@ -49,11 +49,20 @@ export CRAG_ECO_FIX_ROUNDS = 2
 # x and y in um, from the sign-off run of the routed top that this
 # stage reads. The nets with a shape within the reach of a marker are
 # routed again, and a marker that meets no net stops the stage. The
-# list is empty for a new layout. In eco-12d the V1.S.2 marker of
-# top-route-12 at 43.80 84.61 came back: the router put the cut at the
-# same access point of the clock gate's CLK pin.
+# list is empty for a new layout. V1 corner spacing (V1.S.2) needs no
+# marker here: in eco-12d the marker of top-route-12 at 43.80 84.61
+# came back at the same access point of the clock gate's CLK pin, so
+# the stage finds and repairs such cuts itself (cut_spacing.tcl).
 export CRAG_ECO_MARKERS      =
 export CRAG_ECO_MARKER_REACH = 0.05
+
+# Rounds of the V1 corner spacing repair for cuts that the stage's own
+# route places (cut_spacing.tcl). Each is a detailed route of its own,
+# 28 minutes on 4 threads for eco-12d's top. A cut of the routed top
+# costs none: it is blocked during the stage's route. Run so on
+# eco-12d's 5_5_fix.odb, clk_top_branch_10 reached the clock gate's
+# CLK pin on M2 with no V1, and no cut was left.
+export CRAG_ECO_CUT_ROUNDS = 2
 
 # ==============================================================
 # Bank outputs

@@ -269,6 +269,73 @@ for {set round 1} {$round <= $::env(CRAG_ECO_SLEW_ROUNDS)} {incr round} {
   utl::info FLW 979 "ECO slew round $round: $sized drivers sized up."
   if {$sized == 0} break
 }
+
+# A buffer or inverter that still misses the slew limit at its
+# largest size and flavour gets a twin: the same cell on the same
+# input, placed among the half of the loads on the far side, which it
+# then drives. In top-route-13 one BUFx24_ASAP7_75t_SL drove 90 inputs
+# over 31 fF of wire (u_regs/net8936), and 11 of them stood at up to
+# 325.6 ps at FF.
+proc crag_twin {block inst} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+  }
+  if {[llength $inputs] != 1 || [llength $outputs] != 1} { return "" }
+  set source [[lindex $inputs 0] getNet]
+  set net [[lindex $outputs 0] getNet]
+  if {$source eq "NULL" || $net eq "NULL" || [llength [$net getBTerms]] > 0} { return "" }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { return "" }
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] < 4} { return "" }
+
+  # Halves along the loads' longer extent; the twin takes the half
+  # away from the driver
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set box [$inst getBBox]
+  set driver_at [expr {$axis == 1 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+  set far [expr {$driver_at < [lindex $high 0 $axis] ? $high : $low}]
+
+  set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+  set twin_net [odb::dbNet_create $block [$net getName]_twin]
+  $twin_net setSigType SIGNAL
+  [$twin findITerm [[[lindex $inputs 0] getMTerm] getName]] connect $source
+  [$twin findITerm [[[lindex $outputs 0] getMTerm] getName]] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  return "[$net getName] ([llength $far] of [llength $loads] loads)"
+}
+
+set twins {}
+foreach inst [crag_slew_drivers $block] {
+  set twin [crag_twin $block $inst]
+  if {$twin ne ""} { lappend twins $twin }
+}
+utl::info FLW 959 "ECO slew: [llength $twins] drivers twinned[expr {[llength $twins] ? ": [join $twins {, }]" : ""}]."
 puts [crag_eco_line slew [crag_eco_figures]]
 
 # Hold at both corners, the fast one binding
@@ -433,6 +500,31 @@ foreach {x y} $markers {
   utl::info FLW 986 "ECO: marker at ($x, $y) um, routed again: [join $names {, }]."
 }
 incr changed $marker_nets
+
+# ==============================================================
+# V1 corner spacing
+# ==============================================================
+# The detailed router does not model V1.S.2: two V1 cuts with M2 end
+# caps at least 23 nm apart corner to corner. It can leave a cut at a
+# pin access point that close to a V1 that the cell draws, and puts
+# it back when the net alone is routed again. Each such cut of the
+# routed top is blocked for this stage's route, and its net is
+# routed with the changed ones. The trunk is held as routed, so a
+# trunk cut stops the stage.
+source $::env(CRAG_ROOT)/flow/crag_tpf/cut_spacing.tcl
+proc crag_eco_cuts {block} {
+  set cuts [crag_cut_conflicts $block]
+  foreach cut $cuts {
+    if {[[$block findNet [lindex $cut 0]] getNonDefaultRule] ne "NULL"} {
+      utl::error FLW 949 "ECO: clock trunk [crag_cut_describe $block $cut]; the stage keeps the trunk as routed."
+    }
+    utl::info FLW 947 "ECO: V1 [crag_cut_describe $block $cut]."
+  }
+  return $cuts
+}
+lassign [crag_cut_block $block [crag_eco_cuts $block]] cut_obstructions cut_nets
+incr changed [llength $cut_nets]
+
 if {$changed > $::env(CRAG_ECO_MAX_NETS)} {
   utl::error FLW 974 "ECO: $changed nets changed, more than the $::env(CRAG_ECO_MAX_NETS) of a residue; the routed database needs another pass of the flow, not an ECO."
 }
@@ -598,6 +690,17 @@ for {set round 1} {$violations > 0 && $round <= $::env(CRAG_ECO_FIX_ROUNDS)} {in
   utl::info FLW 989 "ECO route fix [lindex $fixes end]."
 }
 
+# Cuts that this stage's route placed too close are blocked in turn,
+# and their nets routed again, for at most CRAG_ECO_CUT_ROUNDS rounds.
+crag_cut_release $cut_obstructions
+set cuts [crag_eco_cuts $block]
+for {set round 1} {[llength $cuts] > 0 && $violations == 0 && $round <= $::env(CRAG_ECO_CUT_ROUNDS)} {incr round} {
+  set drc_report $::env(REPORTS_DIR)/5_6_eco_cut${round}_drc.rpt
+  lappend cut_nets {*}[crag_cut_repair $block $cuts [list crag_eco_route $block $drc_report]]
+  lassign [crag_route_violations $drc_report] violations names kinds
+  set cuts [crag_eco_cuts $block]
+}
+
 # Trunk released
 dict for {name held} $trunk {
   lassign $held wire data
@@ -608,6 +711,13 @@ dict for {name held} $trunk {
     utl::error FLW 984 "ECO route: clock trunk net $name was routed again."
   }
   $wire attach $net
+}
+
+# The trunk's own cuts are seen only with its wires attached again.
+set cuts [crag_cut_conflicts $block]
+if {[llength $cuts] > 0} {
+  write_db $::env(RESULTS_DIR)/5_6_eco_failed.odb
+  utl::error FLW 948 "ECO: [llength $cuts] V1 cuts left within $::crag_cut_spacing nm of another V1: [join [lmap cut $cuts { crag_cut_describe $block $cut }] {; }]."
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_6_eco_antennas.log
@@ -624,6 +734,7 @@ global_connect
 
 set summary [open $::env(RESULTS_DIR)/5_6_eco_summary.txt w]
 puts $summary [dict create nets $changed far_nets $far_changed marker_nets $marker_nets access_pins $::crag_access_pins cells $added resized $resized \
+  cut_nets [lsort -unique $cut_nets] \
   violations $violations fixes $fixes minutes [expr {([clock seconds] - $start) / 60.0}]]
 close $summary
 

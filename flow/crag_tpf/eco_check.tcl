@@ -51,6 +51,9 @@ dict with summary {
   lappend lines "ECO markers    $marker_nets nets routed again at sign-off's layout markers"
   lappend lines "ECO route      [join [lmap {pass count} $passes { format "pass %d %d" $pass $count }] {, }]; $violations left, [format %.1f $minutes] minutes"
   foreach fix $fixes { lappend lines "ECO route fix  $fix" }
+  if {[info exists cut_nets] && [llength $cut_nets]} {
+    lappend lines "ECO cuts       V1 corner spacing, nets routed again: [join $cut_nets {, }]"
+  }
   if {[llength $access_pins]} {
     lappend lines "ECO access     $stopped passes stopped by DRT-1231; nets of [join $access_pins {, }] routed again"
   }

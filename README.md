@@ -96,6 +96,13 @@ Open (each stands in `signoff/pending`):
   ICGx8DC clock gate lies 18.4 nm corner to corner from the pin's own V1,
   against 23 nm, a rule that the detailed router does not model.
 
+At this commit the repair stage also gives a buffer or inverter that
+still misses the slew limit at its largest size and flavour a twin on
+half of its loads, and finds each V1 cut within 23 nm of a cell's own V1
+(V1.S.2), blocks it for the stage's route and routes its net again. Both
+are for the slew and drc items above and have run only in a trial of
+the stage on top-route-13's routed database, not yet through sign-off.
+
 Also open, without a failing limit: the bank clock pins spread over
 21.0 ps at SS against the clock budget's aim of about 15 ps. The top's
 mutant draw passes (29 of 30, control 19 of 20 in top-route-13), and
