@@ -3,45 +3,35 @@
 .. --------------------------------------------------------------
 
 =============================
-Crag-TPF release 1.3, notes
+Crag-TPF release 1.4, notes
 =============================
 
 1. Release
 ==========
 
-Release 1.3 of Crag-TPF is the implementation repository at the commit
-whose README and these notes name it. Like releases 1.0 to 1.2 it is
+Release 1.4 of Crag-TPF is the implementation repository at the commit
+whose README and these notes name it. Like releases 1.0 to 1.3 it is
 made as not signed off: the bank ``crag_bank`` is signed off, and the top
-``crag_tpf`` is laid out to GDS with the open items of section 4.
+``crag_tpf`` is laid out to GDS with the open item of section 4.
 
-``signoff run signoff/crag_bank.toml --release`` ended SIGNOFF PASS on
-the bank of run bank-route-7. On the top of run eco-12d, the full
-sign-off run (with ``--record``) ended SIGNOFF OPEN, with 26 checks
-passed and slack, ir and drc open, each in ``signoff/pending``, and the ``--release``
-run SIGNOFF FAIL on the same three checks, with 27 checks passed, the
-record check among them. The figures of ``runs/signoff.csv`` are eco-12d's.
+The figures come from ``make signoff`` in a fresh clone with an empty
+build folder (run top-route-13, both levels from synthesis) and from run
+eco-13a, the repair stage of a later commit on top-route-13's routed
+database in the same clone, with its swap and final stages. The bank came
+out equal to bank-route-7 within the record's 2%, and
+``signoff run signoff/crag_bank.toml --release`` ended SIGNOFF PASS on it.
+On the top of run eco-13a the full sign-off run with ``--record`` ended
+SIGNOFF OPEN, with 28 checks passed and only ir open, in
+``signoff/pending``, and the ``--release`` run SIGNOFF FAIL on ir alone,
+with 29 checks passed, the record check among them. The figures of
+``runs/signoff.csv`` are eco-13a's.
 
-The release is built from the repository alone, with the tools that the
-README lists. ``make signoff`` rebuilds both levels to GDS and runs
-sign-off and the project's checks, and ``make handoff`` writes the
-hand-off views with their manifest. The figures below name the runs that
-made them. The top's come from run eco-12d: the routed database of
-top-route-12 (the flow of commit 8125576 from placement) through the
-repair stage on the routed database of commit a2dade6 and the final
-stage. A clean build runs every stage of that commit, from synthesis on,
-and has not been run at it.
-
-Since release 1.2 the repair stage on the routed database is a stage of
-the flow, and the bank's Liberty views are timed on its final SPEF. The
-views of the earlier releases came from a session whose timer did not
-use its own extraction: they read the bank's clock tree at 62 to 90 ps
-and its clock to ``cfg_rdata[4]`` at 177 ps, where the bank's SPEF gives
-113 to 175 ps and 270 ps, so the top's sign-off timed every bank output
-about 85 ps early. With the corrected views top-route-12 reads -99.0 ps
-at SS (not -57.7), and the repair brings it to -58.2 ps on the register
-read return alone, while flat timing, which never read the views, goes
-from -97.3 to -57.7 ps. Hold in the shift mode and the last slew are
-closed.
+Since release 1.3 the register read return is registered on its own
+(``u_regs/bank_read_q``, acknowledge in n+5), which closes setup at SS;
+the repair stage routes the nets beside its new cells, twins a driver
+that misses the slew limit at its largest size, and repairs the V1 corner
+cuts that the router leaves at clock gate pins; a swap stage after it
+moves the cells of the paths that its own route leaves short to SLVT.
 
 2. Delivered
 ============
@@ -68,8 +58,8 @@ Hand-off views                  ``make handoff``, built, not committed
 ==========
 
 The main figures of the release are listed below. The bank's come from
-run bank-route-7 (commit 0179a22, its GDS renamed by commit e97be71), the
-top's from run eco-12d.
+run bank-route-7, rebuilt equal in top-route-13, the top's from run
+eco-13a.
 
 ==================================  ==============  =========================
 Figure                              Limit           Measured
@@ -78,49 +68,38 @@ Bank sign-off                       PASS            SIGNOFF PASS, also with
                                                     ``--release``
 Bank setup SS, hold FF              0               +3.1 ps, +7.5 ps
 Bank static drop                    1%              0.60%
-Top setup SS                        0               -58.2 ps, 10 endpoints
-Top setup TT, FF                    0               pass, pass
-Top hold, both modes                0               pass, FF +7.3 ps
+Top setup SS, TT, FF                0               +12.0, +144, +213 ps
+Top hold, both modes, FF            0               +6.3 ps
 Top slew                            320 ps          pass
 Top static drop, VDD and VSS        2%              4.80%, 6.38%
 Top routing, lvs, clocks, levels    pass            pass
-Top drc                             no marker       1 of V1.S.2
-Flat setup SS and FF                0               -57.7 ps, +189.3 ps
-Flat hold SS and FF                 0               +25.3 ps, +7.3 ps
-Flat skew SS and FF                 100 ps          51.6 ps, 50.6 ps
-Clock insertion SS and FF           595 ps          575.4 ps, 441.0 ps
-Hold buffers, SLVT                  10%, 35%        2.02%, 25.56%
+Top drc                             no marker       pass (375 windows)
+Flat setup SS and FF                0               +4.7 ps, +209.3 ps
+Flat hold SS and FF                 0               +25.3 ps, +6.3 ps
+Flat skew SS and FF                 100 ps          61.1 ps, 55.4 ps
+Clock insertion SS and FF           595 ps          585.0 ps, 449.8 ps
+Hold buffers, SLVT                  10%, 35%        2.03%, 25.63%
 Scan chains                         68              68 shift, no effect in
                                                     the functional mode
 Workload                            1000 per kcyc   1000 misses, 1000
                                                     prefetches
 Miss to first prefetch              12 cycles       11 cycles
-Mutants caught, control draw        14 of 20        18 of 20, the other two
-                                                    proved unobservable
+Mutants caught, top control draw    70%             19 of 20
 ==================================  ==============  =========================
-
 
 4. Open items
 =============
 
-The items below stand open in ``signoff/pending`` with their figures and
-causes.
+The item below stands open in ``signoff/pending`` with its figure and
+cause.
 
-- Setup at SS, -58.2 ps on 10 endpoints, all on the register read
-  return from ``cfg_rdata`` of banks 5 to 7 into ``u_regs/reg_rdata_q``:
-  one cycle over up to 970 um and the eight-way OR. A register stage on
-  the read return is an RTL change, not yet made.
 - Static drop at the top, 4.80% and 6.38% against 2%, after three
-  attempts.
-- One V1.S.2 marker of the DRC deck in the top's region, between the
-  router's cut at a clock gate's CLK pin and a cut of the cell's own
-  obstruction, a rule that the detailed router does not model.
-- Flat setup at SS (-57.7 ps), on the same read return paths.
-- ``make check-latency`` reads 595.9 ps against 595 ps: it adds the
-  top's arrival at each bank pin, now with the view's 14.0 fF of pin
-  load, to the bank's own insertion of 204.3 ps with its pin driven by a
-  BUFx4. Flat timing of the same registers reads 575.4 ps.
+  attempts: the M9 and M8 mesh, at the deck's widest straps, carries the
+  banks' current from the 120 um bump grid that the integration notes
+  assume.
 
+The arrivals at the eight bank clock pins spread over 21.0 ps at SS,
+against the clock budget's aim of about 15 ps; no limit fails on it.
 
 5. Known weaknesses
 ===================
@@ -129,7 +108,7 @@ causes.
   a derate of 1.52 late at SS and 0.71 early at FF, and is an estimate.
 - The bank's views hold scalar setup and hold arcs taken at a sharp
   transition at the pin and a clock to output taken with an ideal clock
-  transition. The top's repair keeps 30 ps more setup margin at the bank
+  transition. The top's repair keeps 40 ps more setup margin at the bank
   inputs for that; flat timing judges both levels together.
 - The kit's extraction rules hold one width for each layer, so the
   0.16 um clock trunk is extracted at minimum-width resistance. Sign-off
@@ -144,14 +123,24 @@ causes.
   the 0.16 um clock trunk as special wiring while it routes; a later
   version of the router that behaves otherwise stops the stage (FLW-984).
 - The repair stage times a buffered bank output's long net with a lumped
-  load until it is routed again, and read -19.1 ps where the extracted
-  result read -58.2 ps; its check on the extracted result is the figure
-  that counts. Its restart after DRT-1231 and its route fix rounds have
-  not yet been exercised by a run.
-- The top's figures come from a run that took top-route-12's routed
-  database through the repair stage of a later commit. A clean build at
-  that commit places and routes with the corrected bank views and the
-  scan inputs' hold margin from the start, and its figures will differ.
+  load until it is routed again, and the nets that it routes again can
+  come out slower than its session read (top-route-13: +5.2 ps in the
+  session, -18.6 ps extracted); the swap stage repairs that residue by
+  threshold swaps alone. Its restart after DRT-1231, in the same session,
+  routes the whole top again (second attempt of top-route-13's repair),
+  so the stage now routes the nets beside its new cells from the start.
+- The V1 corner spacing of two capped cuts (V1.S.2) is not in the
+  technology LEF, so the router does not see it; the repair stage lists
+  and repairs such cuts at cells' own V1s, and sign-off's drc samples 375
+  of the die's 1,872 windows.
+- The top's figures come from eco-13a, the repair, swap and final stages
+  of a later commit run on top-route-13's routed database in the same
+  clone. A clean build at the release commit runs the same stages from
+  synthesis with the thread counts pinned, but has not been run at it.
+- The top's mutant 105 (a sweep step that ignores its issue count in one
+  bank) survives the bench: its only effect at the ports is a one-cycle
+  delay of prefetches near the end of a flush, which the specification
+  allows, so no test or output-equivalence proof can retire it.
 - A top sign-off run without the bank's own run in its build folder
   analyses the drop without the banks' currents: top-route-10's first run
   read 0.78% and 1.28%, and the same grid reads 4.79% and 6.37% with them.

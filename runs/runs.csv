@@ -54,3 +54,4 @@ eco-12b,a2dade6 without the bank output buffers and the bank input margin; corre
 eco-12c,a2dade6 without the bank input margin (12 bank outputs buffered at the pin),crag_tpf,repaired and GDS; signoff slack -67.5; electrical lvs clocks routing pass; stopped in drc,-67.5 (signoff SS),-257.8 (ECO check SS),+7.0 (ECO check FF),0,0 router violations after 4 passes,not read,top_eco_12.rst
 eco-12d,a2dade6 (repair stage on top-route-12's routed database; 8 threads),crag_tpf,repaired and GDS; signoff OPEN: 26 pass; slack (SS setup on the register read return) ir drc open; flat setup SS -57.7,-58.2 (signoff SS),-306.6 (signoff SS),+7.3 (signoff FF),0,0 router violations after 4 passes (2815 first); 1 V1.S.2 marker,5612.4 (signoff cell area),top_eco_12.rst
 top-route-13,e00bc4e (make signoff in a fresh clone from synthesis; register read return stage; repair stage with neighbour nets; swap stage; 8 threads),crag_tpf,routed repaired and GDS; signoff FAIL: slack (pending row left over) electrical (11 slews at FF) record (moved figures) fail; ir drc open; 25 pass; flat timing passes,+12.0 (signoff SS),0.0 (signoff SS),+6.3 (signoff FF),0 (GRT +15.2 ps),0 router violations after the repair (1457 first); 1 V1.S.2 marker,5623.2 (signoff cell area),top_route_13.rst
+eco-13a,498976e (repair stage with slew twins and V1 corner repair on top-route-13's routed database; swap and final stages; sign-off at 2f13596; 8 threads),crag_tpf,repaired and GDS; signoff OPEN: 28 pass; ir open,+12.0 (signoff SS),0.0 (signoff SS),+6.3 (signoff FF),0,0 router violations after 4 passes (1367 first); drc pass,5624.1 (signoff cell area),top_route_13.rst

@@ -160,3 +160,65 @@ insertion and skew limits still hold, with 10 ps left to 595 ps.
 * The restart of the repair stage after DRT-1231 routes the whole top
   again when it runs in the same session; it did not run in the third
   attempt, whose neighbour nets prevented the stop.
+
+6. Run eco-13a: slew twins and V1 corner repair
+===============================================
+
+Run eco-13a takes top-route-13's routed database (after the route fix)
+through the repair stage of commit 498976e and the swap and final stages,
+in the same clone, and was signed off at commit 2f13596, whose pending
+list no longer holds the slew and drc rows. The stage has two new steps:
+
+* A buffer or inverter that still misses the slew limit at its largest
+  size and flavour gets a twin, the same cell on the same input, placed
+  among the half of the loads away from it. Two drivers were twinned:
+  ``u_regs/net8936`` (45 of 90 loads) and ``u_map/net9761`` (16 of 33).
+* ``flow/crag_tpf/cut_spacing.tcl`` lists every router V1 cut within
+  23 nm, corner to corner, of a V1 that a cell's own layout draws, where
+  both cuts have the 5 nm M2 end caps of V1.S.2. On eco-12d's final
+  database it lists exactly sign-off's marker, and on top-route-13's
+  exactly its marker (``clk_top_branch_21`` at 18.4 nm). The stage blocks
+  each such cut with a V1 obstruction for its route, routes the net
+  again with the changed nets, lists the cuts again after the route and
+  after the trunk is attached again, and stops if one is left.
+
+================================  ====================  ====================
+Figure                            top-route-13          eco-13a
+================================  ====================  ====================
+Nets routed again, cells added    189, 44               198, 46
+Router passes                     1457, 68, 15, 0       1367, 47, 14, 0
+Listed V1 corner cuts after       1 (not yet listed)    0
+Setup SS after repair, swap       -18.6, +5.5 ps        -21.3, +5.0 ps
+(flow margins)                    (21 cells)            (17 cells)
+Setup SS, sign-off                +12.0 ps              +12.0 ps
+Hold FF, sign-off                 +6.3 ps               +6.3 ps
+Slew over 320 ps                  11 pins at FF         none
+================================  ====================  ====================
+
+Sign-off's full run of eco-13a with ``--record`` ended SIGNOFF OPEN: 28
+checks pass and only ir is open. Electrical passes (worst slew 290.6 ps
+at SS, 269.8 ps at FF), drc passes on the same 375 windows, and setup
+and hold are within 0.1 ps of top-route-13's. ``runs/signoff.csv`` holds
+its figures. The ``--release`` run on the same databases, and the
+project's checks, are in section 7.
+
+7. eco-13a: release run and the project's checks
+================================================
+
+``signoff run signoff/crag_tpf.toml --release`` on eco-13a's databases,
+in parallel with the ``--record`` run, ended SIGNOFF FAIL on ir alone,
+with 29 checks passed, the record check among them; the bank's
+``--release`` run ended SIGNOFF PASS.
+
+The project's layout checks ran on eco-13a's final databases and
+sign-off's parasitics: flat setup +4.7 ps at SS and +209.3 ps at FF, flat
+hold +25.3 and +6.3 ps, skew 61.1 and 55.4 ps, insertion 585.0 and
+449.8 ps (``make check-latency`` 585.0 ps), hold buffers 2.03%, SLVT
+25.63%, channels and utilization as in top-route-13, all passing. On
+eco-13a the bank's chains trace and shift and the top's chains trace;
+the top's shift simulation and the functional-mode scan check had not
+ended when these figures were written, and the README's scan figures are
+top-route-13's, whose chains the repair does not touch.
+``make handoff HANDOFF_RUN=eco-13a`` wrote every view from eco-13a's
+final databases, with its manifest at commit 2f13596, and read each one
+back (exit 0).
