@@ -214,11 +214,9 @@ The project's layout checks ran on eco-13a's final databases and
 sign-off's parasitics: flat setup +4.7 ps at SS and +209.3 ps at FF, flat
 hold +25.3 and +6.3 ps, skew 61.1 and 55.4 ps, insertion 585.0 and
 449.8 ps (``make check-latency`` 585.0 ps), hold buffers 2.03%, SLVT
-25.63%, channels and utilization as in top-route-13, all passing. On
-eco-13a the bank's chains trace and shift and the top's chains trace;
-the top's shift simulation and the functional-mode scan check had not
-ended when these figures were written, and the README's scan figures are
-top-route-13's, whose chains the repair does not touch.
+25.63%, channels and utilization as in top-route-13, and scan (all 68
+chains shift, the longest 1,471 flops; in the functional mode scan data
+changes no output and no flop or SRAM word), all passing.
 ``make handoff HANDOFF_RUN=eco-13a`` wrote every view from eco-13a's
 final databases, with its manifest at commit 2f13596, and read each one
 back (exit 0).

@@ -61,7 +61,7 @@ typical-only SRAM views with a corner derate and are estimates.
 | Hold buffers | under 10% of cell area | 2.03% | eco-13a, `make check-hold` |
 | SLVT share | at most 35% of cells | 25.63% | eco-13a, `make check-slvt` |
 | Channels, bank utilization | at most 12 um, 53% | 9.97 to 10.02 um, 53.27% | eco-13a, `make check-partitions` |
-| Scan | 68 chains | 68 chains shift; scan data changes no output and no flop or SRAM word in the functional mode | top-route-13, `make check-scan check-scan-func` |
+| Scan | 68 chains | 68 chains shift; scan data changes no output and no flop or SRAM word in the functional mode | eco-13a, `make check-scan check-scan-func` |
 | Outlines | frozen | 114.588 x 162.270 um, 1,039.716 x 173.270 um | both levels, `signoff` goals |
 
 ## Closed and open
