@@ -15,7 +15,8 @@ The routed top of run eco-13a, 1,039.716 by 173.270 um: the top's own
 logic at the west end, the eight banks in one row, and the top's M6 wires
 over the banks' upper part.
 
-**Status: release 1.4 (this commit), not signed off.** Run top-route-13
+**Status: release 1.4 (commit ee5bebb, with the integration notes and
+scan figures completed after it), not signed off.** Run top-route-13
 is `make signoff` in a fresh clone with an empty build folder (commit
 e00bc4e): both levels from synthesis, with the register stage on the
 register read return (a bank counter read is acknowledged in cycle n+5).
