@@ -3,35 +3,34 @@
 .. --------------------------------------------------------------
 
 =============================
-Crag-TPF release 1.4, notes
+Crag-TPF release 1.5, notes
 =============================
 
 1. Release
 ==========
 
-Release 1.4 of Crag-TPF is the implementation repository at the commit
-whose README and these notes name it. Like releases 1.0 to 1.3 it is
+Release 1.5 of Crag-TPF is the implementation repository at the commit
+whose README and these notes name it. Like releases 1.0 to 1.4 it is
 made as not signed off: the bank ``crag_bank`` is signed off, and the top
 ``crag_tpf`` is laid out to GDS with the open item of section 4.
 
-The figures come from ``make signoff`` in a fresh clone with an empty
-build folder (run top-route-13, both levels from synthesis) and from run
-eco-13a, the repair stage of a later commit on top-route-13's routed
-database in the same clone, with its swap and final stages. The bank came
-out equal to bank-route-7 within the record's 2%, and
-``signoff run signoff/crag_bank.toml --release`` ended SIGNOFF PASS on it.
-On the top of run eco-13a the full sign-off run with ``--record`` ended
-SIGNOFF OPEN, with 28 checks passed and only ir open, in
-``signoff/pending``, and the ``--release`` run SIGNOFF FAIL on ir alone,
-with 29 checks passed, the record check among them. The figures of
-``runs/signoff.csv`` are eco-13a's.
+The figures come from one ``make signoff`` in a fresh clone with an empty
+build folder (run top-route-14, commit 381abae, which took commit
+07105d4 before its sign-off step; that commit changes only the pending
+text and the integration notes). Both levels were built from synthesis
+through the route fix, repair, swap and final stages, with the thread
+counts that the flow pins, and signed off in the same run. The bank ended
+SIGNOFF PASS. The top ended SIGNOFF OPEN, with 29 checks passed, the
+record check among them, and only ir open, in ``signoff/pending``. The
+project's checks passed on the same databases.
 
-Since release 1.3 the register read return is registered on its own
-(``u_regs/bank_read_q``, acknowledge in n+5), which closes setup at SS;
-the repair stage routes the nets beside its new cells, twins a driver
-that misses the slew limit at its largest size, and repairs the V1 corner
-cuts that the router leaves at clock gate pins; a swap stage after it
-moves the cells of the paths that its own route leaves short to SLVT.
+Release 1.4 took the top's figures from run eco-13a, the repair stage of
+a later commit on top-route-13's routed database. Run top-route-14
+reproduces that layout exactly (equal netlists, GDS of equal geometry at
+both levels), so the figures are unchanged, and they now come from a
+single clean build. Since release 1.4 the pending row of the static drop
+states why the 2% share cannot be met on the assumed bump grid, and the
+spread of the bank clock pins has a diagnosed cause.
 
 2. Delivered
 ============
@@ -58,8 +57,8 @@ Hand-off views                  ``make handoff``, built, not committed
 ==========
 
 The main figures of the release are listed below. The bank's come from
-run bank-route-7, rebuilt equal in top-route-13, the top's from run
-eco-13a.
+run bank-route-7, rebuilt equal in top-route-13 and top-route-14, the
+top's from run top-route-14.
 
 ==================================  ==============  =========================
 Figure                              Limit           Measured
@@ -73,7 +72,8 @@ Top hold, both modes, FF            0               +6.3 ps
 Top slew                            320 ps          pass
 Top static drop, VDD and VSS        2%              4.80%, 6.38%
 Top routing, lvs, clocks, levels    pass            pass
-Top drc                             no marker       pass (375 windows)
+Top drc                             no marker       pass (375 windows;
+                                                    two more draws pass)
 Flat setup SS and FF                0               +4.7 ps, +209.3 ps
 Flat hold SS and FF                 0               +25.3 ps, +6.3 ps
 Flat skew SS and FF                 100 ps          61.1 ps, 55.4 ps
@@ -94,12 +94,18 @@ The item below stands open in ``signoff/pending`` with its figure and
 cause.
 
 - Static drop at the top, 4.80% and 6.38% against 2%, after three
-  attempts: the M9 and M8 mesh, at the deck's widest straps, carries the
-  banks' current from the 120 um bump grid that the integration notes
-  assume.
+  attempts. Sign-off feeds each bank's 70.6 mA at the mid-line of its M5
+  straps, 60 um from both rows of the 120 um bump grid that the
+  integration notes assume. The vertical metal on that path, the M9 mesh
+  at the deck's widest straps and the bank's own M5 straps, alone drops
+  2.4%, so the share needs more vertical supply metal (M7, which carries
+  the top's long wires) or bumps nearer the banks' mid-line.
 
 The arrivals at the eight bank clock pins spread over 21.0 ps at SS,
-against the clock budget's aim of about 15 ps; no limit fails on it.
+against the clock budget's aim of about 15 ps; no limit fails on it. The
+cause is the coupling of the tree's M6 wires to the bus wires beside
+them. A spacing rule on the tree nets (trial tree-14) made the spread
+37.8 ps and was dropped.
 
 5. Known weaknesses
 ===================
@@ -131,12 +137,12 @@ against the clock budget's aim of about 15 ps; no limit fails on it.
   so the stage now routes the nets beside its new cells from the start.
 - The V1 corner spacing of two capped cuts (V1.S.2) is not in the
   technology LEF, so the router does not see it; the repair stage lists
-  and repairs such cuts at cells' own V1s, and sign-off's drc samples 375
-  of the die's 1,872 windows.
-- The top's figures come from eco-13a, the repair, swap and final stages
-  of a later commit run on top-route-13's routed database in the same
-  clone. A clean build at the release commit runs the same stages from
-  synthesis with the thread counts pinned, but has not been run at it.
+  and repairs such cuts at cells' own V1s over the whole die.
+- Sign-off's drc samples 375 of the die's 1,872 windows, favouring the
+  most wired. Two more draws (``--seed 1`` and ``2``) passed on eco-13a's
+  GDS, whose geometry equals top-route-14's; the draws overlap, and
+  ``--release`` was not run on top-route-14 (eco-13a's ended SIGNOFF FAIL
+  on ir alone).
 - The top's mutant 105 (a sweep step that ignores its issue count in one
   bank) survives the bench: its only effect at the ports is a one-cycle
   delay of prefetches near the end of a flush, which the specification
