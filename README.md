@@ -15,24 +15,24 @@ The routed top of runs eco-13a and top-route-14, 1,039.716 by 173.270 um:
 the top's own logic at the west end, the eight banks in one row, and the
 top's M6 wires over the banks' upper part.
 
-**Status: release 1.5 (this commit), not signed off.** Run top-route-14
-is `make signoff` in a fresh clone with an empty build folder at one
-commit (381abae, taking 07105d4 before its sign-off step, which changes
-only the pending text and the integration notes): both levels from
-synthesis through the route fix, the repair stage (slew twins and V1
-corner repair), the swap and final stages, sign-off and the project's
-checks, with the thread counts pinned. Its layout equals that of run
-eco-13a, which release 1.4 assembled from a later commit's repair stage
-on top-route-13's routed database: the final netlists are equal and the
-GDS files have the same geometry at both levels. The bank is signed off
-(SIGNOFF PASS). The top's sign-off ends SIGNOFF OPEN: 29 checks pass,
-and only the static drop (ir) is open, in `signoff/pending`. Setup and
-hold pass in both modes at every corner (+12.0 ps at SS, +6.3 ps hold at
-FF), in sign-off and in the project's flat timing. The static drop,
-4.80% and 6.38% against 2%, cannot reach the top's share on the assumed
-bump grid (below). The runs are listed in `runs/runs.csv` and described
-in `runs/top_route_14.rst` and `runs/top_route_13.rst`; the release
-notes are `doc/release_notes.rst`.
+**Status: release 1.5 (commit f57ac66), not signed off.** Run
+top-route-14 is `make signoff` in a fresh clone with an empty build
+folder at one commit (381abae, taking 07105d4 before its sign-off step,
+which changes only the pending text and the integration notes): both
+levels from synthesis through the route fix, the repair stage (slew
+twins and V1 corner repair), the swap and final stages, sign-off and the
+project's checks, with the thread counts pinned. Its layout equals that
+of run eco-13a, which release 1.4 assembled from a later commit's repair
+stage on top-route-13's routed database: the final netlists are equal
+and the GDS files have the same geometry at both levels. The bank is
+signed off (SIGNOFF PASS). The top's sign-off ends SIGNOFF OPEN: 29
+checks pass, and only the static drop (ir) is open, in
+`signoff/pending`. Setup and hold pass in both modes at every corner
+(+12.0 ps at SS, +6.3 ps hold at FF), in sign-off and in the project's
+flat timing. The static drop, 4.80% and 6.38% against 2%, cannot reach
+the top's share on the assumed bump grid (below). The runs are listed in
+`runs/runs.csv` and described in `runs/top_route_14.rst` and
+`runs/top_route_13.rst`; the release notes are `doc/release_notes.rst`.
 
 ## Targets and results
 
@@ -142,8 +142,7 @@ Yices, Verilator, Icarus Verilog, KLayout with its Python module in
 | `make handoff HANDOFF_RUN=...` | Hand-off views with a manifest, each read back |
 | `make doc-pins` | Pin tables of the integration notes from the final DEFs |
 
-CI passed in 1,339 s on a clean clone of 0ec850e, beside two sign-off
-runs (951 s alone on db359fc).
+CI passed in 1,032 s on a clean clone of f57ac66.
 
 One make at a time drives a level's flow (`CRAG_FLOW_LOCKED=1 flock
 build/crag_bank.lock make crag_bank-final`).
