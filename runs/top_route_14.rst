@@ -17,8 +17,8 @@ of a trial on the clock tree (tree-14) and of the static drop's bound.
 1. The run
 ==========
 
-The stages took the times below on the shared machine, beside the trial
-of section 3.
+The stages took the times below, on a machine that ran the trial
+of section 3 at the same time.
 
 ===========================  ==========  =========================================
 Stage                        Minutes     Result
