@@ -319,7 +319,8 @@ $(crag_tpf_RESULTS)/5_5_fix.odb: $(crag_tpf_STAMPS)/route_fix.sha
 # the routed one.
 $(crag_tpf_STAMPS)/eco.sha: $(crag_tpf_RESULTS)/5_5_fix.odb $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB) FORCE
 	$(call stamp,$(crag_tpf_RESULTS)/5_5_fix.odb $(crag_tpf_SDC) $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB) $(addprefix $(crag_tpf_FLOW)/,eco.mk \
-	  detail_route.mk route.tcl extract.tcl eco.tcl eco_timing.tcl eco_check.tcl route_eco.tcl cut_spacing.tcl),)
+	  detail_route.mk route.tcl extract.tcl eco.tcl eco_timing.tcl eco_check.tcl route_eco.tcl cut_spacing.tcl \
+	  clock_balance.tcl),)
 
 $(crag_tpf_RESULTS)/5_6_eco.odb: $(crag_tpf_STAMPS)/eco.sha
 	$(call flow_guard,crag_tpf)

@@ -17,6 +17,23 @@ export CRAG_ECO_MAX_NETS = 1000
 export CRAG_ECO_FAR_BANKS = 4 5 6 7
 
 # ==============================================================
+# Bank clock pins
+# ==============================================================
+# Cells of the H-tree whose threshold flavour the stage may change to
+# bring the bank clock pins together after routing (clock_balance.tcl):
+# the quarter buffers, two bank pins each, and the half buffers, two
+# quarters each.
+export CRAG_ECO_CLOCK_CELLS = clk_quarter_buffer_0 clk_quarter_buffer_1 clk_quarter_buffer_2 \
+                              clk_quarter_buffer_3 clk_half_buffer_0 clk_half_buffer_1
+
+# The west half buffer also clocks the top's registers, through the
+# return buffer and the tap. Their latest register stood 17.6 ps
+# below the domain's latest in top-route-14, so the tap may move
+# later by at most this much (ps, at SS).
+export CRAG_ECO_CLOCK_TAP      = clk_tap_buffer/A
+export CRAG_ECO_CLOCK_TAP_RISE = 10
+
+# ==============================================================
 # Repair
 # ==============================================================
 # The extracted wires are sign-off's, so only a small margin is

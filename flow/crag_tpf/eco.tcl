@@ -25,6 +25,16 @@ puts $figures $before
 close $figures
 
 # ==============================================================
+# Bank clock pins
+# ==============================================================
+# The routed tree is balanced again on this extraction by threshold
+# flavours of its quarter and half buffers (clock_balance.tcl), ahead
+# of the repairs, which then time the clock that sign-off sees.
+source $::env(CRAG_ROOT)/flow/crag_tpf/clock_balance.tcl
+set clock_swaps [crag_clock_balance $block $::env(REPORTS_DIR)/5_6_eco_clock.rpt]
+puts [crag_eco_line balanced [crag_eco_figures]]
+
+# ==============================================================
 # Net snapshot
 # ==============================================================
 # A net is routed again when a pin joins or leaves it, or when the
