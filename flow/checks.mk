@@ -231,6 +231,10 @@ check-partitions:
 	$(call require_file,$(CHECK_TOP_DB))
 	$(call figure_run,partitions,partitions_top,CHECK_DB=$(CHECK_TOP_DB) CHECK_BLOCKS="$(CHECK_BLOCKS)")
 
+# The bank clock pins lie within this spread at SS (specification,
+# section Clock)
+PIN_SPREAD_PS := 15
+
 # The bank's clock latency is tabled over these transitions at its
 # clock pin, with no driving cell, and read at the top for each bank
 # at the transition that the top's tree gives it (SS).
@@ -247,10 +251,11 @@ check-latency: check-latency-bank
 	$(call require_file,$(CHECK_TOP_DB))
 	$(call require_file,$(TOP_LIBS))
 	$(call figure_run,clock_latency,latency_top,CHECK_DB=$(CHECK_TOP_DB) CHECK_LIBS="$$(cat $(TOP_LIBS))" \
-	  CHECK_SDC=constraints/crag_tpf/flow.sdc CHECK_SPEF=$(CHECK_TOP_SPEF) CHECK_BLOCK_LATENCY=$(FIGURE_BUILD)/crag_bank.latency)
+	  CHECK_SDC=constraints/crag_tpf/flow.sdc CHECK_SPEF=$(CHECK_TOP_SPEF) CHECK_BLOCK_LATENCY=$(FIGURE_BUILD)/crag_bank.latency \
+	  CHECK_PIN_SPREAD=$(PIN_SPREAD_PS))
 
 # Bad inputs: each script must fail on its own rule
-.PHONY: check-hold-case check-slvt-case check-channel-case check-latency-case
+.PHONY: check-hold-case check-slvt-case check-channel-case check-latency-case check-pin-spread-case
 check-hold-case:
 	$(call require_file,$(CHECK_BANK_DB))
 	! { $(call figure_run,hold_buffers,hold_case,CHECK_DB=$(CHECK_BANK_DB) CHECK_EDIT=tests/cases/crag_bank_hold_heavy.tcl); }
@@ -272,6 +277,14 @@ check-latency-case:
 	! { $(call figure_run,clock_latency,latency_case,CHECK_DB=$(CHECK_BANK_DB) CHECK_LIBS="$$(cat $(BANK_LIBS))" \
 	  CHECK_SDC=constraints/crag_bank/flow.sdc CHECK_EDIT=tests/cases/crag_bank_clock_delay_line.tcl); }
 	grep '^CHECK clock_insertion *FAIL' $(FIGURE_BUILD)/latency_case.log
+
+check-pin-spread-case: check-latency-bank
+	$(call require_file,$(CHECK_TOP_DB))
+	$(call require_file,$(TOP_LIBS))
+	! { $(call figure_run,clock_latency,pin_spread_case,CHECK_DB=$(CHECK_TOP_DB) CHECK_LIBS="$$(cat $(TOP_LIBS))" \
+	  CHECK_SDC=constraints/crag_tpf/flow.sdc CHECK_SPEF=$(CHECK_TOP_SPEF) CHECK_BLOCK_LATENCY=$(FIGURE_BUILD)/crag_bank.latency \
+	  CHECK_PIN_SPREAD=$(PIN_SPREAD_PS) CHECK_EDIT=tests/cases/crag_tpf_weak_quarter.tcl); }
+	grep '^CHECK partition_pin_spread *FAIL' $(FIGURE_BUILD)/pin_spread_case.log
 
 # ==============================================================
 # Flat timing of both levels
@@ -431,4 +444,5 @@ checks-bank: check-reset-x check-scan-bank check-hold-bank check-slvt-bank check
 checks: check-reset-x check-scan check-scan-func check-hold check-slvt check-partitions check-latency check-flat-timing \
         prove-mutants
 checks-cases: check-reset-x-case check-reset-sync-case check-scan-case check-scan-func-case check-scan-func-state-case \
-              check-hold-case check-slvt-case check-channel-case check-latency-case check-flat-timing-case prove-mutants-case
+              check-hold-case check-slvt-case check-channel-case check-latency-case check-pin-spread-case check-flat-timing-case \
+              prove-mutants-case
