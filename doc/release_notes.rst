@@ -3,34 +3,32 @@
 .. --------------------------------------------------------------
 
 =============================
-Crag-TPF release 1.5, notes
+Crag-TPF release 1.6, notes
 =============================
 
 1. Release
 ==========
 
-Release 1.5 of Crag-TPF is the implementation repository at the commit
-whose README and these notes name it. Like releases 1.0 to 1.4 it is
+Release 1.6 of Crag-TPF is the implementation repository at the commit
+whose README and these notes name it. Like releases 1.0 to 1.5 it is
 made as not signed off: the bank ``crag_bank`` is signed off, and the top
 ``crag_tpf`` is laid out to GDS with the open item of section 4.
 
-The figures come from one ``make signoff`` in a fresh clone with an empty
-build folder (run top-route-14, commit 381abae, which took commit
-07105d4 before its sign-off step; that commit changes only the pending
-text and the integration notes). Both levels were built from synthesis
-through the route fix, repair, swap and final stages, with the thread
-counts that the flow pins, and signed off in the same run. The bank ended
-SIGNOFF PASS. The top ended SIGNOFF OPEN, with 29 checks passed, the
-record check among them, and only ir open, in ``signoff/pending``. The
-project's checks passed on the same databases.
+Since release 1.5 the repair stage balances the eight bank clock pins
+again after routing, by the threshold flavour of the H-tree's quarter and
+half buffers, and ``make check-latency`` judges their spread at SS
+against the specification's 15 ps. The pins now lie within 5.0 ps at SS
+and 13.9 ps at FF, where release 1.5 had 21.0 and 19.3 ps.
 
-Release 1.4 took the top's figures from run eco-13a, the repair stage of
-a later commit on top-route-13's routed database. Run top-route-14
-reproduces that layout exactly (equal netlists, GDS of equal geometry at
-both levels), so the figures are unchanged, and they now come from a
-single clean build. Since release 1.4 the pending row of the static drop
-states why the 2% share cannot be met on the assumed bump grid, and the
-spread of the bank clock pins has a diagnosed cause.
+The figures come from run eco-15, ``make signoff`` at commit ac24936 (the
+clone took commit 6ed6360, which adds the new check and its bad-input
+case, while the repair stage ran) in the clone and build folder of run
+top-route-14, the clean build of release 1.5. Only the stages whose
+inputs changed ran again: the repair, swap and final stages of the top,
+both sign-off runs and the project's checks. The bank ended SIGNOFF PASS.
+The top ended SIGNOFF OPEN, with 29 checks passed, the record check among
+them, and only ir open, in ``signoff/pending``. The project's checks
+passed on the same databases.
 
 2. Delivered
 ============
@@ -58,7 +56,7 @@ Hand-off views                  ``make handoff``, built, not committed
 
 The main figures of the release are listed below. The bank's come from
 run bank-route-7, rebuilt equal in top-route-13 and top-route-14, the
-top's from run top-route-14.
+top's from run eco-15.
 
 ==================================  ==============  =========================
 Figure                              Limit           Measured
@@ -67,17 +65,17 @@ Bank sign-off                       PASS            SIGNOFF PASS, also with
                                                     ``--release``
 Bank setup SS, hold FF              0               +3.1 ps, +7.5 ps
 Bank static drop                    1%              0.60%
-Top setup SS, TT, FF                0               +12.0, +144, +213 ps
+Top setup SS, TT, FF                0               +11.1, +144, +213 ps
 Top hold, both modes, FF            0               +6.3 ps
 Top slew                            320 ps          pass
 Top static drop, VDD and VSS        2%              4.80%, 6.38%
 Top routing, lvs, clocks, levels    pass            pass
-Top drc                             no marker       pass (375 windows;
-                                                    two more draws pass)
-Flat setup SS and FF                0               +4.7 ps, +209.3 ps
+Top drc                             no marker       pass (375 windows)
+Flat setup SS and FF                0               +6.3 ps, +209.0 ps
 Flat hold SS and FF                 0               +25.3 ps, +6.3 ps
-Flat skew SS and FF                 100 ps          61.1 ps, 55.4 ps
-Clock insertion SS and FF           595 ps          585.0 ps, 449.8 ps
+Flat skew SS and FF                 100 ps          51.9 ps, 53.1 ps
+Clock insertion SS and FF           595 ps          585.2 ps, 450.0 ps
+Bank clock pins SS, FF              15 ps           5.0 ps, 13.9 ps
 Hold buffers, SLVT                  10%, 35%        2.03%, 25.63%
 Scan chains                         68              68 shift, no effect in
                                                     the functional mode
@@ -98,14 +96,11 @@ cause.
   straps, 60 um from both rows of the 120 um bump grid that the
   integration notes assume. The vertical metal on that path, the M9 mesh
   at the deck's widest straps and the bank's own M5 straps, alone drops
-  2.4%, so the share needs more vertical supply metal (M7, which carries
-  the top's long wires) or bumps nearer the banks' mid-line.
-
-The arrivals at the eight bank clock pins spread over 21.0 ps at SS,
-against the clock budget's aim of about 15 ps; no limit fails on it. The
-cause is the coupling of the tree's M6 wires to the bus wires beside
-them. A spacing rule on the tree nets (trial tree-14) made the spread
-37.8 ps and was dropped.
+  2.4%. M7 straps over the banks, in a what-if on the routed top, took
+  the drop to 4.21% and 5.74% at a quarter of the layer's tracks, and
+  about 2.1% and 3.1% would remain with unlimited vertical metal, so the
+  share needs a change to the bump grid (integration notes, section
+  Power).
 
 5. Known weaknesses
 ===================
@@ -140,9 +135,14 @@ them. A spacing rule on the tree nets (trial tree-14) made the spread
   and repairs such cuts at cells' own V1s over the whole die.
 - Sign-off's drc samples 375 of the die's 1,872 windows, favouring the
   most wired. Two more draws (``--seed 1`` and ``2``) passed on eco-13a's
-  GDS, whose geometry equals top-route-14's; the draws overlap, and
-  ``--release`` was not run on top-route-14 (eco-13a's ended SIGNOFF FAIL
-  on ir alone).
+  GDS, whose geometry equals top-route-14's, but not on eco-15's, and
+  the draws overlap. ``--release`` was not run on eco-15 (eco-13a's ended
+  SIGNOFF FAIL on ir alone).
+- The bank clock pins are balanced after routing by threshold flavour
+  alone, in steps of about 9 ps at SS and 3 ps at FF (LVT against SLVT).
+  The spread at FF (13.9 ps) is what the route's coupling leaves, close
+  to the 15 ps of the specification, and only the SS spread is judged by
+  a project check.
 - The top's mutant 105 (a sweep step that ignores its issue count in one
   bank) survives the bench: its only effect at the ports is a one-cycle
   delay of prefetches near the end of a flush, which the specification

@@ -576,8 +576,10 @@ ones north-south on M7, and the buffers stand in the channels. Over a bank,
 M6 is free but for the pads of the via stacks from the bank's M5 straps to
 the top's M8 straps. The horizontal wires run in the middle of the highest
 gap between those rows, so they need not go round a pad every 5.4 um.
-Every buffer of the tree is a BUFx16f_ASAP7_75t_SL, which at SS is about a
-sixth faster than the LVT cell at the same load.
+Every buffer of the tree is built as a BUFx16f_ASAP7_75t_SL, which at SS
+is about a sixth faster than the LVT cell at the same load. After routing,
+the quarter and half buffers may take the LVT or RVT cell of the same
+layout to balance the bank pins (below).
 
 The stages of the tree are listed below. Wire lengths are Manhattan
 distances between the placed cells.
@@ -621,6 +623,23 @@ the clock pin, so that the wide trunk starts clear of the region's wiring.
 A trunk that started beside the pin stopped the global router with a
 negative edge usage (GRT-0228) inside the region. With the slice's clock
 buffer at the pin, the port net costs about 5 ps at SS.
+
+The tree is balanced as built: in run top-route-14 the bank pins lay
+within 6 ps of each other after the tree stage. The detailed router then
+lays bus wires beside the tree's M6 wires, and their coupling, which the
+extraction puts at the far end of each straight segment, left the pins
+21.0 ps apart at SS in that run. Which nets a route lays beside the tree
+changes from run to run, so the repair stage after routing balances the
+tree again on the extraction of the routed top. It may give each quarter
+buffer and each half buffer the SLVT, LVT or RVT cell of the same layout,
+so that no wire changes. Every such choice is timed at SS and FF, and the
+stage keeps the one with the smallest spread of the bank pins at the
+worse of the two corners, with the fewest cells changed among equals. A
+choice may not make the latest bank pin later at SS, since that pin sets
+the domain's insertion, nor the top's tap more than 10 ps later, since
+the west half buffer also clocks the top's registers. The script is
+``flow/crag_tpf/clock_balance.tcl``, and ``make check-latency`` judges the
+pins' spread at SS against the 15 ps of section 6.1.
 
 6.3 Bank tree
 -------------
@@ -691,24 +710,27 @@ below gave these arrivals, in ps from the ``clk`` pin at SS, early and
 late with the 5% derates.
 
 ========================  ==============  ==============  ==============
-Point                     Budget          top-route-13    eco-12d
+Point                     Budget          eco-15          top-route-13
 ========================  ==============  ==============  ==============
-Bank pins, late           345-360         380.1-401.2     383.5-391.6
-Bank registers            500-560         455.1-585.0     458.9-575.4
-Top registers             500-560         453.7-567.4     452.3-559.3
-Skew, every flop          100             61.1            51.6
+Bank pins, late           345-360         396.4-401.4     380.1-401.2
+Bank registers            500-560         468.7-585.2     455.1-585.0
+Top registers             500-560         460.3-574.8     453.7-567.4
+Skew, every flop          100             51.9            61.1
 ========================  ==============  ==============  ==============
 
-In top-route-13 the bank pins are reached within 21.0 ps of each other
-(8.1 ps in eco-12d), and the bank's tree takes 113 to 188 ps with the
-transitions that the top gives its pin (bank-route-7). The bank pin
-figures come from the bank's views of its final SPEF, whose clock pin
-carries the 14.0 fF of the bank's clock input net; the registers' figures
-come from flat timing with both levels' netlists. With two taps and gate
-and leaf groups of at most 24 and 30 registers, the top's registers lie
-within 35 ps of each other at their late arrival, against 96 ps with one
-tap. The latest register of the domain, in ``u_bank6``, reaches 585.0 ps
-against the 595 ps limit at SS, and 449.8 ps at FF (top-route-13). The
+In eco-15 the bank pins are reached within 5.0 ps of each other at SS
+and 13.9 ps at FF, after the balance of section 6.2 (21.0 ps at SS in
+top-route-13 and top-route-14 without it), and the bank's tree takes 113
+to 188 ps with the transitions that the top gives its pin (bank-route-7).
+The bank pin figures come from the bank's views of its final SPEF, whose
+clock pin carries the 14.0 fF of the bank's clock input net; the
+registers' figures come from flat timing with both levels' netlists.
+With two taps and gate and leaf groups of at most 24 and 30 registers,
+the top's registers lie within 40.2 ps of each other at their late
+arrival (eco-15, clock report), against 96 ps with one tap. The latest register of the domain,
+in ``u_bank6``, reaches 585.2 ps against the 595 ps limit at SS, and
+450.0 ps at FF (eco-15). The balance delays only the early banks, so it
+leaves the insertion where the route put it. The
 routed H-tree is still about 20 to 40 ps slower than its budget.
 
 6.6 Bank budgets
