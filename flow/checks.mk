@@ -206,7 +206,7 @@ figure_run = mkdir -p $(FIGURE_BUILD) && $(CHECKS_ENV) $(3) $(CHECKS_ORD) script
 require_file = @test -f $(1) || { echo "ERROR $(1) does not exist yet"; exit 1; }
 
 .PHONY: check-hold-bank check-hold check-slvt-bank check-slvt
-.PHONY: check-partitions-bank check-partitions check-latency-bank check-latency
+.PHONY: check-partitions-bank check-partitions check-latency-bank check-latency check-pin-spread
 check-hold-bank:
 	$(call require_file,$(CHECK_BANK_DB))
 	$(call figure_run,hold_buffers,hold_bank,CHECK_DB=$(CHECK_BANK_DB))
@@ -251,8 +251,23 @@ check-latency: check-latency-bank
 	$(call require_file,$(CHECK_TOP_DB))
 	$(call require_file,$(TOP_LIBS))
 	$(call figure_run,clock_latency,latency_top,CHECK_DB=$(CHECK_TOP_DB) CHECK_LIBS="$$(cat $(TOP_LIBS))" \
-	  CHECK_SDC=constraints/crag_tpf/flow.sdc CHECK_SPEF=$(CHECK_TOP_SPEF) CHECK_BLOCK_LATENCY=$(FIGURE_BUILD)/crag_bank.latency \
-	  CHECK_PIN_SPREAD=$(PIN_SPREAD_PS))
+	  CHECK_SDC=constraints/crag_tpf/flow.sdc CHECK_SPEF=$(CHECK_TOP_SPEF) CHECK_BLOCK_LATENCY=$(FIGURE_BUILD)/crag_bank.latency)
+
+# The bank clock pins at SS and FF, one session a corner, on the SPEF
+# of each corner beside CHECK_TOP_SPEF (sign-off's parasitics folder)
+PIN_SPREAD_RUN = $(call figure_run,pin_spread,$(2),CHECK_CORNER=$(1) CHECK_DB=$(CHECK_TOP_DB) \
+                 CHECK_LIBS="$$(cat $(crag_tpf_WORK)/libs_$(if $(filter SS,$(1)),slow,fast).txt)" \
+                 CHECK_SDC=constraints/crag_tpf/flow.sdc CHECK_SPEF=$(dir $(CHECK_TOP_SPEF))$(1).spef \
+                 CHECK_PIN_SPREAD=$(PIN_SPREAD_PS) $(3))
+
+check-pin-spread: $(crag_tpf_WORK)/libs_slow.txt $(crag_tpf_WORK)/libs_fast.txt
+	$(call require_file,$(CHECK_TOP_DB))
+	$(call require_file,$(dir $(CHECK_TOP_SPEF))SS.spef)
+	$(call require_file,$(dir $(CHECK_TOP_SPEF))FF.spef)
+	status=0; \
+	$(call PIN_SPREAD_RUN,SS,pin_spread_SS,) || status=1; \
+	$(call PIN_SPREAD_RUN,FF,pin_spread_FF,) || status=1; \
+	exit $$status
 
 # Bad inputs: each script must fail on its own rule
 .PHONY: check-hold-case check-slvt-case check-channel-case check-latency-case check-pin-spread-case
@@ -278,12 +293,9 @@ check-latency-case:
 	  CHECK_SDC=constraints/crag_bank/flow.sdc CHECK_EDIT=tests/cases/crag_bank_clock_delay_line.tcl); }
 	grep '^CHECK clock_insertion *FAIL' $(FIGURE_BUILD)/latency_case.log
 
-check-pin-spread-case: check-latency-bank
+check-pin-spread-case: $(crag_tpf_WORK)/libs_fast.txt
 	$(call require_file,$(CHECK_TOP_DB))
-	$(call require_file,$(TOP_LIBS))
-	! { $(call figure_run,clock_latency,pin_spread_case,CHECK_DB=$(CHECK_TOP_DB) CHECK_LIBS="$$(cat $(TOP_LIBS))" \
-	  CHECK_SDC=constraints/crag_tpf/flow.sdc CHECK_SPEF=$(CHECK_TOP_SPEF) CHECK_BLOCK_LATENCY=$(FIGURE_BUILD)/crag_bank.latency \
-	  CHECK_PIN_SPREAD=$(PIN_SPREAD_PS) CHECK_EDIT=tests/cases/crag_tpf_weak_quarter.tcl); }
+	! { $(call PIN_SPREAD_RUN,FF,pin_spread_case,CHECK_EDIT=tests/cases/crag_tpf_weak_quarter.tcl); }
 	grep '^CHECK partition_pin_spread *FAIL' $(FIGURE_BUILD)/pin_spread_case.log
 
 # ==============================================================
@@ -441,7 +453,7 @@ prove-bank-rowless-case:
 # ==============================================================
 .PHONY: checks checks-bank checks-cases
 checks-bank: check-reset-x check-scan-bank check-hold-bank check-slvt-bank check-partitions-bank check-latency-bank
-checks: check-reset-x check-scan check-scan-func check-hold check-slvt check-partitions check-latency check-flat-timing \
+checks: check-reset-x check-scan check-scan-func check-hold check-slvt check-partitions check-latency check-pin-spread check-flat-timing \
         prove-mutants
 checks-cases: check-reset-x-case check-reset-sync-case check-scan-case check-scan-func-case check-scan-func-state-case \
               check-hold-case check-slvt-case check-channel-case check-latency-case check-pin-spread-case check-flat-timing-case \

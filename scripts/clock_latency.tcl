@@ -65,11 +65,9 @@ foreach pin [all_registers -clock_pins] {
   if {[string match ICG* [[$inst cell] name]]} continue
   dict lappend groups [$block getName] [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
-set pin_arrivals [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match crag_* $master]} continue
-  dict set pin_arrivals [$inst getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
   if {![dict exists $inner $master]} {
     verdict latency_[$inst getName] 0 "no latency table of $master in CHECK_BLOCK_LATENCY"
     continue
@@ -150,21 +148,5 @@ foreach inst [$block getInsts] {
   if {[[$output getNet] getSigType] eq "CLOCK"} { incr clock_buffers }
 }
 verdict clock_tree [expr {$clock_buffers > 0}] "$clock_buffers clock tree buffers"
-# The specification (section Clock) holds the partitions' clock pins
-# within 15 ps of each other, late arrivals at the corner loaded.
-if {[info exists ::env(CHECK_PIN_SPREAD)] && $::env(CHECK_PIN_SPREAD) ne ""} {
-  if {[dict size $pin_arrivals] < 2} {
-    verdict partition_pin_spread 0 "[dict size $pin_arrivals] partition clock pins, no spread to judge"
-  } else {
-    set order [lsort -real -stride 2 -index 1 $pin_arrivals]
-    lassign [lrange $order 0 1] first_name first
-    lassign [lrange $order end-1 end] last_name last
-    set pin_spread [expr {$last - $first}]
-    puts [format "FIGURE partition_pin_spread_ps %.1f" $pin_spread]
-    verdict partition_pin_spread [expr {$pin_spread <= $::env(CHECK_PIN_SPREAD)}] \
-      [format "%.1f ps from %s/clk (%.1f ps) to %s/clk (%.1f ps), limit %s ps" \
-        $pin_spread $first_name $first $last_name $last $::env(CHECK_PIN_SPREAD)]
-  }
-}
 verdict clock_insertion [expr {$insertion <= 595.0}] [format "%.1f ps from the clock pin, limit 595 ps" $insertion]
 exit [expr {$failures ? 1 : 0}]
