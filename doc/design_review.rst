@@ -168,11 +168,11 @@ C2   serious   The routed H-tree of top-route-5 was 44 to 75 ps      The kit's e
                slower than the estimate, so the bank registers       so the wide wires extract at minimum-width
                reached about 521 to 584 ps by projection             resistance. The estimate now uses the extracted RC
                                                                      and the budget the routed H-tree (6.1, 6.2)
-C3   serious   The bank pins of top-route-5 were 33.5 ps apart,      Pin spread kept in the budget at 15 ps. The routed    eco-15, make check-latency
+C3   serious   The bank pins of top-route-5 were 33.5 ps apart,      Pin spread kept in the budget at 15 ps. The routed    eco-15, make check-pin-spread
                the east half late, and a tap on the west half puts   coupling beside the tree's M6 wires (top-route-14,
                the top's registers ahead of banks 4 to 7             21.0 ps) is balanced after routing by the flavour
                                                                      of the quarter and half buffers (6.2); the check
-                                                                     judges the spread at SS
+                                                                     judges the spread at SS and FF
 C4   serious   Paths from banks 4 to 7 into the top lose setup when  Both directions of the bank wires are reported per    top-route-8, make check-flat-timing
                the top's registers move from 47 ps after u_bank7's   bank copy (PORTS table of the flat run); the long
                mean to its mean: cand_addr -56.6 ps, cfg_rdata       wires' layers are fixed at their cause (global

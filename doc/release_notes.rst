@@ -16,8 +16,8 @@ made as not signed off: the bank ``crag_bank`` is signed off, and the top
 
 Since release 1.5 the repair stage balances the eight bank clock pins
 again after routing, by the threshold flavour of the H-tree's quarter and
-half buffers, and ``make check-latency`` judges their spread at SS
-against the specification's 15 ps. The pins now lie within 5.0 ps at SS
+half buffers, and ``make check-pin-spread`` judges their spread at SS
+and FF against the specification's 15 ps. The pins now lie within 5.0 ps at SS
 and 13.9 ps at FF, where release 1.5 had 21.0 and 19.3 ps.
 
 The figures come from run eco-15, ``make signoff`` at commit ac24936 (the
@@ -141,8 +141,7 @@ cause.
 - The bank clock pins are balanced after routing by threshold flavour
   alone, in steps of about 9 ps at SS and 3 ps at FF (LVT against SLVT).
   The spread at FF (13.9 ps) is what the route's coupling leaves, close
-  to the 15 ps of the specification, and only the SS spread is judged by
-  a project check.
+  to the 15 ps of the specification.
 - The top's mutant 105 (a sweep step that ignores its issue count in one
   bank) survives the bench: its only effect at the ports is a one-cycle
   delay of prefetches near the end of a flush, which the specification

@@ -638,8 +638,8 @@ worse of the two corners, with the fewest cells changed among equals. A
 choice may not make the latest bank pin later at SS, since that pin sets
 the domain's insertion, nor the top's tap more than 10 ps later, since
 the west half buffer also clocks the top's registers. The script is
-``flow/crag_tpf/clock_balance.tcl``, and ``make check-latency`` judges the
-pins' spread at SS against the 15 ps of section 6.1.
+``flow/crag_tpf/clock_balance.tcl``, and ``make check-pin-spread`` judges
+the pins' spread at SS and FF against the 15 ps of section 6.1.
 
 6.3 Bank tree
 -------------

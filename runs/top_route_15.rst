@@ -27,9 +27,10 @@ fewest cells changed among equals. A choice may not make the latest bank
 pin later at SS, since that pin sets the domain's insertion, nor the
 top's tap more than 10 ps later. The kit's flavours of a cell share one
 layout, so no wire changes and the extraction stays valid for the
-repairs that follow. ``make check-latency`` now also judges the bank pin
-spread at SS against 15 ps (``partition_pin_spread``); on top-route-14's
-final database and sign-off SPEF it fails at 21.0 ps.
+repairs that follow. ``make check-pin-spread`` (``scripts/pin_spread.tcl``)
+judges the bank pin spread at SS and FF against 15 ps, one session a
+corner on sign-off's SPEF of that corner. On top-route-14's final
+database and SPEF it fails at 21.0 and 19.3 ps.
 
 2. The run
 ==========
@@ -91,8 +92,10 @@ top-route-14's.
 ====================================  ==============  ==============
 Figure                                top-route-14    eco-15
 ====================================  ==============  ==============
-Bank clock pins, SS (check-latency)   380.2 to 401.2  396.4 to 401.4
-                                      ps (21.0)       ps (5.0)
+Bank clock pins, SS                   380.2 to 401.2  396.4 to 401.4
+(check-pin-spread)                    ps (21.0)       ps (5.0)
+Bank clock pins, FF                   292.4 to 311.7  298.1 to 311.9
+(check-pin-spread)                    ps (19.3)       ps (13.9)
 Flat setup SS, FF                     +4.7, +209.3    +6.3, +209.0
                                       ps              ps
 Flat hold SS, FF                      +25.3, +6.3 ps  +25.3, +6.3 ps
@@ -115,9 +118,13 @@ inputs of ``u_bank7`` at SS from +13.2 to +10.7 ps, its outputs from
 +20.4 to +26.4 ps. The tightest hold at a bank port, into ``u_bank0`` at
 FF, stays at +24.2 ps, since the top's registers and banks 0 to 3 moved
 together. The latest register is still in ``u_bank6``, 0.2 ps later
-than before. On the same final database and SPEF, the bad-input case of
-the new check (``make check-pin-spread-case``, one quarter buffer as a
-BUFx2) fails as it must.
+than before. In this run the SS spread was judged by ``make
+check-latency`` (5.0 ps, pass), which held the rule at commit 6ed6360.
+The rule then moved to ``make check-pin-spread``, which judges both
+corners; it ran on the same final database and sign-off SPEFs at commit
+f5e2c84, and passed. Its bad-input case (``make check-pin-spread-case``,
+one quarter buffer as a BUFx2) fails there at 70.2 ps at FF, as it
+must.
 
 ``make handoff HANDOFF_RUN=eco-15`` wrote every view from the run's
 final databases, with its manifest at commit 6ed6360, and read each one

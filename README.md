@@ -60,7 +60,7 @@ typical-only SRAM views with a corner derate and are estimates.
 | Flat hold SS / FF | 0 | +25.3 ps / +6.3 ps | eco-15, `make check-flat-timing` |
 | Flat clock skew, every flop and SRAM | 100 ps | 51.9 ps SS, 53.1 ps FF (top-route-14: 61.1, 55.4) | eco-15, `make check-flat-timing` |
 | Clock insertion from `clk` | 595 ps | 585.2 ps SS, 450.0 ps FF; `make check-latency` reads 585.3 ps SS | eco-15, `make check-flat-timing`, `make check-latency` |
-| Bank clock pins within | 15 ps | 5.0 ps SS (396.4 to 401.4 ps), 13.9 ps FF (top-route-14: 21.0, 19.3) | eco-15, `make check-latency` (SS), clock report (FF) |
+| Bank clock pins within | 15 ps | 5.0 ps SS (396.4 to 401.4 ps), 13.9 ps FF (top-route-14: 21.0, 19.3) | eco-15, `make check-pin-spread` |
 | Hold buffers | under 10% of cell area | 2.03% | eco-15, `make check-hold` |
 | SLVT share | at most 35% of cells | 25.63% | eco-15, `make check-slvt` |
 | Channels, bank utilization | at most 12 um, 53% | 9.97 to 10.02 um, 53.27% | eco-15, `make check-partitions` |
@@ -105,9 +105,10 @@ Closed:
   smallest spread that makes neither the latest pin nor the top's tap
   later than allowed (`flow/crag_tpf/clock_balance.tcl`). In eco-15 two
   buffers became LVT, and the pins lie within 5.0 ps at SS and 13.9 ps
-  at FF. `make check-latency` judges the spread at SS against 15 ps, and
-  `make check-pin-spread-case` shows it failing with one quarter buffer
-  as a BUFx2 (run record eco-15).
+  at FF. `make check-pin-spread` judges the spread at SS and FF against
+  15 ps on sign-off's SPEFs (it fails on top-route-14 at 21.0 and
+  19.3 ps), and `make check-pin-spread-case` shows it failing with one
+  quarter buffer as a BUFx2 (run record eco-15).
 
 Open (in `signoff/pending`):
 - Static drop 4.80% and 6.38% against 2%, after three attempts. Sign-off
@@ -122,8 +123,8 @@ Open (in `signoff/pending`):
   (run record eco-15, section 4).
 
 Also open, without a failing limit: the bank clock pins' FF spread of
-13.9 ps is close to the 15 ps and is not judged by a project check, and
-the balance moves in steps of about 9 ps at SS and 3 ps at FF. Not run
+13.9 ps is close to the 15 ps, and the balance moves in steps of about
+9 ps at SS and 3 ps at FF, so it can do little more at FF. Not run
 on eco-15: `signoff run --release` (it would fail on ir alone) and more
 drc draws. The top's mutant draw passes (29 of 30, control 19 of 20),
 and mutant 105 (a sweep step that ignores its issue count in one bank)
