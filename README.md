@@ -16,7 +16,7 @@ own logic at the west end, the eight banks in one row, and the top's M6
 wires over the banks' upper part. Run eco-15 changes only the repair
 stage's cells and nets on it.
 
-**Status: release 1.6 (commit 5abe9cb), not signed off.** Run
+**Status: release 1.6 (commit cbf0d20), not signed off.** Run
 eco-15 is `make signoff` at commit ac24936 in the clone and build folder
 of run top-route-14, the clean build of release 1.5 (top-route-14 is
 `make signoff` in a fresh clone with an empty build folder at 381abae).
