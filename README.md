@@ -155,7 +155,7 @@ Yices, Verilator, Icarus Verilog, KLayout with its Python module in
 | `make handoff HANDOFF_RUN=...` | Hand-off views with a manifest, each read back |
 | `make doc-pins` | Pin tables of the integration notes from the final DEFs |
 
-CI passed in 1,032 s on a clean clone of f57ac66.
+CI passed in 1,179 s on a clean clone of 77ebf77 (the README of release 1.6 before this line).
 
 One make at a time drives a level's flow (`CRAG_FLOW_LOCKED=1 flock
 build/crag_bank.lock make crag_bank-final`).
