@@ -25,7 +25,11 @@ clone took commit 6ed6360, which adds the new check and its bad-input
 case, while the repair stage ran) in the clone and build folder of run
 top-route-14, the clean build of release 1.5. Only the stages whose
 inputs changed ran again: the repair, swap and final stages of the top,
-both sign-off runs and the project's checks. The bank ended SIGNOFF PASS.
+both sign-off runs and the project's checks. Run top-route-15, ``make
+signoff`` in a fresh clone with an empty build folder at commit 6ed6360,
+rebuilt both levels from synthesis and reproduced eco-15 exactly (equal
+final netlists and GDS geometry at both levels, the same figures). The
+bank ended SIGNOFF PASS.
 The top ended SIGNOFF OPEN, with 29 checks passed, the record check among
 them, and only ir open, in ``signoff/pending``. The project's checks
 passed on the same databases.
@@ -134,9 +138,8 @@ cause.
   technology LEF, so the router does not see it; the repair stage lists
   and repairs such cuts at cells' own V1s over the whole die.
 - Sign-off's drc samples 375 of the die's 1,872 windows, favouring the
-  most wired. Two more draws (``--seed 1`` and ``2``) passed on eco-13a's
-  GDS, whose geometry equals top-route-14's, but not on eco-15's, and
-  the draws overlap. ``--release`` was not run on eco-15 (eco-13a's ended
+  most wired. A second draw (``--seed 1``) passed on eco-15's GDS, and
+  two (``--seed 1`` and ``2``) on eco-13a's; the draws overlap. ``--release`` was not run on eco-15 (eco-13a's ended
   SIGNOFF FAIL on ir alone).
 - The bank clock pins are balanced after routing by threshold flavour
   alone, in steps of about 9 ps at SS and 3 ps at FF (LVT against SLVT).

@@ -58,3 +58,4 @@ eco-13a,498976e (repair stage with slew twins and V1 corner repair on top-route-
 top-route-14,381abae (make signoff in a fresh clone from synthesis; every stage through repair swap and final; sign-off at 07105d4; 8 threads),crag_tpf,routed repaired and GDS; layout equal to eco-13a; signoff OPEN: 29 pass; ir open; bank SIGNOFF PASS,+12.0 (signoff SS),0.0 (signoff SS),+6.3 (signoff FF),0 (GRT +15.2 ps),0 router violations after the repair (1367 first); drc pass,5624.1 (signoff cell area),top_route_14.rst
 tree-14,381abae with 0.128 um spacing on the tree nets (trial from top-route-13's placement through detailed route; 8 threads),crag_tpf,routed; dropped: bank clock pins 402.9 to 440.7 ps at SS (37.8 ps spread),-86.3 (flow extraction and SDC),not read,not read,0 (GRT -23.1 ps),0 router violations,not read,top_route_14.rst
 eco-15,ac24936 (repair stage with the bank clock pin balance on top-route-14's routed database; swap and final stages; sign-off and checks at 6ed6360; 8 threads),crag_tpf,repaired and GDS; signoff OPEN: 29 pass; ir open; bank SIGNOFF PASS,+11.1 (signoff SS),0.0 (signoff SS),+6.3 (signoff FF),0,0 router violations after 4 passes (1528 first); drc pass,5624.3 (signoff cell area),top_route_15.rst
+top-route-15,6ed6360 (make signoff in a fresh clone from synthesis; every stage through repair with the clock pin balance; swap and final; 8 threads),crag_tpf,routed repaired and GDS; layout equal to eco-15; signoff OPEN: 29 pass; ir open; bank SIGNOFF PASS,+11.1 (signoff SS),0.0 (signoff SS),+6.3 (signoff FF),0 (GRT +15.2 ps),0 router violations after the repair (1528 first); drc pass,5624.3 (signoff cell area),top_route_15.rst

@@ -2,9 +2,9 @@
 .. top_route_15.rst   Bank clock pins balanced after routing
 .. --------------------------------------------------------------
 
-==================================================
-Run eco-15: bank clock pins balanced after routing
-==================================================
+====================================================================
+Runs eco-15 and top-route-15: bank clock pins balanced after routing
+====================================================================
 
 Run top-route-14 left the eight bank clock pins 21.0 ps apart at SS
 (19.3 ps at FF), against the 15 ps of the specification (section Clock).
@@ -87,15 +87,17 @@ Cell area, power                  5,624.1 um2,    5,624.3 um2,
 
 The project's checks of ``make signoff`` passed on the final databases
 and sign-off's parasitics. The figures below compare them with
-top-route-14's.
+top-route-14's. The bank pin rows come from ``make check-pin-spread``
+(for top-route-14, its script by hand on the final database and SPEF),
+with the spread in parentheses.
 
 ====================================  ==============  ==============
 Figure                                top-route-14    eco-15
 ====================================  ==============  ==============
 Bank clock pins, SS                   380.2 to 401.2  396.4 to 401.4
-(check-pin-spread)                    ps (21.0)       ps (5.0)
+                                      ps (21.0)       ps (5.0)
 Bank clock pins, FF                   292.4 to 311.7  298.1 to 311.9
-(check-pin-spread)                    ps (19.3)       ps (13.9)
+                                      ps (19.3)       ps (13.9)
 Flat setup SS, FF                     +4.7, +209.3    +6.3, +209.0
                                       ps              ps
 Flat hold SS, FF                      +25.3, +6.3 ps  +25.3, +6.3 ps
@@ -163,12 +165,33 @@ therefore needs a change to the assumed bump grid, which is the slice's,
 and the straps were not added to the flow. The what-if was not routed,
 timed or checked for DRC.
 
-5. Not run
+5. Run top-route-15
+===================
+
+Run top-route-15 is ``make signoff`` in a fresh clone with an empty
+build folder at commit 6ed6360, with the thread counts that the flow
+pins. Both levels were built from synthesis through the route fix, the
+repair stage with the balance, the swap and final stages, and signed
+off, and the project's checks ran. Global route gave +15.2 ps with the
+flow's margins, as in top-route-14, and the repair stage made the same
+choice (LVT on ``clk_quarter_buffer_1`` and ``clk_half_buffer_0``) and
+routed the same 207 nets with the same passes. The final netlists of
+both levels equal eco-15's, and a KLayout comparison of the final GDS
+files finds no difference in geometry at either level. The bank's
+sign-off ended SIGNOFF PASS (29), and the top's SIGNOFF OPEN with 29
+checks passed and only ir open, with eco-15's figures. The project's
+checks passed with eco-15's figures as well. make signoff ended with
+exit status 0. ``make check-pin-spread`` at commit f5e2c84 on its final
+database and sign-off SPEFs read 5.0 ps at SS and 13.9 ps at FF.
+
+6. Not run
 ==========
 
-* ``signoff run --release`` was not run on eco-15; it would fail on the
-  static drop alone.
-* drc read the usual draw of 375 windows; no other seed ran on this GDS.
+* ``signoff run --release`` was not run on eco-15 or top-route-15; it
+  would fail on the static drop alone.
+* drc read the usual draw of 375 windows in each run, and a second draw
+  (``--seed 1``, 100 minutes at two cores) passed on eco-15's GDS. The
+  draws overlap, so part of the die has still not been read by the deck.
 * The balance chooses among threshold flavours only, so its steps are
   coarse (about 9 ps at SS and 3 ps at FF for LVT against SLVT). The FF
   spread of 13.5 ps is left by the route's coupling, which a flavour

@@ -24,7 +24,12 @@ The clone took commit 6ed6360, which adds a check and its bad-input case,
 while the repair stage ran. Only the stages whose inputs changed ran
 again: the repair stage on top-route-14's routed database, now with the
 balance of the bank clock pins, the swap and final stages, both sign-off
-runs and the project's checks. The bank is signed off (SIGNOFF PASS).
+runs and the project's checks. Run top-route-15 then repeated it as
+`make signoff` in a fresh clone with an empty build folder at commit
+6ed6360, both levels from synthesis: its final netlists equal eco-15's
+and its GDS files have the same geometry at both levels, and its
+sign-off and checks read the same figures. The bank is signed off
+(SIGNOFF PASS).
 The top's sign-off ends SIGNOFF OPEN: 29 checks pass, and only the
 static drop (ir) is open, in `signoff/pending`. Setup and hold pass in
 both modes at every corner (+11.1 ps at SS, +6.3 ps hold at FF), in
@@ -55,7 +60,7 @@ typical-only SRAM views with a corner derate and are estimates.
 | Slew | 320 ps | pass, worst 290.6 ps at SS and 269.8 ps at FF | eco-15, `signoff` electrical |
 | Port registers within 50 ps, clock-pin slew | `signoff` clocks | pass, port registers within 19.2 ps of their mean (514.0 ps at SS) | eco-15, `signoff` clocks |
 | Top static drop | 2% | 4.80% on VDD, 6.38% on VSS, at the banks | eco-15, `signoff` ir |
-| Router violations, DRC, LVS | none | 0 router violations after the repair stage; routing, drc (375 of 1,872 windows) and lvs pass; the repair stage's own listing finds no V1 corner cut on the whole die | eco-15, `signoff` routing, drc, lvs |
+| Router violations, DRC, LVS | none | 0 router violations after the repair stage; routing, drc (375 of 1,872 windows) and lvs pass, and a second draw of 375 windows (`--seed 1`) passes drc; the repair stage's own listing finds no V1 corner cut on the whole die | eco-15, `signoff` routing, drc, lvs |
 | Flat setup SS / FF | 0 | +6.3 ps / +209.0 ps | eco-15, `make check-flat-timing` |
 | Flat hold SS / FF | 0 | +25.3 ps / +6.3 ps | eco-15, `make check-flat-timing` |
 | Flat clock skew, every flop and SRAM | 100 ps | 51.9 ps SS, 53.1 ps FF (top-route-14: 61.1, 55.4) | eco-15, `make check-flat-timing` |
@@ -91,10 +96,10 @@ Closed:
   well, since a new neighbour can take a pin's access point (DRT-1231),
   and keeps 40 ps of setup margin at the bank inputs; every bank port
   passes in flat timing.
-- `make signoff` from a clean checkout at one commit (top-route-14)
-  builds both levels from synthesis through every stage and reproduces
-  eco-13a's layout exactly; `make handoff HANDOFF_RUN=top-route-14`
-  wrote every view from its final databases and read each one back.
+- `make signoff` from a clean checkout at one commit (top-route-15, at
+  6ed6360) builds both levels from synthesis through every stage and
+  reproduces eco-15's layout exactly; `make handoff HANDOFF_RUN=eco-15`
+  wrote every view from eco-15's final databases and read each one back.
 - `make check-latency` tables the bank's insertion over the transition
   at its clock pin, with no driving cell, and reads what flat timing
   reads.
@@ -126,7 +131,7 @@ Also open, without a failing limit: the bank clock pins' FF spread of
 13.9 ps is close to the 15 ps, and the balance moves in steps of about
 9 ps at SS and 3 ps at FF, so it can do little more at FF. Not run
 on eco-15: `signoff run --release` (it would fail on ir alone) and more
-drc draws. The top's mutant draw passes (29 of 30, control 19 of 20),
+drc draws beyond `--seed 1`. The top's mutant draw passes (29 of 30, control 19 of 20),
 and mutant 105 (a sweep step that ignores its issue count in one bank)
 survives: its only effect at the ports is a one-cycle delay of
 prefetches near the end of a flush, which the specification allows, so
