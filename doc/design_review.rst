@@ -124,8 +124,8 @@ S7   minor     Flush edges were open: a miss at the write's edge,    Every step 
                entries moving between landing buffer and issue       acknowledge waits for no valid request of the slot
                queue, filter writes at the invalidation edge, and    anywhere at the top (2.10)
                the acknowledge edge
-S8   minor     The order of the output-queue room check and the      Filter compare first, then room, oldest first, with   bench run backpressure
-               filter changed which candidate was kept and which     the room formula stated (2.6, 2.7)
+S8   minor     The order of the output-queue room check and the      Filter compare first, then room, successor0 first,    bench run backpressure
+               filter changed which candidate was kept and which     with the room formula stated (2.6, 2.7)
                counter rose
 S9   minor     Allocation inputs were not tied to a cycle, invalid   Counters as they stand after the read edge, lowest    bench runs quota and evict
                ways were chosen by a stale age, and a rowless hit's  invalid way first, sweeps write zero words, every

@@ -110,6 +110,7 @@ SLOT write                 after the flush of the slot (section 5)
 First request after reset  starts when every bank has finished its sweep
 =========================  ====================================================
 
+A top register write is stored at the edge that raises ``reg_ack``.
 A write to a read-only or unmapped address changes nothing and is
 acknowledged in cycle n+1. A read of an unmapped address returns zero in
 cycle n+1, except in the bank range 0x100 to 0x1FF, where every read is
@@ -126,7 +127,7 @@ Address       Name         Acc.  Reset    Fields
 ============  ===========  ====  =======  ===================================================
 0x000 + k     SLOT[k]      RW    0        [31] valid, [9:0] context of tenant slot k
 0x010 + k     QUOTA[k]     RW    0x400    [10:0] entries per bank allowed to tenant k
-0x020         THRESHOLD    RW    0        [4:0] accuracy threshold in sixteenths (0 to 16)
+0x020         THRESHOLD    RW    0        [4:0] accuracy threshold in sixteenths (0 to 31)
 0x021         EPOCH        RW    0x1000   [15:0] epoch length in cycles (values below 32 act as 32)
 0x022         THROTTLE     RO    0        [15:0] throttle bit of each tenant
 0x023         UNMATCHED    RO    0        [15:0] misses that matched no valid slot (saturating)
@@ -142,11 +143,11 @@ Address       Name         Acc.  Reset    Fields
 ============  ===========  ====  =======  ===================================================
 
 A SLOT write stores the context and valid bit that become active at the
-acknowledge. A SLOT read returns the active value until then. A QUOTA write
-is sent to all eight banks and takes effect in each one at the cycle its
-input register captures it. Bank addresses 0x115 + 32b to 0x11F + 32b read
-as zero. ISSUED and USEFUL hold the decayed counts of section 2.8 of the
-specification.
+acknowledge edge, after which ``reg_ack`` is high. A SLOT read returns the
+active value until then. A QUOTA write is sent to all eight banks and takes
+effect in each one at the cycle its input register captures it. Bank
+addresses 0x115 + 32b to 0x11F + 32b read as zero. ISSUED and USEFUL hold
+the decayed counts of section 2.8 of the specification.
 
 4. Bank ports
 =============
@@ -238,7 +239,10 @@ resource, or states that the order is free.
 11  QUOTA write while allocations are in flight                 Allocations decided before the bank captures it use the old quota
 12  ``pf`` handshake and useful ``fb`` of a tenant at once      Both counts rise
 13  Count increment in the tenant's epoch evaluation cycle      The count becomes half the old value plus the increment
-14  Register read of a count in the cycle it changes            Returns the value held after the edge that starts the read
+14  Register read of a count in the cycle it changes            Returns the value held after the edge that starts the read.
+                                                                A bank counter read returns the count held after edge n+2.
+                                                                A drop is counted one edge after the edge that would have
+                                                                written the dropped item.
 15  SLOT write while the slot's misses are in flight            Misses sampled at or before the starting edge are trained and looked up or discarded, then flushed
 16  Candidate of a slot under flush lands at the top            Written invalid, discarded at the head, credit returned
 17  Request of the slot already presented on ``pf`` at a flush  Held until taken, and the acknowledge waits for it

@@ -196,9 +196,9 @@ The candidates of one hit pass the recent-address filter, a FIFO of
 ``FILTER_DEPTH`` (tenant, address) entries. A candidate is dropped when it
 equals a valid filter entry or an earlier candidate of the same hit, and is
 counted in ``FILTER_DROP``. The remaining candidates are then checked
-against the room in the output queue (section 2.7), oldest first. Each one
-that fits is written to the filter, oldest entry out, and goes to the
-output queue. The filter takes three candidates in one cycle at every
+against the room in the output queue (section 2.7), ``successor0`` first.
+Each one that fits is written to the filter, oldest entry out, and goes to
+the output queue. The filter takes three candidates in one cycle at every
 depth, and sees entries written up to the edge before its compare.
 
 Filter entries expire, so a loop whose lines are evicted again is
@@ -239,13 +239,15 @@ with ``fb_useful`` high for that tenant. Both are 16-bit and saturate, and
 both decay by halving, so they weigh recent epochs most. An epoch counter
 is loaded with ``EPOCH`` at reset release and at the end of every epoch,
 so a write of ``EPOCH`` takes effect at the next load. In the 16 cycles
-after an epoch ends, tenant k is evaluated in cycle k: its throttle bit is
-set when ``useful x 16 < THRESHOLD x issued`` and cleared otherwise, and
-both counts are halved. ``THRESHOLD`` is used as written, so a value above
-16 throttles every tenant with a nonzero issued count. A
-throttled tenant still replays one successor per hit, so its accuracy keeps
-being measured and the throttle can lift. The 16-bit throttle vector is sent
-to all banks.
+after an epoch ends, tenant k is evaluated in cycle k: both counts are
+halved, and at the end of cycle k+2 its throttle bit is set when
+``useful x 16 < THRESHOLD x issued``, with the counts of cycle k and
+``THRESHOLD`` of cycle k+1, and cleared otherwise. A clear of the slot in
+those cycles wins. ``THRESHOLD`` is used as written, so a value above 16
+throttles every tenant whose useful count does not exceed its nonzero
+issued count. A throttled tenant still replays one successor per hit, so
+its accuracy keeps being measured and the throttle can lift. The 16-bit
+throttle vector is sent to all banks.
 
 2.9 Landing, arbitration and issue
 ----------------------------------
@@ -267,9 +269,10 @@ The sequence is as follows.
    or earlier are matched with the old table. From edge w+1 the slot
    matches no miss.
 2. At edge w+1 every landing-buffer and issue-queue entry of the slot is
-   invalidated, also one that moves between them at that edge. From then
-   until the acknowledge every candidate of the slot that lands is written
-   invalid and discarded at the head, and the slot's feedback is ignored.
+   invalidated, also one that moves between them at that edge, and none is
+   loaded into ``pf`` from that edge. From then until the acknowledge every
+   candidate of the slot that lands is written invalid and discarded at the
+   head, and the slot's feedback is ignored.
 3. The flush command enters the dispatch register at least one cycle after
    the slot's last request, so it follows that request into every bank.
    The top keeps at most one flush outstanding.
@@ -277,10 +280,12 @@ The sequence is as follows.
    after its input register captures the flush, and its output-queue and
    filter entries of the tenant at the edge after that, including entries
    written at that edge. From the cycle after the capture until it is done
-   no candidate of the tenant enters its filter or output queue. A request
-   of the tenant offered to the issue stage in the capture cycle may still
-   issue, but its candidates are dropped and the sweep removes what it
-   trains. It sweeps its 256 sets invalidating the tenant's entries,
+   no candidate of the tenant enters its filter or output queue, and such
+   candidates are not counted. A request of the tenant offered to the issue
+   stage in the capture cycle may still issue, but its candidates are
+   dropped and the sweep removes what it trains. The bank sweeps its 256
+   sets in ascending order, the first step issuing at the second edge after
+   the capture at the earliest. The sweep invalidates the tenant's entries,
    lowers the occupancy counter for each, and raises ``cfg_done`` for
    exactly one cycle. A bank raises ``cfg_done`` once for each flush
    command and once after each reset.
@@ -290,7 +295,16 @@ The sequence is as follows.
    context and valid bit, and acknowledges. A request of the slot already
    presented on ``pf`` is held, as the handshake requires, until it is
    accepted. A handshake, a feedback or an epoch evaluation of the tenant at
-   the acknowledge edge is not counted, because the clear wins.
+   the acknowledge edge, after which ``reg_ack`` is high, is not counted,
+   because the clear wins.
+
+Invalidated entries of the issue queue and of a bank's lookup, training and
+output queues stay in place and leave from the head, one a cycle in each
+queue, the first at the invalidating edge, and nothing else leaves that
+queue in such a cycle. A bank's output-queue head at that edge is therefore
+not sent, a queue head of the tenant in the capture cycle leaves at the next
+edge, and an issue-queue entry leaving this way takes the place of a ``pf``
+load, so ``pf`` shows a bubble.
 
 Feedback is matched to a slot by number only. A line prefetched for the old
 context and reported after the acknowledge is counted for the new one. The
