@@ -460,6 +460,22 @@ library's own flop clock to output is 1.52 times its typical value at SS
 and 0.71 times at FF. The SRAM cells are therefore derated late by 1.52 at
 SS and early by 0.71 at FF, and by 10% the other way at each corner.
 
+The SRAM setup and hold checks are scaled in the same way, by the ratios
+of the same flop (DFFHQNx1_ASAP7_75t_R at the sharpest entry of its
+tables). At SS its setup time is 2.0 times typical (20.6 against 10.2 ps)
+and its hold time 1.5 times (16.6 against 11.1 ps). At FF the ratios are
+1.0 for setup and 0.9 for hold, so each check there, and both at TT, grow
+by 10% instead. The library's 50 ps setup and hold at every SRAM input
+are therefore timed as follows.
+
+=======  ==========  =========
+Corner   Setup       Hold
+=======  ==========  =========
+SS       100 ps      75 ps
+TT       55 ps       55 ps
+FF       55 ps       55 ps
+=======  ==========  =========
+
 5. Floorplan
 ============
 

@@ -322,11 +322,12 @@ flat_libs = $(foreach group,$(FLAT_LIB_GROUPS),$(foreach flavour,LVT RVT SLVT, \
               $(FLAT_LIB_DIR)/asap7sc7p5t_$(subst %,$(flavour)_$(1),$(group)))) \
             $(FLAT_LIB_DIR)/fakeram_256x64.lib $(FLAT_LIB_DIR)/fakeram_256x128.lib
 
-# $(1) corner, $(2) log name, $(3) edit script
+# $(1) corner, $(2) log name, $(3) edit of the netlist, $(4) edit of
+# the constraints
 flat_run = mkdir -p $(FLAT_BUILD) && cd $(CHECKS_ROOT) && env FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(1))" \
            FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
            FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(1).spef FLAT_BANK_SPEF=$(FLAT_BANK_PARASITICS)/$(1).spef \
-           FLAT_EDIT=$(3) timeout 3600 sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$(2).log 2>&1; rc=$$?; \
+           FLAT_EDIT=$(3) FLAT_SDC_EDIT=$(4) timeout 3600 sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$(2).log 2>&1; rc=$$?; \
            grep '^FIGURE\|^CHECK\|^LATENCY\|^case\|^Error' $(FLAT_BUILD)/$(2).log; [ $$rc = 0 ]
 
 .PHONY: check-flat-timing check-flat-timing-case
@@ -340,6 +341,47 @@ check-flat-timing-case:
 	! { $(call flat_run,$(FLAT_FAST_CORNER),flat_case,tests/cases/crag_tpf_bank7_clock_delay_line.tcl); }
 	grep '^case:' $(FLAT_BUILD)/flat_case.log
 	grep '^CHECK clock_skew *FAIL.* to u_bank7/' $(FLAT_BUILD)/flat_case.log
+
+# With the SRAM check derates back at 1.0 the SRAM setup time at SS is
+# the library's own
+.PHONY: check-flat-timing-sram-case
+check-flat-timing-sram-case:
+	! { $(call flat_run,$(FLAT_SLOW_CORNER),flat_sram_case,,tests/cases/crag_bank_no_sram_check_derate.tcl); }
+	grep '^case:' $(FLAT_BUILD)/flat_sram_case.log
+	grep '^CHECK sram_check *FAIL' $(FLAT_BUILD)/flat_sram_case.log
+
+# ==============================================================
+# SRAM check derates
+# ==============================================================
+# The bank's constraints at each corner, one session a corner, with
+# that corner's libraries. The SDC is named relative to the folder
+# that the run starts in, which for the case holds a changed copy.
+# $(1) corner, $(2) role, $(3) log name, $(4) folder
+sram_check_run = mkdir -p $(FIGURE_BUILD) && cd $(4) && env FLOW_HOME=$(CHECKS_FLOW) SIGNOFF_ROLE=$(2) \
+                 CHECK_DB=$(abspath $(CHECK_BANK_DB)) CHECK_LIBS="$(call flat_libs,$(1))" CHECK_SDC=constraints/crag_bank/func.sdc \
+                 $(CHECKS_ORD) $(CHECKS_ROOT)/scripts/sram_checks.tcl > $(FIGURE_BUILD)/$(3).log 2>&1; rc=$$?; \
+                 grep '^FIGURE\|^CHECK\|^Error\|ERROR' $(FIGURE_BUILD)/$(3).log; [ $$rc = 0 ]
+
+.PHONY: check-sram-derate check-sram-derate-case
+check-sram-derate:
+	$(call require_file,$(CHECK_BANK_DB))
+	status=0; \
+	$(call sram_check_run,SS,slow,sram_SS,$(CHECKS_ROOT)) || status=1; \
+	$(call sram_check_run,TT,typical,sram_TT,$(CHECKS_ROOT)) || status=1; \
+	$(call sram_check_run,FF,fast,sram_FF,$(CHECKS_ROOT)) || status=1; \
+	exit $$status
+
+# A copy of the bank's constraints without the SRAM check derates
+SRAM_CASE := $(CHECKS_BUILD)/sram_case
+
+check-sram-derate-case:
+	$(call require_file,$(CHECK_BANK_DB))
+	rm -rf $(SRAM_CASE) && mkdir -p $(SRAM_CASE)/constraints
+	cp -r $(CHECKS_ROOT)/constraints/crag_bank $(SRAM_CASE)/constraints/
+	sed -i '/-cell_check/d' $(SRAM_CASE)/constraints/crag_bank/ports.sdc
+	! grep -q -e -cell_check $(SRAM_CASE)/constraints/crag_bank/ports.sdc
+	! { $(call sram_check_run,SS,slow,sram_case,$(SRAM_CASE)); }
+	grep '^CHECK sram_check *FAIL *SS: setup off' $(FIGURE_BUILD)/sram_case.log
 
 # ==============================================================
 # Mutant equivalence proofs
@@ -454,7 +496,7 @@ prove-bank-rowless-case:
 .PHONY: checks checks-bank checks-cases
 checks-bank: check-reset-x check-scan-bank check-hold-bank check-slvt-bank check-partitions-bank check-latency-bank
 checks: check-reset-x check-scan check-scan-func check-hold check-slvt check-partitions check-latency check-pin-spread check-flat-timing \
-        prove-mutants
+        check-sram-derate prove-mutants
 checks-cases: check-reset-x-case check-reset-sync-case check-scan-case check-scan-func-case check-scan-func-state-case \
               check-hold-case check-slvt-case check-channel-case check-latency-case check-pin-spread-case check-flat-timing-case \
-              prove-mutants-case
+              check-flat-timing-sram-case check-sram-derate-case prove-mutants-case

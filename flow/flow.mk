@@ -429,11 +429,16 @@ check-place-case: $(crag_bank_RESULTS)/3_place.odb $(crag_bank_WORK)/libs.txt
 # ==============================================================
 # Continuous integration
 # ==============================================================
-.PHONY: ci-flow ci-cases ci-early-bank ci-early-top
+.PHONY: ci-flow ci-cases ci-early-bank ci-early-top ci-sram-derate
 
-ci-flow: crag_bank-check check-floorplan
+ci-flow: crag_bank-check check-floorplan ci-sram-derate
 
 ci-cases: check-floorplan-case check-place-case check-pin-table-case
+
+# The SRAM check derates at every corner, and their case, on the
+# placed bank
+ci-sram-derate: $(crag_bank_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check-sram-derate check-sram-derate-case CHECK_BANK_DB=$(abspath $<)
 
 # The bank's run shares the CI lane with other recipes, so it takes
 # one core. The top's runs alone and takes the lane.

@@ -114,21 +114,32 @@ set warnings [quiet sdc "read_sdc constraints/crag_tpf/func.sdc"]
 set_propagated_clock [all_clocks]
 
 # The SRAMs have a typical view only. The bank's own constraints
-# scale them by corner, and the flat run takes its table from there
-# so that both levels time them alike.
+# scale their delays and their setup and hold checks by corner, and
+# the flat run takes both tables from there so that both levels time
+# them alike.
 set handle [open constraints/crag_bank/ports.sdc]
 set bank_sdc [read $handle]
 close $handle
-if {![regexp -line {set sram_derate +\[dict get +\{(.*)\} +\$corner_role\]} $bank_sdc -> table]} {
-  verdict sdc 0 "no SRAM derate table in the bank's port constraints"
-  finish
+foreach name {sram_derate sram_check} {
+  if {![regexp -line [format {set %s +\[dict get +\{(.*)\} +\$corner_role\]} $name] $bank_sdc -> table]} {
+    verdict sdc 0 "no table $name in the bank's port constraints"
+    finish
+  }
+  dict set sram_tables $name [dict get $table $::env(SIGNOFF_ROLE)]
 }
-lassign [dict get $table $::env(SIGNOFF_ROLE)] early late
+lassign [dict get $sram_tables sram_derate] early late
+lassign [dict get $sram_tables sram_check] hold setup
 foreach sram {fakeram_256x64 fakeram_256x128} {
   set_timing_derate -early $early -cell_delay [get_lib_cells */$sram]
   set_timing_derate -late  $late  -cell_delay [get_lib_cells */$sram]
+  set_timing_derate -early $hold  -cell_check [get_lib_cells */$sram]
+  set_timing_derate -late  $setup -cell_check [get_lib_cells */$sram]
 }
-verdict sdc [expr {$warnings == 0}] "$warnings warnings, SRAM derate $early and $late"
+verdict sdc [expr {$warnings == 0}] "$warnings warnings, SRAM derate $early and $late, checks $hold (hold) and $setup (setup)"
+
+if {[info exists ::env(FLAT_SDC_EDIT)] && $::env(FLAT_SDC_EDIT) ne ""} {
+  source $::env(FLAT_SDC_EDIT)
+}
 
 # Loads that the SDC sets are timed right only once the parasitics
 # are read again.
@@ -214,6 +225,44 @@ report_checks -path_delay max -format full_clock_expanded
 report_checks -path_delay min -format full_clock_expanded
 verdict setup [expr {$setup_wns >= 0.0}] [format "WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
 verdict hold  [expr {$hold_wns >= 0.0}]  [format "WNS %.1f ps" $hold_wns]
+
+# ==============================================================
+# SRAM checks
+# ==============================================================
+# The setup and hold times that the timer uses at the enable of one
+# history SRAM of u_bank0, against the library's own times scaled by
+# the specification's figures for this corner
+source [file join [file dirname [info script]] sram_check_rules.tcl]
+set sram_cells [dict create]
+foreach cell [get_cells -quiet u_bank0/* -filter "ref_name == fakeram_256x128"] {
+  dict set sram_cells [get_full_name $cell] $cell
+}
+set sram_pin {}
+if {[dict size $sram_cells]} {
+  set first [lindex [lsort [dict keys $sram_cells]] 0]
+  set sram_pin [get_pins -quiet -of_objects [dict get $sram_cells $first] -filter "lib_pin_name == ce_in"]
+}
+if {$sram_pin eq ""} {
+  verdict sram_check 0 "no fakeram_256x128 with a ce_in pin in u_bank0"
+} else {
+  set readings {}
+  set faults {}
+  foreach check {setup hold} {
+    set figure [dict get $sram_check_figures $::env(SIGNOFF_ROLE) $check]
+    set used    [sram_used_check $sram_pin $check rise]
+    set library [sram_library_check $sram_pin $check rise]
+    if {$used eq "" || $library eq "" || $library <= 0.0} {
+      lappend faults "no $check check"
+      continue
+    }
+    puts [format "FIGURE flat_sram_%s_%s_ps %.1f" $check $corner $used]
+    lappend readings [format "%s %.1f ps, %.2f times the library's %.1f ps (specified %s)" \
+      $check $used [expr {$used / $library}] $library $figure]
+    if {abs($used / $library - $figure) > 0.005} { lappend faults "$check off" }
+  }
+  verdict sram_check [expr {[llength $faults] == 0}] \
+    "[get_full_name $sram_pin]: [join [concat $readings $faults] {, }]"
+}
 
 # ==============================================================
 # Bank ports

@@ -16,15 +16,26 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM models exist at the typical corner only. Scaling them by
-# the library's own flop clock to output, 1.52 times typical at SS and
-# 0.71 times at FF, covers their real spread better than a flat 10%,
-# and each corner keeps 10% the other way. The flow times at SS.
-set corner_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
-set sram_derate [dict get {slow {0.90 1.52} typical {0.90 1.10} fast {0.71 1.10}} $corner_role]
+# The SRAM models exist at the typical corner only. Their delays are
+# scaled by the library's own flop clock to output, 1.52 times typical
+# at SS and 0.71 times at FF, and each corner keeps 10% the other way.
+# Their setup and hold checks are scaled by the same flop's own check
+# ratios (DFFHQNx1_ASAP7_75t_R at the sharpest entry of its tables):
+# setup 2.0 times typical at SS (20.6 against 10.2 ps) and hold 1.5
+# times (16.6 against 11.1 ps). Where the flop's ratio lies below 1.1
+# (TT, and FF: hold 0.90, setup 1.00), a check grows by 10%. A check
+# takes the late factor for setup and the early one for hold.
+# The flow loads SS and FF in one session, which holds one set of
+# derates: it takes the SS delays, the SS setup check and the FF hold
+# check, the corners at which setup and hold bind.
+set corner_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "flow"}]
+set sram_derate [dict get {slow {0.90 1.52} typical {0.90 1.10} fast {0.71 1.10} flow {0.90 1.52}} $corner_role]
+set sram_check  [dict get {slow {1.50 2.00} typical {1.10 1.10} fast {1.10 1.10} flow {1.10 2.00}} $corner_role]
 foreach sram {fakeram_256x64 fakeram_256x128} {
   set_timing_derate -early [lindex $sram_derate 0] -cell_delay [get_lib_cells */$sram]
   set_timing_derate -late  [lindex $sram_derate 1] -cell_delay [get_lib_cells */$sram]
+  set_timing_derate -early [lindex $sram_check 0]  -cell_check [get_lib_cells */$sram]
+  set_timing_derate -late  [lindex $sram_check 1]  -cell_check [get_lib_cells */$sram]
 }
 
 # ==============================================================
