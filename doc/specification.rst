@@ -690,7 +690,7 @@ root            BUFx16f_ASAP7_75t_SL    six spines
 spine           BUFx16f_ASAP7_75t_SL    up to four gates or branch buffers
 gate            ICGx8DC_ASAP7_75t_SL    up to six leaves
 branch          BUFx12f_ASAP7_75t_SL    up to three leaves
-leaf            BUFx12f_ASAP7_75t_SL    up to 40 registers, or one SRAM
+leaf            BUFx12f_ASAP7_75t_SL    up to 30 registers, or one SRAM
 ==============  ======================  =======================================
 
 A clock gate with more than six leaves is split into copies with the same

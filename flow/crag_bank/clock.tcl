@@ -15,13 +15,16 @@ set_wire_rc -clock -layer M5
 # spine buffer, a clock gate or a branch buffer, and a leaf buffer.
 # Free registers spread over the whole bank, and leaves of up to 80 um
 # half perimeter left 10 clock pins at 68.6 ps at TT, against the
-# 60 ps limit (bank-route-6), so a leaf spans at most 40 um.
+# 60 ps limit (bank-route-6), so a leaf spans at most 40 um. A leaf of
+# 35 quota registers over 28 um still reached 62.8 ps at TT on its
+# routed wire (bank-route-8), where most leaves of 40 read 36 to 52 ps,
+# so a leaf drives at most 30.
 set root_cell    BUFx16f_ASAP7_75t_SL
 set spine_cell   BUFx16f_ASAP7_75t_SL
 set branch_cell  BUFx12f_ASAP7_75t_SL
 set gate_cell    ICGx8DC_ASAP7_75t_SL
 set leaf_cell    BUFx12f_ASAP7_75t_SL
-set leaf_size    40
+set leaf_size    30
 set leaf_span    40
 set branch_size  3
 set spine_size   4

@@ -17,8 +17,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Flat timing reads hold inside a bank a few ps worse than the bank
-# alone, and the fakeram inputs need about 50 ps at every corner.
-export HOLD_SLACK_MARGIN  = 12
+# alone, and sign-off read the flow's 12 ps as 3.8 ps on scan paths at
+# FF (bank-route-8).
+export HOLD_SLACK_MARGIN  = 18
 
 # Setup read 27 ps worse once routed and extracted than at global
 # route (run bank-route-4), so repair aims that much past zero.
