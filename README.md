@@ -16,6 +16,17 @@ own logic at the west end, the eight banks in one row, and the top's M6
 wires over the banks' upper part. Run eco-15 changes only the repair
 stage's cells and nets on it.
 
+**Constraints changed since release 1.6, layout not yet rebuilt.** The
+bank constraints now derate the SRAM setup and hold checks as well as the
+SRAM delays (100 and 75 ps at SS, 55 ps at TT and FF, where the typical
+50 ps was used before), and `make check-sram-derate` judges them in CI.
+The bank's tree leaves now drive at most 30 registers and its hold margin
+is 18 ps, after run bank-route-8, the first bank built with the new
+checks, failed sign-off's clock-pin slew (62.8 ps at TT on one leaf,
+against 60 ps) and read 3.8 ps of hold at FF. Every layout figure below
+is release 1.6's, timed with the old SRAM checks, and does not hold for
+the new constraints until both levels are built and signed off again.
+
 **Status: release 1.6 (commit cbf0d20), not signed off.** Run
 eco-15 is `make signoff` at commit ac24936 in the clone and build folder
 of run top-route-14, the clean build of release 1.5 (top-route-14 is
@@ -160,7 +171,7 @@ Yices, Verilator, Icarus Verilog, KLayout with its Python module in
 | `make handoff HANDOFF_RUN=...` | Hand-off views with a manifest, each read back |
 | `make doc-pins` | Pin tables of the integration notes from the final DEFs |
 
-CI passed in 1,179 s on a clean clone of 77ebf77 (the README of release 1.6 before this line).
+CI passed in 1,181 s on a clean clone of d6f27d8 (the constraints, checks and documents of this state, before this README).
 
 One make at a time drives a level's flow (`CRAG_FLOW_LOCKED=1 flock
 build/crag_bank.lock make crag_bank-final`).
