@@ -197,7 +197,27 @@ endef
 BANK_GDS_PREFIX = $(PYTHON_EXE) $(CRAG_ROOT)/flow/lib/gds_prefix.py $(crag_bank_RESULTS)/6_final.gds crag_bank_ && \
                   mv $(crag_bank_RESULTS)/6_final.gds.tmp $(crag_bank_RESULTS)/6_final.gds
 
-$(eval $(call level_stages,crag_bank,$(CRAG_BANK_FILES),,,,,$$(BANK_GDS_PREFIX)))
+$(eval $(call level_stages,crag_bank,$(CRAG_BANK_FILES),,,,,$$(BANK_GDS_PREFIX),5_4_swap.odb))
+
+# Setup that the detailed route leaves short between registers is
+# mended by threshold swaps alone, on the routed bank's extraction
+# (swap.tcl); the final stage reads the result. In bank-route-9 the
+# route left u_filter's entries from u_update/candidate_addr 5.6 ps
+# short at SS, where global route had read the repair's margin.
+BANK_SWAP_SETUP_MARGIN := 10
+
+$(crag_bank_STAMPS)/swap.sha: $(crag_bank_RESULTS)/5_route.odb FORCE
+	$(call stamp,$(crag_bank_RESULTS)/5_route.odb $(crag_bank_SDC) $(addprefix $(CRAG_ROOT)/flow/,crag_bank/swap.tcl \
+	  crag_tpf/extract.tcl),$(BANK_SWAP_SETUP_MARGIN))
+
+$(crag_bank_RESULTS)/5_4_swap.odb: $(crag_bank_STAMPS)/swap.sha
+	$(call flow_guard,crag_bank)
+	rm -f $(crag_bank_RESULTS)/5_4_* $(crag_bank_RESULTS)/6_*
+	$(crag_bank_ORFS) CRAG_EXTRACT_DB=5_route.odb CRAG_EXTRACT_SPEF=5_4_swap_routed.spef \
+	  run RUN_SCRIPT=$(CRAG_ROOT)/flow/crag_tpf/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(crag_bank_ORFS) CRAG_SWAP_SETUP_MARGIN=$(BANK_SWAP_SETUP_MARGIN) \
+	  run RUN_SCRIPT=$(crag_bank_FLOW)/swap.tcl RUN_LOG_NAME_STEM=5_4_swap
+	test -s $@
 
 # Hand-off views: the LEF and one Liberty view a corner, each in
 # an openroad session of its own. They come from the final database
