@@ -696,8 +696,8 @@ leaf            BUFx12f_ASAP7_75t_SL    up to 30 registers, or one SRAM
 A clock gate with more than six leaves is split into copies with the same
 enable and test-enable inputs, each at the centre of its leaves. A leaf
 spans at most 40 um. The
-filter's gate, with 756 registers, has four copies, and the training
-queue's, with 693, has three. Each SRAM clock pin has a leaf buffer of its
+filter's gate, with 756 registers, has five copies, and the training
+queue's, with 693, has four. Each SRAM clock pin has a leaf buffer of its
 own at the registers' depth, because its 25 fF pin on a register leaf broke
 the slew limit there. The tree builder's tree, in run bank-route-5, took
 the registers to 169 to 230 ps at SS, because the free registers passed

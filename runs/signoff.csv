@@ -2,18 +2,18 @@ name,figure,value
 crag_bank,bench_miss_to_prefetch_cycles,11
 crag_bank,bench_misses_per_kcycle,1000
 crag_bank,bench_prefetches_per_kcycle,1000
-crag_bank,cell_area_um2,3901.26
+crag_bank,cell_area_um2,4029.45
 crag_bank,core_area_um2,18000.8
 crag_bank,die_area_um2,18594.2
 crag_bank,excepted_endpoints,0
 crag_bank,exceptions,4
-crag_bank,hold_slack_ns,0.007506
+crag_bank,hold_slack_ns,0.006589
 crag_bank,period_ns,1
-crag_bank,power_mw,49.4446
-crag_bank,setup_slack_ns,0.003077
+crag_bank,power_mw,49.6929
+crag_bank,setup_slack_ns,0.016564
 crag_bank,synth_cells,29700
-crag_bank,timed_endpoints,15290
-crag_bank,wire_length_um,199304
+crag_bank,timed_endpoints,15298
+crag_bank,wire_length_um,200694
 crag_tpf,bench_miss_to_prefetch_cycles,11
 crag_tpf,bench_misses_per_kcycle,1000
 crag_tpf,bench_prefetches_per_kcycle,1000
