@@ -59,3 +59,6 @@ top-route-14,381abae (make signoff in a fresh clone from synthesis; every stage 
 tree-14,381abae with 0.128 um spacing on the tree nets (trial from top-route-13's placement through detailed route; 8 threads),crag_tpf,routed; dropped: bank clock pins 402.9 to 440.7 ps at SS (37.8 ps spread),-86.3 (flow extraction and SDC),not read,not read,0 (GRT -23.1 ps),0 router violations,not read,top_route_14.rst
 eco-15,ac24936 (repair stage with the bank clock pin balance on top-route-14's routed database; swap and final stages; sign-off and checks at 6ed6360; 8 threads),crag_tpf,repaired and GDS; signoff OPEN: 29 pass; ir open; bank SIGNOFF PASS,+11.1 (signoff SS),0.0 (signoff SS),+6.3 (signoff FF),0,0 router violations after 4 passes (1528 first); drc pass,5624.3 (signoff cell area),top_route_15.rst
 top-route-15,6ed6360 (make signoff in a fresh clone from synthesis; every stage through repair with the clock pin balance; swap and final; 8 threads),crag_tpf,routed repaired and GDS; layout equal to eco-15; signoff OPEN: 29 pass; ir open; bank SIGNOFF PASS,+11.1 (signoff SS),0.0 (signoff SS),+6.3 (signoff FF),0 (GRT +15.2 ps),0 router violations after the repair (1528 first); drc pass,5624.3 (signoff cell area),top_route_15.rst
+bank-route-8,e187c7b (make crag_bank-final from an empty build folder; SRAM checks derated; 4 threads),crag_bank,routed and GDS; signoff FAIL: clocks (clock-pin slew 62.8 ps at TT on 6 pins of one 35-register leaf),+16.0 (signoff SS),0.0 (signoff SS),+3.8 (signoff FF),0,0 router violations,3911.9 (signoff cell area),top_route_16.rst
+bank-route-9,d6f27d8 (make signoff; leaves of at most 30 registers and 18 ps hold margin from placement; swap stage of 0c62eca after the route; 4 threads),crag_bank,routed swapped and GDS; SIGNOFF PASS (29) and --release PASS; before the swap signoff FAIL setup -5.6 ps at SS on 18 endpoints,+16.6 (signoff SS),0.0 (signoff SS),+6.6 (signoff FF),0,0 router violations; drc pass,4029.4 (signoff cell area),top_route_16.rst
+top-route-16,d6f27d8 (make signoff in a build folder that started empty; bank-route-9's views; 8 threads),crag_tpf,routed to the route fix with 0 violations; repair stage stopped: 102 router violations after a DRT-1231 restart (FLW-976); not signed off,+15.0 (GRT with the flow's margins); +2.7 (repair session with its margins),not read,+1.1 (repair session FF),0 (GRT),102 router violations in the repair stage's route,not read,top_route_16.rst

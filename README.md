@@ -16,76 +16,89 @@ own logic at the west end, the eight banks in one row, and the top's M6
 wires over the banks' upper part. Run eco-15 changes only the repair
 stage's cells and nets on it.
 
-**Constraints changed since release 1.6, layout not yet rebuilt.** The
-bank constraints now derate the SRAM setup and hold checks as well as the
-SRAM delays (100 and 75 ps at SS, 55 ps at TT and FF, where the typical
-50 ps was used before), and `make check-sram-derate` judges them in CI.
-The bank's tree leaves now drive at most 30 registers and its hold margin
-is 18 ps, after run bank-route-8, the first bank built with the new
-checks, failed sign-off's clock-pin slew (62.8 ps at TT on one leaf,
-against 60 ps) and read 3.8 ps of hold at FF. Every layout figure below
-is release 1.6's, timed with the old SRAM checks, and does not hold for
-the new constraints until both levels are built and signed off again.
-
-**Status: release 1.6 (commit cbf0d20), not signed off.** Run
-eco-15 is `make signoff` at commit ac24936 in the clone and build folder
-of run top-route-14, the clean build of release 1.5 (top-route-14 is
-`make signoff` in a fresh clone with an empty build folder at 381abae).
-The clone took commit 6ed6360, which adds a check and its bad-input case,
-while the repair stage ran. Only the stages whose inputs changed ran
-again: the repair stage on top-route-14's routed database, now with the
-balance of the bank clock pins, the swap and final stages, both sign-off
-runs and the project's checks. Run top-route-15 then repeated it as
-`make signoff` in a fresh clone with an empty build folder at commit
-6ed6360, both levels from synthesis: its final netlists equal eco-15's
-and its GDS files have the same geometry at both levels, and its
-sign-off and checks read the same figures. The bank is signed off
-(SIGNOFF PASS).
-The top's sign-off ends SIGNOFF OPEN: 29 checks pass, and only the
-static drop (ir) is open, in `signoff/pending`. Setup and hold pass in
-both modes at every corner (+11.1 ps at SS, +6.3 ps hold at FF), in
-sign-off and in the project's flat timing, and the bank clock pins lie
-within 5.0 ps at SS and 13.9 ps at FF. The static drop, 4.80% and 6.38%
-against 2%, cannot reach the top's share on the assumed bump grid
-(below). The runs are listed in `runs/runs.csv` and described in
-`runs/top_route_15.rst` and `runs/top_route_14.rst`; the release notes
-are `doc/release_notes.rst`.
+**Status: not signed off. Release 1.6 (commit cbf0d20) is the last
+release, and its top is not yet rebuilt under the present constraints.**
+The bank constraints now derate the SRAM setup and hold checks as they
+derate the SRAM delays (100 and 75 ps at SS, 55 ps at TT and FF, where
+the typical 50 ps was used before), and `make check-sram-derate` judges
+them in CI. Under them the bank is closed again and signed off: run
+bank-route-9, the bank of `make signoff` at commit d6f27d8 with the swap
+stage of commit 0c62eca run on its routed database by `make
+crag_bank-final`, ends SIGNOFF PASS with 29 checks, also with
+`--release` (setup +16.6 ps at SS, hold +6.6 ps at FF). The swap left the
+bank's LEF and Liberty views byte for byte as the top's flow had read
+them. The top of the same run, top-route-16, was built from synthesis
+through the detailed route and the route fix (no violation, global
+route +15.0 ps with the flow's margins), but its repair stage stopped:
+two scan inputs of landing-buffer flops lost their access points beside
+hold buffers that the stage added next to them (DRT-1231), the stage's
+restart routed the whole top again, and 102 violations were left after
+the fix rounds (FLW-976). The
+top therefore has no layout that is signed off under the present
+constraints. Its figures below are release 1.6's (run eco-15), timed
+with the SRAM checks at 50 ps, and are marked so. The runs are listed in
+`runs/runs.csv` and described in `runs/top_route_16.rst` and
+`runs/top_route_15.rst`; the release notes of release 1.6 are
+`doc/release_notes.rst`. No ECO script or patch stands outside the flow:
+every repair is a stage of `make signoff`.
 
 ## Targets and results
 
 Each figure names the run that made it. Figures on SRAM paths rest on
-typical-only SRAM views with a corner derate and are estimates.
+typical-only SRAM views with a corner derate and are estimates. The
+top's figures are release 1.6's, from before the SRAM checks were
+derated, and the top has not been signed off again since.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Misses observed, prefetches issued per kcycle | at least 1000 each | 1000 and 1000 | bench `test=workload`, eco-15 sign-off |
 | Miss to first prefetch | at most 12 cycles | 11 cycles | bench `test=latency`, eco-15 sign-off |
 | Mutants caught, bank | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20; the two survivors of each draw and the top's one (issue tag bit 6) proved unobservable by `make prove-mutants`, which sign-off's own proof leaves undecided | bank sign-off `--only bench,mutants` at commit b2ce9d7 |
-| Bank setup at SS and hold | 0 | +3.1 ps setup, +7.5 ps hold (FF) | bank-route-7, rebuilt equal in top-route-13 and top-route-14 (signed off again in eco-15), `signoff` |
-| Bank static drop | 1% | 0.60% | bank-route-7, `signoff` ir |
-| Bank clock tree, SS | budget 165 to 195 ps | 121.6 to 183.4 ps early to late, mean 161.5 ps, at an 80 ps transition at the clock pin (176.5 to 188.3 ps late over 10 to 160 ps) | bank-route-7, `make check-latency-bank` |
-| Bank cells (planned 30,000) | ceiling 48,000 | 29,700 synthesized | bank-route-7 |
-| Top setup at SS | 0 | +11.1 ps, from the port `reg_addr[6]` (top-route-14: +12.0 ps) | eco-15, `signoff` slack |
-| Top setup at TT and FF | 0 | +143.9 ps, +212.7 ps | eco-15, `signoff` slack |
-| Top hold | 0 | both modes pass at every corner, +6.3 ps at FF | eco-15, `signoff` slack |
-| Slew | 320 ps | pass, worst 290.6 ps at SS and 269.8 ps at FF | eco-15, `signoff` electrical |
-| Port registers within 50 ps, clock-pin slew | `signoff` clocks | pass, port registers within 19.2 ps of their mean (514.0 ps at SS) | eco-15, `signoff` clocks |
-| Top static drop | 2% | 4.80% on VDD, 6.38% on VSS, at the banks | eco-15, `signoff` ir |
-| Router violations, DRC, LVS | none | 0 router violations after the repair stage; routing, drc (375 of 1,872 windows) and lvs pass, and a second draw of 375 windows (`--seed 1`) passes drc; the repair stage's own listing finds no V1 corner cut on the whole die | eco-15, `signoff` routing, drc, lvs |
-| Flat setup SS / FF | 0 | +6.3 ps / +209.0 ps | eco-15, `make check-flat-timing` |
-| Flat hold SS / FF | 0 | +25.3 ps / +6.3 ps | eco-15, `make check-flat-timing` |
-| Flat clock skew, every flop and SRAM | 100 ps | 51.9 ps SS, 53.1 ps FF (top-route-14: 61.1, 55.4) | eco-15, `make check-flat-timing` |
-| Clock insertion from `clk` | 595 ps | 585.2 ps SS, 450.0 ps FF; `make check-latency` reads 585.3 ps SS | eco-15, `make check-flat-timing`, `make check-latency` |
-| Bank clock pins within | 15 ps | 5.0 ps SS (396.4 to 401.4 ps), 13.9 ps FF (top-route-14: 21.0, 19.3) | eco-15, `make check-pin-spread` |
-| Hold buffers | under 10% of cell area | 2.03% | eco-15, `make check-hold` |
-| SLVT share | at most 35% of cells | 25.63% | eco-15, `make check-slvt` |
-| Channels, bank utilization | at most 12 um, 53% | 9.97 to 10.02 um, 53.27% | eco-15, `make check-partitions` |
-| Scan | 68 chains | 68 chains shift; scan data changes no output and no flop or SRAM word in the functional mode | eco-15, `make check-scan check-scan-func` |
+| Bank setup at SS and hold | 0 | +16.6 ps setup, +6.6 ps hold (FF), with the SRAM checks derated | bank-route-9, `signoff` (also `--release`) |
+| Bank static drop | 1% | 0.61% VDD, 0.72% VSS | bank-route-9, `signoff` ir |
+| Bank clock tree, SS | budget 165 to 195 ps | 114.6 to 190.9 ps early to late, mean 168.1 ps, at an 80 ps transition at the clock pin (183.9 to 195.6 ps late over 10 to 160 ps); clock-pin slew 43.5 ps | bank-route-9, `make check-latency-bank`, `signoff` clocks |
+| Bank cells (planned 30,000) | ceiling 48,000 | 29,700 synthesized, 30,289 placed; hold buffers 4.37% of cell area, SLVT 24.66%, utilization 53.98% | bank-route-9, `make check-hold-bank check-slvt-bank check-partitions-bank` |
+| Top setup at SS | 0 | +11.1 ps, from the port `reg_addr[6]` (top-route-14: +12.0 ps) | eco-15 (release 1.6, SRAM checks at 50 ps), `signoff` slack |
+| Top setup at TT and FF | 0 | +143.9 ps, +212.7 ps | eco-15 (release 1.6, SRAM checks at 50 ps), `signoff` slack |
+| Top hold | 0 | both modes pass at every corner, +6.3 ps at FF | eco-15 (release 1.6, SRAM checks at 50 ps), `signoff` slack |
+| Slew | 320 ps | pass, worst 290.6 ps at SS and 269.8 ps at FF | eco-15 (release 1.6, SRAM checks at 50 ps), `signoff` electrical |
+| Port registers within 50 ps, clock-pin slew | `signoff` clocks | pass, port registers within 19.2 ps of their mean (514.0 ps at SS) | eco-15 (release 1.6, SRAM checks at 50 ps), `signoff` clocks |
+| Top static drop | 2% | 4.80% on VDD, 6.38% on VSS, at the banks | eco-15 (release 1.6, SRAM checks at 50 ps), `signoff` ir |
+| Router violations, DRC, LVS | none | 0 router violations after the repair stage; routing, drc (375 of 1,872 windows) and lvs pass, and a second draw of 375 windows (`--seed 1`) passes drc; the repair stage's own listing finds no V1 corner cut on the whole die | eco-15 (release 1.6, SRAM checks at 50 ps), `signoff` routing, drc, lvs |
+| Flat setup SS / FF | 0 | +6.3 ps / +209.0 ps | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-flat-timing` |
+| Flat hold SS / FF | 0 | +25.3 ps / +6.3 ps | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-flat-timing` |
+| Flat clock skew, every flop and SRAM | 100 ps | 51.9 ps SS, 53.1 ps FF (top-route-14: 61.1, 55.4) | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-flat-timing` |
+| Clock insertion from `clk` | 595 ps | 585.2 ps SS, 450.0 ps FF; `make check-latency` reads 585.3 ps SS | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-flat-timing`, `make check-latency` |
+| Bank clock pins within | 15 ps | 5.0 ps SS (396.4 to 401.4 ps), 13.9 ps FF (top-route-14: 21.0, 19.3) | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-pin-spread` |
+| Hold buffers | under 10% of cell area | 2.03% | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-hold` |
+| SLVT share | at most 35% of cells | 25.63% | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-slvt` |
+| Channels, bank utilization | at most 12 um, 53% | 9.97 to 10.02 um, 53.27% | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-partitions` |
+| Scan | 68 chains | 68 chains shift; scan data changes no output and no flop or SRAM word in the functional mode | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-scan check-scan-func` |
 | Outlines | frozen | 114.588 x 162.270 um, 1,039.716 x 173.270 um | both levels, `signoff` goals |
 
 ## Closed and open
 
 Closed:
+- SRAM checks: the bank constraints derate the SRAM setup and hold
+  checks by the kit's own flop ratios (2.0 and 1.5 at SS, 1.1 at TT and
+  FF), sign-off and flat timing read them alike, flat timing states the
+  SRAM setup and hold that it used (`sram_check`), and
+  `make check-sram-derate` judges the constraints at SS, TT and FF in CI
+  and fails on constraints without the check derate
+  (`check-sram-derate-case`).
+- Bank under the derated checks (bank-route-9): SIGNOFF PASS, also with
+  `--release`. Its tree leaves drive at most 30 registers (bank-route-8
+  had 62.8 ps of clock-pin slew at TT on a leaf of 35), its hold margin
+  is 18 ps (bank-route-8 read 3.8 ps at FF), and a swap stage after the
+  detailed route moves the data cells of register paths left short to
+  SLVT without touching a wire (92 cells; sign-off had read -5.6 ps at SS
+  before it, +16.6 ps after).
+- Hand-off SDC: the top's clock pin note asks for a driver of at least
+  the strength of BUFx8_ASAP7_75t_SL (`flow/handoff/sdc.tcl`). The
+  hand-off views have not been built again from a new top.
+- Specification and interface: the throttle bit's timing, the THRESHOLD
+  range, the flush and sweep rules and the bank counter reads are stated
+  as the RTL has them.
 - Setup at SS: the register read return is registered on its own
   (`u_regs/bank_read_q`, acknowledge in n+5), reviewed case by case
   (design review, section 6) and laid out in top-route-13; in eco-13a it
@@ -125,6 +138,23 @@ Closed:
   15 ps on sign-off's SPEFs (it fails on top-route-14 at 21.0 and
   19.3 ps), and `make check-pin-spread-case` shows it failing with one
   quarter buffer as a BUFx2 (run record eco-15).
+
+Open:
+- The top under the derated SRAM checks. Run top-route-16 routed it
+  clean through the route fix on bank-route-9's views (global route
+  +15.0 ps with the flow's margins; the repair stage's session read
+  +2.7 ps of setup and +1.1 ps of hold at FF after its repairs), but the
+  repair stage's route stopped with 102 violations (FLW-976): a
+  DRT-1231 on the scan inputs of two landing-buffer flops, beside hold
+  buffers that the stage had added next to them, made its restart route
+  the whole top again, which converged no further than 102 in six passes
+  and two fix rounds. No top sign-off, check on a repaired top or
+  hand-off has run under the present constraints. Flat timing on the
+  routed top before its repair reads the SRAM checks at 100 and 75 ps at
+  SS, misses setup by 40.3 ps on top flights that the repair stage
+  mends, and holds +24.7 ps at SS and +4.1 ps at FF; with the SRAM check
+  derates set back to 1.0 its `sram_check` fails, as
+  `make check-flat-timing-sram-case` requires (run record top-route-16).
 
 Open (in `signoff/pending`):
 - Static drop 4.80% and 6.38% against 2%, after three attempts. Sign-off
@@ -171,7 +201,7 @@ Yices, Verilator, Icarus Verilog, KLayout with its Python module in
 | `make handoff HANDOFF_RUN=...` | Hand-off views with a manifest, each read back |
 | `make doc-pins` | Pin tables of the integration notes from the final DEFs |
 
-CI passed in 1,181 s on a clean clone of d6f27d8 (the constraints, checks and documents of this state, before this README).
+CI passed in 1,470 s on a clean clone of b63ba8d, whose flow, constraints and checks this commit keeps; the commits after it change documents and run records only.
 
 One make at a time drives a level's flow (`CRAG_FLOW_LOCKED=1 flock
 build/crag_bank.lock make crag_bank-final`).
