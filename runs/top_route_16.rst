@@ -110,9 +110,26 @@ stand beside hold buffers that the stage added on their scan paths:
 row, and ``hold16983`` lies in the row above ``g_entry[1].addr_q[35]``.
 The stage's neighbour rule had already cleared the nets of the first
 flop, so the pin itself lost its access points beside the new cell,
-not only its old via. Keeping the stage's new cells a site away from
-flop pins, or routing the restart in a session of its own, is the next
-step; neither was tried.
+not only its old via.
+
+The repair stage now keeps a site clear on each side of its new and
+resized cells when it legalizes them (``set_placement_padding``, 139 of
+the 147 cells found by name). Run again on the same routed top
+(top-route-16b, stopped by hand after its first route), the stage made
+the same repairs, routed 354 nets beside its cells, and its first route
+passed ``g_entry[3].addr_q[4]``, but stopped again in its second pass:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 136.
+   [ERROR DRT-1231] Pin g_landing\[3\].u_landing/g_entry\[1\].addr_q\[35\]$_DFF_P_/SI does not have access point
+
+That flop has no new cell in its row; the nearest, ``hold16983``, is
+three rows above. Its access is lost to the stage's new wires, not to a
+cell, so padding cannot mend it. The restart of the route in the same
+session, which routes the whole top again, remains the fault to remove:
+the route after a DRT-1231 belongs in a session of its own, on the
+written database, with only the named nets cleared.
 
 4. Before and after
 ===================

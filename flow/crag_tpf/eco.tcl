@@ -368,15 +368,26 @@ if {[worst_slack -min] < 0} {
 # ==============================================================
 # Unchanged cells are locked, so that only new and resized ones
 # move, and placed again afterwards.
+# New and resized cells keep a site clear on each side: abutting a
+# flop, a new hold buffer took the access points of its scan input and
+# the router stopped there (DRT-1231 in top-route-16).
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $footprints $name] || [dict get $footprints $name] ne [crag_footprint $inst]} continue
+  if {![dict exists $footprints $name] || [dict get $footprints $name] ne [crag_footprint $inst]} {
+    lappend moving $name
+    continue
+  }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+set padded [get_cells -quiet $moving]
+if {[llength $padded]} { set_placement_padding -instances $padded -left 1 -right 1 }
 detailed_placement
+if {[llength $padded]} { set_placement_padding -instances $padded -left 0 -right 0 }
+utl::info FLW 929 "ECO: [llength $padded] of [llength $moving] new and resized cells kept a site from their neighbours."
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 

@@ -148,7 +148,11 @@ Open:
   DRT-1231 on the scan inputs of two landing-buffer flops, beside hold
   buffers that the stage had added next to them, made its restart route
   the whole top again, which converged no further than 102 in six passes
-  and two fix rounds. No top sign-off, check on a repaired top or
+  and two fix rounds. The stage now keeps a site clear beside its new
+  cells, which mended one of the two pins; run again (top-route-16b) it
+  stopped on the other, whose access its new wires took, so the restart
+  in the same session is still the fault to remove. No top sign-off,
+  check on a repaired top or
   hand-off has run under the present constraints. Flat timing on the
   routed top before its repair reads the SRAM checks at 100 and 75 ps at
   SS, misses setup by 40.3 ps on top flights that the repair stage
