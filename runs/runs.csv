@@ -62,4 +62,4 @@ top-route-15,6ed6360 (make signoff in a fresh clone from synthesis; every stage 
 bank-route-8,e187c7b (make crag_bank-final from an empty build folder; SRAM checks derated; 4 threads),crag_bank,routed and GDS; signoff FAIL: clocks (clock-pin slew 62.8 ps at TT on 6 pins of one 35-register leaf),+16.0 (signoff SS),0.0 (signoff SS),+3.8 (signoff FF),0,0 router violations,3911.9 (signoff cell area),top_route_16.rst
 bank-route-9,d6f27d8 (make signoff; leaves of at most 30 registers and 18 ps hold margin from placement; swap stage of 0c62eca after the route; 4 threads),crag_bank,routed swapped and GDS; SIGNOFF PASS (29) and --release PASS; before the swap signoff FAIL setup -5.6 ps at SS on 18 endpoints,+16.6 (signoff SS),0.0 (signoff SS),+6.6 (signoff FF),0,0 router violations; drc pass,4029.4 (signoff cell area),top_route_16.rst
 top-route-16,d6f27d8 (make signoff in a build folder that started empty; bank-route-9's views; 8 threads),crag_tpf,routed to the route fix with 0 violations; repair stage stopped: 102 router violations after a DRT-1231 restart (FLW-976); not signed off,+15.0 (GRT with the flow's margins); +2.7 (repair session with its margins),not read,+1.1 (repair session FF),0 (GRT),102 router violations in the repair stage's route,not read,top_route_16.rst
-top-route-16b,uncommitted eco.tcl of the next commit (repair stage with a site of padding beside new cells; on top-route-16's routed database; 8 threads),crag_tpf,repair stage stopped by hand after DRT-1231 on g_entry[1].addr_q[35]/SI in its route's second pass (136 violations); addr_q[4] passed,+2.7 (repair session with its margins),not read,+1.1 (repair session FF),0,136 router violations in the second pass,not read,top_route_16.rst
+top-route-16b,eco.tcl as committed with this row (repair stage with a site of padding beside new cells; on top-route-16's routed database; 8 threads),crag_tpf,repair stage stopped by hand after DRT-1231 on g_entry[1].addr_q[35]/SI in its route's second pass (136 violations); addr_q[4] passed,+2.7 (repair session with its margins),not read,+1.1 (repair session FF),0,136 router violations in the second pass,not read,top_route_16.rst
