@@ -30,11 +30,10 @@ bank's LEF and Liberty views byte for byte as the top's flow had read
 them. The top of the same run, top-route-16, was built from synthesis
 through the detailed route and the route fix (no violation, global
 route +15.0 ps with the flow's margins), but its repair stage stopped:
-two scan inputs of landing-buffer flops lost their access points beside
-hold buffers that the stage added next to them (DRT-1231), the stage's
-restart routed the whole top again, and 102 violations were left after
-the fix rounds (FLW-976). The
-top therefore has no layout that is signed off under the present
+two scan inputs of landing-buffer flops lost their access points to the
+stage's new cells and wires (DRT-1231), the stage's restart routed the
+whole top again, and 102 violations were left after the fix rounds
+(FLW-976). The top therefore has no layout that is signed off under the present
 constraints. Its figures below are release 1.6's (run eco-15), timed
 with the SRAM checks at 50 ps, and are marked so. The runs are listed in
 `runs/runs.csv` and described in `runs/top_route_16.rst` and
@@ -205,7 +204,7 @@ Yices, Verilator, Icarus Verilog, KLayout with its Python module in
 | `make handoff HANDOFF_RUN=...` | Hand-off views with a manifest, each read back |
 | `make doc-pins` | Pin tables of the integration notes from the final DEFs |
 
-CI passed in 1,470 s on a clean clone of b63ba8d, whose flow, constraints and checks this commit keeps; the commits after it change documents and run records only.
+CI passed in 1,199 s on a clean clone of a43ebfc, whose flow, constraints and checks this commit keeps; the commit after it changes the README only.
 
 One make at a time drives a level's flow (`CRAG_FLOW_LOCKED=1 flock
 build/crag_bank.lock make crag_bank-final`).
