@@ -334,12 +334,16 @@ $(crag_tpf_RESULTS)/5_5_fix.odb: $(crag_tpf_STAMPS)/route_fix.sha
 # sign-off's routing check passed.
 # Each extraction runs in a session of its own, because the router
 # reads an extracted database as if every net were shorted. eco.tcl
-# stops when the router still leaves violations after its fix
-# rounds, and eco_check.tcl when the repaired top times worse than
-# the routed one.
+# repairs and writes the database to route; eco_route.tcl routes it,
+# and stops when the router still leaves violations after its fix
+# rounds. After a DRT-1231 it stops with 5_6_eco_restart written, and
+# a new session routes the same database again, the nets of the pins
+# named so far taken off first (the script bounds the restarts).
+# eco_check.tcl stops when the repaired top times worse than the
+# routed one.
 $(crag_tpf_STAMPS)/eco.sha: $(crag_tpf_RESULTS)/5_5_fix.odb $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB) FORCE
 	$(call stamp,$(crag_tpf_RESULTS)/5_5_fix.odb $(crag_tpf_SDC) $(BANK_ABSTRACT) $(CRAG_BANK_FAST_LIB) $(addprefix $(crag_tpf_FLOW)/,eco.mk \
-	  detail_route.mk route.tcl extract.tcl eco.tcl eco_timing.tcl eco_check.tcl route_eco.tcl cut_spacing.tcl \
+	  detail_route.mk route.tcl extract.tcl eco.tcl eco_route.tcl eco_timing.tcl eco_check.tcl route_eco.tcl cut_spacing.tcl \
 	  clock_balance.tcl),)
 
 $(crag_tpf_RESULTS)/5_6_eco.odb: $(crag_tpf_STAMPS)/eco.sha
@@ -348,6 +352,12 @@ $(crag_tpf_RESULTS)/5_6_eco.odb: $(crag_tpf_STAMPS)/eco.sha
 	$(crag_tpf_ORFS) CRAG_EXTRACT_DB=5_5_fix.odb CRAG_EXTRACT_SPEF=5_6_eco_routed.spef \
 	  run RUN_SCRIPT=$(crag_tpf_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_6_extract_routed
 	$(crag_tpf_ORFS) run RUN_SCRIPT=$(crag_tpf_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_6_eco
+	attempt=0; \
+	until rm -f $(crag_tpf_RESULTS)/5_6_eco_restart; \
+	      $(crag_tpf_ORFS) run RUN_SCRIPT=$(crag_tpf_FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route_$$attempt; do \
+	  test -e $(crag_tpf_RESULTS)/5_6_eco_restart || exit 1; \
+	  attempt=$$((attempt + 1)); \
+	done
 	$(crag_tpf_ORFS) CRAG_EXTRACT_DB=5_6_eco_unchecked.odb CRAG_EXTRACT_SPEF=5_6_eco.spef \
 	  run RUN_SCRIPT=$(crag_tpf_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_6_extract_eco
 	$(crag_tpf_ORFS) run RUN_SCRIPT=$(crag_tpf_FLOW)/eco_check.tcl RUN_LOG_NAME_STEM=5_6_eco_check

@@ -273,3 +273,16 @@ proc crag_cut_repair {block conflicts route} {
   if {$failed} { return -options $options $message }
   return $names
 }
+
+# The repair stage's own check: a conflict on the clock trunk stops it,
+# since the stage keeps the trunk as routed.
+proc crag_eco_cuts {block} {
+  set cuts [crag_cut_conflicts $block]
+  foreach cut $cuts {
+    if {[[$block findNet [lindex $cut 0]] getNonDefaultRule] ne "NULL"} {
+      utl::error FLW 949 "ECO: clock trunk [crag_cut_describe $block $cut]; the stage keeps the trunk as routed."
+    }
+    utl::info FLW 947 "ECO: V1 [crag_cut_describe $block $cut]."
+  }
+  return $cuts
+}

@@ -101,5 +101,7 @@ export CRAG_ECO_BANK_INPUT_MARGIN = 40
 # same row are routed again (eco.tcl)
 export CRAG_ECO_NEIGHBOUR_GAP = 0.108
 
-# Restarts of the route after DRT-1231 on a pin of an untouched net
+# New route sessions after DRT-1231 on a pin of an untouched net
+# (eco_route.tcl), each from the repaired database with the nets of
+# the pins named so far taken off
 export CRAG_ECO_ACCESS_ROUNDS = 3

@@ -6,6 +6,10 @@
 # (after the route fix stage) with only new and resized cells free to
 # move, and routes again only the nets it changed, and the nets at
 # the layout markers that eco.mk lists.
+#
+# This session repairs, legalizes and takes the wires off the nets to
+# route again, and writes 5_6_eco_placed.odb with 5_6_eco_state.tcl;
+# eco_route.tcl routes that database in sessions of its own.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_fix.odb 5_route.sdc
@@ -533,16 +537,6 @@ incr changed $marker_nets
 # routed with the changed ones. The trunk is held as routed, so a
 # trunk cut stops the stage.
 source $::env(CRAG_ROOT)/flow/crag_tpf/cut_spacing.tcl
-proc crag_eco_cuts {block} {
-  set cuts [crag_cut_conflicts $block]
-  foreach cut $cuts {
-    if {[[$block findNet [lindex $cut 0]] getNonDefaultRule] ne "NULL"} {
-      utl::error FLW 949 "ECO: clock trunk [crag_cut_describe $block $cut]; the stage keeps the trunk as routed."
-    }
-    utl::info FLW 947 "ECO: V1 [crag_cut_describe $block $cut]."
-  }
-  return $cuts
-}
 lassign [crag_cut_block $block [crag_eco_cuts $block]] cut_obstructions cut_nets
 incr changed [llength $cut_nets]
 
@@ -554,213 +548,19 @@ global_route -end_incremental -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ==============================================================
-# Clock trunk held
+# Database for the route
 # ==============================================================
-# The detailed router reads an existing wire at its layer's default
-# width and ignores the wire's non-default rule, so it took the
-# 0.16 um trunk for a 0.032 um wire and routed neighbours 0.032 um
-# from its edge (LEF spacing 0.072 um). During the route each trunk
-# net is a special net whose shapes are its drawn wire, at full
-# width and never rerouted. The router deletes the ordinary wire of
-# a special net, so that wire is detached meanwhile and attached
-# again afterwards.
-proc crag_wire_data {wire} {
-  set data {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    lappend data [$wire getOpcode $index] [$wire getData $index]
-  }
-  return $data
+# The route runs in sessions of its own (eco_route.tcl), each from
+# this database. The state file carries what this session counted and
+# the V1 cuts that stay blocked during the route.
+set state [open $::env(RESULTS_DIR)/5_6_eco_state.tcl w]
+puts $state "# Written by eco.tcl for eco_route.tcl"
+foreach name {start changed far_changed marker_nets added resized cut_nets} {
+  puts $state [list set $name [set $name]]
 }
-
-proc crag_hold_box {swire layer x1 y1 x2 y2} {
-  set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL}]
-  odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE $direction
-}
-
-proc crag_hold_trunk {net} {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-
-  # Segments at their drawn width, and vias
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set piece [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $piece]} {
-      set shape [$piece cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        odb::dbSBox_create $swire $via {*}[$shape getViaXY] COREWIRE
-      } else {
-        crag_hold_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-      }
-    }
-  }
-
-  # Patches at the pins. Only the raw wire data gives their offsets
-  # (opcode 14, then three operands).
-  set data [crag_wire_data $wire]
-  set offsets {}
-  for {set index 0} {$index < [llength $data]} {incr index 2} {
-    if {([lindex $data $index] & 31) == 14} {
-      lappend offsets [lmap step {1 3 5 7} { lindex $data [expr {$index + $step}] }]
-    }
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-      set layer [$decoder getLayer]
-    } elseif {$opcode == $odb::dbWireDecoder_POINT} {
-      lassign [$decoder getPoint] x y
-    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint_ext] x y
-    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-      set offsets [lassign $offsets offset]
-      lassign $offset x1 y1 x2 y2
-      crag_hold_box $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
-    }
-  }
-
-  # With its guides the router took a held net for one to route, and
-  # stopped with DRT-0053. The route needs no guides of these nets.
-  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
-  $net setSpecial
-}
-
-set trunk {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net getNonDefaultRule] eq "NULL" || $wire eq "NULL"} continue
-  dict set trunk [$net getName] [list $wire [crag_wire_data $wire]]
-  crag_hold_trunk $net
-  $wire detach
-}
-utl::info FLW 983 "ECO: [dict size $trunk] clock trunk nets held at their drawn width."
-
-# ==============================================================
-# Detailed route of the changed nets
-# ==============================================================
-# The router keeps the wires that exist and routes nets that have
-# guides and no wires.
-# The router can stop with DRT-1231 on a pin of a net that the ECO
-# left alone, whose access a new neighbour took (eco-12b:
-# u_dispatch/lookup_valid[4]$_SDFF_PN0_/SI in the router's third
-# pass). The nets of such pins, named in this stage's log, lose their
-# wires too and the route starts again, for at most
-# CRAG_ECO_ACCESS_ROUNDS restarts.
-set ::crag_access_pins {}
-proc crag_eco_route {block report} {
-  for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report \
-                   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
-      return
-    }
-    if {![string match *DRT-1231* $message] || $attempt >= $::env(CRAG_ECO_ACCESS_ROUNDS)} {
-      error $message
-    }
-    set stream [open $::env(LOG_DIR)/5_6_eco.log r]
-    set text [read $stream]
-    close $stream
-    set nets {}
-    # The log names the pin as the database does, brackets escaped.
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      if {[lsearch -exact $::crag_access_pins $pin] >= 0} continue
-      lappend ::crag_access_pins $pin
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error FLW 997 "ECO route: DRT-1231 on $pin, which has no net here."
-      }
-      lappend nets [$iterm getNet]
-    }
-    if {[llength $nets] == 0} { error $message }
-    global_route -start_incremental
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental
-    utl::warn FLW 996 "ECO route: DRT-1231 on [join $::crag_access_pins {, }]; their nets are routed again."
-  }
-}
-
-set drc_report $::env(REPORTS_DIR)/5_6_eco_drc.rpt
-crag_eco_route $block $drc_report
-
-# Nets that the router leaves with violations lose their wires and
-# are routed again, with every other wire held, as in the route fix
-# stage, for at most CRAG_ECO_FIX_ROUNDS rounds, the trunk still held.
-lassign [crag_route_violations $drc_report] violations names kinds
-set fixes {}
-for {set round 1} {$violations > 0 && $round <= $::env(CRAG_ECO_FIX_ROUNDS)} {incr round} {
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { utl::error FLW 987 "ECO route fix: no net $name." }
-    # A held trunk net keeps its drawn wire; its neighbour moves.
-    if {[$net getNonDefaultRule] ne "NULL"} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental
-  set drc_report $::env(REPORTS_DIR)/5_6_eco_fix${round}_drc.rpt
-  crag_eco_route $block $drc_report
-  set before_fix $violations
-  lassign [crag_route_violations $drc_report] violations names kinds
-  lappend fixes "round $round: [llength $names] nets, $before_fix violations before, $violations after"
-  utl::info FLW 989 "ECO route fix [lindex $fixes end]."
-}
-
-# Cuts that this stage's route placed too close are blocked in turn,
-# and their nets routed again, for at most CRAG_ECO_CUT_ROUNDS rounds.
-crag_cut_release $cut_obstructions
-set cuts [crag_eco_cuts $block]
-for {set round 1} {[llength $cuts] > 0 && $violations == 0 && $round <= $::env(CRAG_ECO_CUT_ROUNDS)} {incr round} {
-  set drc_report $::env(REPORTS_DIR)/5_6_eco_cut${round}_drc.rpt
-  lappend cut_nets {*}[crag_cut_repair $block $cuts [list crag_eco_route $block $drc_report]]
-  lassign [crag_route_violations $drc_report] violations names kinds
-  set cuts [crag_eco_cuts $block]
-}
-
-# Trunk released
-dict for {name held} $trunk {
-  lassign $held wire data
-  set net [$block findNet $name]
-  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-  $net clearSpecial
-  if {[$net getWire] ne "NULL" || [crag_wire_data $wire] ne $data} {
-    utl::error FLW 984 "ECO route: clock trunk net $name was routed again."
-  }
-  $wire attach $net
-}
-
-# The trunk's own cuts are seen only with its wires attached again.
-set cuts [crag_cut_conflicts $block]
-if {[llength $cuts] > 0} {
-  write_db $::env(RESULTS_DIR)/5_6_eco_failed.odb
-  utl::error FLW 948 "ECO: [llength $cuts] V1 cuts left within $::crag_cut_spacing nm of another V1: [join [lmap cut $cuts { crag_cut_describe $block $cut }] {; }]."
-}
-
-check_antennas -report_file $::env(REPORTS_DIR)/5_6_eco_antennas.log
-if {![design_is_routed -verbose]} {
-  utl::error FLW 981 "ECO route: nets left unrouted."
-}
-
-# ==============================================================
-# Fill cells and result
-# ==============================================================
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-set summary [open $::env(RESULTS_DIR)/5_6_eco_summary.txt w]
-puts $summary [dict create nets $changed far_nets $far_changed marker_nets $marker_nets access_pins $::crag_access_pins cells $added resized $resized \
-  cut_nets [lsort -unique $cut_nets] \
-  violations $violations fixes $fixes minutes [expr {([clock seconds] - $start) / 60.0}]]
-close $summary
-
-if {$violations > 0} {
-  write_db $::env(RESULTS_DIR)/5_6_eco_failed.odb
-  utl::error FLW 976 "ECO route: $violations violations left (see $drc_report); the database is kept as 5_6_eco_failed.odb."
-}
-write_db $::env(RESULTS_DIR)/5_6_eco_unchecked.odb
+puts $state [list set cut_boxes [lmap obstruction $cut_obstructions {
+  set box [$obstruction getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+close $state
+write_db $::env(RESULTS_DIR)/5_6_eco_placed.odb

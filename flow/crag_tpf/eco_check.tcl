@@ -18,30 +18,38 @@ set stream [open $::env(RESULTS_DIR)/5_6_eco_summary.txt r]
 set summary [read $stream]
 close $stream
 
-# Violations after each pass of the router, from the ECO's log. A
-# pass that a DRT-1231 stopped has a start and no count; it is counted
-# as stopped.
+# Violations after each pass of the router, from the route sessions'
+# logs in order. A pass that a DRT-1231 stopped has a start and no
+# count; it is counted as stopped, and the passes of a session that
+# it stopped are not the result's.
 set passes {}
 set stopped 0
-set pending ""
-set stream [open $::env(LOG_DIR)/5_6_eco.log r]
-while {[gets $stream line] >= 0} {
-  if {[regexp {DRT-0195\] Start (\d+)} $line -> pass]} {
-    if {$pending ne ""} { incr stopped }
-    set pending $pass
-  } elseif {[regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> count]} {
-    if {$pending eq ""} { utl::error FLW 998 "A count of violations without its pass in 5_6_eco.log." }
-    lappend passes $pending $count
-    set pending ""
-  } elseif {[string match *DRT-1231* $line] && $pending ne ""} {
-    incr stopped
-    set pending ""
-  }
+set logs [lsort -dictionary [glob -nocomplain $::env(LOG_DIR)/5_6_eco_route_*.log]]
+if {[llength $logs] == 0} {
+  utl::error FLW 980 "No log of the repair stage's route (5_6_eco_route_*.log)."
 }
-close $stream
-if {$pending ne ""} { incr stopped }
+foreach log $logs {
+  set passes {}
+  set pending ""
+  set stream [open $log r]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {DRT-0195\] Start (\d+)} $line -> pass]} {
+      if {$pending ne ""} { incr stopped }
+      set pending $pass
+    } elseif {[regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> count]} {
+      if {$pending eq ""} { utl::error FLW 998 "A count of violations without its pass in [file tail $log]." }
+      lappend passes $pending $count
+      set pending ""
+    } elseif {[string match *DRT-1231* $line] && $pending ne ""} {
+      incr stopped
+      set pending ""
+    }
+  }
+  close $stream
+  if {$pending ne ""} { incr stopped }
+}
 if {[llength $passes] == 0} {
-  utl::error FLW 980 "No complete pass of the detailed router in 5_6_eco.log."
+  utl::error FLW 980 "No complete pass of the detailed router in [file tail [lindex $logs end]]."
 }
 
 set after [crag_eco_figures]
@@ -55,7 +63,7 @@ dict with summary {
     lappend lines "ECO cuts       V1 corner spacing, nets routed again: [join $cut_nets {, }]"
   }
   if {[llength $access_pins]} {
-    lappend lines "ECO access     $stopped passes stopped by DRT-1231; nets of [join $access_pins {, }] routed again"
+    lappend lines "ECO access     $stopped passes stopped by DRT-1231 in [expr {[llength $logs] - 1}] sessions; nets of [join $access_pins {, }] routed again"
   }
 }
 set report [open $::env(REPORTS_DIR)/5_6_eco.rpt w]
