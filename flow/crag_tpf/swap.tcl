@@ -52,27 +52,73 @@ proc crag_clock_cell {inst} {
   return 0
 }
 
+# A cell that also lies on a short path is swapped only where hold
+# keeps the repair stage's margin: the swap is undone when the worst
+# hold slack through the cell's outputs, at either corner, then falls
+# below CRAG_ECO_HOLD_MARGIN and below what it was. In the first run
+# of this stage on top-route-16's repaired top, 69 swaps for 17 paths
+# took hold at FF from +6.3 to -8.0 ps.
+proc crag_hold_through {sta_inst} {
+  set worst ""
+  foreach pin [get_pins -quiet -of_objects $sta_inst] {
+    if {[get_property $pin direction] ne "output"} continue
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
 set margin $::env(CRAG_ECO_SETUP_MARGIN)
+set hold_margin $::env(CRAG_ECO_HOLD_MARGIN)
 set rounds 20
 set paths_per_round 50
+set refused [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
   set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin \
     -group_path_count $paths_per_round -endpoint_path_count 1]
   if {[llength $paths] == 0} break
-  set count 0
+  # The cells are listed first: a timing query after a swap updates
+  # the timing graph, and the paths found before then no longer read.
+  set cells {}
   foreach path $paths {
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || $inst eq ""} continue
-      set faster [crag_faster $inst]
-      if {$faster eq "NULL" || [crag_clock_cell $inst]} continue
-      $inst swapMaster $faster
-      incr count
+      set sta_inst [[get_property $point pin] instance]
+      if {[catch {sta::sta_to_db_inst $sta_inst} inst] || $inst eq "NULL" || $inst eq ""} continue
+      lappend cells [list $sta_inst $inst]
     }
   }
-  utl::info FLW 962 "Swap round $round: [llength $paths] paths within ${margin} ps, $count cells swapped."
+  set count 0
+  set undone 0
+  foreach cell $cells {
+    lassign $cell sta_inst inst
+    if {[dict exists $refused [$inst getName]]} continue
+    set faster [crag_faster $inst]
+    if {$faster eq "NULL" || [crag_clock_cell $inst]} continue
+    set slower [$inst getMaster]
+    set hold_before [crag_hold_through $sta_inst]
+    $inst swapMaster $faster
+    set hold_after [crag_hold_through $sta_inst]
+    if {$hold_after ne "" && $hold_after < $hold_margin && ($hold_before eq "" || $hold_after < $hold_before)} {
+      $inst swapMaster $slower
+      dict set refused [$inst getName] [format "%s to %.1f ps" \
+        [expr {$hold_before eq "" ? "unconstrained" : [format %.1f $hold_before]}] $hold_after]
+      incr undone
+      continue
+    }
+    incr count
+  }
+  utl::info FLW 962 "Swap round $round: [llength $paths] paths within ${margin} ps, $count cells swapped, $undone swaps undone for hold."
   if {$count == 0} break
 }
+dict for {name hold} $refused {
+  utl::info FLW 917 "Swap stage: $name keeps its flavour; its swap took hold from $hold."
+}
+# The figures after the swaps come from a full update: after the swaps
+# and hold queries above, the incremental one read setup at SS as
+# -1,280.0 ps with no failing endpoint, and the final report +5.2 ps.
+sta::delays_invalid
+sta::find_timing_cmd 1
 set after [crag_eco_figures]
 puts [crag_eco_line swapped $after]
 
