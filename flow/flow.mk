@@ -371,7 +371,7 @@ crag_tpf-eco: $(crag_tpf_RESULTS)/5_6_eco.odb
 # reads the result. In the clean run of 2226111 the nets that the
 # repair routed again left u_regs/bank_read_q[8] at -18.6 ps.
 $(crag_tpf_STAMPS)/swap.sha: $(crag_tpf_RESULTS)/5_6_eco.odb FORCE
-	$(call stamp,$(crag_tpf_RESULTS)/5_6_eco.odb $(crag_tpf_SDC) $(addprefix $(crag_tpf_FLOW)/,eco.mk swap.tcl eco_timing.tcl),)
+	$(call stamp,$(crag_tpf_RESULTS)/5_6_eco.odb $(crag_tpf_SDC) $(addprefix $(crag_tpf_FLOW)/,eco.mk swap.tcl eco_timing.tcl port_offsets.tcl),)
 
 $(crag_tpf_RESULTS)/5_7_swap.odb: $(crag_tpf_STAMPS)/swap.sha
 	$(call flow_guard,crag_tpf)

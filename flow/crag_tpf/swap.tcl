@@ -52,19 +52,34 @@ proc crag_clock_cell {inst} {
   return 0
 }
 
+# Paths are judged at sign-off's slack: port paths are corrected by
+# the offset of sign-off's reference register at each corner
+# (port_offsets.tcl).
+source $::env(CRAG_ROOT)/flow/crag_tpf/port_offsets.tcl
+set offsets [crag_port_offsets]
+
 # A cell that also lies on a short path is swapped only where hold
 # keeps the repair stage's margin: the swap is undone when the worst
 # hold slack through the cell's outputs, at either corner, then falls
 # below CRAG_ECO_HOLD_MARGIN and below what it was. In the first run
 # of this stage on top-route-16's repaired top, 69 swaps for 17 paths
 # took hold at FF from +6.3 to -8.0 ps.
-proc crag_hold_through {sta_inst} {
+proc crag_hold_through {sta_inst offsets} {
   set worst ""
   foreach pin [get_pins -quiet -of_objects $sta_inst] {
     if {[get_property $pin direction] ne "output"} continue
-    set slack [get_property $pin slack_min]
-    if {$slack eq "" || $slack eq "INF"} continue
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
+    dict for {corner offset} $offsets {
+      # The worst paths through the pin, and the worst from an input
+      # port and to an output port, whose offsets can make them worse
+      set paths [concat \
+        [find_timing_paths -path_delay min -corner $corner -through $pin -group_path_count 10 -endpoint_path_count 1] \
+        [find_timing_paths -path_delay min -corner $corner -from [all_inputs] -through $pin -group_path_count 1] \
+        [find_timing_paths -path_delay min -corner $corner -through $pin -to [all_outputs] -group_path_count 1]]
+      foreach path $paths {
+        set slack [crag_signoff_slack $path min $offset]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+      }
+    }
   }
   return $worst
 }
@@ -75,19 +90,24 @@ set rounds 20
 set paths_per_round 50
 set refused [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
-  set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin \
-    -group_path_count $paths_per_round -endpoint_path_count 1]
-  if {[llength $paths] == 0} break
+  set reach [expr {$margin + abs([dict get $offsets slow])}]
+  set found [find_timing_paths -path_delay max -corner slow -slack_max $reach \
+    -group_path_count [expr {4 * $paths_per_round}] -endpoint_path_count 1]
   # The cells are listed first: a timing query after a swap updates
   # the timing graph, and the paths found before then no longer read.
+  set paths {}
   set cells {}
-  foreach path $paths {
+  foreach path $found {
+    if {[crag_signoff_slack $path max [dict get $offsets slow]] >= $margin} continue
+    if {[llength $paths] >= $paths_per_round} break
+    lappend paths $path
     foreach point [get_property $path points] {
       set sta_inst [[get_property $point pin] instance]
       if {[catch {sta::sta_to_db_inst $sta_inst} inst] || $inst eq "NULL" || $inst eq ""} continue
       lappend cells [list $sta_inst $inst]
     }
   }
+  if {[llength $paths] == 0} break
   set count 0
   set undone 0
   foreach cell $cells {
@@ -96,9 +116,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set faster [crag_faster $inst]
     if {$faster eq "NULL" || [crag_clock_cell $inst]} continue
     set slower [$inst getMaster]
-    set hold_before [crag_hold_through $sta_inst]
+    set hold_before [crag_hold_through $sta_inst $offsets]
     $inst swapMaster $faster
-    set hold_after [crag_hold_through $sta_inst]
+    set hold_after [crag_hold_through $sta_inst $offsets]
     if {$hold_after ne "" && $hold_after < $hold_margin && ($hold_before eq "" || $hold_after < $hold_before)} {
       $inst swapMaster $slower
       dict set refused [$inst getName] [format "%s to %.1f ps" \
