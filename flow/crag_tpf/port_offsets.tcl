@@ -13,7 +13,9 @@
 # clock arrival (ps, midway between early and late) of sign-off's
 # register less that of this session's. A path from an input port
 # then has sign-off's setup slack less the offset and its hold slack
-# plus the offset; a path to an output port the other way round.
+# plus the offset; a path to an output port the other way round. The
+# flow's own 20 ps of input hold margin (flow.sdc) stays on top, so
+# the hold of an input path reads that much worse than sign-off's.
 proc crag_port_offsets {} {
   lassign [::clock_arrival::measure clk] name pins means
   set chosen [array names ::clock_arrival::chosen clk,*]
