@@ -195,10 +195,121 @@ check derates set back to 1.0, fails as it should:
      the library's 50.0 ps (specified 2.0), hold 50.0 ps, 1.00 times the library's 50.0 ps
      (specified 1.5), setup off
 
-7. Not run
-==========
+7. Not run in top-route-16 and 16b
+==================================
 
 The top's sign-off, the project's checks on a repaired top and the
-hand-off did not run under the present constraints, because the top's
-repair stage stopped. ``check-sram-derate-case`` fails as it should, in
-CI.
+hand-off did not run under the present constraints in those runs,
+because the top's repair stage stopped. ``check-sram-derate-case``
+fails as it should, in CI.
+
+8. Top-route-16c: the repair stage's route in sessions of its own
+=================================================================
+
+The repair stage now ends its own session once the database to route
+is written (``eco.tcl``, ``5_6_eco_placed.odb`` and a state file), and
+``eco_route.tcl`` routes it in a new session. After a DRT-1231 that
+session adds the pins that its log names to ``5_6_eco_access.txt`` and
+stops; the flow starts another from the same database, whose first step
+takes those pins' nets off (commit 5376a5c). Run on top-route-16's
+routed top with ``make crag_tpf-final``, the repair made the same edits
+as in top-route-16b, and:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 3144.
+   [INFO DRT-0199]   Number of violations = 136.
+   [ERROR DRT-1231] Pin g_landing\[3\].u_landing/g_entry\[1\].addr_q\[35\]$_DFF_P_/SI does not have access point
+   [ERROR FLW-0996] ECO route: DRT-1231 on g_landing\[3\].u_landing/g_entry\[1\].addr_q\[35\]$_DFF_P_/SI; a new session routes their nets from 5_6_eco_placed.odb.
+   ...
+   [INFO FLW-0913] ECO route, restart 1: the nets of g_landing\[3\].u_landing/g_entry\[1\].addr_q\[35\]$_DFF_P_/SI are routed again.
+   [INFO DRT-0199]   Number of violations = 3140.
+   [INFO DRT-0199]   Number of violations = 135.
+   [INFO DRT-0199]   Number of violations = 57.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0945] V1 corner spacing: 85015 wire cuts, 0 within 23 nm of a capped V1, 0 more without both end caps.
+
+The new session's passes followed the first session's (3,140 against
+3,144 after the first pass), so the restart no longer routes the whole
+top again. The stage's own report (``5_6_eco.rpt``, extraction of each
+database, flow constraints with the stage's margins):
+
+::
+
+   ECO routed     setup   -48.0 ps (TNS    -850.0,   49 ends)  hold FF   -4.2 ps (TNS    -8.2)  hold SS   24.7 ps
+   ECO repaired   setup   -14.1 ps (TNS     -60.8,    8 ends)  hold FF    6.3 ps (TNS     0.0)  hold SS   28.3 ps
+   ECO changed    646 nets (17 on the far flights), 134 cells added, 13 resized
+   ECO route      pass 0 3140, pass 1 135, pass 2 57, pass 3 1, pass 4 1, pass 5 0; 0 left, 39.7 minutes
+   ECO access     1 passes stopped by DRT-1231 in 1 sessions; nets of g_landing\[3\]...addr_q\[35\]$_DFF_P_/SI routed again
+   [INFO FLW-0978] ECO: no figure worse than on the routed database.
+
+The swap stage then stopped: its 69 swaps for 17 paths took hold at FF
+from +6.3 to -8.0 ps (FLW-965). It now undoes a swap that leaves the
+worst hold through the cell below the repair stage's 8 ps margin and
+below what it was, and reads its closing figures from a full timing
+update (the incremental one read -1,280.0 ps with no failing endpoint).
+Run again (commit 6de81ee):
+
+::
+
+   [INFO FLW-0962] Swap round 1: 17 paths within 5 ps, 59 cells swapped, 10 swaps undone for hold.
+   ECO swapped    setup     5.2 ps (TNS       0.0,    0 ends)  hold FF    6.3 ps (TNS     0.0)  hold SS   26.8 ps
+
+9. Sign-off of top-route-16c
+============================
+
+``signoff run signoff/crag_tpf.toml`` on that top, with bank-route-9's
+sign-off in place, took 36.7 minutes on 8 jobs:
+
+::
+
+   FAIL  slack        35 of 36 items passed, 93 s
+           fail setup/func/SS: -0.008326 ns (at least 0), reg_addr[9] to u_regs/flush_select[13]$_SDFFE_PN0P_/D; 14 of 13387 endpoints miss, by 0.04242 ns in all
+   OPEN  ir           0 of 2 items passed, 851 s
+           fail drop/VDD: 4.8194 % (at most 2), 33.7 mV at u_bank2 (358.164, 86.639)
+           fail drop/VSS: 6.407 % (at most 2), 44.8 mV at u_bank7 (980.628, 86.633)
+   PASS  drc          3 of 3 items passed, 2198 s
+   FAIL  record       17 of 18 items passed, 0 s
+           fail setup_slack_ns: -0.008326, recorded as 0.01198 (within 0.02)
+   SIGNOFF FAIL crag_tpf (not signed off): 27 passed; failed: slack, record; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed: lvs, routing, clocks, electrical, power
+(406.28 mW), equiv, gatesim, bench, mutants, levels and goals. Hold
+passed at every corner (+26.8 ps SS, +15.2 ps TT, +6.9 ps FF), and setup
+at TT and FF (+131.4 and +203.3 ps). The 14 failing endpoints are
+register-port paths, from ``reg_addr`` and ``reg_req`` into ``u_regs``
+(flush selects and request write data), at -8.3 to -4.9 ps. The swap
+stage had read them at +5.2 ps or better. The difference is the port
+budgets' reference: ``at_mean_arrival`` picks the register nearest the
+mean clock, in the flow's two-corner sessions the one nearest it at both
+corners, and in sign-off's one-corner sessions the one nearest at that
+corner alone (here ``u_map/g_history[15].older_q[17]``, clocked at
+535.4 ps at SS). The path's capture register, on the top's own tree,
+is clocked 74 ps before it, and three hold buffers lie on the path
+(``hold16898``, ``hold11882`` and ``hold11904``), whose swaps the stage
+had undone for hold.
+
+The swap stage now judges paths at sign-off's slack (commit 9f9a451,
+``flow/crag_tpf/port_offsets.tcl``): it measures, at each corner, the
+clock arrival of the register that sign-off would choose against the
+one that the session chose, and corrects the slack of each path from
+an input port or to an output port by it, for the setup paths it swaps
+on and for the hold that it keeps. The repair stage's own sizing and
+hold repair still time the ports as the flow does; the flow's 20 ps of
+input hold margin (``flow.sdc``) covers the hold side.
+
+10. The build folder's routed top lost
+======================================
+
+Before the swap stage could run again on this top, the build folder's
+top results from synthesis to the final database were removed: a rerun
+of the flow's own steps through the clock tree, outside the stage
+rules, overwrote the top's placed and clock-tree databases, and
+rebuilding those stages with ``make crag_tpf-cts`` clears every later
+stage, as that rule does. The rebuilt placement is not top-route-16's
+(``3_3_place_gp.odb`` of another size, the same synthesis and
+floorplan); the cause was not found. Top-route-16c's layout therefore
+exists only as this record and its sign-off folder. The top is built
+again from that placement in run top-route-17 (``runs/top_route_17.rst``).

@@ -17,36 +17,50 @@ wires over the banks' upper part. Run eco-15 changes only the repair
 stage's cells and nets on it.
 
 **Status: not signed off. Release 1.6 (commit cbf0d20) is the last
-release, and its top is not yet rebuilt under the present constraints.**
-The bank constraints now derate the SRAM setup and hold checks as they
+release, and its top is not valid under the present constraints.**
+The bank constraints derate the SRAM setup and hold checks as they
 derate the SRAM delays (100 and 75 ps at SS, 55 ps at TT and FF, where
 the typical 50 ps was used before), and `make check-sram-derate` judges
-them in CI. Under them the bank is closed again and signed off: run
+them in CI. Under them the bank is closed and signed off: run
 bank-route-9, the bank of `make signoff` at commit d6f27d8 with the swap
 stage of commit 0c62eca run on its routed database by `make
 crag_bank-final`, ends SIGNOFF PASS with 29 checks, also with
 `--release` (setup +16.6 ps at SS, hold +6.6 ps at FF). The swap left the
 bank's LEF and Liberty views byte for byte as the top's flow had read
-them. The top of the same run, top-route-16, was built from synthesis
-through the detailed route and the route fix (no violation, global
-route +15.0 ps with the flow's margins), but its repair stage stopped:
-two scan inputs of landing-buffer flops lost their access points to the
-stage's new cells and wires (DRT-1231), the stage's restart routed the
-whole top again, and 102 violations were left after the fix rounds
-(FLW-976). The top therefore has no layout that is signed off under the present
-constraints. Its figures below are release 1.6's (run eco-15), timed
-with the SRAM checks at 50 ps, and are marked so. The runs are listed in
-`runs/runs.csv` and described in `runs/top_route_16.rst` and
-`runs/top_route_15.rst`; the release notes of release 1.6 are
-`doc/release_notes.rst`. No ECO script or patch stands outside the flow:
-every repair is a stage of `make signoff`.
+them.
+
+The top under the present constraints: run top-route-16 routed it clean
+through the route fix on bank-route-9's views, and its repair stage now
+routes in sessions of its own, so that a DRT-1231 starts a new session
+on the written database instead of routing the whole top again (commit
+5376a5c). On top-route-16's routed top (run top-route-16c) the repair
+and swap stages ended with 0 router violations, and sign-off passed
+every check but two: slack, where 14 register-port endpoints miss setup
+at SS by up to 8.3 ps (`reg_addr[9]` to `u_regs/flush_select[13]`), and
+record, on that slack; ir stays open as listed in `signoff/pending`.
+The swap stage had read those paths at +5.2 ps, because the port
+budgets count from another reference register in the flow's two-corner
+sessions than in sign-off's one-corner sessions; it now corrects port
+paths by that offset (commit 9f9a451). Top-route-16c's layout was then
+lost from the build folder, and the top is being built again from a
+new placement (run top-route-17), whose result is not part of this
+state. The top's figures below are top-route-16c's sign-off where it
+gave them and release 1.6's (run eco-15, SRAM checks at 50 ps)
+elsewhere, each marked. The runs are listed in `runs/runs.csv` and
+described in `runs/top_route_16.rst` and `runs/top_route_15.rst`; the
+release notes of release 1.6 are `doc/release_notes.rst`. No ECO script
+or patch stands outside the flow: every repair is a stage of `make
+signoff`.
 
 ## Targets and results
 
 Each figure names the run that made it. Figures on SRAM paths rest on
 typical-only SRAM views with a corner derate and are estimates. The
-top's figures are release 1.6's, from before the SRAM checks were
-derated, and the top has not been signed off again since.
+top's figures are top-route-16c's sign-off, under the derated SRAM
+checks, where that run gave them; the rest are release 1.6's, from
+before the SRAM checks were derated, and are marked so. The project's
+own checks (flat timing, clock pins, scan, hold buffers, SLVT share,
+channels) have not run on a top under the present constraints.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,13 +71,13 @@ derated, and the top has not been signed off again since.
 | Bank static drop | 1% | 0.61% VDD, 0.72% VSS | bank-route-9, `signoff` ir |
 | Bank clock tree, SS | budget 165 to 195 ps | 114.6 to 190.9 ps early to late, mean 168.1 ps, at an 80 ps transition at the clock pin (183.9 to 195.6 ps late over 10 to 160 ps); clock-pin slew 43.5 ps | bank-route-9, `make check-latency-bank`, `signoff` clocks |
 | Bank cells (planned 30,000) | ceiling 48,000 | 29,700 synthesized, 30,289 placed; hold buffers 4.37% of cell area, SLVT 24.66%, utilization 53.98% | bank-route-9, `make check-hold-bank check-slvt-bank check-partitions-bank` |
-| Top setup at SS | 0 | +11.1 ps, from the port `reg_addr[6]` (top-route-14: +12.0 ps) | eco-15 (release 1.6, SRAM checks at 50 ps), `signoff` slack |
-| Top setup at TT and FF | 0 | +143.9 ps, +212.7 ps | eco-15 (release 1.6, SRAM checks at 50 ps), `signoff` slack |
-| Top hold | 0 | both modes pass at every corner, +6.3 ps at FF | eco-15 (release 1.6, SRAM checks at 50 ps), `signoff` slack |
+| Top setup at SS | 0 | **miss**: -8.3 ps, `reg_addr[9]` to `u_regs/flush_select[13]`, 14 endpoints, -42.4 ps in all (release 1.6, SRAM checks at 50 ps: +11.1 ps) | top-route-16c, `signoff` slack |
+| Top setup at TT and FF | 0 | +131.4 ps, +203.3 ps | top-route-16c, `signoff` slack |
+| Top hold | 0 | both modes pass at every corner, +6.9 ps at FF, +26.8 ps at SS | top-route-16c, `signoff` slack |
 | Slew | 320 ps | pass, worst 290.6 ps at SS and 269.8 ps at FF | eco-15 (release 1.6, SRAM checks at 50 ps), `signoff` electrical |
 | Port registers within 50 ps, clock-pin slew | `signoff` clocks | pass, port registers within 19.2 ps of their mean (514.0 ps at SS) | eco-15 (release 1.6, SRAM checks at 50 ps), `signoff` clocks |
-| Top static drop | 2% | 4.80% on VDD, 6.38% on VSS, at the banks | eco-15 (release 1.6, SRAM checks at 50 ps), `signoff` ir |
-| Router violations, DRC, LVS | none | 0 router violations after the repair stage; routing, drc (375 of 1,872 windows) and lvs pass, and a second draw of 375 windows (`--seed 1`) passes drc; the repair stage's own listing finds no V1 corner cut on the whole die | eco-15 (release 1.6, SRAM checks at 50 ps), `signoff` routing, drc, lvs |
+| Top static drop | 2% | **miss**: 4.82% on VDD, 6.41% on VSS, at the banks | top-route-16c, `signoff` ir |
+| Router violations, DRC, LVS | none | 0 router violations after the repair stage; routing, drc (375 of 1,872 windows) and lvs pass; the repair stage's own listing finds no V1 corner cut on the whole die | top-route-16c, `signoff` routing, drc, lvs |
 | Flat setup SS / FF | 0 | +6.3 ps / +209.0 ps | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-flat-timing` |
 | Flat hold SS / FF | 0 | +25.3 ps / +6.3 ps | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-flat-timing` |
 | Flat clock skew, every flop and SRAM | 100 ps | 51.9 ps SS, 53.1 ps FF (top-route-14: 61.1, 55.4) | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-flat-timing` |
@@ -118,7 +132,18 @@ Closed:
 - The repair stage routes the nets beside its new and resized cells as
   well, since a new neighbour can take a pin's access point (DRT-1231),
   and keeps 40 ps of setup margin at the bank inputs; every bank port
-  passes in flat timing.
+  passes in flat timing (eco-15).
+- DRT-1231 in the repair stage's route: the route runs in sessions of
+  its own, and after the error a new session on the written database
+  routes the named pins' nets from scratch (`flow/crag_tpf/eco_route.tcl`).
+  In top-route-16c the first session stopped on
+  `g_entry[1].addr_q[35]/SI` and the second routed to 0 violations in
+  six passes (3,140 after the first), where the restart in one session
+  had routed the whole top again and left 102.
+- The top's swap stage keeps hold: a swap that leaves the worst hold
+  through its cell under the repair stage's 8 ps margin is undone (in
+  top-route-16c, 10 of 69; before, the stage's swaps took hold at FF to
+  -8.0 ps and it stopped).
 - `make signoff` from a clean checkout at one commit (top-route-15, at
   6ed6360) builds both levels from synthesis through every stage and
   reproduces eco-15's layout exactly; `make handoff HANDOFF_RUN=eco-15`
@@ -139,25 +164,28 @@ Closed:
   quarter buffer as a BUFx2 (run record eco-15).
 
 Open:
-- The top under the derated SRAM checks. Run top-route-16 routed it
-  clean through the route fix on bank-route-9's views (global route
-  +15.0 ps with the flow's margins; the repair stage's session read
-  +2.7 ps of setup and +1.1 ps of hold at FF after its repairs), but the
-  repair stage's route stopped with 102 violations (FLW-976): a
-  DRT-1231 on the scan inputs of two landing-buffer flops, beside hold
-  buffers that the stage had added next to them, made its restart route
-  the whole top again, which converged no further than 102 in six passes
-  and two fix rounds. The stage now keeps a site clear beside its new
-  cells, which mended one of the two pins; run again (top-route-16b) it
-  stopped on the other, whose access its new wires took, so the restart
-  in the same session is still the fault to remove. No top sign-off,
-  check on a repaired top or
-  hand-off has run under the present constraints. Flat timing on the
-  routed top before its repair reads the SRAM checks at 100 and 75 ps at
-  SS, misses setup by 40.3 ps on top flights that the repair stage
-  mends, and holds +24.7 ps at SS and +4.1 ps at FF; with the SRAM check
-  derates set back to 1.0 its `sram_check` fails, as
+- The top under the derated SRAM checks is not signed off. Its last
+  complete layout, top-route-16c (top-route-16's routed top, repaired
+  and swapped), failed sign-off's slack on 14 register-port endpoints
+  at SS (-8.3 to -4.9 ps, from `reg_addr` and `reg_req` into `u_regs`),
+  and that layout is no longer in the build folder. The swap stage that
+  should have caught those paths now judges port paths at sign-off's
+  reference register; it has not yet run on a top. The repair stage's
+  sizing and hold repair still time the ports as the flow does.
+- Flat timing, `make check-latency`, the clock-pin spread, scan, hold
+  buffer, SLVT and channel checks, and the hand-off views have not run
+  on a top under the present constraints; the hand-off views have not
+  been built with the corrected clock driver text. Flat timing on
+  top-route-16's routed top before its repair reads the SRAM checks at
+  100 and 75 ps at SS, misses setup by 40.3 ps on top flights that the
+  repair stage mends, and holds +24.7 ps at SS and +4.1 ps at FF; with
+  the SRAM check derates set back to 1.0 its `sram_check` fails, as
   `make check-flat-timing-sram-case` requires (run record top-route-16).
+- Rebuilding the top's placement at commit 9f9a451 on this machine
+  gave a global placement other than top-route-16's from the same
+  synthesis and floorplan; the cause was not found, so a clean `make
+  signoff` may not reproduce a given top layout (top-route-15 did
+  reproduce eco-15's).
 
 Open (in `signoff/pending`):
 - Static drop 4.80% and 6.38% against 2%, after three attempts. Sign-off
