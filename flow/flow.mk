@@ -349,6 +349,10 @@ $(crag_tpf_STAMPS)/eco.sha: $(crag_tpf_RESULTS)/5_5_fix.odb $(BANK_ABSTRACT) $(C
 $(crag_tpf_RESULTS)/5_6_eco.odb: $(crag_tpf_STAMPS)/eco.sha
 	$(call flow_guard,crag_tpf)
 	rm -f $(crag_tpf_RESULTS)/5_6_* $(crag_tpf_RESULTS)/6_*
+	# eco_check.tcl reads every route session's log, and the route's
+	# violation reports: none may be left from an earlier run
+	rm -f $(crag_tpf_WORK)/logs/asap7/crag_tpf/base/5_6_eco_route_*.log \
+	      $(crag_tpf_WORK)/reports/asap7/crag_tpf/base/5_6_eco_*drc.rpt
 	$(crag_tpf_ORFS) CRAG_EXTRACT_DB=5_5_fix.odb CRAG_EXTRACT_SPEF=5_6_eco_routed.spef \
 	  run RUN_SCRIPT=$(crag_tpf_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_6_extract_routed
 	$(crag_tpf_ORFS) run RUN_SCRIPT=$(crag_tpf_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_6_eco
