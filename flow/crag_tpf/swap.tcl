@@ -70,14 +70,17 @@ proc crag_hold_through {sta_inst offsets} {
     if {[get_property $pin direction] ne "output"} continue
     dict for {corner offset} $offsets {
       # The worst paths through the pin, and the worst from an input
-      # port and to an output port, whose offsets can make them worse
-      set paths [concat \
-        [find_timing_paths -path_delay min -corner $corner -through $pin -group_path_count 10 -endpoint_path_count 1] \
-        [find_timing_paths -path_delay min -corner $corner -from [all_inputs] -through $pin -group_path_count 1] \
-        [find_timing_paths -path_delay min -corner $corner -through $pin -to [all_outputs] -group_path_count 1]]
-      foreach path $paths {
-        set slack [crag_signoff_slack $path min $offset]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
+      # port and to an output port, whose offsets can make them worse.
+      # Each search frees the paths of the one before, so each is read
+      # at once.
+      foreach search [list \
+        [list -through $pin -group_path_count 10 -endpoint_path_count 1] \
+        [list -from [all_inputs] -through $pin -group_path_count 1] \
+        [list -through $pin -to [all_outputs] -group_path_count 1]] {
+        foreach path [find_timing_paths -path_delay min -corner $corner {*}$search] {
+          set slack [crag_signoff_slack $path min $offset]
+          if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
       }
     }
   }
