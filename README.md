@@ -11,82 +11,76 @@ the successor index and history rows in six SRAMs, 48 in all.
 
 ![Routed top](runs/crag_tpf_routed.png)
 
-The routed top of run top-route-14, 1,039.716 by 173.270 um: the top's
+The routed top of run top-route-17, 1,039.716 by 173.270 um: the top's
 own logic at the west end, the eight banks in one row, and the top's M6
-wires over the banks' upper part. Run eco-15 changes only the repair
-stage's cells and nets on it.
+wires over the banks' upper part.
 
-**Status: not signed off. Release 1.6 (commit cbf0d20) is the last
-release, and its top is not valid under the present constraints.**
+**Status: not signed off (ir open, as listed in `signoff/pending`), and
+one project check misses. Release 1.6 (commit cbf0d20) is the last
+release; its top is not valid under the present constraints.**
 The bank constraints derate the SRAM setup and hold checks as they
 derate the SRAM delays (100 and 75 ps at SS, 55 ps at TT and FF, where
 the typical 50 ps was used before), and `make check-sram-derate` judges
-them in CI. Under them the bank is closed and signed off: run
-bank-route-9, the bank of `make signoff` at commit d6f27d8 with the swap
-stage of commit 0c62eca run on its routed database by `make
-crag_bank-final`, ends SIGNOFF PASS with 29 checks, also with
-`--release` (setup +16.6 ps at SS, hold +6.6 ps at FF). The swap left the
-bank's LEF and Liberty views byte for byte as the top's flow had read
-them.
+them in CI. Under them both levels are closed again:
 
-The top under the present constraints: run top-route-16 routed it clean
-through the route fix on bank-route-9's views, and its repair stage now
-routes in sessions of its own, so that a DRT-1231 starts a new session
-on the written database instead of routing the whole top again (commit
-5376a5c). On top-route-16's routed top (run top-route-16c) the repair
-and swap stages ended with 0 router violations, and sign-off passed
-every check but two: slack, where 14 register-port endpoints miss setup
-at SS by up to 8.3 ps (`reg_addr[9]` to `u_regs/flush_select[13]`), and
-record, on that slack; ir stays open as listed in `signoff/pending`.
-The swap stage had read those paths at +5.2 ps, because the port
-budgets count from another reference register in the flow's two-corner
-sessions than in sign-off's one-corner sessions; it now corrects port
-paths by that offset (commit 9f9a451). Top-route-16c's layout was then
-lost from the build folder, and the top is being built again from a
-new placement (run top-route-17), whose result is not part of this
-state. The top's figures below are top-route-16c's sign-off where it
-gave them and release 1.6's (run eco-15, SRAM checks at 50 ps)
-elsewhere, each marked. The runs are listed in `runs/runs.csv` and
-described in `runs/top_route_16.rst` and `runs/top_route_15.rst`; the
-release notes of release 1.6 are `doc/release_notes.rst`. No ECO script
-or patch stands outside the flow: every repair is a stage of `make
-signoff`.
+- Bank: run bank-route-9, the bank of `make signoff` at commit d6f27d8
+  with the swap stage of commit 0c62eca run on its routed database by
+  `make crag_bank-final`, ends SIGNOFF PASS with 29 checks, also with
+  `--release` (setup +16.6 ps at SS, hold +6.6 ps at FF).
+- Top: run top-route-17, the top built from synthesis with `make
+  crag_tpf-cts` and `make crag_tpf-final` at commit 523571d on
+  bank-route-9's views, ends SIGNOFF OPEN with 29 checks passed and ir
+  open (setup +8.3 ps at SS, hold +7.4 ps at FF, drop 4.82% and 6.41%
+  against 2%). Its hand-off views (`make handoff
+  HANDOFF_RUN=top-route-17`) carry the corrected clock driver note.
+- Flat timing of top-route-17 misses setup at SS by 1.1 ps on one
+  register-port endpoint (`reg_addr[10]` to `u_regs/flush_select[4]`):
+  flat timing counts the port budget from a bank register, later than
+  the top's own registers that sign-off counts from. Every other
+  project check passes.
+
+The repair stage routes in sessions of its own, so that a DRT-1231
+starts a new session on the written database instead of routing the
+whole top again (run top-route-16c), and the swap stage judges port
+paths at sign-off's reference register and keeps hold. The runs are
+listed in `runs/runs.csv` and described in `runs/top_route_17.rst`,
+`runs/top_route_16.rst` and `runs/top_route_15.rst`; the release notes
+of release 1.6 are `doc/release_notes.rst`. The integration notes,
+specification and design review still give release 1.6's (eco-15) top
+clock figures in places, marked with that run. No ECO script or patch
+stands outside the flow: every repair is a stage of `make signoff`.
 
 ## Targets and results
 
 Each figure names the run that made it. Figures on SRAM paths rest on
 typical-only SRAM views with a corner derate and are estimates. The
-top's figures are top-route-16c's sign-off, under the derated SRAM
-checks, where that run gave them; the rest are release 1.6's, from
-before the SRAM checks were derated, and are marked so. The project's
-own checks (flat timing, clock pins, scan, hold buffers, SLVT share,
-channels) have not run on a top under the present constraints.
+top's figures are top-route-17's, under the derated SRAM checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Misses observed, prefetches issued per kcycle | at least 1000 each | 1000 and 1000 | bench `test=workload`, eco-15 sign-off |
-| Miss to first prefetch | at most 12 cycles | 11 cycles | bench `test=latency`, eco-15 sign-off |
+| Misses observed, prefetches issued per kcycle | at least 1000 each | 1000 and 1000 | bench `test=workload`, top-route-17 sign-off |
+| Miss to first prefetch | at most 12 cycles | 11 cycles | bench `test=latency`, top-route-17 sign-off |
 | Mutants caught, bank | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20; the two survivors of each draw and the top's one (issue tag bit 6) proved unobservable by `make prove-mutants`, which sign-off's own proof leaves undecided | bank sign-off `--only bench,mutants` at commit b2ce9d7 |
 | Bank setup at SS and hold | 0 | +16.6 ps setup, +6.6 ps hold (FF), with the SRAM checks derated | bank-route-9, `signoff` (also `--release`) |
 | Bank static drop | 1% | 0.61% VDD, 0.72% VSS | bank-route-9, `signoff` ir |
 | Bank clock tree, SS | budget 165 to 195 ps | 114.6 to 190.9 ps early to late, mean 168.1 ps, at an 80 ps transition at the clock pin (183.9 to 195.6 ps late over 10 to 160 ps); clock-pin slew 43.5 ps | bank-route-9, `make check-latency-bank`, `signoff` clocks |
 | Bank cells (planned 30,000) | ceiling 48,000 | 29,700 synthesized, 30,289 placed; hold buffers 4.37% of cell area, SLVT 24.66%, utilization 53.98% | bank-route-9, `make check-hold-bank check-slvt-bank check-partitions-bank` |
-| Top setup at SS | 0 | **miss**: -8.3 ps, `reg_addr[9]` to `u_regs/flush_select[13]`, 14 endpoints, -42.4 ps in all (release 1.6, SRAM checks at 50 ps: +11.1 ps) | top-route-16c, `signoff` slack |
-| Top setup at TT and FF | 0 | +131.4 ps, +203.3 ps | top-route-16c, `signoff` slack |
-| Top hold | 0 | both modes pass at every corner, +6.9 ps at FF, +26.8 ps at SS | top-route-16c, `signoff` slack |
-| Slew | 320 ps | pass, worst 290.6 ps at SS and 269.8 ps at FF | eco-15 (release 1.6, SRAM checks at 50 ps), `signoff` electrical |
-| Port registers within 50 ps, clock-pin slew | `signoff` clocks | pass, port registers within 19.2 ps of their mean (514.0 ps at SS) | eco-15 (release 1.6, SRAM checks at 50 ps), `signoff` clocks |
-| Top static drop | 2% | **miss**: 4.82% on VDD, 6.41% on VSS, at the banks | top-route-16c, `signoff` ir |
-| Router violations, DRC, LVS | none | 0 router violations after the repair stage; routing, drc (375 of 1,872 windows) and lvs pass; the repair stage's own listing finds no V1 corner cut on the whole die | top-route-16c, `signoff` routing, drc, lvs |
-| Flat setup SS / FF | 0 | +6.3 ps / +209.0 ps | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-flat-timing` |
-| Flat hold SS / FF | 0 | +25.3 ps / +6.3 ps | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-flat-timing` |
-| Flat clock skew, every flop and SRAM | 100 ps | 51.9 ps SS, 53.1 ps FF (top-route-14: 61.1, 55.4) | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-flat-timing` |
-| Clock insertion from `clk` | 595 ps | 585.2 ps SS, 450.0 ps FF; `make check-latency` reads 585.3 ps SS | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-flat-timing`, `make check-latency` |
-| Bank clock pins within | 15 ps | 5.0 ps SS (396.4 to 401.4 ps), 13.9 ps FF (top-route-14: 21.0, 19.3) | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-pin-spread` |
-| Hold buffers | under 10% of cell area | 2.03% | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-hold` |
-| SLVT share | at most 35% of cells | 25.63% | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-slvt` |
-| Channels, bank utilization | at most 12 um, 53% | 9.97 to 10.02 um, 53.27% | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-partitions` |
-| Scan | 68 chains | 68 chains shift; scan data changes no output and no flop or SRAM word in the functional mode | eco-15 (release 1.6, SRAM checks at 50 ps), `make check-scan check-scan-func` |
+| Top setup at SS | 0 | +8.3 ps, `u_bank7/cfg_rdata[8]` to `u_regs/bank_read_q[8]` (top-route-16c: -8.3 ps on 14 register-port endpoints) | top-route-17, `signoff` slack |
+| Top setup at TT and FF | 0 | +144.7 ps, +212.5 ps | top-route-17, `signoff` slack |
+| Top hold | 0 | both modes pass at every corner, +7.4 ps at FF, +28.5 ps at SS | top-route-17, `signoff` slack |
+| Slew | 320 ps | pass, worst 300.1 ps at SS and 306.2 ps at FF | top-route-17, `signoff` electrical |
+| Port registers within 50 ps, clock-pin slew | `signoff` clocks | pass, port registers within 18.3 ps of their mean (505.6 ps at SS); clock-pin slew 54.2 ps at TT against 60 ps | top-route-17, `signoff` clocks |
+| Top static drop | 2% | **miss**: 4.82% on VDD, 6.41% on VSS, at the banks | top-route-17, `signoff` ir |
+| Router violations, DRC, LVS | none | 0 router violations after the repair stage; routing, drc (375 of 1,872 windows) and lvs pass | top-route-17, `signoff` routing, drc, lvs |
+| Flat setup SS / FF | 0 | **miss**: -1.1 ps at SS on `reg_addr[10]` to `u_regs/flush_select[4]` / +203.1 ps | top-route-17, `make check-flat-timing` |
+| Flat hold SS / FF | 0 | +28.5 ps / +7.0 ps | top-route-17, `make check-flat-timing` |
+| Flat clock skew, every flop and SRAM | 100 ps | 57.7 ps SS, 57.0 ps FF | top-route-17, `make check-flat-timing` |
+| Clock insertion from `clk` | 595 ps | 583.5 ps SS, 448.4 ps FF; `make check-latency` reads 583.3 ps SS | top-route-17, `make check-flat-timing`, `make check-latency` |
+| Bank clock pins within | 15 ps | 5.0 ps SS (387.0 to 392.0 ps), 5.3 ps FF | top-route-17, `make check-pin-spread` |
+| Hold buffers | under 10% of cell area | 4.30% | top-route-17, `make check-hold` |
+| SLVT share | at most 35% of cells | 24.97% | top-route-17, `make check-slvt` |
+| Channels, bank utilization | at most 12 um, 53% | 9.97 to 10.02 um, 53.98% | top-route-17, `make check-partitions` |
+| Scan | 68 chains | 68 chains shift; scan data changes no output and no flop or SRAM word in the functional mode | top-route-17, `make check-scan check-scan-func` |
 | Outlines | frozen | 114.588 x 162.270 um, 1,039.716 x 173.270 um | both levels, `signoff` goals |
 
 ## Closed and open
@@ -106,9 +100,18 @@ Closed:
   detailed route moves the data cells of register paths left short to
   SLVT without touching a wire (92 cells; sign-off had read -5.6 ps at SS
   before it, +16.6 ps after).
+- Top under the derated SRAM checks (top-route-17): sign-off passes
+  every check but ir, which stays open in `signoff/pending` as before;
+  setup +8.3 ps at SS, hold +7.4 ps at FF; every project check but flat
+  setup at SS passes.
 - Hand-off SDC: the top's clock pin note asks for a driver of at least
-  the strength of BUFx8_ASAP7_75t_SL (`flow/handoff/sdc.tcl`). The
-  hand-off views have not been built again from a new top.
+  the strength of BUFx8_ASAP7_75t_SL (`flow/handoff/sdc.tcl`), and the
+  hand-off views of top-route-17 carry it.
+- Port budgets: the top's swap stage judges port paths at the slack
+  that sign-off reads, from the register that sign-off's one-corner
+  sessions count from (`flow/crag_tpf/port_offsets.tcl`); in
+  top-route-16c, without it, sign-off read 14 register-port endpoints
+  at up to -8.3 ps where the stage had read +5.2 ps.
 - Specification and interface: the throttle bit's timing, the THRESHOLD
   range, the flush and sweep rules and the bank counter reads are stated
   as the RTL has them.
@@ -164,28 +167,23 @@ Closed:
   quarter buffer as a BUFx2 (run record eco-15).
 
 Open:
-- The top under the derated SRAM checks is not signed off. Its last
-  complete layout, top-route-16c (top-route-16's routed top, repaired
-  and swapped), failed sign-off's slack on 14 register-port endpoints
-  at SS (-8.3 to -4.9 ps, from `reg_addr` and `reg_req` into `u_regs`),
-  and that layout is no longer in the build folder. The swap stage that
-  should have caught those paths now judges port paths at sign-off's
-  reference register; it has not yet run on a top. The repair stage's
-  sizing and hold repair still time the ports as the flow does.
-- Flat timing, `make check-latency`, the clock-pin spread, scan, hold
-  buffer, SLVT and channel checks, and the hand-off views have not run
-  on a top under the present constraints; the hand-off views have not
-  been built with the corrected clock driver text. Flat timing on
-  top-route-16's routed top before its repair reads the SRAM checks at
-  100 and 75 ps at SS, misses setup by 40.3 ps on top flights that the
-  repair stage mends, and holds +24.7 ps at SS and +4.1 ps at FF; with
-  the SRAM check derates set back to 1.0 its `sram_check` fails, as
-  `make check-flat-timing-sram-case` requires (run record top-route-16).
-- Rebuilding the top's placement at commit 9f9a451 on this machine
-  gave a global placement other than top-route-16's from the same
-  synthesis and floorplan; the cause was not found, so a clean `make
-  signoff` may not reproduce a given top layout (top-route-15 did
-  reproduce eco-15's).
+- Flat timing of top-route-17 misses setup at SS by 1.1 ps on one
+  endpoint, `reg_addr[10]` through two hold buffers and the address
+  decode into `u_regs/flush_select[4]`. Flat timing counts the port
+  budgets from the register nearest the mean clock of both levels' flops
+  (`u_bank3/u_counters/drop_step[0][0]`, 554.4 ps at SS), sign-off at the
+  top from the top's own registers (mean 505.6 ps), where the path
+  passes. No repair has been tried (run record top-route-17, section 3).
+- The integration notes, the specification and the design review give
+  release 1.6's (eco-15) top clock figures in their tables, marked with
+  that run; top-route-17's are in its run record and above.
+- Rebuilding the top's placement at commit 9f9a451 gave a global
+  placement other than top-route-16's from the same synthesis and
+  floorplan; the cause was not found, so a clean `make signoff` may not
+  reproduce a given top layout (top-route-15 did reproduce eco-15's).
+  Top-route-17 is the layout of that rebuilt placement.
+- The swap stage's hold searches take about 10 minutes a round on the
+  top.
 
 Open (in `signoff/pending`):
 - Static drop 4.80% and 6.38% against 2%, after three attempts. Sign-off
@@ -199,12 +197,12 @@ Open (in `signoff/pending`):
   therefore needs a change to the bump grid, a question for the slice
   (run record eco-15, section 4).
 
-Also open, without a failing limit: the bank clock pins' FF spread of
-13.9 ps is close to the 15 ps, and the balance moves in steps of about
-9 ps at SS and 3 ps at FF, so it can do little more at FF. Not run
-on eco-15: `signoff run --release` (it would fail on ir alone) and more
-drc draws beyond `--seed 1`. The top's mutant draw passes (29 of 30, control 19 of 20),
-and mutant 105 (a sweep step that ignores its issue count in one bank)
+Also open, without a failing limit: top-route-17's FF hold of +7.4 ps
+and flat FF hold of +7.0 ps are the smallest margins, on scan paths
+between landing-buffer flops. Not run on top-route-17: `signoff run
+--release` (it would fail on ir alone) and drc draws beyond the default
+one. The top's mutant draw passes (29 of 30, control 19 of 20), and
+mutant 105 (a sweep step that ignores its issue count in one bank)
 survives: its only effect at the ports is a one-cycle delay of
 prefetches near the end of a flush, which the specification allows, so
 no test or output-equivalence proof can retire it.
