@@ -153,8 +153,11 @@ clock pin note:
 
    # Clock pin: clk needs a driver of at least the strength of BUFx8_ASAP7_75t_SL,
 
-The manifest names commit 523571d with a working tree that differed
-from it in the two layout pictures of ``runs/`` only.
+The first manifest named commit 523571d with a working tree that
+differed from it in the two layout pictures of ``runs/`` only; ``make
+handoff`` run again at commit 6cda164 wrote only the manifest, with the
+same view hashes (``gds/crag_tpf.gds`` 8522747d..., ``sdc/crag_tpf_func.sdc``
+3abbeee6...), and names that commit clean.
 
 5. Before and after
 ===================
