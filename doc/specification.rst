@@ -740,26 +740,30 @@ below gave these arrivals, in ps from the ``clk`` pin at SS, early and
 late with the 5% derates.
 
 ========================  ==============  ==============  ==============
-Point                     Budget          eco-15          top-route-13
+Point                     Budget          top-route-17    eco-15
 ========================  ==============  ==============  ==============
-Bank pins, late           345-360         396.4-401.4     380.1-401.2
-Bank registers            500-560         468.7-585.2     455.1-585.0
-Top registers             500-560         460.3-574.8     453.7-567.4
-Skew, every flop          100             51.9            61.1
+Bank pins, late           345-360         387.0-392.0     396.4-401.4
+Bank registers            500-560         455.7-583.5     468.7-585.2
+Top registers             500-560         454.5-564.4     460.3-574.8
+Skew, every flop          100             57.7            51.9
 ========================  ==============  ==============  ==============
 
-In eco-15 the bank pins are reached within 5.0 ps of each other at SS
-and 13.9 ps at FF, after the balance of section 6.2 (21.0 ps at SS in
-top-route-13 and top-route-14 without it), and the bank's tree takes 113
-to 188 ps with the transitions that the top gives its pin (bank-route-7).
+In top-route-17 the bank pins are reached within 5.0 ps of each other
+at SS and 5.3 ps at FF as routed, so the balance of section 6.2 changed
+no cell (eco-15 needed it for 5.0 and 13.9 ps; 21.0 ps at SS in
+top-route-13 and top-route-14 without it), and the bank's tree takes
+about 190 to 191 ps to its latest register at the 72 to 87 ps
+transitions that the top gives its pin (bank-route-9, ``make
+check-latency``).
 The bank pin figures come from the bank's views of its final SPEF, whose
 clock pin carries the 14.0 fF of the bank's clock input net; the
 registers' figures come from flat timing with both levels' netlists.
 With two taps and gate and leaf groups of at most 24 and 30 registers,
-the top's registers lie within 40.2 ps of each other at their late
-arrival (eco-15, clock report), against 96 ps with one tap. The latest register of the domain,
-in ``u_bank6``, reaches 585.2 ps against the 595 ps limit at SS, and
-450.0 ps at FF (eco-15). The balance delays only the early banks, so it
+the top's registers lie within 37.1 ps of each other at their late
+arrival (top-route-17, clock report; eco-15: 40.2 ps), against 96 ps
+with one tap. The latest register of the domain, in ``u_bank1``,
+reaches 583.5 ps against the 595 ps limit at SS, and 448.4 ps at FF
+(top-route-17). The balance delays only the early banks, so it
 leaves the insertion where the route put it. The
 routed H-tree is still about 20 to 40 ps slower than its budget.
 
