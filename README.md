@@ -45,9 +45,7 @@ whole top again (run top-route-16c), and the swap stage judges port
 paths at sign-off's reference register and keeps hold. The runs are
 listed in `runs/runs.csv` and described in `runs/top_route_17.rst`,
 `runs/top_route_16.rst` and `runs/top_route_15.rst`; the release notes
-of release 1.6 are `doc/release_notes.rst`. The integration notes,
-specification and design review still give release 1.6's (eco-15) top
-clock figures in places, marked with that run. No ECO script or patch
+of release 1.6 are `doc/release_notes.rst`. No ECO script or patch
 stands outside the flow: every repair is a stage of `make signoff`.
 
 ## Targets and results
@@ -174,9 +172,9 @@ Open:
   (`u_bank3/u_counters/drop_step[0][0]`, 554.4 ps at SS), sign-off at the
   top from the top's own registers (mean 505.6 ps), where the path
   passes. No repair has been tried (run record top-route-17, section 3).
-- The integration notes, the specification and the design review give
-  release 1.6's (eco-15) top clock figures in their tables, marked with
-  that run; top-route-17's are in its run record and above.
+- The design review's rows and the release notes of release 1.6 cite
+  the runs in which they were checked (eco-15 and earlier); the
+  integration notes and the specification give top-route-17's figures.
 - Rebuilding the top's placement at commit 9f9a451 gave a global
   placement other than top-route-16's from the same synthesis and
   floorplan; the cause was not found, so a clean `make signoff` may not
