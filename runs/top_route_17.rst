@@ -124,8 +124,9 @@ Flat clock insertion SS, FF         583.5 ps, 448.4 ps              pass
 
 ``check-latency`` failed in the first make for want of
 ``build/crag_tpf/libs.txt``, which only ``make signoff`` writes; once it
-was made it passed (above). ``prove-mutants`` had not ended when this
-record was written.
+was made it passed (above). ``prove-mutants`` passed, every proof
+ending ``DONE (PASS, rc=0)``. The first make ended with only those two
+errors, ``check-latency`` and ``check-flat-timing``.
 
 The flat setup miss at SS, the one failing endpoint:
 
