@@ -228,7 +228,7 @@ Yices, Verilator, Icarus Verilog, KLayout with its Python module in
 | `make handoff HANDOFF_RUN=...` | Hand-off views with a manifest, each read back |
 | `make doc-pins` | Pin tables of the integration notes from the final DEFs |
 
-CI passed in 1,199 s on a clean clone of a43ebfc, whose flow, constraints and checks this commit keeps; the commit after it changes the README only.
+CI passed in 1,162 s on a clean clone of 6fe79d2, whose flow, constraints and checks this commit keeps; the commit after it changes the README, the pin tables' run labels and their defaults in `flow/doc.mk` only.
 
 One make at a time drives a level's flow (`CRAG_FLOW_LOCKED=1 flock
 build/crag_bank.lock make crag_bank-final`).
