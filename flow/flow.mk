@@ -374,13 +374,53 @@ crag_tpf-eco: $(crag_tpf_RESULTS)/5_6_eco.odb
 # swaps alone, on the repair's extraction (swap.tcl); the final stage
 # reads the result. In the clean run of 2226111 the nets that the
 # repair routed again left u_regs/bank_read_q[8] at -18.6 ps.
-$(crag_tpf_STAMPS)/swap.sha: $(crag_tpf_RESULTS)/5_6_eco.odb FORCE
-	$(call stamp,$(crag_tpf_RESULTS)/5_6_eco.odb $(crag_tpf_SDC) $(addprefix $(crag_tpf_FLOW)/,eco.mk swap.tcl eco_timing.tcl port_offsets.tcl),)
+# The stage judges port paths at sign-off's reference register and at
+# flat timing's, which the flat reference measures first on the
+# repair's netlist and extraction with the bank's final ones, one sta
+# session a corner (flat_reference.tcl). The top's registers must have
+# the same mean clock there as in the swap session within
+# CRAG_FLAT_REFERENCE_TOLERANCE ps. In top-route-17, judged at
+# sign-off's alone, flat timing missed setup by 1.1 ps at SS on one
+# input path.
+CRAG_FLAT_REFERENCE_TOLERANCE = 2
+FLAT_REFERENCE_INPUTS = $(crag_tpf_RESULTS)/5_6_eco.odb $(crag_tpf_RESULTS)/5_6_eco.spef \
+                        $(crag_bank_RESULTS)/6_final.v $(crag_bank_RESULTS)/6_final.spef \
+                        $(crag_tpf_WORK)/libs_slow.txt $(crag_tpf_WORK)/libs_fast.txt constraints/crag_tpf/func.sdc \
+                        $(addprefix $(crag_tpf_FLOW)/,flat_netlist.tcl flat_reference.tcl)
+
+$(crag_tpf_STAMPS)/flat_reference.sha: $(crag_tpf_RESULTS)/5_6_eco.odb $(BANK_GDS) \
+                                       $(crag_tpf_WORK)/libs_slow.txt $(crag_tpf_WORK)/libs_fast.txt FORCE
+	$(call stamp,$(FLAT_REFERENCE_INPUTS),)
+
+$(crag_tpf_RESULTS)/5_6_flat_reference.txt: $(crag_tpf_STAMPS)/flat_reference.sha
+	$(call flow_guard,crag_tpf)
+	rm -f $@ $(crag_tpf_RESULTS)/5_6_eco.v
+	$(crag_tpf_ORFS) run RUN_SCRIPT=$(crag_tpf_FLOW)/flat_netlist.tcl RUN_LOG_NAME_STEM=5_6_flat_netlist
+	for corner in slow fast; do \
+	  $(SESSION) CRAG_CORNER=$$corner CRAG_LIBS="$$(cat $(crag_tpf_WORK)/libs_$$corner.txt)" \
+	    CRAG_TOP_NETLIST=$(crag_tpf_RESULTS)/5_6_eco.v CRAG_TOP_SPEF=$(crag_tpf_RESULTS)/5_6_eco.spef \
+	    CRAG_BANK_NETLIST=$(crag_bank_RESULTS)/6_final.v CRAG_BANK_SPEF=$(crag_bank_RESULTS)/6_final.spef \
+	    CRAG_SDC=constraints/crag_tpf/func.sdc \
+	    sta -no_init -no_splash -threads $(SESSION_THREADS) -exit flow/crag_tpf/flat_reference.tcl \
+	    > $(crag_tpf_WORK)/logs/asap7/crag_tpf/base/5_6_flat_reference_$$corner.log 2>&1 || \
+	    { tail -5 $(crag_tpf_WORK)/logs/asap7/crag_tpf/base/5_6_flat_reference_$$corner.log; exit 1; }; \
+	  grep '^FLAT ' $(crag_tpf_WORK)/logs/asap7/crag_tpf/base/5_6_flat_reference_$$corner.log >> $@.tmp || exit 1; \
+	done
+	mv $@.tmp $@
+
+.PHONY: crag_tpf-flat-reference
+crag_tpf-flat-reference: $(crag_tpf_RESULTS)/5_6_flat_reference.txt
+
+$(crag_tpf_STAMPS)/swap.sha: $(crag_tpf_RESULTS)/5_6_eco.odb $(crag_tpf_RESULTS)/5_6_flat_reference.txt FORCE
+	$(call stamp,$(crag_tpf_RESULTS)/5_6_eco.odb $(crag_tpf_RESULTS)/5_6_flat_reference.txt $(crag_tpf_SDC) \
+	  $(addprefix $(crag_tpf_FLOW)/,eco.mk swap.tcl eco_timing.tcl port_offsets.tcl),CRAG_FLAT_REFERENCE_TOLERANCE=$(CRAG_FLAT_REFERENCE_TOLERANCE))
 
 $(crag_tpf_RESULTS)/5_7_swap.odb: $(crag_tpf_STAMPS)/swap.sha
 	$(call flow_guard,crag_tpf)
 	rm -f $(crag_tpf_RESULTS)/5_7_* $(crag_tpf_RESULTS)/6_*
-	$(crag_tpf_ORFS) run RUN_SCRIPT=$(crag_tpf_FLOW)/swap.tcl RUN_LOG_NAME_STEM=5_7_swap
+	$(crag_tpf_ORFS) CRAG_FLAT_REFERENCE=$(crag_tpf_RESULTS)/5_6_flat_reference.txt \
+	  CRAG_FLAT_REFERENCE_TOLERANCE=$(CRAG_FLAT_REFERENCE_TOLERANCE) \
+	  run RUN_SCRIPT=$(crag_tpf_FLOW)/swap.tcl RUN_LOG_NAME_STEM=5_7_swap
 	test -s $@
 
 # Liberty files of each corner, for the top's own sessions

@@ -52,9 +52,9 @@ proc crag_clock_cell {inst} {
   return 0
 }
 
-# Paths are judged at sign-off's slack: port paths are corrected by
-# the offset of sign-off's reference register at each corner
-# (port_offsets.tcl).
+# Paths are judged at sign-off's slack and flat timing's: port paths
+# are corrected by the offsets of both reference registers at each
+# corner and read at the worse (port_offsets.tcl).
 source $::env(CRAG_ROOT)/flow/crag_tpf/port_offsets.tcl
 set offsets [crag_port_offsets]
 
@@ -68,7 +68,7 @@ proc crag_hold_through {sta_inst offsets} {
   set worst ""
   foreach pin [get_pins -quiet -of_objects $sta_inst] {
     if {[get_property $pin direction] ne "output"} continue
-    dict for {corner offset} $offsets {
+    dict for {corner corner_offsets} $offsets {
       # The worst paths through the pin, and the worst from an input
       # port and to an output port, whose offsets can make them worse.
       # Each search frees the paths of the one before, so each is read
@@ -78,7 +78,7 @@ proc crag_hold_through {sta_inst offsets} {
         [list -from [all_inputs] -through $pin -group_path_count 1] \
         [list -through $pin -to [all_outputs] -group_path_count 1]] {
         foreach path [find_timing_paths -path_delay min -corner $corner {*}$search] {
-          set slack [crag_signoff_slack $path min $offset]
+          set slack [crag_signoff_slack $path min $corner_offsets]
           if {$worst eq "" || $slack < $worst} { set worst $slack }
         }
       }
@@ -93,21 +93,27 @@ set rounds 20
 set paths_per_round 50
 set refused [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
-  set reach [expr {$margin + abs([dict get $offsets slow])}]
-  set found [find_timing_paths -path_delay max -corner slow -slack_max $reach \
-    -group_path_count [expr {4 * $paths_per_round}] -endpoint_path_count 1]
+  set reach [expr {$margin + [tcl::mathfunc::max {*}[lmap offset [dict get $offsets slow] { expr {abs($offset)} }]]}]
+  # The worst paths, and those from the inputs and to the outputs,
+  # whose offsets can make them worse than the paths before them. Each
+  # search frees the paths of the one before, so each is read at once.
   # The cells are listed first: a timing query after a swap updates
   # the timing graph, and the paths found before then no longer read.
   set paths {}
   set cells {}
-  foreach path $found {
-    if {[crag_signoff_slack $path max [dict get $offsets slow]] >= $margin} continue
-    if {[llength $paths] >= $paths_per_round} break
-    lappend paths $path
-    foreach point [get_property $path points] {
-      set sta_inst [[get_property $point pin] instance]
-      if {[catch {sta::sta_to_db_inst $sta_inst} inst] || $inst eq "NULL" || $inst eq ""} continue
-      lappend cells [list $sta_inst $inst]
+  foreach search [list {} [list -from [all_inputs]] [list -to [all_outputs]]] {
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $reach \
+                    -group_path_count [expr {4 * $paths_per_round}] -endpoint_path_count 1 {*}$search] {
+      if {[crag_signoff_slack $path max [dict get $offsets slow]] >= $margin} continue
+      if {[llength $paths] >= $paths_per_round} break
+      set ends [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      if {$ends in $paths} continue
+      lappend paths $ends
+      foreach point [get_property $path points] {
+        set sta_inst [[get_property $point pin] instance]
+        if {[catch {sta::sta_to_db_inst $sta_inst} inst] || $inst eq "NULL" || $inst eq ""} continue
+        lappend cells [list $sta_inst $inst]
+      }
     }
   }
   if {[llength $paths] == 0} break
