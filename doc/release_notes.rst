@@ -3,36 +3,43 @@
 .. --------------------------------------------------------------
 
 =============================
-Crag-TPF release 1.6, notes
+Crag-TPF release 1.7, notes
 =============================
 
 1. Release
 ==========
 
-Release 1.6 of Crag-TPF is the implementation repository at the commit
-whose README and these notes name it. Like releases 1.0 to 1.5 it is
+Release 1.7 of Crag-TPF is the implementation repository at the commit
+whose README and these notes name it. Like releases 1.0 to 1.6 it is
 made as not signed off: the bank ``crag_bank`` is signed off, and the top
 ``crag_tpf`` is laid out to GDS with the open item of section 4.
 
-Since release 1.5 the repair stage balances the eight bank clock pins
-again after routing, by the threshold flavour of the H-tree's quarter and
-half buffers, and ``make check-pin-spread`` judges their spread at SS
-and FF against the specification's 15 ps. The pins now lie within 5.0 ps at SS
-and 13.9 ps at FF, where release 1.5 had 21.0 and 19.3 ps.
+Since release 1.6:
 
-The figures come from run eco-15, ``make signoff`` at commit ac24936 (the
-clone took commit 6ed6360, which adds the new check and its bad-input
-case, while the repair stage ran) in the clone and build folder of run
-top-route-14, the clean build of release 1.5. Only the stages whose
-inputs changed ran again: the repair, swap and final stages of the top,
-both sign-off runs and the project's checks. Run top-route-15, ``make
-signoff`` in a fresh clone with an empty build folder at commit 6ed6360,
-rebuilt both levels from synthesis and reproduced eco-15 exactly (equal
-final netlists and GDS geometry at both levels, the same figures). The
-bank ended SIGNOFF PASS.
-The top ended SIGNOFF OPEN, with 29 checks passed, the record check among
-them, and only ir open, in ``signoff/pending``. The project's checks
-passed on the same databases.
+- The bank constraints derate the SRAMs' setup and hold checks as they
+  derate the SRAMs' delays: setup 100 ps and hold 75 ps at SS, 55 ps at
+  TT and FF, where the typical 50 ps was taken at every corner before
+  (specification, section Clocks and modes). Flat timing takes the same
+  table and states what it used, and ``make check-sram-derate`` judges
+  the constraints at every corner in CI and fails on constraints
+  without the check derate. Both levels were laid out again under it.
+- The top's hand-off SDCs ask for a clock driver of at least the
+  strength of BUFx8_ASAP7_75t_SL, as the integration notes do (section
+  Clock); release 1.6's said "at most".
+- The top's repair stage routes in sessions of its own and starts a new
+  session after a DRT-1231; the swap stage keeps hold and judges port
+  paths at the reference registers of sign-off and of flat timing.
+
+The bank is run bank-route-9: ``make signoff`` at commit d6f27d8 with
+the bank's swap stage of commit 0c62eca run on its routed database. It
+ends SIGNOFF PASS, also with ``--release``. The top is run
+top-route-17b: the top of run top-route-17 (``make crag_tpf-cts`` and
+``make crag_tpf-final`` from synthesis at commit 523571d, on
+bank-route-9's views) with its flat reference, swap and final stages run
+again at commit bc81ec5. It ends SIGNOFF OPEN with 29 checks passed,
+the record check among them, and only ir open, in ``signoff/pending``.
+The project's checks all passed on the same databases, and ``make
+handoff HANDOFF_RUN=top-route-17b`` wrote and read back every view.
 
 2. Delivered
 ============
@@ -58,29 +65,29 @@ Hand-off views                  ``make handoff``, built, not committed
 3. Figures
 ==========
 
-The main figures of the release are listed below. The bank's come from
-run bank-route-7, rebuilt equal in top-route-13 and top-route-14, the
-top's from run eco-15.
+The main figures of the release are listed below, the bank's from run
+bank-route-9 and the top's from run top-route-17b, with the SRAM checks
+derated.
 
 ==================================  ==============  =========================
 Figure                              Limit           Measured
 ==================================  ==============  =========================
 Bank sign-off                       PASS            SIGNOFF PASS, also with
                                                     ``--release``
-Bank setup SS, hold FF              0               +3.1 ps, +7.5 ps
-Bank static drop                    1%              0.60%
-Top setup SS, TT, FF                0               +11.1, +144, +213 ps
-Top hold, both modes, FF            0               +6.3 ps
-Top slew                            320 ps          pass
-Top static drop, VDD and VSS        2%              4.80%, 6.38%
+Bank setup SS, hold FF              0               +16.6 ps, +6.6 ps
+Bank static drop                    1%              0.61%, 0.72%
+Top setup SS, TT, FF                0               +8.3, +150.6, +213.2 ps
+Top hold, both modes, FF            0               +7.4 ps
+Top slew                            320 ps          pass, 300.1 ps
+Top static drop, VDD and VSS        2%              4.82%, 6.41%
 Top routing, lvs, clocks, levels    pass            pass
 Top drc                             no marker       pass (375 windows)
-Flat setup SS and FF                0               +6.3 ps, +209.0 ps
-Flat hold SS and FF                 0               +25.3 ps, +6.3 ps
-Flat skew SS and FF                 100 ps          51.9 ps, 53.1 ps
-Clock insertion SS and FF           595 ps          585.2 ps, 450.0 ps
-Bank clock pins SS, FF              15 ps           5.0 ps, 13.9 ps
-Hold buffers, SLVT                  10%, 35%        2.03%, 25.63%
+Flat setup SS and FF                0               +5.6 ps, +203.9 ps
+Flat hold SS and FF                 0               +28.5 ps, +7.0 ps
+Flat skew SS and FF                 100 ps          57.7 ps, 57.0 ps
+Clock insertion SS and FF           595 ps          583.5 ps, 448.4 ps
+Bank clock pins SS, FF              15 ps           5.0 ps, 5.3 ps
+Hold buffers, SLVT                  10%, 35%        4.30%, 24.97%
 Scan chains                         68              68 shift, no effect in
                                                     the functional mode
 Workload                            1000 per kcyc   1000 misses, 1000
@@ -95,8 +102,8 @@ Mutants caught, top control draw    70%             19 of 20
 The item below stands open in ``signoff/pending`` with its figure and
 cause.
 
-- Static drop at the top, 4.80% and 6.38% against 2%, after three
-  attempts. Sign-off feeds each bank's 70.6 mA at the mid-line of its M5
+- Static drop at the top, 4.82% and 6.41% against 2% (top-route-17b),
+  after three attempts. Sign-off feeds each bank's 70.6 mA at the mid-line of its M5
   straps, 60 um from both rows of the 120 um bump grid that the
   integration notes assume. The vertical metal on that path, the M9 mesh
   at the deck's widest straps and the bank's own M5 straps, alone drops
@@ -110,7 +117,9 @@ cause.
 ===================
 
 - The SRAM views are typical only. Every figure on an SRAM path rests on
-  a derate of 1.52 late at SS and 0.71 early at FF, and is an estimate.
+  a derate of the delays (1.52 late at SS, 0.71 early at FF) and of the
+  setup and hold checks (2.0 and 1.5 at SS, 1.1 at TT and FF), and is
+  an estimate.
 - The bank's views hold scalar setup and hold arcs taken at a sharp
   transition at the pin and a clock to output taken with an ideal clock
   transition. The top's repair keeps 40 ps more setup margin at the bank
@@ -138,13 +147,16 @@ cause.
   technology LEF, so the router does not see it; the repair stage lists
   and repairs such cuts at cells' own V1s over the whole die.
 - Sign-off's drc samples 375 of the die's 1,872 windows, favouring the
-  most wired. A second draw (``--seed 1``) passed on eco-15's GDS, and
-  two (``--seed 1`` and ``2``) on eco-13a's; the draws overlap. ``--release`` was not run on eco-15 (eco-13a's ended
-  SIGNOFF FAIL on ir alone).
+  most wired. Only the default draw ran on top-route-17b; a second draw
+  (``--seed 1``) passed on eco-15's GDS, and two (``--seed 1`` and
+  ``2``) on eco-13a's, and the draws overlap. ``--release`` was not run
+  on the top of top-route-17b (eco-13a's ended SIGNOFF FAIL on ir
+  alone).
 - The bank clock pins are balanced after routing by threshold flavour
   alone, in steps of about 9 ps at SS and 3 ps at FF (LVT against SLVT).
-  The spread at FF (13.9 ps) is what the route's coupling leaves, close
-  to the 15 ps of the specification.
+  In top-route-17b they lie within 5.0 ps at SS and 5.3 ps at FF as
+  routed; in eco-15 the route's coupling left 13.9 ps at FF after the
+  balance, close to the 15 ps of the specification.
 - The top's mutant 105 (a sweep step that ignores its issue count in one
   bank) survives the bench: its only effect at the ports is a one-cycle
   delay of prefetches near the end of a flush, which the specification
@@ -155,3 +167,19 @@ cause.
   Its levels check fails in that case, so such a run is never a pass.
 - The bank views carry no slew limit on their inputs, so neither repair
   nor sign-off judges the slew at a bank pin.
+- Flat timing counts the top's port budgets from the mean clock of both
+  levels' registers, 13.5 ps at SS after the mean of the top's port
+  registers that the integration notes (section Port budgets) and
+  sign-off count from. It reads every input path that much worse and
+  every output path that much better than the budgets given to the
+  slice; the output paths are judged at the given budgets by sign-off
+  alone.
+- Top-route-17b's smallest margins are hold at FF: +7.4 ps at sign-off,
+  on scan paths between landing-buffer flops, and +7.0 ps in flat
+  timing, at the index SRAMs' address inputs in the banks.
+- A rebuild of the top's placement at commit 9f9a451 gave a global
+  placement other than top-route-16's from the same synthesis and
+  floorplan, and the cause was not found, so a clean ``make signoff``
+  may not reproduce top-route-17b's layout (top-route-15 did reproduce
+  eco-15's). The top's swap stage takes 10 to 18 minutes a round, most
+  of it in its hold searches.

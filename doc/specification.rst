@@ -740,7 +740,7 @@ below gave these arrivals, in ps from the ``clk`` pin at SS, early and
 late with the 5% derates.
 
 ========================  ==============  ==============  ==============
-Point                     Budget          top-route-17    eco-15
+Point                     Budget          top-route-17b   eco-15
 ========================  ==============  ==============  ==============
 Bank pins, late           345-360         387.0-392.0     396.4-401.4
 Bank registers            500-560         455.7-583.5     468.7-585.2
@@ -760,10 +760,10 @@ clock pin carries the 14.0 fF of the bank's clock input net; the
 registers' figures come from flat timing with both levels' netlists.
 With two taps and gate and leaf groups of at most 24 and 30 registers,
 the top's registers lie within 37.1 ps of each other at their late
-arrival (top-route-17, clock report; eco-15: 40.2 ps), against 96 ps
+arrival (top-route-17b, clock report; eco-15: 40.2 ps), against 96 ps
 with one tap. The latest register of the domain, in ``u_bank1``,
 reaches 583.5 ps against the 595 ps limit at SS, and 448.4 ps at FF
-(top-route-17). The balance delays only the early banks, so it
+(top-route-17b). The balance delays only the early banks, so it
 leaves the insertion where the route put it. The
 routed H-tree is still about 20 to 40 ps slower than its budget.
 

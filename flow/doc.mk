@@ -13,7 +13,7 @@ DOC_BUILD  := $(DOC_ROOT)/build/doc
 # follow the databases that the DEFs were written from.
 PIN_TOP_DEF  ?= build/crag_tpf/results/asap7/crag_tpf/base/6_final.def
 PIN_BANK_DEF ?= build/crag_bank/results/asap7/crag_bank/base/6_final.def
-PIN_TOP_RUN  ?= top-route-17
+PIN_TOP_RUN  ?= top-route-17b
 PIN_BANK_RUN ?= bank-route-9
 
 .PHONY: doc-pins check-pin-table-case

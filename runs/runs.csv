@@ -65,3 +65,4 @@ top-route-16,d6f27d8 (make signoff in a build folder that started empty; bank-ro
 top-route-16b,eco.tcl as committed with this row (repair stage with a site of padding beside new cells; on top-route-16's routed database; 8 threads),crag_tpf,repair stage stopped by hand after DRT-1231 on g_entry[1].addr_q[35]/SI in its route's second pass (136 violations); addr_q[4] passed,+2.7 (repair session with its margins),not read,+1.1 (repair session FF),0,136 router violations in the second pass,not read,top_route_16.rst
 top-route-16c,5376a5c and 6de81ee (repair stage with its route in sessions of its own and the swap stage keeping hold; on top-route-16's routed database; make crag_tpf-final; 8 threads),crag_tpf,repaired swapped and GDS; signoff FAIL: slack (14 register-port endpoints at SS) and record; ir open; bank SIGNOFF PASS; the layout was lost from the build folder after sign-off,-8.3 (signoff SS),-42.4 (signoff SS),+6.9 (signoff FF),0,0 router violations after one DRT-1231 restart (3140 first); drc pass,5638.7 (signoff cell area),top_route_16.rst
 top-route-17,523571d (make crag_tpf-cts and make crag_tpf-final from synthesis in the build folder; bank-route-9's views; sign-off and checks at the same commit; 8 threads),crag_tpf,routed repaired swapped and GDS; signoff OPEN: 29 pass; ir open; bank SIGNOFF PASS; flat setup SS -1.1 ps (one register-port endpoint),+8.3 (signoff SS),0.0 (signoff SS),+7.4 (signoff FF),0 (GRT -10.4 ps),0 router violations after the repair (2875 first); drc pass,5600.3 (signoff cell area),top_route_17.rst
+top-route-17b,bc81ec5 (flat reference and swap stages on top-route-17's repaired database; make crag_tpf-final; sign-off checks and hand-off at the same commit; 8 threads),crag_tpf,swapped and GDS (49 cells to SLVT); signoff OPEN: 29 pass; ir open; bank SIGNOFF PASS; every project check passes (flat setup SS +5.6 ps),+8.3 (signoff SS),0.0 (signoff SS),+7.4 (signoff FF),0 (top-route-17's route),top-route-17's route; drc pass,5600.3 (signoff cell area),top_route_17b.rst

@@ -11,13 +11,13 @@ the successor index and history rows in six SRAMs, 48 in all.
 
 ![Routed top](runs/crag_tpf_routed.png)
 
-The routed top of run top-route-17, 1,039.716 by 173.270 um: the top's
+The routed top of run top-route-17b, 1,039.716 by 173.270 um: the top's
 own logic at the west end, the eight banks in one row, and the top's M6
 wires over the banks' upper part.
 
-**Status: not signed off (ir open, as listed in `signoff/pending`), and
-one project check misses. Release 1.6 (commit cbf0d20) is the last
-release; its top is not valid under the present constraints.**
+**Status: not signed off (ir open, as listed in `signoff/pending`).
+Release 1.7 is this commit; its notes are `doc/release_notes.rst`.
+Every project check passes on its layout.**
 The bank constraints derate the SRAM setup and hold checks as they
 derate the SRAM delays (100 and 75 ps at SS, 55 ps at TT and FF, where
 the typical 50 ps was used before), and `make check-sram-derate` judges
@@ -27,58 +27,61 @@ them in CI. Under them both levels are closed again:
   with the swap stage of commit 0c62eca run on its routed database by
   `make crag_bank-final`, ends SIGNOFF PASS with 29 checks, also with
   `--release` (setup +16.6 ps at SS, hold +6.6 ps at FF).
-- Top: run top-route-17, the top built from synthesis with `make
-  crag_tpf-cts` and `make crag_tpf-final` at commit 523571d on
-  bank-route-9's views, ends SIGNOFF OPEN with 29 checks passed and ir
+- Top: run top-route-17b ends SIGNOFF OPEN with 29 checks passed and ir
   open (setup +8.3 ps at SS, hold +7.4 ps at FF, drop 4.82% and 6.41%
-  against 2%). Its hand-off views (`make handoff
-  HANDOFF_RUN=top-route-17`) carry the corrected clock driver note.
-- Flat timing of top-route-17 misses setup at SS by 1.1 ps on one
-  register-port endpoint (`reg_addr[10]` to `u_regs/flush_select[4]`):
-  flat timing counts the port budget from a bank register, later than
-  the top's own registers that sign-off counts from. Every other
-  project check passes.
+  against 2%). It is the layout of top-route-17 (built from synthesis
+  with `make crag_tpf-cts` and `make crag_tpf-final` at commit 523571d
+  on bank-route-9's views) with its flat reference, swap and final
+  stages run again by `make crag_tpf-final` at commit bc81ec5; no wire
+  or cell place changed. Its hand-off views (`make handoff
+  HANDOFF_RUN=top-route-17b`) carry the corrected clock driver note.
+- Flat timing of top-route-17b passes: setup +5.6 ps at SS and
+  +203.9 ps at FF, hold +28.5 and +7.0 ps. The swap stage judges port
+  paths at flat timing's reference register as well as sign-off's;
+  top-route-17, judged at sign-off's alone, missed flat setup at SS by
+  1.1 ps on `reg_addr[10]` to `u_regs/flush_select[4]`.
 
 The repair stage routes in sessions of its own, so that a DRT-1231
 starts a new session on the written database instead of routing the
 whole top again (run top-route-16c), and the swap stage judges port
-paths at sign-off's reference register and keeps hold. The runs are
-listed in `runs/runs.csv` and described in `runs/top_route_17.rst`,
-`runs/top_route_16.rst` and `runs/top_route_15.rst`; the release notes
-of release 1.6 are `doc/release_notes.rst`. No ECO script or patch
-stands outside the flow: every repair is a stage of `make signoff`.
+paths at the reference registers of sign-off and flat timing and keeps
+hold. The runs are listed in `runs/runs.csv` and described in
+`runs/top_route_17b.rst`, `runs/top_route_17.rst`,
+`runs/top_route_16.rst` and `runs/top_route_15.rst`. No ECO script or
+patch stands outside the flow: every repair is a stage of `make
+signoff`.
 
 ## Targets and results
 
 Each figure names the run that made it. Figures on SRAM paths rest on
 typical-only SRAM views with a corner derate and are estimates. The
-top's figures are top-route-17's, under the derated SRAM checks.
+top's figures are top-route-17b's, under the derated SRAM checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Misses observed, prefetches issued per kcycle | at least 1000 each | 1000 and 1000 | bench `test=workload`, top-route-17 sign-off |
-| Miss to first prefetch | at most 12 cycles | 11 cycles | bench `test=latency`, top-route-17 sign-off |
+| Misses observed, prefetches issued per kcycle | at least 1000 each | 1000 and 1000 | bench `test=workload`, top-route-17b sign-off |
+| Miss to first prefetch | at most 12 cycles | 11 cycles | bench `test=latency`, top-route-17b sign-off |
 | Mutants caught, bank | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20; the two survivors of each draw and the top's one (issue tag bit 6) proved unobservable by `make prove-mutants`, which sign-off's own proof leaves undecided | bank sign-off `--only bench,mutants` at commit b2ce9d7 |
 | Bank setup at SS and hold | 0 | +16.6 ps setup, +6.6 ps hold (FF), with the SRAM checks derated | bank-route-9, `signoff` (also `--release`) |
 | Bank static drop | 1% | 0.61% VDD, 0.72% VSS | bank-route-9, `signoff` ir |
 | Bank clock tree, SS | budget 165 to 195 ps | 114.6 to 190.9 ps early to late, mean 168.1 ps, at an 80 ps transition at the clock pin (183.9 to 195.6 ps late over 10 to 160 ps); clock-pin slew 43.5 ps | bank-route-9, `make check-latency-bank`, `signoff` clocks |
 | Bank cells (planned 30,000) | ceiling 48,000 | 29,700 synthesized, 30,289 placed; hold buffers 4.37% of cell area, SLVT 24.66%, utilization 53.98% | bank-route-9, `make check-hold-bank check-slvt-bank check-partitions-bank` |
-| Top setup at SS | 0 | +8.3 ps, `u_bank7/cfg_rdata[8]` to `u_regs/bank_read_q[8]` (top-route-16c: -8.3 ps on 14 register-port endpoints) | top-route-17, `signoff` slack |
-| Top setup at TT and FF | 0 | +144.7 ps, +212.5 ps | top-route-17, `signoff` slack |
-| Top hold | 0 | both modes pass at every corner, +7.4 ps at FF, +28.5 ps at SS | top-route-17, `signoff` slack |
-| Slew | 320 ps | pass, worst 300.1 ps at SS and 306.2 ps at FF | top-route-17, `signoff` electrical |
-| Port registers within 50 ps, clock-pin slew | `signoff` clocks | pass, port registers within 18.3 ps of their mean (505.6 ps at SS); clock-pin slew 54.2 ps at TT against 60 ps | top-route-17, `signoff` clocks |
-| Top static drop | 2% | **miss**: 4.82% on VDD, 6.41% on VSS, at the banks | top-route-17, `signoff` ir |
-| Router violations, DRC, LVS | none | 0 router violations after the repair stage; routing, drc (375 of 1,872 windows) and lvs pass | top-route-17, `signoff` routing, drc, lvs |
-| Flat setup SS / FF | 0 | **miss**: -1.1 ps at SS on `reg_addr[10]` to `u_regs/flush_select[4]` / +203.1 ps | top-route-17, `make check-flat-timing` |
-| Flat hold SS / FF | 0 | +28.5 ps / +7.0 ps | top-route-17, `make check-flat-timing` |
-| Flat clock skew, every flop and SRAM | 100 ps | 57.7 ps SS, 57.0 ps FF | top-route-17, `make check-flat-timing` |
-| Clock insertion from `clk` | 595 ps | 583.5 ps SS, 448.4 ps FF; `make check-latency` reads 583.3 ps SS | top-route-17, `make check-flat-timing`, `make check-latency` |
-| Bank clock pins within | 15 ps | 5.0 ps SS (387.0 to 392.0 ps), 5.3 ps FF | top-route-17, `make check-pin-spread` |
-| Hold buffers | under 10% of cell area | 4.30% | top-route-17, `make check-hold` |
-| SLVT share | at most 35% of cells | 24.97% | top-route-17, `make check-slvt` |
-| Channels, bank utilization | at most 12 um, 53% | 9.97 to 10.02 um, 53.98% | top-route-17, `make check-partitions` |
-| Scan | 68 chains | 68 chains shift; scan data changes no output and no flop or SRAM word in the functional mode | top-route-17, `make check-scan check-scan-func` |
+| Top setup at SS | 0 | +8.3 ps, `u_bank7/cfg_rdata[8]` to `u_regs/bank_read_q[8]` (top-route-16c: -8.3 ps on 14 register-port endpoints) | top-route-17b, `signoff` slack |
+| Top setup at TT and FF | 0 | +150.6 ps, +213.2 ps | top-route-17b, `signoff` slack |
+| Top hold | 0 | both modes pass at every corner, +7.4 ps at FF, +28.5 ps at SS | top-route-17b, `signoff` slack |
+| Slew | 320 ps | pass, worst 300.1 ps at SS and 306.2 ps at FF | top-route-17b, `signoff` electrical |
+| Port registers within 50 ps, clock-pin slew | `signoff` clocks | pass, port registers within 18.3 ps of their mean (505.6 ps at SS); clock-pin slew 54.2 ps at TT against 60 ps | top-route-17b, `signoff` clocks |
+| Top static drop | 2% | **miss**: 4.82% on VDD, 6.41% on VSS, at the banks | top-route-17b, `signoff` ir |
+| Router violations, DRC, LVS | none | 0 router violations after the repair stage (top-route-17); routing, drc (375 of 1,872 windows) and lvs pass | top-route-17b, `signoff` routing, drc, lvs |
+| Flat setup SS / FF | 0 | +5.6 ps, `u_bank7/u_counters/read_data[8]` to `u_regs/bank_read_q[8]` / +203.9 ps (top-route-17: -1.1 ps at SS on `reg_addr[10]` to `u_regs/flush_select[4]`) | top-route-17b, `make check-flat-timing` |
+| Flat hold SS / FF | 0 | +28.5 ps / +7.0 ps | top-route-17b, `make check-flat-timing` |
+| Flat clock skew, every flop and SRAM | 100 ps | 57.7 ps SS, 57.0 ps FF | top-route-17b, `make check-flat-timing` |
+| Clock insertion from `clk` | 595 ps | 583.5 ps SS, 448.4 ps FF; `make check-latency` reads 583.3 ps SS | top-route-17b, `make check-flat-timing`, `make check-latency` |
+| Bank clock pins within | 15 ps | 5.0 ps SS (387.0 to 392.0 ps), 5.3 ps FF | top-route-17b, `make check-pin-spread` |
+| Hold buffers | under 10% of cell area | 4.30% | top-route-17b, `make check-hold` |
+| SLVT share | at most 35% of cells | 24.97% | top-route-17b, `make check-slvt` |
+| Channels, bank utilization | at most 12 um, 53% | 9.97 to 10.02 um, 53.98% | top-route-17b, `make check-partitions` |
+| Scan | 68 chains | 68 chains shift; scan data changes no output and no flop or SRAM word in the functional mode | top-route-17b, `make check-scan check-scan-func` |
 | Outlines | frozen | 114.588 x 162.270 um, 1,039.716 x 173.270 um | both levels, `signoff` goals |
 
 ## Closed and open
@@ -98,13 +101,23 @@ Closed:
   detailed route moves the data cells of register paths left short to
   SLVT without touching a wire (92 cells; sign-off had read -5.6 ps at SS
   before it, +16.6 ps after).
-- Top under the derated SRAM checks (top-route-17): sign-off passes
+- Top under the derated SRAM checks (top-route-17b): sign-off passes
   every check but ir, which stays open in `signoff/pending` as before;
-  setup +8.3 ps at SS, hold +7.4 ps at FF; every project check but flat
-  setup at SS passes.
+  setup +8.3 ps at SS, hold +7.4 ps at FF; every project check passes,
+  flat setup at SS with +5.6 ps.
+- Flat timing's port budgets: flat timing loads the registers of both
+  levels, so its budgets count from the register nearest their mean
+  (519.1 ps at SS, 391.8 ps at FF), 13.5 and 11.5 ps after the top's own
+  register mean that sign-off counts from. A stage before the swap
+  measures that register on the repaired top and the bank's final
+  netlist and extraction (`flow/crag_tpf/flat_reference.tcl`), and the
+  swap stage judges each port path at the worse of the two references
+  (`flow/crag_tpf/port_offsets.tcl`). In top-route-17b it swapped 15
+  cells more than in top-route-17, and flat setup at SS went from
+  -1.1 ps to +5.6 ps (run record top-route-17b).
 - Hand-off SDC: the top's clock pin note asks for a driver of at least
   the strength of BUFx8_ASAP7_75t_SL (`flow/handoff/sdc.tcl`), and the
-  hand-off views of top-route-17 carry it.
+  hand-off views of top-route-17b carry it.
 - Port budgets: the top's swap stage judges port paths at the slack
   that sign-off reads, from the register that sign-off's one-corner
   sessions count from (`flow/crag_tpf/port_offsets.tcl`); in
@@ -165,23 +178,23 @@ Closed:
   quarter buffer as a BUFx2 (run record eco-15).
 
 Open:
-- Flat timing of top-route-17 misses setup at SS by 1.1 ps on one
-  endpoint, `reg_addr[10]` through two hold buffers and the address
-  decode into `u_regs/flush_select[4]`. Flat timing counts the port
-  budgets from the register nearest the mean clock of both levels' flops
-  (`u_bank3/u_counters/drop_step[0][0]`, 554.4 ps at SS), sign-off at the
-  top from the top's own registers (mean 505.6 ps), where the path
-  passes. No repair has been tried (run record top-route-17, section 3).
-- The design review's rows and the release notes of release 1.6 cite
-  the runs in which they were checked (eco-15 and earlier); the
-  integration notes and the specification give top-route-17's figures.
+- Flat timing counts the top's port budgets from the mean clock of both
+  levels' registers, 13.5 ps at SS after the mean of the top's port
+  registers that the integration notes (section Port budgets) and
+  sign-off count from. It therefore reads every input path 13.5 ps
+  worse and every output path 13.5 ps better than the budgets that the
+  slice is given; the output paths are judged at the given budgets by
+  sign-off alone.
+- The design review's rows cite the runs in which they were checked
+  (eco-15 and earlier); the integration notes and the specification
+  give top-route-17b's figures, and the release notes release 1.7's.
 - Rebuilding the top's placement at commit 9f9a451 gave a global
   placement other than top-route-16's from the same synthesis and
   floorplan; the cause was not found, so a clean `make signoff` may not
   reproduce a given top layout (top-route-15 did reproduce eco-15's).
   Top-route-17 is the layout of that rebuilt placement.
-- The swap stage's hold searches take about 10 minutes a round on the
-  top.
+- The swap stage's hold searches take 10 to 18 minutes a round on the
+  top (top-route-17 and top-route-17b).
 
 Open (in `signoff/pending`):
 - Static drop 4.80% and 6.38% against 2%, after three attempts. Sign-off
@@ -195,11 +208,11 @@ Open (in `signoff/pending`):
   therefore needs a change to the bump grid, a question for the slice
   (run record eco-15, section 4).
 
-Also open, without a failing limit: top-route-17's FF hold of +7.4 ps
-and flat FF hold of +7.0 ps are the smallest margins, on scan paths
-between landing-buffer flops. Not run on top-route-17: `signoff run
---release` (it would fail on ir alone) and drc draws beyond the default
-one. The top's mutant draw passes (29 of 30, control 19 of 20), and
+Also open, without a failing limit: top-route-17b's FF hold of +7.4 ps,
+on scan paths between landing-buffer flops, and flat FF hold of
++7.0 ps, at the index SRAMs' address inputs in the banks, are the
+smallest margins. Not run on top-route-17b: `signoff run --release`
+(it would fail on ir alone) and drc draws beyond the default one. The top's mutant draw passes (29 of 30, control 19 of 20), and
 mutant 105 (a sweep step that ignores its issue count in one bank)
 survives: its only effect at the ports is a one-cycle delay of
 prefetches near the end of a flush, which the specification allows, so
@@ -220,7 +233,7 @@ Yices, Verilator, Icarus Verilog, KLayout with its Python module in
 | `bash .ci/run` | The test command that CI runs: `make ci`, in two lanes of up to four cores |
 | `make signoff` | Both levels to GDS, full `signoff` runs and the project's checks |
 | `make crag_bank-final`, `crag_bank-views` | Bank to GDS, and its LEF and Liberty views at SS, TT and FF |
-| `make crag_tpf-route`, `crag_tpf-final` | Top through detailed route, then the route fix of the nets left with violations, the repair on the routed database, the threshold swaps after it, final report and GDS |
+| `make crag_tpf-route`, `crag_tpf-final` | Top through detailed route, then the route fix of the nets left with violations, the repair on the routed database, the flat reference and the threshold swaps after it, final report and GDS |
 | `make crag_tpf-eco` | The repair on the routed top's extracted wires alone, routing only the changed nets |
 | `make checks`, `checks-cases` | The project's checks on the final databases, and each failing on its bad input |
 | `make prove-mutants` | Equivalence proofs of the surviving mutants |
@@ -228,7 +241,7 @@ Yices, Verilator, Icarus Verilog, KLayout with its Python module in
 | `make handoff HANDOFF_RUN=...` | Hand-off views with a manifest, each read back |
 | `make doc-pins` | Pin tables of the integration notes from the final DEFs |
 
-CI passed in 1,162 s on a clean clone of 6fe79d2, whose flow, constraints and checks this commit keeps; the commit after it changes the README, the pin tables' run labels and their defaults in `flow/doc.mk` only.
+CI passed in 1,254 s on a clean clone of 2094bdb. The commits since change the top's flat reference and swap stages, which CI does not run, the run records and the documents.
 
 One make at a time drives a level's flow (`CRAG_FLOW_LOCKED=1 flock
 build/crag_bank.lock make crag_bank-final`).
