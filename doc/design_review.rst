@@ -45,15 +45,15 @@ R4   serious   A sweep step and a training pair read the same stale  Sweep steps
 R5   serious   A sweep run while the bank is held in reset leaves    Reset clears every register, the sweep runs after     four-state reset simulation (make
                its counter and the valid bits unknown, and           release as a flush of all tenants, and the first      check-reset-x) and bench run
                ``pf_valid`` goes unknown                             acknowledge waits for it (2.11)                       reset_mid
-R6   serious   Bank inputs budgeted at 600 ps can't be met over 980  Inputs arrive by 700 ps and outputs leave within 150  not yet run: placed and flat
-               um to ``u_bank7``, and a 250 ps output budget is      ps, with minimum delays, over x12 repeaters on M6     timing of the top with the u_bank7
-               spent by clock to output alone                        and M7 (6)                                            paths
-R7   serious   An equal-arrival tree with stock buffers gives 620    Trunk four times wide on M7 with x16 buffers every    not yet run: flat insertion and
-               to 700 ps of insertion against 595 ps                 300 um, bank tree within 170 ps, both measured on     skew script and latency table
-                                                                     the first clock-tree run                              after the first clock trees
-R8   serious   Top registers on a cell-delayed branch are 55 to 73   Top registers clocked from the first branch point     not yet run: flat hold at FF and
-               ps early at FF, so hold into ``u_bank0`` fails in     through a matched return copy, bank input minimum     the flat skew script
-               flat timing                                           delay, hold padding only on near-bank branches (6)
+R6   serious   Bank inputs budgeted at 600 ps can't be met over 980  Inputs arrive by 700 ps and outputs leave within 150  top-route-17b: sign-off setup
+               um to ``u_bank7``, and a 250 ps output budget is      ps, with minimum delays, over x12 repeaters on M6     +8.3 ps and flat setup +5.6 ps at
+               spent by clock to output alone                        and M7 (6)                                            SS, both on u_bank7's read return
+R7   serious   An equal-arrival tree with stock buffers gives 620    Trunk four times wide on M7 with x16 buffers every    top-route-17b, make check-flat-
+               to 700 ps of insertion against 595 ps                 300 um, bank tree within 170 ps, both measured on     timing and check-latency: 583.5 ps
+                                                                     the first clock-tree run                              insertion and 57.7 ps skew at SS
+R8   serious   Top registers on a cell-delayed branch are 55 to 73   Top registers clocked from the first branch point     top-route-17b, make check-flat-
+               ps early at FF, so hold into ``u_bank0`` fails in     through a matched return copy, bank input minimum     timing: hold +7.0 ps at FF, skew
+               flat timing                                           delay, hold padding only on near-bank branches (6)    57.0 ps
 R9   minor     Bank counters could not be read                       Counter read over ``cfg_`` with a fixed latency       bench run registers (every counter
                                                                      (interface 2.4)                                       of all eight banks)
 R10  minor     The select wire to the history SRAMs is about 100     Figure corrected, no early SRAM clocking              placed timing of the bank (runs
@@ -133,8 +133,8 @@ S9   minor     Allocation inputs were not tied to a cycle, invalid   Counters as
 S10  minor     The repeat rule compared with history entries that    The compare needs a valid A or B (2.2)                bench run history (line 0 first
                were not valid, so a first miss to line 0 was never                                                         after reset, old A or B after a
                recorded                                                                                                    slot write and after reset)
-S11  minor     The clock trunk was put on M7, which is vertical in   Trunk on M6, drops on M7 (6)                          not yet run: clock tree of the top
-               ASAP7, while the trunk runs east-west
+S11  minor     The clock trunk was put on M7, which is vertical in   Trunk on M6, drops on M7 (6)                          top-route-17b (final DEF: trunk on
+               ASAP7, while the trunk runs east-west                                                                       M6, drops on M7)
 S12  minor     Feedback for a line of the old context, reported      Stated as a limit, because the tag pipeline carries   none, stated limit
                after the acknowledge, is counted for the new         no generation bit (2.10)
                context
@@ -144,9 +144,9 @@ S13  minor     Register rules could not be checked: bank-range read  Bank range 
                counts                                                read value defined (interface 2.4, 3, 6)
 S14  minor     Registering ``scan_en`` at the bank pin would shift   Only functional inputs are registered at the pin      scan shift simulation (make check-
                once more after shift mode ends                       (interface 4)                                         scan-bank)
-S15  minor     Bank outputs and top ports had no minimum delays, so  Bank outputs change no earlier than the mean          not yet run: flat hold at FF
-               hold at the boundary had no budget                    register clock, top port minimum delays are 0 ps
-                                                                     (interface 4)
+S15  minor     Bank outputs and top ports had no minimum delays, so  Bank outputs change no earlier than the mean          top-route-17b: flat hold +7.0 ps
+               hold at the boundary had no budget                    register clock, top port minimum delays are 0 ps      at FF, sign-off output hold
+                                                                     (interface 4)                                         +52.9 ps at FF
 ===  ========  ====================================================  ====================================================  ==================================
 
 5. Review of the clock distribution change
@@ -160,24 +160,24 @@ top-route-5. The findings and their disposition are listed below.
 ===  ========  ====================================================  ====================================================  ==================================
 Id   Severity  Failing case                                          Fix                                                   Covered by
 ===  ========  ====================================================  ====================================================  ==================================
-C1   serious   The budget's stage rows did not add up for the top:   Rows restated as arrivals from the pin, with the      top-route-8, make check-latency
+C1   serious   The budget's stage rows did not add up for the top:   Rows restated as arrivals from the pin, with the      top-route-17b, make check-latency
                port, return copy and tree gave 455 to 510 ps         return copy and tap fed from the west half (6.1)
                against a row of 500 to 560 ps, from the earlier
                tap at the branch point
-C2   serious   The routed H-tree of top-route-5 was 44 to 75 ps      The kit's extraction rules hold one width a layer,    top-route-8, make check-latency
+C2   serious   The routed H-tree of top-route-5 was 44 to 75 ps      The kit's extraction rules hold one width a layer,    top-route-17b, make check-latency
                slower than the estimate, so the bank registers       so the wide wires extract at minimum-width
                reached about 521 to 584 ps by projection             resistance. The estimate now uses the extracted RC
                                                                      and the budget the routed H-tree (6.1, 6.2)
-C3   serious   The bank pins of top-route-5 were 33.5 ps apart,      Pin spread kept in the budget at 15 ps. The routed    eco-15, make check-pin-spread
+C3   serious   The bank pins of top-route-5 were 33.5 ps apart,      Pin spread kept in the budget at 15 ps. The routed    top-route-17b, make check-pin-spread
                the east half late, and a tap on the west half puts   coupling beside the tree's M6 wires (top-route-14,
                the top's registers ahead of banks 4 to 7             21.0 ps) is balanced after routing by the flavour
                                                                      of the quarter and half buffers (6.2); the check
                                                                      judges the spread at SS and FF
-C4   serious   Paths from banks 4 to 7 into the top lose setup when  Both directions of the bank wires are reported per    top-route-8, make check-flat-timing
+C4   serious   Paths from banks 4 to 7 into the top lose setup when  Both directions of the bank wires are reported per    top-route-17b, make check-flat-timing
                the top's registers move from 47 ps after u_bank7's   bank copy (PORTS table of the flat run); the long
                mean to its mean: cand_addr -56.6 ps, cfg_rdata       wires' layers are fixed at their cause (global
                -242 ps on top-route-5                                route's M6 capacity in the strip above the banks)
-C5   minor     The bank output minimum rests on the top capturing    The allowed offset is the budget's window (6.1) and   top-route-8, make check-flat-timing
+C5   minor     The bank output minimum rests on the top capturing    The allowed offset is the budget's window (6.1) and   top-route-17b, make check-flat-timing
                at most 30 ps after a bank's mean, and the budget     hold repair at the capture side (6.6)
                allowed 45 ps
 C6   minor     The clock pin's driver was stated as at most a BUFx8  At least a BUFx8 at the pin, with the transition it   integration notes, section Clock

@@ -185,9 +185,11 @@ Open:
   worse and every output path 13.5 ps better than the budgets that the
   slice is given; the output paths are judged at the given budgets by
   sign-off alone.
-- The design review's rows cite the runs in which they were checked
-  (eco-15 and earlier); the integration notes and the specification
-  give top-route-17b's figures, and the release notes release 1.7's.
+- The design review's rows on timing, insertion, skew, pin spread and
+  the trunk cite top-route-17b; rows R10, C7 and C9 and the register
+  read return's cite the runs in which they were last checked
+  (bank-place-5 and 6, top-route-8, top-route-13), which were not
+  repeated on top-route-17b.
 - Rebuilding the top's placement at commit 9f9a451 gave a global
   placement other than top-route-16's from the same synthesis and
   floorplan; the cause was not found, so a clean `make signoff` may not
