@@ -191,10 +191,14 @@ Open:
   (bank-place-5 and 6, top-route-8, top-route-13), which were not
   repeated on top-route-17b.
 - Rebuilding the top's placement at commit 9f9a451 gave a global
-  placement other than top-route-16's from the same synthesis and
-  floorplan; the cause was not found, so a clean `make signoff` may not
-  reproduce a given top layout (top-route-15 did reproduce eco-15's).
-  Top-route-17 is the layout of that rebuilt placement.
+  placement other than top-route-16's; the cause was not found, and
+  top-route-16's databases no longer exist to compare. At commit b26801b
+  the top's synthesis, floorplan and global placement, run again with
+  the flow's own steps in scratch folders (one of them with no processed
+  libraries), gave databases byte-equal to top-route-17's, from
+  `1_synth.odb` to `3_3_place_gp.odb`: those steps repeat exactly from
+  the same inputs. A clean `make signoff` has not been run for
+  top-route-17b's layout (top-route-15 reproduced eco-15's exactly).
 - The swap stage's hold searches take 10 to 18 minutes a round on the
   top (top-route-17 and top-route-17b).
 
@@ -243,7 +247,7 @@ Yices, Verilator, Icarus Verilog, KLayout with its Python module in
 | `make handoff HANDOFF_RUN=...` | Hand-off views with a manifest, each read back |
 | `make doc-pins` | Pin tables of the integration notes from the final DEFs |
 
-CI passed in 1,254 s on a clean clone of 2094bdb. The commits since change the top's flat reference and swap stages, which CI does not run, the run records and the documents.
+CI passed in 1,412 s on a clean clone of 660d4e8; the commits after it change the README, the design review, the sign-off record (`runs/signoff.csv`, which CI does not compare) and no file that CI runs.
 
 One make at a time drives a level's flow (`CRAG_FLOW_LOCKED=1 flock
 build/crag_bank.lock make crag_bank-final`).
