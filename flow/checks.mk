@@ -328,7 +328,7 @@ flat_run = mkdir -p $(FLAT_BUILD) && cd $(CHECKS_ROOT) && env FLAT_CORNER=$(1) F
            FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
            FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(1).spef FLAT_BANK_SPEF=$(FLAT_BANK_PARASITICS)/$(1).spef \
            FLAT_EDIT=$(3) FLAT_SDC_EDIT=$(4) timeout 3600 sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$(2).log 2>&1; rc=$$?; \
-           grep '^FIGURE\|^CHECK\|^LATENCY\|^case\|^Error' $(FLAT_BUILD)/$(2).log; [ $$rc = 0 ]
+           grep '^FIGURE\|^CHECK\|^LATENCY\|^PORTREF\|^case\|^Error' $(FLAT_BUILD)/$(2).log; [ $$rc = 0 ]
 
 .PHONY: check-flat-timing check-flat-timing-case
 check-flat-timing:
@@ -341,6 +341,16 @@ check-flat-timing-case:
 	! { $(call flat_run,$(FLAT_FAST_CORNER),flat_case,tests/cases/crag_tpf_bank7_clock_delay_line.tcl); }
 	grep '^case:' $(FLAT_BUILD)/flat_case.log
 	grep '^CHECK clock_skew *FAIL.* to u_bank7/' $(FLAT_BUILD)/flat_case.log
+
+# An output budget that the path meets only from the SDC's reference,
+# the register nearest the mean clock of both levels, and misses from
+# the top's own registers
+.PHONY: check-flat-timing-port-case
+check-flat-timing-port-case:
+	! { $(call flat_run,$(FLAT_SLOW_CORNER),flat_port_case,,tests/cases/crag_tpf_output_budget_from_bank_mean.tcl); }
+	grep '^case: pf_addr' $(FLAT_BUILD)/flat_port_case.log
+	grep '^CHECK setup *pass' $(FLAT_BUILD)/flat_port_case.log
+	grep '^CHECK port_budgets *FAIL.* to pf_addr\[16\]' $(FLAT_BUILD)/flat_port_case.log
 
 # With the SRAM check derates back at 1.0 the SRAM setup time at SS is
 # the library's own
@@ -499,4 +509,4 @@ checks: check-reset-x check-scan check-scan-func check-hold check-slvt check-par
         check-sram-derate prove-mutants
 checks-cases: check-reset-x-case check-reset-sync-case check-scan-case check-scan-func-case check-scan-func-state-case \
               check-hold-case check-slvt-case check-channel-case check-latency-case check-pin-spread-case check-flat-timing-case \
-              check-flat-timing-sram-case check-sram-derate-case prove-mutants-case
+              check-flat-timing-sram-case check-flat-timing-port-case check-sram-derate-case prove-mutants-case

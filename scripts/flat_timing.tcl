@@ -108,7 +108,8 @@ verdict parasitics [expr {$warnings == 0}] "$warnings warnings over the top and 
 # Constraints
 # ==============================================================
 # The clocks are built, so the budgets count from the mean register
-# clock of both levels.
+# clock of both levels; the port budget check below reads the top's
+# port paths from the top's own registers as well.
 set ::clock_tree_built 1
 set warnings [quiet sdc "read_sdc constraints/crag_tpf/func.sdc"]
 set_propagated_clock [all_clocks]
@@ -225,6 +226,81 @@ report_checks -path_delay max -format full_clock_expanded
 report_checks -path_delay min -format full_clock_expanded
 verdict setup [expr {$setup_wns >= 0.0}] [format "WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
 verdict hold  [expr {$hold_wns >= 0.0}]  [format "WNS %.1f ps" $hold_wns]
+
+# ==============================================================
+# Top port budgets at the port registers' reference
+# ==============================================================
+# The SDC counts the top's port budgets from the register nearest the
+# mean clock of the registers loaded: here those of both levels, and
+# the banks' lie later. The integration notes (section Port budgets)
+# and sign-off count them from the top's own registers. Every top port
+# path is read again from the top register nearest their mean, as
+# at_mean_arrival ranks them, and must meet its budget at both
+# references: an input path's setup is least at the later one and its
+# hold at the earlier, an output path's the other way round. Paths
+# without a clock at the port (rst_n) keep their slack.
+proc rising_arrival {pin} {
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $rising clk] || [dict size [dict get $rising clk]] != 1} { return "" }
+  return [sta::time_sta_ui [lindex [dict get $rising clk] 1]]
+}
+
+set chosen [array names ::clock_arrival::chosen clk,*]
+set port_faults {}
+if {[llength $chosen] != 1} {
+  lappend port_faults "[llength $chosen] reference registers chosen for clk"
+} else {
+  set flat_reference $::clock_arrival::chosen([lindex $chosen 0])
+  set flat_arrival [rising_arrival $flat_reference]
+  set top_times {}
+  dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
+    if {[regexp {^u_bank\d+/} [sta::get_full_name $pin]]} continue
+    set time [rising_arrival $pin]
+    if {$time ne ""} { lappend top_times [list [sta::get_full_name $pin] $time] }
+  }
+  if {$flat_arrival eq "" || [llength $top_times] == 0} {
+    lappend port_faults "no rising clock arrival at the reference or at the top's registers"
+  }
+}
+if {[llength $port_faults] == 0} {
+  set top_mean [expr {[tcl::mathop::+ {*}[lmap item $top_times { lindex $item 1 }]] / [llength $top_times]}]
+  set ranked [lmap item $top_times { list [expr {abs([lindex $item 1] - $top_mean)}] [lindex $item 0] [lindex $item 1] }]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] -> top_reference top_arrival
+  set offset [expr {$top_arrival - $flat_arrival}]
+  puts [format "FIGURE flat_port_reference_offset_%s_ps %.1f" $corner $offset]
+  puts [format "PORTREF flat %s %.1f ps, top %s %.1f ps (top registers' mean %.1f ps)" \
+    [sta::get_full_name $flat_reference] $flat_arrival $top_reference $top_arrival $top_mean]
+  set worst [dict create max {} min {}]
+  foreach delay {max min} {
+    set sign [expr {$delay eq "max" ? -1 : 1}]
+    # Each search frees the paths of the one before, so each is read
+    # at once.
+    foreach search [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
+      foreach path [find_timing_paths -path_delay $delay {*}$search -group_path_count 50 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set from [expr {[[get_property $path startpoint] is_top_level_port] && [get_property $path startpoint_clock] ne ""}]
+        set to   [expr {[[get_property $path endpoint] is_top_level_port] && [get_property $path endpoint_clock] ne ""}]
+        set read [expr {$slack + ($from ? $sign * $offset : 0) - ($to ? $sign * $offset : 0)}]
+        set label "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+        if {[dict get $worst $delay] eq "" || $read < [lindex [dict get $worst $delay] 0]} {
+          dict set worst $delay [list $read $slack $label]
+        }
+      }
+    }
+  }
+  foreach delay {max min} check {setup hold} {
+    if {[dict get $worst $delay] eq ""} {
+      lappend port_faults "no $check path at the top's ports"
+      continue
+    }
+    lassign [dict get $worst $delay] read slack label
+    puts [format "FIGURE flat_port_%s_%s_ps %.1f" $check $corner $read]
+    puts [format "PORTREF %s %.1f ps at the top's reference (%.1f ps at the SDC's), %s" $check $read $slack $label]
+    if {$read < 0.0} { lappend port_faults [format "%s %.1f ps on %s" $check $read $label] }
+  }
+}
+verdict port_budgets [expr {[llength $port_faults] == 0}] \
+  [expr {[llength $port_faults] ? [join $port_faults {; }] : [format "top port paths meet their budgets from %s too, %.1f ps from the SDC's reference" $top_reference $offset]}]
 
 # ==============================================================
 # SRAM checks
