@@ -29,6 +29,9 @@ Since release 1.6:
 - The top's repair stage routes in sessions of its own and starts a new
   session after a DRT-1231; the swap stage keeps hold and judges port
   paths at the reference registers of sign-off and of flat timing.
+- Flat timing reads the top's port paths from the top's own registers
+  as well as from the mean of both levels' registers, and fails where
+  either misses (``port_budgets``).
 
 The bank is run bank-route-9: ``make signoff`` at commit d6f27d8 with
 the bank's swap stage of commit 0c62eca run on its routed database. It
@@ -84,6 +87,8 @@ Top routing, lvs, clocks, levels    pass            pass
 Top drc                             no marker       pass (375 windows)
 Flat setup SS and FF                0               +5.6 ps, +203.9 ps
 Flat hold SS and FF                 0               +28.5 ps, +7.0 ps
+Flat port paths, top's reference    0               setup +24.7 ps SS,
+                                                    hold +26.8 ps FF
 Flat skew SS and FF                 100 ps          57.7 ps, 57.0 ps
 Clock insertion SS and FF           595 ps          583.5 ps, 448.4 ps
 Bank clock pins SS, FF              15 ps           5.0 ps, 5.3 ps
@@ -167,13 +172,6 @@ cause.
   Its levels check fails in that case, so such a run is never a pass.
 - The bank views carry no slew limit on their inputs, so neither repair
   nor sign-off judges the slew at a bank pin.
-- Flat timing counts the top's port budgets from the mean clock of both
-  levels' registers, 13.5 ps at SS after the mean of the top's port
-  registers that the integration notes (section Port budgets) and
-  sign-off count from. It reads every input path that much worse and
-  every output path that much better than the budgets given to the
-  slice; the output paths are judged at the given budgets by sign-off
-  alone.
 - Top-route-17b's smallest margins are hold at FF: +7.4 ps at sign-off,
   on scan paths between landing-buffer flops, and +7.0 ps in flat
   timing, at the index SRAMs' address inputs in the banks.

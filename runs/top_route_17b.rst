@@ -205,3 +205,37 @@ draws beyond the default one, the bank's sign-off again (bank-route-9's
 stands, on the same bank GDS), and a clean ``make signoff`` from an
 empty build folder at this commit; the top's placement does not
 reproduce from a clean build (run record top-route-16, section 10).
+
+8. Flat timing from the top's registers
+=======================================
+
+Flat timing counts the top's port budgets from the register nearest
+the mean of both levels' registers (section 1), so before commit 946ef57
+it judged output setup and input hold only from that later reference,
+where they read 13.5 ps better at SS than the budgets given to the slice.
+Its ``port_budgets`` verdict now reads every top port path again from
+the top register nearest the top's own mean. ``make check-flat-timing``
+at commit 946ef57 on top-route-17b's sign-off parasitics:
+
+::
+
+   PORTREF flat u_bank3/u_counters/drop_step[0][0]$_SDFF_PP0_/CLK 519.1 ps, top u_accuracy/product_select[4]$_DFF_P_/CLK 505.6 ps (top registers' mean 505.6 ps)
+   PORTREF setup 24.7 ps at the top's reference (11.2 ps at the SDC's), reg_req to u_regs/request_addr[6]$_DFFE_PP_/D
+   PORTREF hold 91.0 ps at the top's reference (104.5 ps at the SDC's), reg_addr[4] to u_regs/flush_select[13]$_SDFFE_PN0P_/D
+   CHECK port_budgets           pass  top port paths meet their budgets from u_accuracy/product_select[4]$_DFF_P_/CLK too, -13.5 ps from the SDC's reference
+
+   PORTREF flat u_bank0/u_lookup_queue/entry_payload[0][25]$_SDFFCE_PN0P_/CLK 391.8 ps, top g_landing[0].u_landing/g_entry[2].addr_q[24]$_DFF_P_/CLK 380.3 ps (top registers' mean 380.3 ps)
+   PORTREF setup 215.4 ps at the top's reference (203.9 ps at the SDC's), reg_addr[7] to u_regs/flush_select[11]$_SDFFE_PN0P_/D
+   PORTREF hold 26.8 ps at the top's reference (38.3 ps at the SDC's), reg_addr[4] to u_regs/request_addr[4]$_DFFE_PP_/D
+   CHECK port_budgets           pass  top port paths meet their budgets from g_landing[0].u_landing/g_entry[2].addr_q[24]$_DFF_P_/CLK too, -11.5 ps from the SDC's reference
+
+The top registers named are those that sign-off's SDC chose at SS and
+FF. Every other verdict and figure of the run equals section 4's.
+``make check-flat-timing-port-case`` raises the output budget of
+``pf_addr[16]`` until its path has 5 ps left from the SDC's reference:
+
+::
+
+   case: pf_addr[16] output budget 400 ps raised by 183.6 ps
+   CHECK setup                  pass  WNS 5.0 ps, TNS 0.0 ps
+   CHECK port_budgets           FAIL  setup -8.5 ps on u_output_reset_sync/u_stage2/QN to pf_addr[16]

@@ -75,6 +75,7 @@ top's figures are top-route-17b's, under the derated SRAM checks.
 | Router violations, DRC, LVS | none | 0 router violations after the repair stage (top-route-17); routing, drc (375 of 1,872 windows) and lvs pass | top-route-17b, `signoff` routing, drc, lvs |
 | Flat setup SS / FF | 0 | +5.6 ps, `u_bank7/u_counters/read_data[8]` to `u_regs/bank_read_q[8]` / +203.9 ps (top-route-17: -1.1 ps at SS on `reg_addr[10]` to `u_regs/flush_select[4]`) | top-route-17b, `make check-flat-timing` |
 | Flat hold SS / FF | 0 | +28.5 ps / +7.0 ps | top-route-17b, `make check-flat-timing` |
+| Flat top port paths from the top's registers | 0 | setup +24.7 ps SS, +215.4 ps FF; hold +91.0 ps SS, +26.8 ps FF | top-route-17b, `make check-flat-timing` at commit 946ef57 |
 | Flat clock skew, every flop and SRAM | 100 ps | 57.7 ps SS, 57.0 ps FF | top-route-17b, `make check-flat-timing` |
 | Clock insertion from `clk` | 595 ps | 583.5 ps SS, 448.4 ps FF; `make check-latency` reads 583.3 ps SS | top-route-17b, `make check-flat-timing`, `make check-latency` |
 | Bank clock pins within | 15 ps | 5.0 ps SS (387.0 to 392.0 ps), 5.3 ps FF | top-route-17b, `make check-pin-spread` |
@@ -114,7 +115,13 @@ Closed:
   swap stage judges each port path at the worse of the two references
   (`flow/crag_tpf/port_offsets.tcl`). In top-route-17b it swapped 15
   cells more than in top-route-17, and flat setup at SS went from
-  -1.1 ps to +5.6 ps (run record top-route-17b).
+  -1.1 ps to +5.6 ps (run record top-route-17b). Flat timing itself
+  reads every top port path from both references: its `port_budgets`
+  verdict times them again from the top register nearest the top's
+  mean, where output setup and input hold are least (top-route-17b at
+  commit 946ef57: setup +24.7 ps at SS, hold +26.8 ps at FF), and
+  `make check-flat-timing-port-case` shows it failing on an output
+  budget that the path meets only from the later reference.
 - Hand-off SDC: the top's clock pin note asks for a driver of at least
   the strength of BUFx8_ASAP7_75t_SL (`flow/handoff/sdc.tcl`), and the
   hand-off views of top-route-17b carry it.
@@ -178,13 +185,6 @@ Closed:
   quarter buffer as a BUFx2 (run record eco-15).
 
 Open:
-- Flat timing counts the top's port budgets from the mean clock of both
-  levels' registers, 13.5 ps at SS after the mean of the top's port
-  registers that the integration notes (section Port budgets) and
-  sign-off count from. It therefore reads every input path 13.5 ps
-  worse and every output path 13.5 ps better than the budgets that the
-  slice is given; the output paths are judged at the given budgets by
-  sign-off alone.
 - The design review's rows on timing, insertion, skew, pin spread and
   the trunk cite top-route-17b; rows R10, C7 and C9 and the register
   read return's cite the runs in which they were last checked
@@ -247,7 +247,7 @@ Yices, Verilator, Icarus Verilog, KLayout with its Python module in
 | `make handoff HANDOFF_RUN=...` | Hand-off views with a manifest, each read back |
 | `make doc-pins` | Pin tables of the integration notes from the final DEFs |
 
-CI passed in 1,412 s on a clean clone of 660d4e8; the commits after it change the README, the design review, the sign-off record (`runs/signoff.csv`, which CI does not compare) and no file that CI runs.
+CI passed in 1,350 s on a clean clone of 3071127; the commits after it add flat timing's port budget verdict and its bad-input case, which CI does not run, and change the run record, README and release notes.
 
 One make at a time drives a level's flow (`CRAG_FLOW_LOCKED=1 flock
 build/crag_bank.lock make crag_bank-final`).
