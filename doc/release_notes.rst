@@ -152,9 +152,9 @@ cause.
   technology LEF, so the router does not see it; the repair stage lists
   and repairs such cuts at cells' own V1s over the whole die.
 - Sign-off's drc samples 375 of the die's 1,872 windows, favouring the
-  most wired. Only the default draw ran on top-route-17b; a second draw
-  (``--seed 1``) passed on eco-15's GDS, and two (``--seed 1`` and
-  ``2``) on eco-13a's, and the draws overlap. ``--release`` was not run
+  most wired. A second draw (``--seed 1``) passed on top-route-17b's
+  GDS, as on eco-15's, and two (``--seed 1`` and ``2``) on eco-13a's;
+  the draws overlap. ``--release`` was not run
   on the top of top-route-17b (eco-13a's ended SIGNOFF FAIL on ir
   alone).
 - The bank clock pins are balanced after routing by threshold flavour

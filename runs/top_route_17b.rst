@@ -115,6 +115,10 @@ output setup, SS            ``pf_addr[16]``                          +176.9 ps
 output hold, FF             ``pf_addr[33]``                          +52.9 ps
 ==========================  =======================================  ==========
 
+A second drc draw, ``signoff run signoff/crag_tpf.toml --only drc
+--seed 1 -j 6`` at commit 946ef57, passed in 37.2 minutes (375 windows,
+``PASS  drc  3 of 3 items passed``).
+
 The first register-port path at SS is ``reg_req`` to
 ``u_regs/request_addr[6]``, +22.9 ps. Slew 300.1 ps at SS, clock-pin
 slew 54.2 ps at TT, port registers within 18.3 ps of their mean, power
@@ -201,7 +205,7 @@ Project checks              flat setup SS fails     all pass
 ==========
 
 ``signoff run --release`` on the top (it would fail on ir alone), drc
-draws beyond the default one, the bank's sign-off again (bank-route-9's
+draws beyond a second one, the bank's sign-off again (bank-route-9's
 stands, on the same bank GDS), and a clean ``make signoff`` from an
 empty build folder at this commit; the top's placement does not
 reproduce from a clean build (run record top-route-16, section 10).

@@ -203,7 +203,8 @@ Open:
   top (top-route-17 and top-route-17b).
 
 Open (in `signoff/pending`):
-- Static drop 4.80% and 6.38% against 2%, after three attempts. Sign-off
+- Static drop 4.82% and 6.41% against 2% in top-route-17b (4.80% and
+  6.38% in eco-15, the run that the row names), after three attempts. Sign-off
   feeds each bank's 70.6 mA at the mid-line of its M5 straps, 60 um from
   both rows of the assumed 120 um bump grid. The vertical metal on that
   path, M9 (a third of the layer for each rail, at the deck's widest
@@ -217,8 +218,9 @@ Open (in `signoff/pending`):
 Also open, without a failing limit: top-route-17b's FF hold of +7.4 ps,
 on scan paths between landing-buffer flops, and flat FF hold of
 +7.0 ps, at the index SRAMs' address inputs in the banks, are the
-smallest margins. Not run on top-route-17b: `signoff run --release`
-(it would fail on ir alone) and drc draws beyond the default one. The top's mutant draw passes (29 of 30, control 19 of 20), and
+smallest margins. A second drc draw (`signoff run --only drc --seed 1`
+at commit 946ef57) passed on top-route-17b's GDS. Not run on
+top-route-17b: `signoff run --release` (it would fail on ir alone). The top's mutant draw passes (29 of 30, control 19 of 20), and
 mutant 105 (a sweep step that ignores its issue count in one bank)
 survives: its only effect at the ports is a one-cycle delay of
 prefetches near the end of a flush, which the specification allows, so
