@@ -116,7 +116,7 @@ output hold, FF             ``pf_addr[33]``                          +52.9 ps
 ==========================  =======================================  ==========
 
 A second drc draw, ``signoff run signoff/crag_tpf.toml --only drc
---seed 1 -j 6`` at commit 946ef57, passed in 37.2 minutes (375 windows,
+--seed 1 -j 6`` at commit 3071127, passed in 37.2 minutes (375 windows,
 ``PASS  drc  3 of 3 items passed``).
 
 The first register-port path at SS is ``reg_req`` to

@@ -219,7 +219,7 @@ Also open, without a failing limit: top-route-17b's FF hold of +7.4 ps,
 on scan paths between landing-buffer flops, and flat FF hold of
 +7.0 ps, at the index SRAMs' address inputs in the banks, are the
 smallest margins. A second drc draw (`signoff run --only drc --seed 1`
-at commit 946ef57) passed on top-route-17b's GDS. Not run on
+at commit 3071127) passed on top-route-17b's GDS. Not run on
 top-route-17b: `signoff run --release` (it would fail on ir alone). The top's mutant draw passes (29 of 30, control 19 of 20), and
 mutant 105 (a sweep step that ignores its issue count in one bank)
 survives: its only effect at the ports is a one-cycle delay of
