@@ -180,9 +180,9 @@ C4   serious   Paths from banks 4 to 7 into the top lose setup when  Both direct
 C5   minor     The bank output minimum rests on the top capturing    The allowed offset is the budget's window (6.1) and   top-route-17b, make check-flat-timing
                at most 30 ps after a bank's mean, and the budget     hold repair at the capture side (6.6)
                allowed 45 ps
-C6   minor     The clock pin's driver was stated as at most a BUFx8  At least a BUFx8 at the pin, with the transition it   integration notes, section Clock
-               in the integration notes and at least a BUFx8         gives at SS (integration notes)
-               elsewhere, and no transition was stated
+C6   minor     The clock pin's driver was stated as at most a BUFx8  At least a BUFx8 at the pin, with the transition it   integration notes, section Clock;
+               in the integration notes and at least a BUFx8         gives at SS (integration notes and the top's hand-    hand-off SDCs of top-route-17b
+               elsewhere, and no transition was stated               off SDCs)
 C7   minor     The top's clock gates drive 16 to 80 registers, so    Gates with more than 44 registers are split into      top-route-8, clock report
                the gate delay alone spread 24 ps at SS               copies with the same enables (6.4)
 C8   minor     The SRAM clock pins were under the limits in the      The flat check judges them by both limits             make check-flat-timing
