@@ -249,7 +249,7 @@ Yices, Verilator, Icarus Verilog, KLayout with its Python module in
 | `make handoff HANDOFF_RUN=...` | Hand-off views with a manifest, each read back |
 | `make doc-pins` | Pin tables of the integration notes from the final DEFs |
 
-CI passed in 1,312 s on a clean clone of f3050c0, whose flow, constraints and checks this commit keeps; the commits after it change the README, the release notes and the run record only.
+CI passed in 1,312 s on a clean clone of f3050c0, whose flow, constraints and checks this commit keeps; the commits after it change documents only (README, release notes, run record, design review).
 
 One make at a time drives a level's flow (`CRAG_FLOW_LOCKED=1 flock
 build/crag_bank.lock make crag_bank-final`).
